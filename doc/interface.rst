@@ -43,6 +43,10 @@ Every signal port belongs to one domain: ``dmp_*``, ``meas_*`` and ``res_*``
 to the core, ``ring_*`` and ``test_*`` to the ring clock. Inputs are sampled
 and outputs change on rising edges of their domain's clock.
 
+Each reset is released through a two-stage synchronizer in its own domain.
+The logic of a domain acts first at the third rising edge of its clock after
+the reset pin rises. We say that the reset ends at that edge.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -54,10 +58,13 @@ for a clearing sweep, so no macro word written before the reset can reach a
 record.
 
 After the reset ends, the core asks the ring for its configuration and
-applies it as described under `Configuration transfer`_. The ports open only
-after that: ``meas_ready`` rises and ``dmp_ready`` can rise in the next
-phase-0 cycle. The time from the end of the reset to open ports is at most
-40 ``clk_ring`` cycles (2 us). The ring keeps the configuration that was last
+applies it as described under `Configuration transfer`_. This reload applies
+the configuration fields only and ignores the command fields (``restart``,
+``env_request``), and a command whose transfer was cut by the reset is lost.
+The ports open only after the reload: ``meas_ready`` rises and ``dmp_ready``
+can rise in the next phase-0 cycle. The time from the end of the reset (or
+of a ring reset, whichever ends later) to open ports is at most 40
+``clk_ring`` cycles (2 us). The ring keeps the configuration that was last
 written, so the outcome does not depend on what happened before the reset.
 
 Ring reset alone
@@ -65,9 +72,14 @@ Ring reset alone
 
 A ring reset clears the ring shift register, puts the TAP in
 Test-Logic-Reset, ends a BIST run, and makes ``ring_sdo`` and ``test_tdo``
-low. In the first ``clk_ring`` cycle after the reset ends, the update register
-is loaded with its defaults (table below), and the defaults are then sent to
-the core as an ordinary configuration transfer. The core keeps its loop
+low. The update register has no reset and keeps its contents while the ring
+is in reset, so a transfer that the core is taking meanwhile copies
+consistent data. At the edge where the reset ends, the update register is
+loaded with its defaults (table below) and ring commands are ignored.
+Commands and ``test_tms`` are taken from the next edge on. The defaults are
+then sent to the core as an ordinary configuration transfer. A transfer cut
+by the ring reset is applied by the core completely or not at all (either is
+allowed), and the defaults follow it. The core keeps its loop
 state, envelope entries and CMC windows, and keeps working with its old
 configuration until the transfer is applied. Ring commands are ignored while
 the ring is in reset.
@@ -170,9 +182,10 @@ hold:
 - the core is out of reset and not running BIST,
 - the configuration has been loaded since the reset, and no configuration
   transfer is being applied,
-- fewer than four loop records are outstanding (a record is outstanding from
-  its dump's acceptance until its transfer on ``res_*``), counting the dump
-  that this cycle may accept.
+- fewer than ``C`` loop records were outstanding just before the edge that
+  starts this phase-0 cycle, where ``C`` is 4 at ``LANES`` = 4 and 5 at
+  ``LANES`` = 6. A record is outstanding from its dump's acceptance until its
+  transfer on ``res_*``.
 
 A dump therefore never waits for results space after acceptance, and every
 accepted dump delivers exactly one loop record. With ``res_ready`` held high
@@ -234,8 +247,15 @@ of channel c with tag T updates entry ``T mod 2``:
        start(b) = 0                                    no last epoch
    entry[T mod 2](b) = sat16(start(b) + v(b)), with tag T, valid
 
-A dump whose tag is not the channel's last tag nor one more than it therefore
-starts from zero, and no entry carries over from two or more epochs back.
+The choice of entry and start value, and the entry's new tag and valid bit,
+are decided at the dump's acceptance edge in acceptance order, so a dump
+always sees the entries of every dump of its channel accepted before it. A
+dump whose tag has no valid entry of its own and whose last epoch's entry is
+not valid with the tag before it starts from zero, so no entry carries over
+from two or more epochs back. The tag counts modulo 8, so a channel that has
+had no dump for exactly 8 epochs would add onto its old entry: the tracking
+processor restarts a channel (see `Register ring`_) after a gap of 7 epochs
+or more.
 The channel's current entry is the one that its last dump wrote. Its last
 epoch's entry is the other one, if that is valid with a tag one less than the
 current entry's tag; otherwise the last epoch reads as empty.
@@ -425,7 +445,7 @@ restart or a threshold change, differ from the flags last reported in a CMC
 record for that channel (zero after reset), the channel's bit is set in a
 32-bit pending vector. In any cycle in which the port is free of loop
 records, the next pending channel in round-robin order after the last one
-sent is chosen, its bit is cleared, and a CMC record is formed from that
+sent is chosen (the search starts at channel 0 after a reset), its bit is cleared, and a CMC record is formed from that
 channel's current flags, ``M``, ``V`` and last epoch. Its flags become the
 channel's last reported flags. Several changes of one channel before its
 record leaves merge into one record, and none is lost: once the flags stop
@@ -538,11 +558,13 @@ register are cleared, so that a later reload repeats no command.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The update register is held data. The ring raises a request; the core sees
-it through a synchronizer, copies the update register, and acknowledges; the
-ring lowers the request when it sees the acknowledge, and the core lowers
-the acknowledge when it sees the request low. The update register never
-changes while the request or the acknowledge is high. The ring starts a
+The update register is held data. The ring raises a request. The core sees
+it through a synchronizer once it is idle, copies the update register,
+applies the transfer (steps below) and then acknowledges. The ring lowers
+the request when it sees the acknowledge, and the core lowers the
+acknowledge when it sees the request low. The update register never changes
+while the request or the acknowledge is high, and ``busy`` covers the whole
+transfer, so a second update cannot reach the core during an apply. The ring starts a
 transfer after an accepted update, after its own reset ends (with the
 defaults), and when the core asks for a reload after a core reset or BIST.
 
@@ -605,7 +627,8 @@ Outside those two states ``test_tdo`` is 0. Shift registers shift towards bit
    * - ``[14]``
      - ``run``
 
-Setting ``run`` starts a BIST run in the core. While ``run`` is set, the core's
+Setting ``run`` starts a BIST run in the core. While ``run`` stays set, a
+core reset ends the run, and a new run starts when the reset ends. While ``run`` is set, the core's
 functional logic is held in reset, as under `Core reset alone`_. The sequencer
 runs a March C- at core speed on all 13 macros in parallel through their BIST
 ports, with all-zero and all-one data:
@@ -621,7 +644,7 @@ run takes less than 3,000 core cycles. ``done`` and the fail bits hold until
 the next run starts or a core reset. Clearing ``run`` ends the run (at once if
 it has not finished) and the core restarts as after a core reset. The BIST
 enable of each macro changes only with both of its memory enables low for a
-cycle on each side.
+cycle on each side, except when a reset ends the run at once.
 
 Macro slot schedule
 -------------------
