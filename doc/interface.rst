@@ -448,8 +448,12 @@ records, the next pending channel in round-robin order after the last one
 sent is chosen (the search starts at channel 0 after a reset), its bit is cleared, and a CMC record is formed from that
 channel's current flags, ``M``, ``V`` and last epoch. Its flags become the
 channel's last reported flags. Several changes of one channel before its
-record leaves merge into one record, and none is lost: once the flags stop
-changing, the last record of every channel carries its final flags.
+record leaves merge into one record, and none is lost. If the flags return
+to the last reported value before the record is formed, the record is still
+sent and repeats those flags. While records are pending and no loop record
+is waiting, a CMC record is formed at least once every 16 core cycles. Once
+the flags stop changing, the last record of every channel carries its final
+flags.
 
 Priority
 ~~~~~~~~
@@ -550,8 +554,11 @@ update until the core has taken the update register's contents and the
 handshake has returned to idle. ``core_open`` is high while the core's ports
 are open (the core is out of reset, not in BIST, loaded and not applying a
 transfer), as seen through a synchronizer. An update loads bits ``[123:0]``
-into the update register and starts a configuration transfer. An update
-while ``busy`` is high is ignored. After each completed transfer the
+into the update register and starts a configuration transfer. An update while ``busy`` is high is ignored,
+and it still wins over a capture or shift at that edge, so nothing happens
+there. While the core is in reset or runs BIST, its request for a reload
+keeps ``busy`` high, so updates are ignored until the core has taken the
+reload. After each completed transfer the
 command fields (``restart``, ``env_request``, ``env_channel``) of the update
 register are cleared, so that a later reload repeats no command.
 
@@ -563,7 +570,8 @@ it through a synchronizer once it is idle, copies the update register,
 applies the transfer (steps below) and then acknowledges. The ring lowers
 the request when it sees the acknowledge, and the core lowers the
 acknowledge when it sees the request low. The update register never changes
-while the request or the acknowledge is high, and ``busy`` covers the whole
+while the request or the acknowledge is high, except for the default load at
+the end of a ring reset, which can only come after the core has copied it, and ``busy`` covers the whole
 transfer, so a second update cannot reach the core during an apply. The ring starts a
 transfer after an accepted update, after its own reset ends (with the
 defaults), and when the core asks for a reload after a core reset or BIST.
@@ -641,7 +649,11 @@ Addresses run over 0 to 255; the 64-word macros take part for addresses 0 to
 63 only. A macro's fail bit is set by any read that differs from the
 expected word, and stays set. ``done`` is set when the last element ends. The
 run takes less than 3,000 core cycles. ``done`` and the fail bits hold until
-the next run starts or a core reset. Clearing ``run`` ends the run (at once if
+the next run starts or a core reset. The fail bits cross to the ring clock
+as held data, so ``BIST_STATUS`` reads them as 0 while ``done`` reads 0, and
+for about three ring cycles after ``run`` is set the register can still show
+the previous run. Test-Logic-Reset does not change ``run``: only an
+Update-DR of ``BIST_CTRL`` or a ring reset does. Clearing ``run`` ends the run (at once if
 it has not finished) and the core restarts as after a core reset. The BIST
 enable of each macro changes only with both of its memory enables low for a
 cycle on each side, except when a reset ends the run at once.

@@ -1,0 +1,751 @@
+MPE specification
+=================
+
+The multipath estimation array (``mpe``) is one flat block in IHP SG13G2 that
+serves all 32 tracking channels of the receiver. It runs on a 137.5 MHz core
+clock and a 20 MHz ring clock, holds 13 single-port SRAM macros and is planned
+at about 29,000 instances as placed. What is seen at its ports, in the ring
+registers and in its records is specified in "MPE interface". This document
+describes how the block is built to meet it.
+
+The figures here are derived from the kit's LEF and Liberty files and from our
+first size estimate, and all of them are estimates. No synthesis,
+placement or routing figure is quoted yet. The outline is fixed at RTL freeze
+from the synthesized netlist, and the runs that confirm or replace these
+figures are recorded under runs/.
+
+Design overview
+---------------
+
+A dump enters on the west edge, its twelve bins are reduced to
+early-minus-late power in ``LANES`` bin lanes, and the strobe discriminator
+feeds the channel's code loop filter and the envelope monitor. Measurements
+enter on the east edge and feed the code-minus-carrier (CMC) statistics. Loop,
+CMC and envelope records leave on the east edge. ``LANES`` in ``mpe_pkg`` is
+4. A slot is then three cycles long and each lane owns three bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Dump intake
+     - ``mpe_intake``
+     - One 608-bit register along the west pins, loaded through a clock gate
+       in phase-0 cycles while ``dmp_ready`` is high. ``dmp_ready`` is a flop
+       output, and no logic lies between the pins and the register.
+   * - Bin lanes (x4)
+     - ``mpe_lane``
+     - Lane l owns bins 3l to 3l+2 and forms ``D(b)`` for one bin a cycle in
+       two register stages, taking bins ``i`` and ``j`` first.
+   * - Discriminator
+     - ``mpe_disc``
+     - Selects ``D(i)`` and ``D(j)`` from the lanes and registers
+       ``e = 2*D(i) - D(j)``.
+   * - Code loop filter
+     - ``mpe_loop``
+     - Gain products, the one-cycle accumulate with forwarding, the state in
+       ``u_state_lo`` and ``u_state_hi``, and the loop record.
+   * - Envelope monitor
+     - ``mpe_env``
+     - Per-bin envelope in ``u_env0`` to ``u_env2``, with the valid bit and
+       tag of each entry in flops.
+   * - CMC statistics
+     - ``mpe_cmc``
+     - Measurement intake with a holding register behind the flop-driven
+       ``meas_ready``, the 256-epoch window in ``u_hist0`` to ``u_hist7``, and
+       each channel's sums, count and flags in flops.
+   * - Results
+     - ``mpe_results``
+     - Record queue, pending vector with round-robin CMC selection, and the
+       priority merge into the ``res_data`` output register.
+   * - Register ring
+     - ``mpe_ring``, ``mpe_cfg_sync``
+     - Ring shift and update registers in the ring domain, and the transfer
+       of the configuration to the core by request and acknowledge.
+   * - TAP and BIST
+     - ``mpe_tap``, ``mpe_bist``, ``mpe_bist_collar`` (x13)
+     - TAP on ``clk_ring``, the core-speed March C- sequencer, and one collar
+       per macro that launches the pattern, compares the read data and keeps
+       a sticky fail bit.
+   * - Wrappers
+     - ``mpe_sram_64x64``, ``mpe_sram_256x64``, ``mpe_clock_gate``,
+       ``mpe_sync``, ``mpe_reset_sync``
+     - The only modules that instantiate kit cells and macros. Each SRAM
+       wrapper registers ``A_DOUT`` with no logic in between, holds the
+       macro's collar and ties ``A_DLY`` to 1.
+
+The data flow sets the floorplan. The 576 bin bits run from the west pins
+straight into the intake register, and each lane sits beside the quarter of
+the west edge that carries its bins. Prompt, channel and tag enter at
+mid-height, where the discriminator, loop and envelope logic sit beside the
+state and envelope macros. Their records cross the macro column on Metal5,
+over the macros, to the results unit in the east band. The CMC and results
+logic and their pins sit in the east band at mid-height, and the history
+macros take both ends of the column with their channels opening east.
+
+Pipeline and latency
+--------------------
+
+The edge-by-edge pipeline at ``LANES`` = 4 is given in "MPE interface",
+section "Pipeline". A dump's loop record must be on ``res_*`` at ``A+8`` at
+the latest (goal ``bench_max_disc_latency``, at most 8). We meet this with no
+spare cycle. Each lane reduces bins ``i`` and ``j`` first, so ``e`` is
+registered at ``A+3``, and the gain products take two cycles after it. The
+accumulate then lands at ``A+6`` and the cycle from ``A+6`` to ``A+7`` carries
+only the record's crossing and the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (edges)
+     - Work
+     - What bounds it
+   * - to ``A``
+     - pins to the intake register
+     - 2.35 ns input window (see `Port budgets`_)
+   * - ``A`` to ``A+1``
+     - squares of pass 0, summed in pairs, and the state and envelope
+       addresses launched
+     - lane beside its pins
+   * - ``A+1`` to ``A+2``
+     - ``D`` of pass 0 and squares of pass 1, read address sampled by the
+       macros
+     -
+   * - ``A+2`` to ``A+3``
+     - ``D`` of pass 1, bin select and ``e``, read data captured
+     - lanes up to about 750 um from the combine, ``A_DOUT`` at 5.46 ns
+   * - ``A+3`` to ``A+4``
+     - last pass, partial gain products
+     -
+   * - ``A+4`` to ``A+5``
+     - ``p1`` and ``p2``, envelope ``v`` and start values with forwarding
+     -
+   * - ``A+5`` to ``A+6``
+     - forwarding select, ``R'``, ``N'`` and ``out``, envelope sums, into the
+       write-launch registers and the record register
+     - longest expected path
+   * - ``A+6`` to ``A+7``
+     - macros written, record crosses the column into the ``res_data``
+       output register
+     - 1.1 to 1.3 mm on Metal5
+   * - ``A+7`` to ``A+8``
+     - record on ``res_*``
+     - 2.9 ns output budget
+
+Each cycle has 7.272 - 0.22 = 7.05 ns. A scan flop's clock to output (about
+0.45 ns at slow with the 5% derate) and setup (about 0.36 ns) leave about
+6.2 ns for logic and wire. The three cycles we expect to be longest are these:
+
+- The combine, which takes the pass-1 subtraction and the bin select from
+  lanes up to about 750 um away at mid-height.
+- The accumulate, which chains the forwarding select, ``R' = R + p2``,
+  ``N' = N + R' + p1`` and the output shift, and drives up to 1 mm of wire to
+  the write-launch registers.
+- The crossing, with 1.1 to 1.3 mm of wire and the priority merge.
+
+If placement timing shows the accumulate cycle failing, the output shift moves
+into the crossing cycle, which then carries ``N'`` (64 bits) over the column
+in place of ``out`` (27 bits). No macro phase changes with it. Every path
+inside one clock is single-cycle, and the design has no multicycle path.
+
+Throughput
+~~~~~~~~~~
+
+A dump is accepted only in a phase-0 cycle, and a slot is 12/``LANES``
+cycles. At ``LANES`` = 4 the block takes one dump every three cycles, so a
+32-dump burst takes 96 cycles (goal ``bench_burst_cycles``, at most 96). A
+loop record is outstanding for eight cycles, from acceptance to its transfer.
+Just before the edge that starts a phase-0 cycle, three records are then
+outstanding (the dump of three slots back leaves at that edge), and the limit
+of four in "MPE interface", section "Slots", admits a dump in every slot.
+Intake does not wait while ``res_ready`` is high, and CMC and envelope records
+use the two free port cycles of each slot.
+
+``LANES`` is 4 or 6, whichever lands nearer 29,000 instances as placed, and we
+start at 4. At 6 the slot is two cycles, four records are outstanding at that
+point, the interface's limit is five, and a burst takes 64 cycles with one
+free port cycle a slot. ``LANES`` = 3 gives 128 cycles and misses the goal.
+
+The measurement port takes one measurement a cycle while consecutive
+measurements go to different history macros, and one every two cycles
+otherwise. Two measurements of one channel are therefore never closer than
+two cycles.
+
+Memories
+--------
+
+All 13 macros are single-port IHP macros with a BIST port. The
+RM_IHPSG13_1P_64x64_c2_bm_bist is 784.48 by 64.36 um and the
+RM_IHPSG13_1P_256x64_c2_bm_bist is 784.48 by 118.78 um (kit LEF). Every
+signal pin of either lies on one long edge (the south edge in R0) on Metal2,
+and the supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are Metal4 stripes
+across the macro. Metal1 to Metal4 are blocked over the macro, and Metal5 is
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Address
+     - Word layout
+   * - ``u_loop.u_state_lo.u_sram``
+     - 64x64
+     - rate ``R`` of each channel
+     - channel (words 0 to 31, the rest unused)
+     - ``R[63:0]``
+   * - ``u_loop.u_state_hi.u_sram``
+     - 64x64
+     - phase ``N`` of each channel
+     - channel
+     - ``N[63:0]``
+   * - ``u_env.u_envk.u_sram`` (k = 0 to 2)
+     - 64x64
+     - envelope bins 4k to 4k+3 of both entries of each channel
+     - entry (tag mod 2) in bit 5, channel in bits 4 to 0
+     - bin 4k+j in bits ``[16j+15:16j]``
+   * - ``u_cmc.u_histm.u_sram`` (m = 0 to 7)
+     - 256x64
+     - CMC samples of channels m, m+8, m+16 and m+24
+     - the measurement's epoch mod 256
+     - channel m+8L in bits ``[16L+15:16L]``, written under the bit mask
+
+The macros are not cleared, and their contents are random after power-up
+and after a reset that cut an access short. Flops hold what makes a word
+meaningful: a state valid bit for each channel (a channel without it reads a
+zero state), the valid bit and tag of each envelope entry, and each channel's
+CMC sample count, which lets a history word be read only once 256
+consecutive epochs have been written in the current window. A core reset, a
+BIST run and a channel restart clear these flops.
+
+State and envelope macros are read at ``A+2`` and written at ``A+7``, on slot
+phases 2 and 1 at ``LANES`` = 4, where a read and a write cannot meet. A
+history macro is not slot-bound. One measurement holds it for two cycles
+(read, then the masked write of the same word), and the next measurement on
+that macro waits. Envelope requests and BIST use the macros only while no dump
+is in flight. The cycle detail is in "MPE interface", section "Macro slot
+schedule".
+
+Because a dump reads at ``A+2`` and the dump of the slot before writes at its
+own ``A+7`` (this dump's ``A+4``), the loop and the envelope forward. Each
+keeps every older result whose write comes after the dump's read, matches on
+the macro address, takes the newest, and holds it until the dump's own update
+(row S1 of "MPE design review"). At ``LANES`` = 4 only the dump of the
+previous slot can qualify. The forwarding copies stay in the west band, and
+the write-launch registers in the channels are only written from the west,
+which keeps their outputs inside the channels.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func`` and ``bist``
+     - Period in ``shift``
+     - Drives
+   * - ``core``
+     - ``clk_core``
+     - 7.272 ns (137.5 MHz)
+     - 40 ns
+     - all units except the ring and TAP
+   * - ``ring``
+     - ``clk_ring``
+     - 50 ns (20 MHz), asynchronous to ``core``
+     - 40 ns
+     - ring shift and update registers, TAP, BIST control register
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_se``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - the main mode, all functional paths
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift through the 20 chains, every port at 50% of 40 ns
+   * - ``bist``
+     - 0
+     - 0
+     - the BIST engine drives the macros' BIST ports at core speed while the
+       functional core logic is held in reset
+
+Both resets are asserted asynchronously and released through
+``mpe_reset_sync`` (two flops) in their own domain. With ``test_mode`` high
+the synchronizer passes the pin straight through, and scan controls both
+resets. Each reset is held at least 8 ring cycles. What each reset does alone,
+and how the ports reopen, is in "MPE interface", section "Clocks and resets".
+
+Clock gating
+~~~~~~~~~~~~
+
+The core clock is gated through ``mpe_clock_gate``, which wraps the latch-based
+``sg13g2_slgcp_1`` with its test enable on ``test_se``. All gates are open
+during shift. The gates and their enables are these:
+
+- the intake register, enabled by the registered ``dmp_ready``,
+- the lane pass registers, enabled while a pass is valid,
+- each channel's CMC sums (32 gates), enabled when a measurement of that
+  channel is applied (of the 2,048 sum flops, only one channel's 64 change in a
+  cycle),
+- the results buffers, enabled when a record is written.
+
+Crossings
+~~~~~~~~~
+
+The two domains meet only at the points below. Each crossing path is bounded
+by one core period (``set_max_delay 7.272 -ignore_clock_latency`` with
+``set_false_path -hold``), which is less than the time the qualifying
+synchronizer takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - configuration and commands (124 bits)
+     - ring to core
+     - held data, stable while the request or acknowledge is high, qualified
+       by the request through ``mpe_sync``
+   * - request and acknowledge
+     - both ways
+     - one ``mpe_sync`` each
+   * - reload request after a core reset or BIST
+     - core to ring
+     - level through ``mpe_sync``, answered by a transfer
+   * - ``core_open``
+     - core to ring
+     - level through ``mpe_sync``
+   * - BIST ``run``
+     - ring to core
+     - level through ``mpe_sync``
+   * - BIST ``done`` and fail bits
+     - core to ring
+     - ``done`` through ``mpe_sync``, fail bits held and read as data
+       qualified by ``done``
+   * - ``rst_core_n``, ``rst_ring_n``
+     - pin to each domain
+     - ``mpe_reset_sync``
+
+The held configuration has no asynchronous reset. After a ring reset the
+update register loads its defaults synchronously while the request is low and
+sends them by the normal transfer. The core therefore cannot capture data that
+a reset is changing (row S5 of "MPE design review").
+
+Test
+----
+
+Scan
+~~~~
+
+The block has full scan with 20 chains (``test_si[19:0]``,
+``test_so[19:0]``), at most 450 flops each. Chain 19 holds the ring-domain
+flops (about 300) and chains 0 to 18 the core flops, so no chain mixes
+clocks. Spare flops are kept out of the chains. The scan ports stand in the
+RTL with ``test_so`` driven low and the chains are stitched by location after
+global placement. No chain ends on the first stage of a synchronizer. Shift
+runs both clocks at 40 ns.
+
+The 19 core chains hold 8,550 flops. The block's storage comes to about 5,300
+core flops, and the pipelines add an estimated 3,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Basis
+   * - intake register
+     - 609
+     - 608 data bits and a valid bit
+   * - SRAM read capture
+     - 832
+     - 64 bits in each of the 13 wrappers
+   * - write-launch registers
+     - about 590
+     - 128 state, 192 envelope, 31 per history macro, addresses and enables
+   * - CMC channel state
+     - 2,880
+     - ``S`` 24, ``Q`` 40, ``n`` 9, last epoch 11, flags 3 and last reported
+       flags 3, for 32 channels
+   * - envelope valid bits and tags
+     - 256
+     - 4 bits for each of 64 entries
+   * - configuration copy in the core
+     - 124
+     -
+   * - pipelines, queues and BIST
+     - about 3,000
+     - lane, loop, envelope and CMC stages, record queue, collars (estimate)
+   * - core total
+     - about 8,300
+     - 97% of the 19 chains
+
+With the ring's 300 the block has about 8,600 flops, above our first estimate
+of 7,000 to 7,500, and the core chains are almost full. The synthesized count
+decides. Above 8,550 core flops the 450-flop limit cannot be met with 20
+chains, and since more chains change the pin list, that case goes back to
+review.
+
+TAP and BIST
+~~~~~~~~~~~~
+
+The TAP follows the IEEE 1149.1 state machine on ``clk_ring``, with the
+instructions ``BIST_CTRL``, ``BIST_STATUS`` and ``BYPASS`` given in "MPE
+interface", section "Test access port and memory BIST". Setting ``run``
+starts a March C- on all 13 macros in parallel at core speed through their
+BIST ports. At ten operations per address over 256 addresses the run takes
+2,560 cycles (18.6 us) plus a few cycles to start and end. The 64-word macros
+take part for addresses 0 to 63 only. Each collar compares the captured read
+data with the expected word two cycles after the read and keeps a sticky fail
+bit. It keeps both memory enables low for a cycle on each side of an
+``A_BIST_EN`` change.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is standard cells plus macros over the core, as OpenROAD's
+``initialize_floorplan`` and sign-off count it, with each flop counted as the
+scan flop it becomes (``sg13g2_sdfrbpq_1``, 16.80 by 3.78 um, 63.50 um2). The
+core is sized for 53%. Our estimate is 0.65 mm2 of cells, of which 7,000 scan
+flops make 0.445 mm2. The macros take
+
+   5 x 784.48 x 64.36 + 8 x 784.48 x 118.78 = 252,446 + 745,444 = 997,890 um2,
+
+and the core needs (0.650 + 0.998) / 0.53 = 3.109 mm2. The die is W wide and
+1.3 W high, and the core is the die less 30 um on each side:
+
+   (W - 60) x (1.3 W - 60) = 3.109 mm2, which gives W = 1,600 um.
+
+On the site and row grid (0.48 and 3.78 um, with the margin rounded to
+30.24 um) this gives a core of 1,539.36 by 2,018.52 um (534 rows) and a die of
+1,599.84 by 2,079.00 um, at 53.0%. The floorplan step recomputes the outline
+from the synthesized netlist and prints both areas and the utilization. With
+about 8,600 flops (see `Scan`_) the cells would be nearer 0.75 mm2 and the
+core about 6% larger.
+
+Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
+row area and spares about 0.01 mm2. All of them fit in the same outline, which
+ends near 60% of the core and about 41% of the row area.
+
+Macro column
+~~~~~~~~~~~~
+
+The macros stand in one column in facing pairs. The upper macro of a pair is
+R0 with its pins south, the lower one MX with its pins north, and the channel
+between them holds both macros' capture and launch registers and collars. The
+non-pin edges of neighbouring pairs face each other across a gap of at least
+1 um, because the kit's macro layout has Metal2 within 0.02 um of that edge
+and Metal4 and NWell on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (from north)
+     - Channel height
+     - Channel opens
+   * - ``u_hist0`` R0, ``u_hist1`` MX
+     - 90.72 um (24 rows)
+     - east
+   * - ``u_hist2`` R0, ``u_hist3`` MX
+     - 90.72 um
+     - east
+   * - ``u_state_lo`` R0, ``u_state_hi`` MX
+     - 113.40 um (30 rows)
+     - west
+   * - ``u_env0`` R0, ``u_env1`` MX
+     - 113.40 um
+     - west
+   * - ``u_env2`` R0, alone
+     - 113.40 um
+     - west
+   * - ``u_hist4`` R0, ``u_hist5`` MX
+     - 90.72 um
+     - east
+   * - ``u_hist6`` R0, ``u_hist7`` MX
+     - 90.72 um
+     - east
+
+The macros stack to 5 x 64.36 + 8 x 118.78 = 1,272.04 um, which leaves
+746.48 um of the core's height. One row per group (26.46 um) is held back to
+align each pin edge with the rows, and the remaining 720.02 um is shared
+between the channels in the ratio 110 : 90 in whole rows, which gives the
+heights above (703.08 um in all). The last 17 um splits between the column's
+two ends. The column starts 468.0 um from the core's west edge, which divides
+the width beside it in the ratio 440 : 270 and leaves a west band of 468.0 um
+and an east band of 286.9 um.
+
+Channel routing
+~~~~~~~~~~~~~~~
+
+A channel's nets leave it horizontally through its mouth on Metal3 and Metal5.
+The technology LEF gives both a pitch of 0.42 um, which is 2.38 tracks per um
+each. We count half of Metal3, since pin access to the macros' Metal2 pins and
+the channel's cells take the rest, and 85% of Metal5 (the global router's
+adjustment of 0.15). That makes 3.21 usable tracks per um of channel height.
+The channels carry no Metal5 power straps (see `Grid`_). The platform's
+default track script lays the horizontal tracks at 0.48 um, which would cut
+this to 2.81 per um. Our flow lays them at 0.42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets through the mouth
+     - Needed height
+     - Usable tracks at its height
+     - Used
+   * - ``u_state_lo``/``u_state_hi``
+     - 292: read data 128, write data 128, addresses 10, enables 3, BIST bus
+       17, scan, reset and clock 6
+     - 91 um
+     - 364
+     - 80%
+   * - ``u_env0``/``u_env1``
+     - 294 (addresses 12)
+     - 92 um
+     - 364
+     - 81%
+   * - ``u_env2``
+     - 165
+     - 51 um
+     - 364
+     - 45%
+   * - history pair
+     - 113: per macro a 16-bit lane each way, address 8, enables 3, lane
+       select 2, and the shared 23
+     - 35 um
+     - 291
+     - 39%
+
+The state and envelope channels are sized by these tracks, with about 20%
+left. The history channels are not. They take the rest of the column's height
+and hold two macros' capture registers, lane selects, collars and write hold
+cells with pin access from both sides. If the global-route trial shows
+overflow at a state or envelope mouth, height moves there from the history
+channels. The cells of the fullest channel (state) come to about 25,000 um2,
+28% of its area, and the placer is held to at most half of a channel's area so
+that other logic stays in the bands.
+
+Pins
+~~~~
+
+West and east pins are on Metal3 (0.42 um tracks) and south pins on Metal2
+(0.48 um tracks). The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+     - Pitch
+   * - west
+     - ``dmp_valid``, ``dmp_ready``, ``dmp_data[607:0]``
+     - 610
+     - bins of lane l on the l-th quarter from the north (504.6 um each),
+       prompt, channel, tag and handshake at mid-height
+     - 3.13 to 3.50 um in the quarters, 3.0 um at mid-height (7 to 8 tracks)
+   * - east
+     - ``meas_*`` (98) north of mid-height, ``res_*`` (66) south of it
+     - 164
+     - 413 um at mid-height
+     - 2.52 um (6 tracks)
+   * - south
+     - ``ring_*`` (5), ``test_*`` (45), clocks and resets (4)
+     - 54
+     - 272 um under the west band, ending 20 um west of the column
+     - 5.04 um (10 tracks)
+
+The 610 west pins use 13% of the 4,806 Metal3 tracks along the core's
+height, and the edge is not crowded. The limit on the dump is the input
+window, which is why the intake register lies along the pins.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers, and the
+minimum delay of all ports is 0 ns. In ``func`` and ``bist`` the window left
+inside the block is the period less the outside budget and the 0.22 ns setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``dmp_valid``, ``dmp_data`` in, ``dmp_ready`` out
+     - 4.7 ns (65%)
+     - 7.272 - 4.7 - 0.22 = 2.352 ns
+   * - ``meas_valid``, ``meas_data`` in, ``meas_ready`` out
+     - 3.3 ns (45%)
+     - 3.752 ns
+   * - ``res_valid``, ``res_data`` out, ``res_ready`` in
+     - 2.9 ns (40%)
+     - 4.152 ns
+   * - ``ring_*``, ``test_tms``, ``test_tdi``, ``test_tdo``, chain 19
+     - 25 ns (50% of the ring period)
+     - 24.78 ns
+   * - ``test_se``, ``test_mode``, chains 0 to 18
+     - 3.636 ns (50% of the core period)
+     - 3.416 ns
+   * - every port in ``shift``
+     - 20 ns (50% of 40 ns)
+     - 19.78 ns
+
+The dump window holds a short wire from the pin to the intake register (about
+0.3 ns with its input buffer), the scan flop's setup (0.36 ns derated) and up
+to 0.15 ns of clock arrival earlier than the mean, which leaves about 1.5 ns.
+``dmp_ready`` comes from a flop beside its pin and spends about 0.8 ns of its
+2.352 ns. Because the minimum input delay is 0 ns, an intake register whose
+clock arrives later than the mean needs hold delay on its input. The tree
+keeps the 608 intake flops close to the mean arrival to avoid that. A
+``meas_ready`` decided from ``meas_data`` would have 7.272 - 3.3 - 3.3 - 0.22
+= 0.45 ns for its logic, which is why it comes from a flop (row R8 of "MPE
+design review").
+
+SRAM read and write
+~~~~~~~~~~~~~~~~~~~
+
+The kit's slow Liberty gives 5.15 ns from ``A_CLK`` to ``A_DOUT`` at the
+smallest load and slew, about 5.2 ns at the capture flop's load and a
+realistic clock slew, and 5.46 ns with the 5% derate. The read then leaves
+
+   7.05 - 5.46 - 0.36 (setup) - 0.10 (clock skew, estimate) - 0.05 (wire)
+   = 1.08 ns.
+
+``A_DOUT`` therefore goes into a register in the channel with no logic in
+front of it.
+
+Writes have setup to spare (the ``A_DIN`` setup is negative at slow), but
+``A_DIN`` and ``A_BM`` need 1.05 ns of hold at slow and 0.41 ns at fast, and
+``A_ADDR`` 0.85 ns. Write data, masks and addresses are therefore launched
+from registers in the channel, and hold is repaired at those roots. A
+launch flop gives about 0.26 ns of clock to output at slow. A root then needs
+about 0.9 ns more with uncertainty and skew. That is two
+``sg13g2_dlygate4sd3_1`` (about 0.51 ns each at slow, derated early). With
+about 550 roots (128 state, 192 envelope, 20 per history macro, and the
+addresses) this adds about 1,100 delay cells to the instance count. A CMC
+sample is launched once per macro and copied to all four lanes, and the bit
+mask picks the lane. A history macro thus has 20 roots for its 128 data and
+mask pins.
+
+Power
+-----
+
+Grid
+~~~~
+
+The block's grid uses Metal5 and TopMetal1. The block draws nothing on
+TopMetal2 except floating fill. Supply enters at five taps per rail on
+TopMetal1, at (25%, 20%), (75%, 20%), (50%, 50%), (25%, 80%) and (75%, 80%) of
+the die's width and height, with VSS beside VDD, under the chip's TopMetal2
+straps. The taps are the block's only supply pins, and the IR analysis feeds
+there.
+
+- TopMetal1 carries vertical VDD and VSS straps, 5 um wide and 5 um apart,
+  in pairs at a pitch that divides a quarter of the die width into whole steps
+  near 80 um (80.0 um at the estimate). A VDD strap then runs at 25%, 50% and
+  75% of the die width, where the taps go, with its VSS strap beside it.
+- Metal5 carries horizontal VDD and VSS straps, 2 um wide, a pair every 40 um
+  over the bands. Over each macro a finer Metal5 grid (15 um pitch) crosses
+  its ``VSS!`` stripes and both kinds of VDD stripe: ``VDD!``, which reaches
+  38.8 um from the pin edge, and ``VDDARRAY!``, which starts 45.5 um from it.
+- The channels carry no Metal5 straps, since those would take about 15% of
+  the channels' Metal5 tracks. Their rows, like all others, join TopMetal1
+  through via stacks where the Metal1 rails cross it.
+
+IR drop
+~~~~~~~
+
+The requirement is 2% per rail at 1.25 times the epoch-burst power. The
+workload runs back-to-back bursts with all lanes busy and a history write
+every cycle, which is the burst power. Static drop is linear in current, and
+the requirement becomes 2% / 1.25 = 1.6% at the workload's power. That is the
+specification's limit, 19.2 mV at 1.2 V. It is
+the block's share from its taps down, and the chip's drop above the taps adds
+to it.
+
+Our estimate of the workload is 70 to 90 mW. At 90 mW each rail carries
+75 mA. Each of the four outer taps feeds 20.5% of the die (15.4 mA), and its
+farthest point is 738 um away, at the west edge at mid-height, where the
+densest logic is. The straps above give 0.021 x 80 / 5 = 0.34 ohm a square
+upward and 0.103 x 40 / 2 = 2.06 ohm a square across, 0.83 ohm a square as
+their geometric mean. A disc fed at its centre then drops
+
+   15.4 mA x 0.83 / (2 pi) x (ln(738 / 2.5) - 0.5) = 10.6 mV, or 0.88%,
+
+and the rails and via stacks add well under 1 mV. This leaves the limit
+about 1.8 times the estimate, for the uneven load and for a workload above
+90 mW. Under the kit's limit of 15 mA per um a 5 um TopMetal1 strap may carry
+75 mA, the whole rail, against about 15 mA from a tap.
+
+Decap, spares and fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decap fills at least 4% of the row area. The rows cover about the core less
+the macros, 3.109 - 0.998 = 2.11 mm2, and decap takes about 0.084 mm2, some
+6,600 ``sg13g2_decap_8``. It goes in before detailed routing.
+
+A spare group is two NAND2, two NOR2, an inverter, a MUX2, an AOI and a scan
+flop (125 um2), with inputs tied and kept out of the scan chains. The count
+needed for 1% of 29,000 instances is 37 groups, but the distance rule asks for
+more. On a grid of pitch px by py the farthest point from a group is at the
+centre of a grid cell, sqrt((px/2)^2 + (py/2)^2) away. We place groups after
+global placement on this grid:
+
+- west band, 3 columns by 10 rows at 156.0 by 201.9 um, farthest point 128 um,
+- east band, 2 columns by 10 rows at 143.5 by 201.9 um, farthest point 124 um,
+- four groups along each of the seven channels, 196.1 um apart, farthest point
+  113 um in the state and envelope channels.
+
+That is 78 groups (624 cells, 2.2% of the instances, 0.01 mm2), with at least
+22 um left for legalization against the 150 um rule. The placement check
+measures the distance from every flop.
+
+Active and metal fill are drawn into the final GDS after routing. TopMetal1
+straps cover 12.5% of the die, and TopMetal1 fill makes up the kit's 25%
+minimum. On TopMetal2 the block draws floating fill outside three 30 um
+keep-out lanes at 20%, 50% and 80% of the die height, where the chip's straps
+cross. The lanes take 4.3% of the die, and the fill must cover at least 26.1%
+of the rest to meet the kit's 25% (TM2.c). Fill lines keep 5 um from any
+TopMetal2 line wider than 5 um that runs beside them for more than 50 um (the
+kit's TM2.bR). The kit's deck checks TM2.bR only on drawn TopMetal2 and only
+among its recommended rules. A check of ours measures it on the filled GDS.
+The lanes and the chip's side of this rule are in "MPE integration notes".
+
+Open points
+-----------
+
+- Outline, channel heights, band widths, spare grid and decap count follow
+  from the synthesized netlist at RTL freeze. The figures above rest on the
+  0.65 mm2 estimate.
+- The flop count against the 19 core chains (see `Scan`_) is not settled
+  until synthesis.
+- The channel heights stand until the global-route trial of this floorplan.
+- The three longest cycles of the pipeline are estimates until placement
+  timing.
+- Power and IR drop are estimates until the workload runs on the final
+  netlist with extracted parasitics.
+- Strap widths and pitches above are the starting point of the power grid
+  script, which the sign-off IR check judges.
