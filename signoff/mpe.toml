@@ -1,0 +1,32 @@
+include = "signoff/mpe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mpe/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/mpe/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mpe/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpe_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mpe_bist.sdc"]
+
+[[inserted]]
+ports = ["test_si*", "test_so*"]
+hold = { test_se = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL carries the scan ports unconnected"

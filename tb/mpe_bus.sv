@@ -1,0 +1,27 @@
+interface mpe_bus;
+  logic clk_core;
+  logic clk_ring;
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic test_mode;
+  logic test_se;
+  logic [19:0] test_si;
+  logic [19:0] test_so;
+  logic test_tms;
+  logic test_tdi;
+  logic test_tdo;
+  logic dmp_valid;
+  logic dmp_ready;
+  logic [607:0] dmp_data;
+  logic meas_valid;
+  logic meas_ready;
+  logic [95:0] meas_data;
+  logic res_valid;
+  logic res_ready;
+  logic [63:0] res_data;
+  logic ring_sdi;
+  logic ring_sdo;
+  logic ring_shift;
+  logic ring_capture;
+  logic ring_update;
+endinterface
