@@ -635,7 +635,10 @@ Outside those two states ``test_tdo`` is 0. Shift registers shift towards bit
    * - ``[14]``
      - ``run``
 
-Setting ``run`` starts a BIST run in the core. While ``run`` stays set, a
+Setting ``run`` starts a BIST run in the core. The ports close within two
+``clk_ring`` cycles of the Update-DR edge that sets ``run``, and after the
+Update-DR edge that clears it they reopen within 40 ``clk_ring`` cycles, as
+after a core reset. While ``run`` stays set, a
 core reset ends the run, and a new run starts when the reset ends. While ``run`` is set, the core's
 functional logic is held in reset, as under `Core reset alone`_. The sequencer
 runs a March C- at core speed on all 13 macros in parallel through their BIST

@@ -46,22 +46,29 @@ module mpe_cmc
 
   localparam logic [8:0] WINDOW = 9'd256;
 
-  // INPUT REGISTER AND QUEUE
+  // INPUT REGISTER AND DIFFERENCE
   logic               in_valid;
   logic [95:0]        in_data;
   logic               in_clk;
-  logic signed [40:0] in_difference;
+  logic               in_next;
+  logic               accept;
+  logic               difference_valid;
+  logic               difference_load;
+  logic               difference_next;
+  logic [40:0]        difference;
   logic               sample_fits;
-  logic [15:0]        in_sample;
+  logic [15:0]        difference_sample;
+  logic [4:0]         difference_channel;
+  logic [10:0]        difference_epoch;
+
+  // QUEUE
   logic [1:0]         queue_count;
   logic [1:0]         queue_left;
   logic [1:0]         queue_next;
+  logic               queue_move;
   logic [15:0]        queue_sample [2];
   logic [4:0]         queue_channel [2];
   logic [10:0]        queue_epoch [2];
-  logic               accept;
-  logic               move;
-  logic               in_next;
 
   // ISSUE
   logic               head_valid;
@@ -73,7 +80,9 @@ module mpe_cmc
   logic               sweep_issue;
   logic               record_issue;
   logic               meas_issue;
-  logic               record_inflight;
+  logic               record_space;
+  logic               record_issued;
+  logic [1:0]         records_in_flight;
 
   // ROUND-ROBIN CHOICE
   logic [31:0]        pending;
@@ -96,91 +105,97 @@ module mpe_cmc
   logic [3:0]         macro_lane [8];
   logic [63:0]        macro_rdata [8];
 
-  // PIPELINE
-  logic               stage1_valid;
-  logic [1:0]         stage1_kind;
-  logic [4:0]         stage1_channel;
+  // PIPELINE VALID BITS
+  logic [10:1]        stage_valid;
+
+  // ISSUE TO OLD SAMPLE
+  logic [1:0]         stage_kind [1:10];
+  logic [4:0]         stage_channel [1:10];
   logic [10:0]        stage1_epoch;
   logic [15:0]        stage1_sample;
-  logic               stage2_valid;
-  logic [1:0]         stage2_kind;
-  logic [4:0]         stage2_channel;
   logic [10:0]        stage2_epoch;
   logic [15:0]        stage2_sample;
-  logic               stage3_valid;
-  logic [1:0]         stage3_kind;
-  logic [4:0]         stage3_channel;
   logic [10:0]        stage3_epoch;
   logic [15:0]        stage3_sample;
-  logic               stage4_valid;
-  logic [1:0]         stage4_kind;
-  logic [4:0]         stage4_channel;
+  logic [63:0]        stage3_word;
   logic [10:0]        stage4_epoch;
   logic [15:0]        stage4_sample;
   logic [15:0]        stage4_old;
-  logic [63:0]        stage3_word;
-  logic               stage5_valid;
-  logic [1:0]         stage5_kind;
-  logic [4:0]         stage5_channel;
+
+  // SQUARES
+  logic signed [15:0] sample_signed;
+  logic signed [15:0] old_signed;
+  logic [30:0]        sample_square;
+  logic [30:0]        old_square;
   logic [10:0]        stage5_epoch;
+  logic [10:0]        stage5_epoch_before;
   logic [15:0]        stage5_sample;
-  logic [15:0]        stage5_old;
+  logic [16:0]        stage5_change;
   logic [30:0]        stage5_sample_square;
   logic [30:0]        stage5_old_square;
-  logic [23:0]        stage5_sum;
-  logic [39:0]        stage5_square_sum;
-  logic [8:0]         stage5_count;
-  logic [10:0]        stage5_last;
-  logic               stage6_valid;
-  logic [1:0]         stage6_kind;
-  logic [4:0]         stage6_channel;
-  logic [23:0]        stage6_sum;
-  logic [39:0]        stage6_square_sum;
+  logic               stage5_forward;
+
+  // WINDOW UPDATE
+  logic [8:0]         read_count;
+  logic [23:0]        read_sum;
+  logic [39:0]        read_square_sum;
+  logic [10:0]        read_last;
+  logic               window_empty;
+  logic               window_full;
+  logic               window_restart;
+  logic               meas_at_stage5;
+  logic [23:0]        sum_base;
+  logic [23:0]        sum_step;
+  logic [39:0]        square_base;
+  logic [39:0]        square_add;
+  logic [39:0]        square_remove;
+  logic               square_subtract;
+  logic [8:0]         count_next;
+  logic               ready_next;
+  logic [10:0]        last_next;
+  logic [23:0]        stage6_sum_base;
+  logic [23:0]        stage6_sum_step;
+  logic [39:0]        stage6_square_partial;
+  logic [39:0]        stage6_square_carry;
+  logic [8:0]         stage6_count;
   logic               stage6_ready;
   logic [10:0]        stage6_last;
-  logic               stage7_valid;
-  logic [1:0]         stage7_kind;
-  logic [4:0]         stage7_channel;
+
+  // NEW SUMS
+  logic [23:0]        stage7_sum;
+  logic [23:0]        stage7_statistics_sum;
   logic [39:0]        stage7_square_sum;
+  logic [8:0]         stage7_count;
   logic               stage7_ready;
   logic [10:0]        stage7_last;
-  logic [15:0]        stage7_mean;
-  logic [15:0]        stage7_abs_mean;
-  logic [22:0]        stage7_high;
-  logic [23:0]        stage7_cross;
-  logic [23:0]        stage7_low;
-  logic               stage8_valid;
-  logic [1:0]         stage8_kind;
-  logic [4:0]         stage8_channel;
+
+  // STATISTICS
+  logic signed [11:0] sum_high;
+  logic signed [12:0] sum_low;
+  logic [22:0]        high_product;
+  logic [23:0]        cross_product;
+  logic [23:0]        low_product;
   logic               stage8_ready;
   logic [10:0]        stage8_last;
   logic [15:0]        stage8_mean;
-  logic [15:0]        stage8_abs_mean;
-  logic [26:0]        stage8_variance;
-
-  // WINDOW UPDATE
-  logic               window_restart;
-  logic               window_full;
-  logic [23:0]        sum_next;
-  logic [39:0]        square_sum_next;
-  logic [8:0]         count_next;
-  logic [23:0]        sum_kept;
-  logic [39:0]        square_sum_kept;
-  logic [10:0]        last_kept;
-  logic               meas_at_stage5;
-
-  // STATISTICS
-  logic signed [15:0] sample_signed;
-  logic signed [15:0] old_signed;
-  logic signed [30:0] sample_square;
-  logic signed [30:0] old_square;
-  logic signed [11:0] sum_high;
-  logic signed [12:0] sum_low;
-  logic signed [22:0] high_product;
-  logic signed [23:0] cross_product;
-  logic [23:0]        low_product;
-  logic signed [48:0] spread;
+  logic [39:0]        stage8_square_sum;
+  logic [22:0]        stage8_high;
+  logic [23:0]        stage8_cross;
+  logic [23:0]        stage8_low;
+  logic               stage9_ready;
+  logic [10:0]        stage9_last;
+  logic [15:0]        stage9_mean;
+  logic [48:0]        scaled_sum;
+  logic [35:0]        stage9_scaled_sum;
+  logic [34:0]        stage9_square_part;
+  logic [35:0]        spread;
+  logic               stage10_ready;
+  logic [10:0]        stage10_last;
+  logic [15:0]        stage10_mean;
+  logic [26:0]        stage10_variance;
+  logic [15:0]        mean_folded;
   logic [2:0]         new_flags;
+  logic               record_done;
 
   // CHANNEL STATE
   logic [31:0]        channel_clk;
@@ -192,6 +207,7 @@ module mpe_cmc
   logic [10:0]        channel_epoch [32];
   logic [2:0]         channel_flags [32];
   logic [2:0]         channel_reported [32];
+  logic               record_behind;
 
   // INPUT REGISTER
   // The register loads at every edge where meas_ready is high, because the
@@ -210,14 +226,23 @@ module mpe_cmc
     in_data <= meas_data;
   end
 
-  // Sample from the input register, formed on its way into the queue
-  assign in_difference = {in_data[95], in_data[95:56]} - {in_data[55], in_data[55:16]};
-  assign sample_fits = (&in_difference[40:15]) | ~(|in_difference[40:15]);
-  assign in_sample = sample_fits ? in_difference[15:0] : {in_difference[40], {15{~in_difference[40]}}};
+  // DIFFERENCE REGISTER
+  // The 41-bit difference and its clip get a cycle of their own between the
+  // input register and the queue.
+  assign difference = {in_data[95], in_data[95:56]} - {in_data[55], in_data[55:16]};
+  assign sample_fits = (&difference[40:15]) | ~(|difference[40:15]);
+
+  always_ff @(posedge clk) begin
+    if (difference_load) begin
+      difference_sample <= sample_fits ? difference[15:0] : {difference[40], {15{~difference[40]}}};
+      difference_channel <= in_data[15:11];
+      difference_epoch <= in_data[10:0];
+    end
+  end
 
   // QUEUE
-  // Two entries wait for their macros, the head in entry 0. meas_ready falls
-  // once the queue is full with a measurement behind it in the input register.
+  // Two entries wait for their macros, the head in entry 0. The input and
+  // difference registers move up whenever the stage ahead is free or leaving.
   assign head_valid = (queue_count != 2'd0);
   assign head_channel = queue_channel[0];
   assign head_epoch = queue_epoch[0];
@@ -226,26 +251,35 @@ module mpe_cmc
   // ISSUE
   // One operation enters the pipeline per cycle. A measurement waits while its
   // macro still has the write of the previous measurement to do, and a record
-  // waits in the same way so that it reads the sums after that update.
+  // waits in the same way, so two operations of one channel are always at
+  // least two cycles apart. At most two records are in flight or waiting in
+  // cmc_record and the results slot, which is the room they have at the end.
+  assign record_space = ({1'b0, records_in_flight} + {2'b00, cmc_record_valid} + {2'b00, ~cmc_record_ready}) < 3'd2;
   assign sweep_issue = sweep_active;
-  assign record_issue = ~sweep_active & choice_valid & ~record_hold & ~record_inflight & ~cmc_record_valid & ~macro_read[choice_channel[2:0]];
+  assign record_issue = ~sweep_active & choice_valid & ~record_hold & ~record_issued & record_space & ~macro_read[choice_channel[2:0]];
   assign meas_issue = ~sweep_active & ~record_issue & head_valid & ~macro_read[head_channel[2:0]];
 
-  // Queue moves
+  // Intake moves
   assign queue_left = queue_count - {1'b0, meas_issue};
-  assign move = in_valid & (queue_left != 2'd2);
-  assign queue_next = queue_left + {1'b0, move};
-  assign in_next = accept | (in_valid & ~move);
+  assign queue_move = difference_valid & (queue_left != 2'd2);
+  assign queue_next = queue_left + {1'b0, queue_move};
+  assign difference_load = in_valid & (~difference_valid | queue_move);
+  assign difference_next = difference_load | (difference_valid & ~queue_move);
+  assign in_next = accept | (in_valid & ~difference_load);
 
+  // meas_ready stays high while one of the four intake places is free after
+  // this edge, which leaves room for the measurement it may take next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      difference_valid <= 1'b0;
       queue_count <= 2'd0;
       meas_ready <= 1'b0;
     end else begin
       in_valid <= in_next;
+      difference_valid <= difference_next;
       queue_count <= queue_next;
-      meas_ready <= core_open & ~(in_next & (queue_next == 2'd2));
+      meas_ready <= core_open & ~(in_next & difference_next & (queue_next == 2'd2));
     end
   end
 
@@ -255,15 +289,15 @@ module mpe_cmc
       queue_sample[0] <= queue_sample[1];
       queue_channel[0] <= queue_channel[1];
       queue_epoch[0] <= queue_epoch[1];
-    end else if (move && queue_left == 2'd0) begin
-      queue_sample[0] <= in_sample;
-      queue_channel[0] <= in_data[15:11];
-      queue_epoch[0] <= in_data[10:0];
+    end else if (queue_move && queue_left == 2'd0) begin
+      queue_sample[0] <= difference_sample;
+      queue_channel[0] <= difference_channel;
+      queue_epoch[0] <= difference_epoch;
     end
-    if (move && queue_left == 2'd1) begin
-      queue_sample[1] <= in_sample;
-      queue_channel[1] <= in_data[15:11];
-      queue_epoch[1] <= in_data[10:0];
+    if (queue_move && queue_left == 2'd1) begin
+      queue_sample[1] <= difference_sample;
+      queue_channel[1] <= difference_channel;
+      queue_epoch[1] <= difference_epoch;
     end
   end
 
@@ -284,9 +318,9 @@ module mpe_cmc
   end
 
   // ROUND-ROBIN CHOICE
-  // The choice is registered a cycle ahead of its issue. It cannot be stale at
-  // issue: a record clears its pending bit at the edge where cmc_record_valid
-  // rises, which blocks the next issue for at least a cycle.
+  // The choice is registered a cycle ahead of its issue. A record clears its
+  // pending bit at its issue, and the cycle after a record issue takes no
+  // record, so the choice is never stale.
   always_comb begin
     for (int c = 0; c < 32; c++) begin
       above_mask[c] = (5'(c) > last_sent);
@@ -307,22 +341,26 @@ module mpe_cmc
     end
   end
 
+  assign record_done = stage_valid[10] & (stage_kind[10] == OP_RECORD);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       choice_valid <= 1'b0;
       choice_channel <= 5'd0;
       last_sent <= 5'd31;
-      record_inflight <= 1'b0;
+      record_issued <= 1'b0;
+      records_in_flight <= 2'd0;
     end else begin
       choice_valid <= |pending;
       choice_channel <= lowest_index;
+      record_issued <= record_issue;
       if (record_issue) begin
         last_sent <= choice_channel;
       end
-      if (record_issue) begin
-        record_inflight <= 1'b1;
-      end else if (stage8_valid && stage8_kind == OP_RECORD) begin
-        record_inflight <= 1'b0;
+      if (record_issue && !record_done) begin
+        records_in_flight <= records_in_flight + 2'd1;
+      end else if (record_done && !record_issue) begin
+        records_in_flight <= records_in_flight - 2'd1;
       end
     end
   end
@@ -360,178 +398,218 @@ module mpe_cmc
   // PIPELINE VALID BITS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-      stage5_valid <= 1'b0;
-      stage6_valid <= 1'b0;
-      stage7_valid <= 1'b0;
-      stage8_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      stage1_valid <= sweep_issue | record_issue | meas_issue;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-      stage5_valid <= stage4_valid;
-      stage6_valid <= stage5_valid;
-      stage7_valid <= stage6_valid;
-      stage8_valid <= stage7_valid;
+      stage_valid <= {stage_valid[9:1], sweep_issue | record_issue | meas_issue};
     end
   end
 
   // PIPELINE DATA
   // Stage registers hold no reset: every use is qualified by the stage's valid bit.
 
-  // Stage 1: issue
+  // Operation kind and channel through every stage
   always_ff @(posedge clk) begin
     if (sweep_issue) begin
-      stage1_kind <= OP_SWEEP;
-      stage1_channel <= sweep_channel;
+      stage_kind[1] <= OP_SWEEP;
+      stage_channel[1] <= sweep_channel;
     end else if (record_issue) begin
-      stage1_kind <= OP_RECORD;
-      stage1_channel <= choice_channel;
+      stage_kind[1] <= OP_RECORD;
+      stage_channel[1] <= choice_channel;
     end else begin
-      stage1_kind <= OP_MEAS;
-      stage1_channel <= head_channel;
+      stage_kind[1] <= OP_MEAS;
+      stage_channel[1] <= head_channel;
     end
+    for (int k = 2; k <= 10; k++) begin
+      stage_kind[k] <= stage_kind[k-1];
+      stage_channel[k] <= stage_channel[k-1];
+    end
+  end
+
+  // Stage 1: issue
+  always_ff @(posedge clk) begin
     stage1_epoch <= head_epoch;
     stage1_sample <= head_sample;
   end
 
   // Stages 2 and 3: macro read, then write and read capture
   always_ff @(posedge clk) begin
-    stage2_kind <= stage1_kind;
-    stage2_channel <= stage1_channel;
     stage2_epoch <= stage1_epoch;
     stage2_sample <= stage1_sample;
-    stage3_kind <= stage2_kind;
-    stage3_channel <= stage2_channel;
     stage3_epoch <= stage2_epoch;
     stage3_sample <= stage2_sample;
   end
 
   // Stage 4: old sample from the captured word
-  assign stage3_word = macro_rdata[stage3_channel[2:0]];
+  assign stage3_word = macro_rdata[stage_channel[3][2:0]];
 
   always_ff @(posedge clk) begin
-    stage4_kind <= stage3_kind;
-    stage4_channel <= stage3_channel;
     stage4_epoch <= stage3_epoch;
     stage4_sample <= stage3_sample;
-    stage4_old <= stage3_word[16*stage3_channel[4:3] +: 16];
+    stage4_old <= stage3_word[16*stage_channel[3][4:3] +: 16];
   end
 
-  // Stage 5: squares and the channel's sums
+  // Stage 5: squares, sample change and the forwarding choice
+  // A measurement of the same channel two cycles ahead writes its sums at the
+  // edge where this operation reads them, so the read takes that
+  // measurement's new sums from stage 7 instead.
   assign sample_signed = stage4_sample;
   assign old_signed = stage4_old;
-  assign sample_square = sample_signed * sample_signed;
-  assign old_square = old_signed * old_signed;
+  assign sample_square = 31'(sample_signed * sample_signed);
+  assign old_square = 31'(old_signed * old_signed);
 
   always_ff @(posedge clk) begin
-    stage5_kind <= stage4_kind;
-    stage5_channel <= stage4_channel;
     stage5_epoch <= stage4_epoch;
+    stage5_epoch_before <= stage4_epoch - 11'd1;
     stage5_sample <= stage4_sample;
-    stage5_old <= stage4_old;
+    stage5_change <= {sample_signed[15], sample_signed} - {old_signed[15], old_signed};
     stage5_sample_square <= sample_square;
     stage5_old_square <= old_square;
-    stage5_sum <= channel_sum[stage4_channel];
-    stage5_square_sum <= channel_square_sum[stage4_channel];
-    stage5_count <= channel_count[stage4_channel];
-    stage5_last <= channel_epoch[stage4_channel];
+    stage5_forward <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[4]);
   end
 
-  // Stage 6: window update
-  assign meas_at_stage5 = stage5_valid & (stage5_kind == OP_MEAS);
-  assign window_restart = (stage5_count == 9'd0) | (stage5_epoch != stage5_last + 11'd1);
-  assign window_full = (stage5_count == WINDOW);
+  // Stage 6: channel read and window decision
+  assign read_count = stage5_forward ? stage7_count : channel_count[stage_channel[5]];
+  assign read_sum = stage5_forward ? stage7_sum : channel_sum[stage_channel[5]];
+  assign read_square_sum = stage5_forward ? stage7_square_sum : channel_square_sum[stage_channel[5]];
+  assign read_last = stage5_forward ? stage7_last : channel_epoch[stage_channel[5]];
 
+  assign meas_at_stage5 = (stage_kind[5] == OP_MEAS);
+  assign window_empty = (read_count == 9'd0);
+  assign window_full = (read_count == WINDOW);
+  assign window_restart = window_empty | (read_last != stage5_epoch_before);
+
+  // A channel with no samples reads as zero, which stands in for clearing its
+  // sums. Records and sweeps pass the sums on unchanged.
   always_comb begin
-    if (window_restart) begin
-      sum_next = {{8{stage5_sample[15]}}, stage5_sample};
-      square_sum_next = {9'd0, stage5_sample_square};
+    sum_base = read_sum;
+    sum_step = 24'd0;
+    square_base = read_square_sum;
+    square_add = 40'd0;
+    square_subtract = 1'b0;
+    count_next = read_count;
+    ready_next = window_full;
+    last_next = read_last;
+    if (meas_at_stage5 && window_restart) begin
+      sum_base = 24'd0;
+      sum_step = {{8{stage5_sample[15]}}, stage5_sample};
+      square_base = 40'd0;
+      square_add = {9'd0, stage5_sample_square};
       count_next = 9'd1;
-    end else if (window_full) begin
-      sum_next = stage5_sum + {{8{stage5_sample[15]}}, stage5_sample} - {{8{stage5_old[15]}}, stage5_old};
-      square_sum_next = stage5_square_sum + {9'd0, stage5_sample_square} - {9'd0, stage5_old_square};
-      count_next = WINDOW;
-    end else begin
-      sum_next = stage5_sum + {{8{stage5_sample[15]}}, stage5_sample};
-      square_sum_next = stage5_square_sum + {9'd0, stage5_sample_square};
-      count_next = stage5_count + 9'd1;
+      ready_next = 1'b0;
+      last_next = stage5_epoch;
+    end else if (meas_at_stage5 && window_full) begin
+      sum_step = {{7{stage5_change[16]}}, stage5_change};
+      square_add = {9'd0, stage5_sample_square};
+      square_subtract = 1'b1;
+      last_next = stage5_epoch;
+    end else if (meas_at_stage5) begin
+      sum_step = {{8{stage5_sample[15]}}, stage5_sample};
+      square_add = {9'd0, stage5_sample_square};
+      count_next = read_count + 9'd1;
+      ready_next = (read_count == WINDOW - 9'd1);
+      last_next = stage5_epoch;
+    end else if (window_empty) begin
+      sum_base = 24'd0;
+      square_base = 40'd0;
+      last_next = 11'd0;
     end
   end
 
-  // A channel with no samples reads as zero, which stands in for clearing its sums.
-  assign sum_kept = (stage5_count == 9'd0) ? 24'd0 : stage5_sum;
-  assign square_sum_kept = (stage5_count == 9'd0) ? 40'd0 : stage5_square_sum;
-  assign last_kept = (stage5_count == 9'd0) ? 11'd0 : stage5_last;
+  // Q + x*x - old*old in carry-save form, the two's complement of old*old
+  // completed by the carry-in at bit 0
+  assign square_remove = square_subtract ? ~{9'd0, stage5_old_square} : 40'd0;
 
   always_ff @(posedge clk) begin
-    stage6_kind <= stage5_kind;
-    stage6_channel <= stage5_channel;
-    if (stage5_kind == OP_MEAS) begin
-      stage6_sum <= sum_next;
-      stage6_square_sum <= square_sum_next;
-      stage6_ready <= (count_next == WINDOW);
-      stage6_last <= stage5_epoch;
-    end else begin
-      stage6_sum <= sum_kept;
-      stage6_square_sum <= square_sum_kept;
-      stage6_ready <= window_full;
-      stage6_last <= last_kept;
-    end
+    stage6_sum_base <= sum_base;
+    stage6_sum_step <= sum_step;
+    stage6_square_partial <= square_base ^ square_add ^ square_remove;
+    stage6_square_carry <= {((square_base[38:0] & square_add[38:0]) | (square_base[38:0] & square_remove[38:0]) | (square_add[38:0] & square_remove[38:0])), square_subtract};
+    stage6_count <= count_next;
+    stage6_ready <= ready_next;
+    stage6_last <= last_next;
   end
 
-  // Stage 7: mean and partial products of S*S
-  // S = high*4096 + low, with high signed and low unsigned, so
-  // S*S = high*high*2^24 + high*low*2^13 + low*low.
-  assign sum_high = stage6_sum[23:12];
-  assign sum_low = {1'b0, stage6_sum[11:0]};
-  assign high_product = sum_high * sum_high;
-  assign cross_product = sum_high * sum_low;
-  assign low_product = stage6_sum[11:0] * stage6_sum[11:0];
-
+  // Stage 7: new sums
+  // The new S is registered twice. stage7_sum fans out to the 32 channels and
+  // the forwarding path and loads for measurements only, and the copy feeds
+  // the multipliers of stage 8 alone.
   always_ff @(posedge clk) begin
-    stage7_kind <= stage6_kind;
-    stage7_channel <= stage6_channel;
-    stage7_square_sum <= stage6_square_sum;
+    if (stage_valid[6] && stage_kind[6] == OP_MEAS) begin
+      stage7_sum <= stage6_sum_base + stage6_sum_step;
+    end
+    stage7_statistics_sum <= stage6_sum_base + stage6_sum_step;
+    stage7_square_sum <= stage6_square_partial + stage6_square_carry;
+    stage7_count <= stage6_count;
     stage7_ready <= stage6_ready;
     stage7_last <= stage6_last;
-    stage7_mean <= stage6_sum[23:8];
-    stage7_abs_mean <= stage6_sum[23] ? (16'd0 - stage6_sum[23:8]) : stage6_sum[23:8];
-    stage7_high <= high_product;
-    stage7_cross <= cross_product;
-    stage7_low <= low_product;
   end
 
-  // Stage 8: variance, 256*Q - S*S scaled and clipped
-  assign spread = $signed({1'b0, stage7_square_sum, 8'd0})
-                - $signed({2'b00, stage7_high, 24'd0})
-                - ($signed({{12{stage7_cross[23]}}, stage7_cross, 13'd0}))
-                - $signed({25'd0, stage7_low});
+  // Stage 8: mean and partial products of S*S
+  // S = high*4096 + low, with high signed and low unsigned, so
+  // S*S = high*high*2^24 + high*low*2^13 + low*low.
+  assign sum_high = stage7_statistics_sum[23:12];
+  assign sum_low = {1'b0, stage7_statistics_sum[11:0]};
+  assign high_product = 23'(sum_high * sum_high);
+  assign cross_product = 24'(sum_high * sum_low);
+  assign low_product = stage7_statistics_sum[11:0] * stage7_statistics_sum[11:0];
 
   always_ff @(posedge clk) begin
-    stage8_kind <= stage7_kind;
-    stage8_channel <= stage7_channel;
     stage8_ready <= stage7_ready;
     stage8_last <= stage7_last;
-    stage8_mean <= stage7_mean;
-    stage8_abs_mean <= stage7_abs_mean;
-    stage8_variance <= (|spread[48:43]) ? {27{1'b1}} : spread[42:16];
+    stage8_mean <= stage7_statistics_sum[23:8];
+    stage8_square_sum <= stage7_square_sum;
+    stage8_high <= high_product;
+    stage8_cross <= cross_product;
+    stage8_low <= low_product;
+  end
+
+  // Stage 9: (256*Q - low*low) / 2^13 and (S*S - low*low) / 2^13
+  // The second is exact, so the bits below 2^13 of the first never reach V.
+  assign scaled_sum = {1'b0, stage8_square_sum, 8'd0} - {25'd0, stage8_low};
+
+  always_ff @(posedge clk) begin
+    stage9_ready <= stage8_ready;
+    stage9_last <= stage8_last;
+    stage9_mean <= stage8_mean;
+    stage9_scaled_sum <= scaled_sum[48:13];
+    stage9_square_part <= {1'b0, stage8_high, 11'd0} + {{11{stage8_cross[23]}}, stage8_cross};
+  end
+
+  // Stage 10: variance, (256*Q - S*S) / 2^16 clipped
+  // The spread is never negative, so only its upper end needs the clip.
+  assign spread = stage9_scaled_sum - {stage9_square_part[34], stage9_square_part};
+
+  always_ff @(posedge clk) begin
+    stage10_ready <= stage9_ready;
+    stage10_last <= stage9_last;
+    stage10_mean <= stage9_mean;
+    stage10_variance <= (|spread[35:30]) ? {27{1'b1}} : spread[29:3];
+  end
+
+  // A record of the same channel behind the operation in stage 10
+  always_comb begin
+    record_behind = 1'b0;
+    for (int k = 1; k < 10; k++) begin
+      if (stage_valid[k] && stage_kind[k] == OP_RECORD && stage_channel[k] == stage_channel[10]) begin
+        record_behind = 1'b1;
+      end
+    end
   end
 
   // Flags from the variance and mean
-  assign new_flags[0] = stage8_ready;
-  assign new_flags[1] = stage8_ready & (stage8_abs_mean > thr_mean);
-  assign new_flags[2] = stage8_ready & (stage8_variance > {3'd0, thr_var});
+  // A negative mean M has |M| = ~M + 1, so |M| > thr_mean is ~M >= thr_mean.
+  // The sign bit below the folded mean turns > into >= for negative means.
+  assign mean_folded = stage10_mean[15] ? ~stage10_mean : stage10_mean;
+  assign new_flags[0] = stage10_ready;
+  assign new_flags[1] = stage10_ready & ({mean_folded, stage10_mean[15]} > {thr_mean, 1'b0});
+  assign new_flags[2] = stage10_ready & (stage10_variance > {3'd0, thr_var});
 
   // CHANNEL STATE
-  // One clock gate per channel loads its sums, count and last epoch. Only the
-  // count has a reset: a count of zero marks the other fields as empty.
+  // One clock gate per channel loads its sums, count and last epoch from the
+  // stage 7 registers. Only the count has a reset: a count of zero marks the
+  // other fields as empty.
   for (genvar c = 0; c < 32; c++) begin : gen_channel
-    assign channel_write[c] = meas_at_stage5 & (stage5_channel == 5'(c));
+    assign channel_write[c] = stage_valid[7] & (stage_kind[7] == OP_MEAS) & (stage_channel[7] == 5'(c));
     assign channel_restart[c] = restart_valid & restart_mask[c];
 
     mpe_clock_gate u_gate (
@@ -552,14 +630,14 @@ module mpe_cmc
       end else if (channel_restart[c]) begin
         count <= 9'd0;
       end else begin
-        count <= count_next;
+        count <= stage7_count;
       end
     end
 
     always_ff @(posedge channel_clk[c]) begin
-      sum <= sum_next;
-      square_sum <= square_sum_next;
-      epoch <= stage5_epoch;
+      sum <= stage7_sum;
+      square_sum <= stage7_square_sum;
+      epoch <= stage7_last;
     end
 
     assign channel_count[c] = count;
@@ -568,6 +646,9 @@ module mpe_cmc
     assign channel_epoch[c] = epoch;
 
     // Flags, last reported flags and pending bit
+    // A record clears the pending bit when it is issued. A flag change that
+    // has a record of its channel behind it sets no pending bit, because that
+    // record reads the sums after the change.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         channel_flags[c] <= 3'd0;
@@ -576,13 +657,18 @@ module mpe_cmc
       end else if (channel_restart[c]) begin
         channel_flags[c] <= 3'd0;
         pending[c] <= pending[c] | (channel_reported[c] != 3'd0);
-      end else if (stage8_valid && stage8_channel == 5'(c)) begin
-        if (stage8_kind == OP_RECORD) begin
-          channel_reported[c] <= new_flags;
+      end else begin
+        if (record_issue && choice_channel == 5'(c)) begin
           pending[c] <= 1'b0;
-        end else begin
-          channel_flags[c] <= new_flags;
-          pending[c] <= pending[c] | (new_flags != channel_reported[c]);
+        end else if (stage_valid[10] && stage_kind[10] != OP_RECORD && stage_channel[10] == 5'(c)) begin
+          pending[c] <= pending[c] | ((new_flags != channel_reported[c]) & ~record_behind);
+        end
+        if (stage_valid[10] && stage_channel[10] == 5'(c)) begin
+          if (stage_kind[10] == OP_RECORD) begin
+            channel_reported[c] <= new_flags;
+          end else begin
+            channel_flags[c] <= new_flags;
+          end
         end
       end
     end
@@ -594,7 +680,7 @@ module mpe_cmc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmc_record_valid <= 1'b0;
-    end else if (stage8_valid && stage8_kind == OP_RECORD) begin
+    end else if (record_done) begin
       cmc_record_valid <= 1'b1;
     end else if (cmc_record_ready) begin
       cmc_record_valid <= 1'b0;
@@ -603,13 +689,12 @@ module mpe_cmc
 
   // Record data, qualified by cmc_record_valid
   always_ff @(posedge clk) begin
-    if (stage8_valid && stage8_kind == OP_RECORD) begin
-      cmc_record <= {REC_CMC, stage8_channel, new_flags, stage8_last, stage8_mean, stage8_variance};
+    if (record_done) begin
+      cmc_record <= {REC_CMC, stage_channel[10], new_flags, stage10_last, stage10_mean, stage10_variance};
     end
   end
 
-  assign cmc_busy = in_valid | head_valid | thr_sweep | sweep_active | stage1_valid | stage2_valid | stage3_valid
-                  | stage4_valid | stage5_valid | stage6_valid | stage7_valid | stage8_valid;
+  assign cmc_busy = in_valid | difference_valid | head_valid | thr_sweep | sweep_active | (|stage_valid);
 
   // HISTORY MACROS
   mpe_sram_256x64 u_hist0 (

@@ -126,6 +126,7 @@ module mpe_env
 
   // BIN VALUES
   // v(b) = sat16(D(b) >>> 8), collected as the passes leave the lanes.
+  // D >>> 8 lies in [-32768, 32768], so only the top end is clipped.
   logic        diff_live;
   logic [15:0] bin_value [12];
 
@@ -144,8 +145,6 @@ module mpe_env
       if (diff_live && (diff_bin[4*L +: 4] == 4'(b))) begin
         if (scaled > 17'sd32767) begin
           bin_value[b] <= 16'h7fff;
-        end else if (scaled < -17'sd32768) begin
-          bin_value[b] <= 16'h8000;
         end else begin
           bin_value[b] <= scaled[15:0];
         end

@@ -232,13 +232,12 @@ module mpe_loop
   end
 
   // STATE SELECT
-  // The window that the select sees in the cycle after A+4 is known a cycle
-  // earlier, since it moves on at A+4 only when an older dump forms its
-  // result there. The channel compare is made against it and registered, so
-  // the select starts from flops.
+  // The channel compare for the select in the cycle after A+4 is made a
+  // cycle earlier and registered, so the select starts from flops. With a
+  // two-cycle slot an older dump forms its result at A+4, so the compare
+  // then sees the window as it will be after that edge.
   localparam int MATCH_CONTEXT = 2 / PASSES;    // context of the dump in the cycle after A+3
 
-  logic               result_next;     // an older dump forms its result at the next edge
   logic [FORWARD-1:0] next_valid;
   logic [4:0]         next_channel [FORWARD];
   logic [FORWARD-1:0] next_match;
@@ -251,21 +250,34 @@ module mpe_loop
   logic [63:0]        rate_q;
   logic [63:0]        phase_rate_q;    // N + R
 
-  assign result_next = stage_valid[5];
+  if (2 % PASSES == 0) begin : gen_window_moves
+    logic result_next;
 
-  always_comb begin
-    if (result_next) begin
-      next_valid = FORWARD'({window_valid, 1'b1});
-      next_channel[0] = context_channel[UPDATE_CONTEXT];
-      for (int k = 1; k < FORWARD; k++) begin
-        next_channel[k] = window_channel[k-1];
-      end
-    end else begin
-      next_valid = window_valid;
-      for (int k = 0; k < FORWARD; k++) begin
-        next_channel[k] = window_channel[k];
+    assign result_next = stage_valid[5];
+
+    always_comb begin
+      if (result_next) begin
+        next_valid = FORWARD'({window_valid, 1'b1});
+        next_channel[0] = context_channel[UPDATE_CONTEXT];
+        for (int k = 1; k < FORWARD; k++) begin
+          next_channel[k] = window_channel[k-1];
+        end
+      end else begin
+        next_valid = window_valid;
+        for (int k = 0; k < FORWARD; k++) begin
+          next_channel[k] = window_channel[k];
+        end
       end
     end
+  end else begin : gen_window_holds
+    assign next_valid = window_valid;
+
+    for (genvar k = 0; k < FORWARD; k++) begin : gen_channel
+      assign next_channel[k] = window_channel[k];
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < FORWARD; k++) begin
       next_match[k] = next_valid[k] && (next_channel[k] == context_channel[MATCH_CONTEXT]);
     end
