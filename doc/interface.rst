@@ -560,7 +560,9 @@ there. While the core is in reset or runs BIST, its request for a reload
 keeps ``busy`` high, so updates are ignored until the core has taken the
 reload. After each completed transfer the
 command fields (``restart``, ``env_request``, ``env_channel``) of the update
-register are cleared, so that a later reload repeats no command.
+register are cleared, so that a later reload repeats no command. A transfer
+is complete when ``busy`` falls, so the command fields read as written in
+every capture that shows ``busy`` high, and as zero once ``busy`` reads low.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,9 @@ package mpe_bench_pkg;
   localparam int BIST_CYCLES = 3000;
   localparam int RING_BITS = 126;
   localparam int MAX_ERRORS = 25;
-  localparam int CMC_WAIT = 32 * 16 + 64;
+  localparam int CMC_FORM_CYCLES = 16;
+  localparam int CMC_LEAD = 40;         // allowance from forming a CMC record to its transfer
+  localparam int CMC_WAIT = 32 * CMC_FORM_CYCLES + 64;
   localparam int BURST_GOAL = 32 * PASSES;
   localparam real FOREVER_NS = 1.0e15;
 
@@ -79,6 +81,10 @@ package mpe_bench_pkg;
     int offset_hits[1:12];
     int last_cmc_channel;
     longint pending_since[CHANNELS];
+    longint pending_quiet[CHANNELS];
+    longint quiet_cycles;
+    longint quiet_since;
+    bit cmc_gap_reported;
 
     function string now_text();
       return $sformatf("%0.3f ns, core cycle %0d", $realtime, cycle);
@@ -222,6 +228,9 @@ package mpe_bench_pkg;
     int outstanding_after_2;
     longint ready_low_last;
     longint last_measurement_cycle;
+    int pacing_mark;
+    longint pacing_mark_cycle;
+    int pacing_mark_records;
     longint last_cmc_cycle;
     int phase_reference;
     int phase_expected;
@@ -282,11 +291,15 @@ package mpe_bench_pkg;
       state = model.cmc_record(c);
       if (pending_change[c] || state[56:54] != reported_flags[c]) begin
         cmc_states[c].push_back(state);
-        if (state[56:54] != reported_flags[c] && !pending_change[c]) begin
-          pending_change[c] = 1'b1;
-          pending_since[c] = cycle;
-        end
+        if (state[56:54] != reported_flags[c] && !pending_change[c])
+          mark_pending(c);
       end
+    endfunction
+
+    function void mark_pending(int c);
+      pending_change[c] = 1'b1;
+      pending_since[c] = cycle;
+      pending_quiet[c] = quiet_cycles;
     endfunction
 
     function void check_cmc_record(logic [63:0] got);
@@ -330,10 +343,8 @@ package mpe_bench_pkg;
       reported_flags[c] = got[56:54];
       pending_change[c] = 1'b0;
       for (int k = 1; k < cmc_states[c].size(); k++)
-        if (cmc_states[c][k][56:54] != reported_flags[c] && !pending_change[c]) begin
-          pending_change[c] = 1'b1;
-          pending_since[c] = cycle;
-        end
+        if (cmc_states[c][k][56:54] != reported_flags[c] && !pending_change[c])
+          mark_pending(c);
     endfunction
 
     function bit any_pending_change();
@@ -451,6 +462,7 @@ package mpe_bench_pkg;
       bit measurement_fire;
       bit result_fire;
       bit ports_closed;
+      bit quiet;
       logic [63:0] record;
       int c;
 
@@ -514,14 +526,36 @@ package mpe_bench_pkg;
           fail($sformatf("loop record of the dump accepted at cycle %0d not transferred by A+%0d with res_ready high",
                          expected_loop[k].accepted, LOOP_LATENCY));
 
-      // A pending change must be reported within a bound while res_ready is
-      // high. The bound allows every channel a turn at one record in 16 cycles.
+      // CMC records are owed only in quiet cycles: core running, res_ready
+      // high, no dump whose loop record is still to come and no envelope
+      // record due.
+      quiet = core_state == CORE_RUNNING && bus.res_ready && expected_loop.size() == 0 && expected_envelope.size() == 0;
+      if (!quiet)
+        quiet_since = cycle + 1;
+      else
+        quiet_cycles++;
+
+      // While a change is pending in quiet cycles, a record is formed at least
+      // once every 16 cycles. A gap between two transfers is judged when the
+      // cycles have been quiet since CMC_LEAD cycles before the earlier one,
+      // which covers its forming, and the change is old enough to be in the
+      // pending vector by then.
+      if (quiet && !cmc_gap_reported && cycle - last_cmc_cycle > CMC_FORM_CYCLES && last_cmc_cycle - quiet_since >= CMC_LEAD)
+        for (int k = 0; k < CHANNELS; k++)
+          if (pending_change[k] && pending_since[k] <= last_cmc_cycle - CMC_LEAD - FLAG_WINDOW && !cmc_gap_reported) begin
+            fail($sformatf("no CMC record for %0d quiet cycles after the one at cycle %0d, with channel %0d pending since cycle %0d",
+                           int'(cycle - last_cmc_cycle), last_cmc_cycle, k, pending_since[k]));
+            cmc_gap_reported = 1'b1;
+          end
+
+      // Round robin gives every pending channel its record within 32 records,
+      // so within 32 times 16 quiet cycles and the time to form one.
       if (core_state == CORE_RUNNING && cycle % 16 == 0)
         for (int k = 0; k < CHANNELS; k++)
-          if (pending_change[k] && pending_since[k] < cycle - CMC_WAIT && ready_low_last < pending_since[k]) begin
-            fail($sformatf("channel %0d has had a flag change pending since cycle %0d with res_ready high and no CMC record",
-                           k, pending_since[k]));
-            pending_since[k] = cycle;
+          if (pending_change[k] && quiet_cycles - pending_quiet[k] > CMC_WAIT) begin
+            fail($sformatf("channel %0d has had a flag change pending since cycle %0d for %0d quiet cycles with no CMC record",
+                           k, pending_since[k], quiet_cycles - pending_quiet[k]));
+            pending_quiet[k] = quiet_cycles;
           end
 
       // results
@@ -539,6 +573,7 @@ package mpe_bench_pkg;
               apply_transfer(transfer_word);
             cmc_records++;
             last_cmc_cycle = cycle;
+            cmc_gap_reported = 1'b0;
             check_cmc_record(bus.res_data);
           end
           RECORD_ENVELOPE: begin
@@ -606,6 +641,10 @@ package mpe_bench_pkg;
         note_cmc_state(c);
         last_measurement_cycle = cycle;
         measurements_accepted++;
+        if (measurements_accepted == pacing_mark) begin
+          pacing_mark_cycle = cycle;
+          pacing_mark_records = cmc_records;
+        end
         if (measurement_active && measurement_queue.size() > 0)
           void'(measurement_queue.pop_front());
         measurement_active = 1'b0;
@@ -922,6 +961,90 @@ package mpe_bench_pkg;
         bist_start(update_time);
       else
         bist_stop(update_time);
+    endtask
+
+    // From Exit1 through two Pause cycles and Exit2 back to Shift, with
+    // test_tdo low outside Shift.
+    task tap_pause();
+      logic tdo;
+      tap_step(1'b0, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in an Exit1 state");
+      tap_step(1'b0, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in a Pause state");
+      tap_step(1'b1, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in a Pause state");
+      tap_step(1'b0, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in an Exit2 state");
+    endtask
+
+    // As tap_scan, but Capture goes straight to Exit1 and pauses before the
+    // first bit, again after bit pause_after, and once more after the last
+    // bit before Exit2 leads to Update.
+    task tap_scan_paused(input bit instruction, input int length, input int pause_after, input logic [31:0] value,
+                         output logic [31:0] captured);
+      logic tdo;
+      captured = '0;
+      tap_step(1'b1, 1'b0, tdo);
+      if (instruction)
+        tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in a Capture state");
+      tap_pause();
+      for (int k = 0; k < length; k++) begin
+        tap_step(k == length - 1 || k == pause_after, value[k], tdo);
+        captured[k] = tdo;
+        if (k == pause_after && k != length - 1)
+          tap_pause();
+      end
+      tap_step(1'b0, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in an Exit1 state");
+      tap_step(1'b1, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in a Pause state");
+      tap_step(1'b1, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in an Exit2 state");
+      tap_step(1'b0, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail("test_tdo high in an Update state");
+    endtask
+
+    // Clears run with BIST_CTRL already selected, in the six edges from
+    // Run-Test/Idle through Update-DR and back.
+    task bist_clear_run(output real update_time);
+      logic tdo;
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      update_time = $realtime;
+      bist_stop(update_time);
+    endtask
+
+    // Sets run, clears it delay ring cycles later and returns the done bit
+    // that the run left.
+    task bist_cut_run(input int delay, output bit done);
+      logic [14:0] status;
+      real run_time;
+      real update_time;
+      bist_set_run(1'b1, run_time);
+      repeat (delay - 6)
+        ring_sync();
+      bist_clear_run(update_time);
+      wait_running("after a run cleared");
+      bist_status(status);
+      if (status[14] || status[12:0] != '0)
+        fail($sformatf("BIST_STATUS after a run cleared %0d ring cycles after it was set: %015b", delay, status));
+      done = status[13];
     endtask
 
     // RESETS
@@ -1306,9 +1429,20 @@ package mpe_bench_pkg;
       wait_dumps_sent();
     endtask
 
+    // Near dumps of two channels after a configuration update
+    task bin_pair_dumps(ring_word_t word);
+      ring_write(word, 1'b0);
+      core_sync();
+      for (int k = 0; k < 8; k++)
+        queue_dump(10 + (k / 4), tag_for(10 + (k / 4)), (k % 4 == 3) ? PASSES : 0, k % 3);
+      wait_dumps_sent();
+    endtask
+
     task test_near();
       ring_word_t word;
       bit phase_sign;
+      int first;
+      int second;
       bring_up();
       res_ready_percent = 100;
       for (int c = 0; c < CHANNELS; c++)
@@ -1347,6 +1481,29 @@ package mpe_bench_pkg;
       for (int k = 0; k < case_dumps; k++)
         dump_queue.push_back('{case_dump(k, 8, 3'd1), 0, 1'b0});
       wait_dumps_sent();
+
+      // Bins i and j in one lane, in both pass orders, and fields of 12 to 15
+      // (bin 11) beside another bin of the last lane.
+      for (int lane = 0; lane < LANES; lane++) begin
+        first = $urandom_range(0, PASSES - 1);
+        second = (first + $urandom_range(1, PASSES - 1)) % PASSES;
+        for (int order = 0; order < 2; order++) begin
+          word = random_config();
+          word.bin_i = 4'(lane * PASSES + (order == 0 ? first : second));
+          word.bin_j = 4'(lane * PASSES + (order == 0 ? second : first));
+          bin_pair_dumps(word);
+        end
+      end
+      word = random_config();
+      word.bin_i = 4'($urandom_range(12, 15));
+      word.bin_j = 4'(11 - $urandom_range(1, PASSES - 1));
+      bin_pair_dumps(word);
+      word.bin_j = word.bin_i;
+      word.bin_i = 4'(11 - $urandom_range(1, PASSES - 1));
+      bin_pair_dumps(word);
+      word.bin_i = 4'($urandom_range(12, 15));
+      word.bin_j = 4'($urandom_range(12, 15));
+      bin_pair_dumps(word);
 
       // two dumps one slot apart, then the envelope after tags 1, 2 and 4
       core_sync();
@@ -1444,15 +1601,42 @@ package mpe_bench_pkg;
     endtask
 
     // TEST: CMC STATISTICS
-    function void check_pacing(int count, int cycles, int records, string what);
-      if (cycles < 2 * count - 4 || cycles > 2 * count + 2 * records + 12)
-        fail($sformatf("%0d measurements of %s took %0d cycles with %0d CMC records, expected one every two cycles",
-                       count, what, cycles, records));
-    endfunction
+    // Thresholds at zero and then back form the flags of every full window
+    // again, so that each reports its M, V and last epoch in a CMC record.
+    task report_statistics();
+      ring_word_t word;
+      ring_word_t zero;
+      word = without_commands(ring_update_register);
+      zero = word;
+      zero.thr_mean = '0;
+      zero.thr_var = '0;
+      ring_write(zero, 1'b0);
+      ring_write(word, 1'b0);
+    endtask
+
+    // The intake takes a few measurements ahead of their macro, so the rate
+    // is judged from the ninth acceptance on.
+    task measure_paced(int channels[$], string what);
+      int intervals;
+      int cycles;
+      int records;
+      core_sync();
+      pacing_mark = measurements_accepted + 9;
+      foreach (channels[k])
+        queue_measurement(channels[k], 0);
+      wait_measurements_sent();
+      intervals = channels.size() - 9;
+      cycles = int'(last_measurement_cycle - pacing_mark_cycle);
+      records = cmc_records - pacing_mark_records;
+      if (cycles < 2 * intervals - 4 || cycles > 2 * intervals + 2 * records + 12)
+        fail($sformatf("%0d measurements of %s after the first nine took %0d cycles with %0d CMC records, expected one every two cycles",
+                       intervals, what, cycles, records));
+    endtask
 
     task test_cmc();
       ring_word_t word;
-      int start_cycle;
+      ring_word_t restart_word;
+      int channels[$];
       int count_before;
       bring_up();
       word = ring_defaults();
@@ -1486,15 +1670,14 @@ package mpe_bench_pkg;
             queue_measurement(c, 0);
           end
       wait_measurements_sent();
-      wait_core_cycles(100);
       for (int c = 0; c < CHANNELS; c++)
         if (model.channel[c].count != WINDOW)
           fail($sformatf("stimulus: channel %0d window not full", c));
+      wait_cmc_quiet();
       if (cmc_records < CHANNELS)
         fail($sformatf("only %0d CMC records after all 32 windows filled", cmc_records));
 
       // threshold change through the ring while dumps keep coming
-      wait_cmc_quiet();
       count_before = cmc_records;
       word.thr_mean = 16'd650;
       word.thr_var = 24'd20000;
@@ -1503,21 +1686,64 @@ package mpe_bench_pkg;
       if (cmc_records - count_before < 4)
         fail($sformatf("stimulus: the threshold change reported only %0d flag changes", cmc_records - count_before));
 
-      // same-macro measurements back to back
+      // same-macro measurements back to back, on every history macro
+      for (int macro = 0; macro < 8; macro++) begin
+        channels.delete();
+        for (int m = 0; m < 64; m++)
+          channels.push_back(macro + 8 * (m % 4));
+        measure_paced(channels, $sformatf("the four channels of macro %0d", macro));
+        channels.delete();
+        for (int m = 0; m < 32; m++)
+          channels.push_back(macro + 8 * (macro % 4));
+        measure_paced(channels, $sformatf("channel %0d alone", macro + 8 * (macro % 4)));
+      end
+      report_statistics();
+
+      // restart of every channel with full windows and both envelope entries valid
+      traffic_on = 1'b0;
       core_sync();
-      start_cycle = int'(cycle);
-      count_before = cmc_records;
-      for (int m = 0; m < 128; m++)
-        queue_measurement(8 * (m % 4), 0);
-      wait_measurements_sent();
-      check_pacing(128, int'(cycle) - start_cycle, cmc_records - count_before, "four channels of one macro");
+      wait_dumps_sent();
       core_sync();
-      start_cycle = int'(cycle);
-      count_before = cmc_records;
-      for (int m = 0; m < 64; m++)
-        queue_measurement(5, 0);
+      for (int c = 0; c < CHANNELS; c++)
+        queue_dump(c, 3'd2, 0, 0);
+      for (int c = 0; c < CHANNELS; c++)
+        queue_dump(c, 3'd3, 0, 0);
+      wait_dumps_sent();
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.channel[c].count != WINDOW || model.flags(c) == 3'b000)
+          fail($sformatf("stimulus: channel %0d has no full window before the restart", c));
+      restart_word = without_commands(ring_update_register);
+      restart_word.restart = '1;
+      ring_write(restart_word, 1'b1);
+
+      // Restarts of channel 0 and then channel 1 must leave the cleared
+      // entries of every other channel as they are.
+      restart_word.restart = 32'h0000_0001;
+      ring_write(restart_word, 1'b1);
+      restart_word.restart = 32'h0000_0002;
+      ring_write(restart_word, 1'b1);
+
+      // A dump with the tag of the cleared current entry must start from zero.
+      core_sync();
+      for (int c = 0; c < CHANNELS; c++) begin
+        queue_dump(c, 3'd3, 0, 0);
+        last_tag[c] = 3'd3;
+      end
+      wait_dumps_sent();
+      for (int c = 0; c < CHANNELS; c++)
+        request_envelope(c);
+
+      // windows fill again from the restart
+      core_sync();
+      for (int round = 0; round < WINDOW + 4; round++)
+        for (int c = 0; c < CHANNELS; c++)
+          queue_measurement(c, 0);
       wait_measurements_sent();
-      check_pacing(64, int'(cycle) - start_cycle, cmc_records - count_before, "one channel");
+      wait_core_cycles(100);
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.channel[c].count != WINDOW)
+          fail($sformatf("stimulus: channel %0d window not full again after the restart", c));
+      traffic_on = 1'b1;
 
       // window restarts: a skipped epoch, a repeated epoch
       core_sync();
@@ -1531,6 +1757,15 @@ package mpe_bench_pkg;
       drain("cmc");
     endtask
 
+    // A restart of one channel and an envelope channel with no request
+    function ring_word_t command_word();
+      ring_word_t word;
+      word = without_commands(ring_update_register);
+      word.restart = 32'(1) << $urandom_range(0, 31);
+      word.env_channel = 5'($urandom_range(1, 31));
+      return word;
+    endfunction
+
     // TEST: RING
     task test_ring();
       logic [125:0] status;
@@ -1540,6 +1775,9 @@ package mpe_bench_pkg;
       logic sdo;
       int iterations;
       bit covered;
+      ring_word_t next_word;
+      int busy_captures;
+      int idle_captures;
       bring_up();
 
       // readback of the defaults, then precedence of the commands
@@ -1615,6 +1853,45 @@ package mpe_bench_pkg;
       meas_pause = 1'b0;
       ring_wait_idle("update while busy");
       drain("ring updates");
+
+      // A capture in any ring cycle of a transfer shows the word as written
+      // while busy is high, and without its commands once busy is low. The
+      // restart and env_channel fields carry the commands, with no envelope
+      // request, so nothing is queued.
+      busy_captures = 0;
+      idle_captures = 0;
+      next_word = command_word();
+      ring_capture_idle({2'b00, next_word});
+      for (int delay = 0; delay < 12; delay++) begin
+        word = next_word;
+        next_word = command_word();
+        meas_pause = 1'b1;
+        wait_cmc_quiet();
+        ring_sync();
+        ring_step(1'b0, 1'b0, 1'b0, 1'b1, sdo);
+        ring_update_register = word;
+        transfer_begin(word);
+        repeat (delay)
+          ring_sync();
+        ring_capture_shift({2'b00, next_word}, read);
+        if (read[124]) begin
+          busy_captures++;
+          if (read[123:0] != word)
+            fail($sformatf("capture %0d ring cycles after an update, busy high: update register %031h, expected %031h as written",
+                           delay + 1, read[123:0], word));
+        end else begin
+          idle_captures++;
+          if (read[123:0] != without_commands(word))
+            fail($sformatf("capture %0d ring cycles after an update, busy low: update register %031h, expected %031h with the commands cleared",
+                           delay + 1, read[123:0], without_commands(word)));
+        end
+        wait_transfer_applied();
+        meas_pause = 1'b0;
+        ring_update_register = without_commands(word);
+      end
+      if (busy_captures == 0 || idle_captures == 0)
+        fail($sformatf("stimulus: captures after an update showed busy high %0d times and low %0d times",
+                       busy_captures, idle_captures));
 
       // channel restart: windows, loop state and envelope of channel 5 cleared
       word = without_commands(ring_update_register);
@@ -1841,6 +2118,12 @@ package mpe_bench_pkg;
       logic [125:0] ring_status;
       logic sdo;
       int polls;
+      real not_done_time;
+      int cut_low;
+      int cut_high;
+      int cut_middle;
+      bit low_tried;
+      bit done;
       bring_up();
       word = random_config();
       word.thr_mean = 16'd100;
@@ -1859,6 +2142,19 @@ package mpe_bench_pkg;
       bist_status(status);
       if (status != '0)
         fail($sformatf("BIST_STATUS before any run: %015b", status));
+
+      // Pause states: BIST_STATUS reads zero whatever test_tdi carries, and
+      // BYPASS passes the pattern one bit late.
+      tap_scan_paused(1'b1, 4, 1, 32'h0000_0009, captured);
+      if (captured[3:0] != 4'b0001)
+        fail($sformatf("Capture-IR with pauses gave %04b, expected 0001", captured[3:0]));
+      tap_scan_paused(1'b0, 15, 6, 32'h0000_6d2b, captured);
+      if (captured[14:0] != '0)
+        fail($sformatf("BIST_STATUS with pauses before any run: %015b", captured[14:0]));
+      tap_scan_paused(1'b1, 4, 2, 32'h0000_0006, captured);
+      tap_scan_paused(1'b0, 16, 9, 32'h0000_b5e3, captured);
+      if (captured[15:0] != {16'hb5e3 << 1})
+        fail($sformatf("BYPASS with pauses shifted out %04h, expected %04h", captured[15:0], 16'hb5e3 << 1));
 
       // a run started in mid-traffic: windows 200 epochs into the fill
       for (int c = 0; c < CHANNELS; c++)
@@ -1889,12 +2185,14 @@ package mpe_bench_pkg;
       ring_shift_word({2'b00, ignored}, ring_status);
       ring_step(1'b0, 1'b0, 1'b0, 1'b1, sdo);
       polls = 0;
+      not_done_time = run_time;
       tap_instruction(4'b1001);
       forever begin
         tap_scan(1'b0, 15, '0, captured, update_time);
         status = captured[14:0];
         if (status[13])
           break;
+        not_done_time = update_time;
         if (update_time - run_time > (BIST_CYCLES + 8) * core_period + 30 * RING_PERIOD)
           fail($sformatf("BIST not done %0.0f ns after run was set", update_time - run_time));
         polls++;
@@ -1903,6 +2201,12 @@ package mpe_bench_pkg;
           break;
         end
       end
+      // The capture of a 15-bit scan comes 17 ring cycles before its update,
+      // and done crosses through two more.
+      cut_low = int'((not_done_time - run_time) / RING_PERIOD) - 20;
+      cut_high = int'((update_time - run_time) / RING_PERIOD) - 16;
+      if (cut_low < 7)
+        cut_low = 7;
       if (status[12:0] != '0)
         fail($sformatf("BIST fail bits %013b", status[12:0]));
       if (!status[14])
@@ -1919,6 +2223,9 @@ package mpe_bench_pkg;
       bist_status(status);
       if (status != 15'b010_0000_0000_0000)
         fail($sformatf("BIST_STATUS after a finished run: %015b", status));
+      tap_scan_paused(1'b0, 15, 12, 32'h0000_2c5a, captured);
+      if (captured[14:0] != 15'b010_0000_0000_0000)
+        fail($sformatf("BIST_STATUS with pauses after a finished run: %015b", captured[14:0]));
 
       // a core reset clears done
       core_reset_pulse(RESET_RING_CYCLES);
@@ -1936,6 +2243,29 @@ package mpe_bench_pkg;
       bist_status(status);
       if (status[12:0] != '0 || status[14])
         fail($sformatf("BIST_STATUS after an ended run: %015b", status));
+
+      // a run cleared six ring cycles after it was set
+      wait_core_cycles(300);
+      bist_cut_run(6, done);
+      if (done)
+        fail("BIST done after a run cleared six ring cycles after it was set");
+
+      // Runs cleared near their end, halving the interval between the polls
+      // of the first run that saw done low and high, until two clears one ring
+      // cycle apart fall on either side of the end.
+      low_tried = 1'b0;
+      while (cut_high - cut_low > 1) begin
+        cut_middle = (cut_low + cut_high) / 2;
+        bist_cut_run(cut_middle, done);
+        if (done) begin
+          cut_high = cut_middle;
+        end else begin
+          cut_low = cut_middle;
+          low_tried = 1'b1;
+        end
+      end
+      if (!low_tried)
+        bist_cut_run(cut_low, done);
 
       // a core reset while run stays set restarts the run
       wait_core_cycles(300);
@@ -2020,7 +2350,13 @@ package mpe_bench_pkg;
       bist_deadline = FOREVER_NS;
       ready_low_last = 0;
       last_measurement_cycle = -1000;
+      pacing_mark = -1;
+      pacing_mark_cycle = 0;
+      pacing_mark_records = 0;
       last_cmc_cycle = -1000;
+      quiet_cycles = 0;
+      quiet_since = 0;
+      cmc_gap_reported = 1'b0;
       dump_active = 1'b0;
       dump_wait = 0;
       dump_pause = 1'b0;
@@ -2061,6 +2397,7 @@ package mpe_bench_pkg;
         reported_flags[c] = '0;
         pending_change[c] = 1'b0;
         pending_since[c] = 0;
+        pending_quiet[c] = 0;
       end
       case (test_name)
         "workload": watchdog_ns = 200.0e3;
