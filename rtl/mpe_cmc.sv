@@ -134,6 +134,11 @@ module mpe_cmc
   logic [30:0]        stage5_sample_square;
   logic [30:0]        stage5_old_square;
   logic               stage5_forward;
+  logic [31:0]        stage5_select;        // stage 5 channel, one-hot
+  logic [8:0]         selected_count;
+  logic [23:0]        selected_sum;
+  logic [39:0]        selected_square_sum;
+  logic [10:0]        selected_last;
 
   // WINDOW UPDATE
   logic [8:0]         read_count;
@@ -465,13 +470,30 @@ module mpe_cmc
     stage5_sample_square <= sample_square;
     stage5_old_square <= old_square;
     stage5_forward <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[4]);
+    stage5_select <= 32'd1 << stage_channel[4];
   end
 
   // Stage 6: channel read and window decision
-  assign read_count = stage5_forward ? stage7_count : channel_count[stage_channel[5]];
-  assign read_sum = stage5_forward ? stage7_sum : channel_sum[stage_channel[5]];
-  assign read_square_sum = stage5_forward ? stage7_square_sum : channel_square_sum[stage_channel[5]];
-  assign read_last = stage5_forward ? stage7_last : channel_epoch[stage_channel[5]];
+  // The channel registers are read through an AND-OR of a one-hot select
+  // decoded a stage ahead. A binary select fanned out to every bit of the 32:1
+  // read and took half the cycle in buffers after placement.
+  always_comb begin
+    selected_count = '0;
+    selected_sum = '0;
+    selected_square_sum = '0;
+    selected_last = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      selected_count = selected_count | ({9{stage5_select[c]}} & channel_count[c]);
+      selected_sum = selected_sum | ({24{stage5_select[c]}} & channel_sum[c]);
+      selected_square_sum = selected_square_sum | ({40{stage5_select[c]}} & channel_square_sum[c]);
+      selected_last = selected_last | ({11{stage5_select[c]}} & channel_epoch[c]);
+    end
+  end
+
+  assign read_count = stage5_forward ? stage7_count : selected_count;
+  assign read_sum = stage5_forward ? stage7_sum : selected_sum;
+  assign read_square_sum = stage5_forward ? stage7_square_sum : selected_square_sum;
+  assign read_last = stage5_forward ? stage7_last : selected_last;
 
   assign meas_at_stage5 = (stage_kind[5] == OP_MEAS);
   assign window_empty = (read_count == 9'd0);
