@@ -43,7 +43,7 @@
   "model": "tb/mpe_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mpe_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mpe_flow.sdc"]},
   "goal": {"figure": "bench_burst_cycles", "claimed": 96},
   "lineage": {"kind": "own", "documents": []}
 }

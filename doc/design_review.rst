@@ -98,7 +98,7 @@ from a second review of the fixed plan.
      - high
      - Request and acknowledge handshake, and after either reset the core
        reloads the ring's configuration once before its ports open.
-     - testbench runs test=reset_core, test=reset_ring
+     - testbench runs test=core_reset, test=ring_reset
    * - R11
      - BIST under traffic leaves the CMC sums at twice the true value (mean
        2,000 for a steady 1,000) and lets ``A_MEN`` overlap an ``A_BIST_EN``
@@ -150,8 +150,8 @@ from a second review of the fixed plan.
      - Nothing stops dump intake while results are stalled, so loop records
        can be lost.
      - high
-     - ``dmp_ready`` only while fewer than four loop records are outstanding,
-       counting the one offered, at ``LANES`` = 4. The exact count for each
+     - ``dmp_ready`` only while fewer than four loop records were outstanding
+       just before the phase-0 cycle, at ``LANES`` = 4. The count for each
        ``LANES`` is in "MPE interface", section "Slots".
      - testbench run test=backpressure
    * - S4
@@ -169,4 +169,90 @@ from a second review of the fixed plan.
      - The held data has no asynchronous reset. Defaults are loaded
        synchronously after the ring reset while the request is low, then sent
        by the normal transfer.
-     - testbench run test=reset_ring
+     - testbench run test=ring_reset
+
+Review of the interface specification
+-------------------------------------
+
+"MPE interface" was then read by a reviewer who had no part in writing it,
+against the requirements and the plan, with concrete timelines. Each fault
+below was fixed in the specification before the testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - At ``LANES`` = 6 the credit "fewer than four, counting the new dump"
+       accepts three dumps in ten cycles, so a burst takes 104 cycles.
+     - high
+     - Credit of 4 at ``LANES`` = 4 and 5 at ``LANES`` = 6, counted just
+       before the phase-0 cycle.
+     - testbench run test=workload (burst_cycles)
+   * - V2
+     - At ``LANES`` = 4 the credit reached 96 cycles only with ``res_ready``
+       in the ``dmp_ready`` path across the die.
+     - low
+     - The count is taken from registers only.
+     - placement timing
+   * - V3
+     - The moment of the envelope entry choice was not given, so a second
+       dump of one epoch could start from zero and lose the first.
+     - medium
+     - Entry choice, tag and valid bit decided at acceptance, in order.
+     - testbench run test=near
+   * - V4
+     - A second ring update could reach the core while an envelope request
+       was still being applied.
+     - medium
+     - The core acknowledges only after the whole apply, so ``busy`` covers
+       it.
+     - testbench run test=ring
+   * - V5
+     - A core reset or BIST start during a transfer repeated or dropped its
+       commands, depending on timing.
+     - medium
+     - A reload after a core reset or BIST applies configuration fields only.
+     - testbench run test=core_reset
+   * - V6
+     - A ring reset during a capture: the outcome of the cut transfer was not
+       given.
+     - medium
+     - The update register has no reset; a cut transfer applies completely or
+       not at all, and the defaults follow.
+     - testbench run test=ring_reset
+   * - V7
+     - The first ring access after a ring reset had no defined outcome.
+     - medium
+     - Logic acts first at the third edge; the defaults load there and
+       commands count from the next edge.
+     - testbench run test=ring_reset
+   * - V8
+     - A core reset during BIST left ``done`` low for ever.
+     - medium
+     - With ``run`` still set, BIST starts again when the reset ends.
+     - testbench run test=bist
+   * - V9
+     - The envelope text contradicted its pseudo-code, and the 3-bit tag
+       aliases after a gap of exactly 8 epochs.
+     - low
+     - Text matched to the code; the alias is stated and the processor
+       restarts a channel after a gap of 7 or more epochs.
+     - testbench run test=near
+   * - V10
+     - The rule on ``A_BIST_EN`` changes cannot hold when a reset ends a run
+       at once.
+     - low
+     - The rule is stated with that exception.
+     - testbench run test=bist
+   * - V11
+     - The round-robin start after a reset was undefined.
+     - low
+     - The search starts at channel 0.
+     - testbench run test=cmc
+

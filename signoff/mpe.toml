@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/mpe/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/mpe/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpe/base/6_final.gds"
+synth = "build/flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v"
+odb = "build/flow/final/results/ihp-sg13g2/mpe/base/6_final.odb"
+gds = "build/flow/final/results/ihp-sg13g2/mpe/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -1,0 +1,13 @@
+set core_period 7.272
+set ring_period 50.0
+source constraints/mpe_clocks.sdc
+
+# FLOW
+# test_se stays free, unlike in the sign-off modes, so that placement and repair also see the shift paths.
+# test_mode only switches the reset synchronizers to bypass, and the functional resets time the same trees. As a free input with a half-period budget it made the reset trees the flow's worst paths.
+set_case_analysis 0 [get_ports test_mode]
+
+set dump_budget 4.7
+set measure_budget 3.3
+set result_budget 2.9
+source constraints/mpe_ports.sdc

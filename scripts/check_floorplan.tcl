@@ -1,0 +1,371 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set misses 0
+
+proc miss {message} {
+    upvar #0 misses misses
+    incr misses
+    puts "MISS: $message"
+}
+
+proc note {message} {
+    puts "ok: $message"
+}
+
+proc um {value} {
+    upvar #0 dbu dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# UTILIZATION
+# Counted as the floorplan sized it: cells and macros over the core, buffers
+# aside, because the floorplan step removes the synthesis buffers and
+# placement adds its own.
+set cell_area 0.0
+set buffer_area 0.0
+set macro_area 0.0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^sg13g2_(fill|decap|antenna)} $name]} {
+        continue
+    } elseif {[[lindex [get_lib_cells */$name] 0] is_buffer]} {
+        set buffer_area [expr {$buffer_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_df* $name]} {
+            lappend plain_flops [$inst getName]
+        }
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
+set report [format "utilization %.2f%% (cells %.0f, macros %.0f, core %.0f um2), %.2f%% with %.0f um2 of buffers" \
+    $utilization $cell_area $macro_area $core_area $placed_utilization $buffer_area]
+if {abs($utilization - 53.0) > 1.0} {
+    miss "$report, target 53 +- 1"
+} else {
+    note $report
+}
+
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set margins [list [expr {[um [$core xMin]] - [um [$die xMin]]}] [expr {[um [$die xMax]] - [um [$core xMax]]}] \
+    [expr {[um [$core yMin]] - [um [$die yMin]]}] [expr {[um [$die yMax]] - [um [$core yMax]]}]]
+if {abs($die_height / $die_width - 1.3) > 0.005} {
+    miss [format "die %.2f x %.2f um, west edge %.4f times the north edge, target 1.3" $die_width $die_height [expr {$die_height / $die_width}]]
+} else {
+    note [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_height / $die_width}]]
+}
+set margin_misses 0
+foreach margin $margins {
+    if {abs($margin - 30.0) > 0.5} {
+        miss "core margin $margin um, target 30"
+        incr margin_misses
+    }
+}
+if {!$margin_misses} {
+    note "core margins [lmap margin $margins { format %.2f $margin }] um"
+}
+
+# MACRO COLUMN
+# From north, each group is an R0 macro with its pins south and, below the
+# channel, an MX macro with its pins north.
+set column {
+    {u_hist0 u_hist1}
+    {u_hist2 u_hist3}
+    {u_state_lo u_state_hi}
+    {u_env0 u_env1}
+    {u_env2}
+    {u_hist4 u_hist5}
+    {u_hist6 u_hist7}
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 13} {
+    miss "[llength $macros] macros, 13 expected"
+}
+
+set expected_order {}
+foreach group $column {
+    foreach name $group orientation {R0 MX} {
+        if {$name eq ""} continue
+        set master [expr {[string match u_hist* $name] ? "RM_IHPSG13_1P_256x64_c2_bm_bist" : "RM_IHPSG13_1P_64x64_c2_bm_bist"}]
+        set found {}
+        foreach inst $macros {
+            if {[string match "*.$name.u_sram" [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            miss "[llength $found] macros of $master match *.$name.u_sram"
+            continue
+        }
+        set inst [lindex $found 0]
+        dict set macro_of $name $inst
+        lappend expected_order $name
+        if {[$inst getOrient] ne $orientation} {
+            miss "$name is [$inst getOrient], expected $orientation"
+        }
+        if {![$inst isFixed]} {
+            miss "$name is not fixed"
+        }
+    }
+}
+
+set by_height [lsort -integer -decreasing -index 1 [lmap name $expected_order {
+    list $name [[[dict get $macro_of $name] getBBox] yMax]
+}]]
+set actual_order [lmap entry $by_height { lindex $entry 0 }]
+if {$actual_order ne $expected_order} {
+    miss "column order from north is $actual_order"
+} else {
+    note "column order and orientations as planned"
+}
+
+set column_x [lsort -unique [lmap name $expected_order { [[dict get $macro_of $name] getBBox] xMin }]]
+if {[llength $column_x] != 1} {
+    miss "macros do not share one column: x = [lmap x $column_x { um $x }]"
+}
+set column_left [lindex $column_x 0]
+set column_right [expr {$column_left + [[[dict get $macro_of u_hist0] getMaster] getWidth]}]
+set west_band [expr {[um $column_left] - [um [$core xMin]]}]
+set east_band [expr {[um [$core xMax]] - [um $column_right]}]
+note [format "west band %.1f um, east band %.1f um" $west_band $east_band]
+if {$west_band <= $east_band} {
+    miss "the west band is not the wider one"
+}
+
+# CHANNEL KEEP-OUTS
+# Each group's pin channel lies between its pin edges (for env2, down to the
+# next macro) and must carry a partial placement blockage, and the placed
+# cells in it must keep to that density.
+set channels {}
+for {set index 0} {$index < [llength $column]} {incr index} {
+    set group [lindex $column $index]
+    set top [[[dict get $macro_of [lindex $group 0]] getBBox] yMin]
+    if {[llength $group] == 2} {
+        set bottom [[[dict get $macro_of [lindex $group 1]] getBBox] yMax]
+    } else {
+        set bottom [[[dict get $macro_of [lindex [lindex $column [expr {$index + 1}]] 0]] getBBox] yMax]
+    }
+    lappend channels [list [lindex $group 0] $bottom $top]
+}
+
+foreach channel $channels {
+    lassign $channel name bottom top
+    set height [expr {[um $top] - [um $bottom]}]
+    set limit {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set overlap [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+        if {[$box xMin] <= $column_left && [$box xMax] >= $column_right && $overlap >= 0.95 * ($top - $bottom)} {
+            set limit [$blockage getMaxDensity]
+        }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > $column_left && $x < $column_right && $y > $bottom && $y < $top} {
+            set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+        }
+    }
+    set density [expr {100.0 * $used / ([um [expr {$column_right - $column_left}]] * $height)}]
+    set report [format "channel below %s: %.1f um, cells %.1f%%" $name $height $density]
+    if {$height < 80.0} {
+        miss "$report, narrower than 80 um"
+    } elseif {$limit eq {} || $limit >= 100.0} {
+        miss "$report, no partial placement blockage over it"
+    } elseif {$density > $limit + 5.0} {
+        miss "$report, over the blockage's $limit%"
+    } else {
+        note "$report, blockage at $limit%"
+    }
+}
+
+# PIN SIDES
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set quarter [expr {($core_top - $core_bottom) / 4}]
+set middle [expr {($core_bottom + $core_top) / 2}]
+set side_misses 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+    } else {
+        set side inside
+    }
+    if {[string match dmp_* $name]} {
+        set expected west
+    } elseif {[string match meas_* $name] || [string match res_* $name]} {
+        set expected east
+    } else {
+        set expected south
+    }
+    if {$side ne $expected} {
+        miss "$name on the $side side, expected $expected"
+        incr side_misses
+        continue
+    }
+    if {[regexp {^dmp_data\[([0-9]+)\]$} $name -> bit] && $bit < 576} {
+        set lane [expr {$bit / 144}]
+        set lane_top [expr {$core_top - $lane * $quarter}]
+        if {$y > $lane_top || $y < $lane_top - $quarter} {
+            miss [format "%s (lane %d) at y = %.1f, outside its quarter %.1f to %.1f" $name $lane $y [expr {$lane_top - $quarter}] $lane_top]
+            incr side_misses
+        }
+    }
+    if {$expected eq "east" && abs($y - $middle) > $quarter} {
+        miss [format "%s at y = %.1f, not at mid-height (%.1f)" $name $y $middle]
+        incr side_misses
+    }
+}
+if {!$side_misses} {
+    note "pins on their edges, dump lanes in their quarters, east pins at mid-height"
+}
+
+# ROUTING LAYERS
+set top_signal [$tech findLayer Metal5]
+set top_supply [$tech findLayer TopMetal1]
+if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+    miss "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
+}
+set layer_misses 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            set limit [expr {[$bterm getSigType] in {POWER GROUND} ? [$top_supply getRoutingLevel] : [$top_signal getRoutingLevel]}]
+            if {$level > $limit} {
+                miss "pin [$bterm getName] on [[$box getTechLayer] getName]"
+                incr layer_misses
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+                if {[$layer getRoutingLevel] > [$top_supply getRoutingLevel]} {
+                    miss "[$net getName] has a shape on [$layer getName]"
+                    incr layer_misses
+                    break
+                }
+            }
+        }
+    } elseif {[$net getWire] ne "NULL"} {
+        foreach shape [[$net getWire] getShapes] {
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+            if {[$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                miss "[$net getName] routed on [$layer getName]"
+                incr layer_misses
+                break
+            }
+        }
+    }
+}
+if {!$layer_misses} {
+    note "signals on Metal5 and below, supply on TopMetal1 and below"
+}
+
+# SUPPLY TAPS
+set tap_misses $misses
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        miss "no $name pin"
+        continue
+    }
+    set taps [lmap bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        list [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] / $die_width}] \
+             [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] / $die_height}] [[$box getTechLayer] getName]
+    }]
+    if {[llength $taps] != 5} {
+        miss "$name has [llength $taps] taps, 5 expected"
+    }
+    foreach {fx fy} {0.25 0.2  0.75 0.2  0.5 0.5  0.25 0.8  0.75 0.8} {
+        set hit 0
+        foreach tap $taps {
+            lassign $tap tx ty layer
+            if {$layer eq "TopMetal1" && abs($tx - $fx) * $die_width < 20.0 && abs($ty - $fy) * $die_height < 1.0} {
+                set hit 1
+            }
+        }
+        if {!$hit} {
+            miss "$name has no TopMetal1 tap within 20 um of ([expr {100 * $fx}]%, [expr {100 * $fy}]%)"
+        }
+    }
+}
+
+if {$misses == $tap_misses} {
+    note "five TopMetal1 taps per rail at the planned places"
+}
+
+# SUPPLY CONNECTIONS
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    miss "[llength $floating] supply pins on no net, such as [lindex $floating 0]"
+} else {
+    note "every supply pin is on a net"
+}
+
+# SCAN
+foreach port {test_si test_so} {
+    set bits [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] "^$port\\\[\[0-9\]+\\\]$"]]
+    if {$bits != 20} {
+        miss "$port has $bits bits, 20 chains expected"
+    } else {
+        note "$port has 20 bits"
+    }
+}
+if {[llength $plain_flops]} {
+    miss "[llength $plain_flops] flops are not scan flops, such as [lindex $plain_flops 0]"
+} else {
+    note "every flop is a scan flop"
+}
+
+if {$misses} {
+    puts "FLOORPLAN CHECK FAIL: $misses misses"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
