@@ -163,10 +163,13 @@ of four in "MPE interface", section "Slots", admits a dump in every slot.
 Intake does not wait while ``res_ready`` is high, and CMC and envelope records
 use the two free port cycles of each slot.
 
-``LANES`` is 4 or 6, whichever lands nearer 29,000 instances as placed, and we
-start at 4. At 6 the slot is two cycles, four records are outstanding at that
+``LANES`` is 4 or 6, whichever lands nearer 29,000 instances as placed. At
+synthesis ``LANES`` = 4 gives 53,588 cells and ``LANES`` = 6 gives 60,775
+(buffers and ties aside, macros included), so we keep 4; both counts are
+well over the estimate (see the README and runs/). At 6 the slot is two cycles, four records are outstanding at that
 point, the interface's limit is five, and a burst takes 64 cycles with one
-free port cycle a slot. ``LANES`` = 3 gives 128 cycles and misses the goal.
+free port cycle a slot. ``LANES`` = 3 gives 128 cycles and misses the goal, and the envelope schedule
+is not built for it: the RTL supports 4 and 6 only.
 
 The measurement port takes one measurement a cycle while consecutive
 measurements go to different history macros, and one every two cycles

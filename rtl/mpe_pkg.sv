@@ -2,7 +2,7 @@
 package mpe_pkg;
 
   // SIZES
-  localparam int LANES = 4;             // 3, 4 or 6
+  localparam int LANES = 4;             // 4 or 6
   localparam int PASSES = 12 / LANES;   // slot length in cycles
   localparam int CHANNELS = 32;
 

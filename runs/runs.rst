@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off on the RTL of the commit
+named. Slack is at the slow corner (1.08 V, 125 C) with 5% derate and
+0.22 ns setup uncertainty, ideal clocks, and parasitics estimated from
+placement. Area is the placed standard-cell area without fill, decap and
+antenna cells. A dash is a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bench
+     - 8049eb2
+     - sign-off design, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 01-bench-clock-race.rst
+   * - P1
+     - before 97de868
+     - detailed placement
+     - -0.63
+     - -121.66
+     - 
+     - 
+     - 
+     - 
+     - 02-placement-cmc-read.rst
+   * - G1
+     - before 97de868 (P1's placement)
+     - global-route trial
+     - -4.47
+     - -530.8
+     - 
+     - 0
+     - 
+     - 
+     - 02-placement-cmc-read.rst
+   * - P2
+     - 3be20ab
+     - detailed placement
+     - -1.18
+     - -129.97
+     - -0.66
+     - 
+     - 
+     - 1,064,560
+     - 02-placement-cmc-read.rst
+   * - P3
+     - e427691
+     - detailed placement
+     - -0.51
+     - -29.39
+     - -0.65
+     - 
+     - 
+     - 1,046,680
+     - 02-placement-cmc-read.rst
+   * - P4
+     - e427691, ABC speed script
+     - detailed placement
+     - -1.16
+     - -63.97
+     - 
+     - 
+     - 
+     - 
+     - 03-placement-repair.rst
+   * - F1
+     - e427691
+     - sign-off lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
