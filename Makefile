@@ -5,7 +5,7 @@ CONFIG := signoff/mpe.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all check bench mutants coverage ci clean
+.PHONY: all check bench mutants coverage picture ci clean
 
 all: bench
 
@@ -23,6 +23,17 @@ coverage:
 # FLOW
 
 include flow/flow.mk
+
+# README PICTURE
+# doc/images/mpe_placed.png is made by this target from the placed database.
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+    $(PLATFORM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+picture: $(PLACE_ODB)
+	PICTURE_ODB=$(PLACE_ODB) PICTURE_DEF=$(BUILD)/placed.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def doc/images/mpe_placed.png $(PICTURE_LEFS)
 
 # CI
 # The landing check: function checks, then the flow through placement and the
