@@ -53,8 +53,9 @@ CMC and envelope records leave on the east edge. ``LANES`` in ``mpe_pkg`` is
        tag of each entry in flops.
    * - CMC statistics
      - ``mpe_cmc``
-     - Measurement intake with a holding register behind the flop-driven
-       ``meas_ready``, the 256-epoch window in ``u_hist0`` to ``u_hist7``, and
+     - Measurement intake (input register, a register for the clipped
+       code-minus-carrier sample, and a two-entry queue behind the
+       flop-driven ``meas_ready``), the 256-epoch window in ``u_hist0`` to ``u_hist7``, and
        each channel's sums, count and flags in flops.
    * - Results
      - ``mpe_results``
@@ -400,7 +401,9 @@ With the ring's 300 the block has about 8,600 flops, above our first estimate
 of 7,000 to 7,500, and the core chains are almost full. The synthesized count
 decides. Above 8,550 core flops the 450-flop limit cannot be met with 20
 chains, and since more chains change the pin list, that case goes back to
-review.
+review. The synthesized count of e427691 is 9,091 flops (4,996 of them in
+the CMC unit, whose pipeline grew for timing, and about 300 in the ring
+domain), so this limit is missed by about 230 core flops and is open.
 
 TAP and BIST
 ~~~~~~~~~~~~
