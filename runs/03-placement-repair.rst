@@ -58,6 +58,10 @@ step took 6 minutes and is not in the flow.
      - -0.63
      - -3.80
      - 61,779
+   * - P5 (trial RTL, N + R beside the window)
+     - -1.87
+     - -127.58
+     - 63,777
 
 What follows
 ------------
@@ -67,3 +71,18 @@ the RTL: the loop's state sum must leave the select cycle (for example by
 selecting the state a cycle earlier where the slot allows, or by keeping
 ``N + R`` beside each forwarded result), and the CMC window decision must
 move off the channel read.
+
+P5: N + R formed before the select
+----------------------------------
+
+A trial RTL (not committed) kept ``N + R`` beside each forwarded result,
+formed as a four-operand sum in the accumulate cycle, and registered the sum
+of the read state a cycle early, so that the select cycle held no adder. It
+added 128 flops (9,219 in all), and synthesis merged the new sum with the
+accumulate, which made that cycle the worst::
+
+    -1.872 u_loop.p12_q[0] -> u_loop.loop_record[3]
+    -1.781 u_loop.p2_q[1] -> u_loop.window_rate[0][56]
+
+P5 read -1.87 ns (TNS -127.58 ns) and the RTL change was dropped. The state
+sum needs its own cycle rather than a share of the accumulate's.

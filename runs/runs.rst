@@ -90,3 +90,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - README
+   * - P5
+     - e427691 with a trial loop change, not committed
+     - detailed placement
+     - -1.87
+     - -127.58
+     - 
+     - 
+     - 
+     - 
+     - 03-placement-repair.rst
