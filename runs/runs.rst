@@ -100,3 +100,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 03-placement-repair.rst
+   * - C1
+     - 16b1eb6, fresh clone, ``bash .ci/run``
+     - lock, design, bench, coverage, mutants, placement, early, floorplan check
+     - -0.51
+     - -29.39
+     - 
+     - 
+     - 
+     - 
+     - README
