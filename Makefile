@@ -40,7 +40,7 @@ picture: $(PLACE_ODB)
 # checks of the placed database.
 
 check:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff-check
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(JOBS) --out $(BUILD)/signoff-check
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff-early
 	$(MAKE) check-floorplan

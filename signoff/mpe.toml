@@ -25,6 +25,11 @@ sdc = ["constraints/mpe_shift.sdc"]
 name = "bist"
 sdc = ["constraints/mpe_bist.sdc"]
 
+# A stuck read-data bit on one envelope macro must fail the BIST run.
+[[fault]]
+patch = "tests/faults/env1_stuck_read_bit.patch"
+fails = "bench:run/test=bist"
+
 [[inserted]]
 ports = ["test_si*", "test_so*"]
 hold = { test_se = 0, test_mode = 0 }
