@@ -5,6 +5,7 @@
     "rtl/mpe_sync.sv",
     "rtl/mpe_reset_sync.sv",
     "rtl/mpe_clock_gate.sv",
+    "rtl/mpe_prefix_add.sv",
     "rtl/mpe_bist_collar.sv",
     "rtl/mpe_sram_64x64.sv",
     "rtl/mpe_sram_256x64.sv",

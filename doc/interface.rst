@@ -726,9 +726,9 @@ Pipeline
    * - ``A+5``
      - ``p1``, ``p2``; envelope ``v`` and start values
    * - ``A+6``
-     - accumulate (``R'``, ``N'``, ``out``) and envelope sums into the write-launch registers; loop record formed
+     - accumulate (``R'``, ``N'``) and envelope sums into the write-launch registers; loop record fields registered
    * - ``A+7``
-     - state and envelope written; loop record in the results unit
+     - state and envelope written; loop record, with ``out`` shifted from ``N'``, in the results unit
    * - ``A+8``
      - loop record transferred with ``res_ready`` high
 

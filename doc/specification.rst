@@ -95,7 +95,7 @@ the latest (goal ``bench_max_disc_latency``, at most 8). We meet this with no
 spare cycle. Each lane reduces bins ``i`` and ``j`` first, so ``e`` is
 registered at ``A+3``, and the gain products take two cycles after it. The
 accumulate then lands at ``A+6`` and the cycle from ``A+6`` to ``A+7`` carries
-only the record's crossing and the merge.
+only the output shift, the record's crossing and the merge.
 
 .. list-table::
    :header-rows: 1
@@ -118,18 +118,20 @@ only the record's crossing and the merge.
      - ``D`` of pass 1, bin select and ``e``, read data captured
      - lanes up to about 750 um from the combine, ``A_DOUT`` at 5.46 ns
    * - ``A+3`` to ``A+4``
-     - last pass, partial gain products
-     -
+     - last pass, partial gain products, loop state selected from the read
+       data or the forwarded result
+     - state channel to the west band
    * - ``A+4`` to ``A+5``
-     - ``p1`` and ``p2``, envelope ``v`` and start values with forwarding
-     -
+     - ``p1`` and ``p2``, ``N + R``, envelope ``v`` and start values with
+       forwarding
+     - 64-bit add
    * - ``A+5`` to ``A+6``
-     - forwarding select, ``R'``, ``N'`` and ``out``, envelope sums, into the
-       write-launch registers and the record register
+     - ``R'`` and ``N'`` and the envelope sums into the write-launch
+       registers, the record's fields into the record register
      - longest expected path
    * - ``A+6`` to ``A+7``
-     - macros written, record crosses the column into the ``res_data``
-       output register
+     - macros written, ``out`` shifted from ``N'``, record crosses the column
+       into the ``res_data`` output register
      - 1.1 to 1.3 mm on Metal5
    * - ``A+7`` to ``A+8``
      - record on ``res_*``
@@ -141,15 +143,34 @@ Each cycle has 7.272 - 0.22 = 7.05 ns. A scan flop's clock to output (about
 
 - The combine, which takes the pass-1 subtraction and the bin select from
   lanes up to about 750 um away at mid-height.
-- The accumulate, which chains the forwarding select, ``R' = R + p2``,
-  ``N' = N + R' + p1`` and the output shift, and drives up to 1 mm of wire to
-  the write-launch registers.
-- The crossing, with 1.1 to 1.3 mm of wire and the priority merge.
+- The accumulate, which adds ``p2`` to ``R`` and ``p1 + p2`` to the
+  registered ``N + R`` and drives up to 1 mm of wire to the write-launch
+  registers.
+- The crossing, with the output shift, 1.1 to 1.3 mm of wire and the
+  priority merge.
 
-If placement timing shows the accumulate cycle failing, the output shift moves
-into the crossing cycle, which then carries ``N'`` (64 bits) over the column
-in place of ``out`` (27 bits). No macro phase changes with it. Every path
-inside one clock is single-cycle, and the design has no multicycle path.
+The loop's state select and the sum ``N + R`` take a cycle each. At
+``LANES`` = 4 the result of the slot before is in the forwarding window from
+``A+3``, so the state is selected in the cycle after ``A+3`` and ``N + R`` is
+formed in place in the cycle after ``A+4``. At ``LANES`` = 6 that result only
+lands at ``A+4``, and the select and the sum share the cycle after it.
+
+The output shift runs in the crossing cycle. The loop record register holds
+the record's fields and its shift amount, and ``out`` is shifted from ``N'``
+in the write-launch register, which holds until the next record as the
+record register does. At placement P7 the crossing keeps 2.0 ns of slack
+with the shift in it. No macro phase changes with it. Every path inside one
+clock is single-cycle, and the design has no multicycle path.
+
+The area-oriented mapping turns every adder into a carry chain of about two
+gates a bit, whatever structure the RTL gives it, so a 64-bit sum from flops
+alone fills the cycle (placement P6). The sums of the loop (``N + R``, the
+accumulate and the gain products), of the CMC stage 7 and of the
+discriminator therefore use ``mpe_prefix_add``, a Kogge-Stone adder whose
+levels are kept as nets of their own so that the mapping cannot fold them.
+Placement P3 read -0.51 ns with the select and ``N + R`` in one cycle. P7,
+with the changes above, reads -0.01 ns at the slow corner, and its worst
+path is the CMC sample square at stage 5.
 
 Throughput
 ~~~~~~~~~~
@@ -319,10 +340,12 @@ synchronizer takes.
    * - Signal
      - Direction
      - Scheme
-   * - configuration and commands (124 bits)
+   * - configuration (86 bits) and commands (38 bits)
      - ring to core
      - held data, stable while the request or acknowledge is high, qualified
-       by the request through ``mpe_sync``
+       by the request through ``mpe_sync``; the commands are copied at
+       capture and the configuration is loaded straight into the core's
+       configuration register in the apply step
    * - request and acknowledge
      - both ways
      - one ``mpe_sync`` each
@@ -348,6 +371,14 @@ update register loads its defaults synchronously while the request is low and
 sends them by the normal transfer. The core therefore cannot capture data that
 a reset is changing (row S5 of "MPE design review").
 
+The core copies only the commands at capture (38 flops), since the restart
+mask drives clock gate enables and the envelope request is used after the
+sweep. The configuration fields are read from the held data in the apply
+step. That is safe because a ring reset that cuts the transfer loads the
+defaults at least 10 ring cycles (68 core cycles) after it asserts, while the
+apply step follows capture within about 20 core cycles: the drain waits for
+the dump and measurement pipelines only, never for the results port.
+
 Test
 ----
 
@@ -362,48 +393,71 @@ RTL with ``test_so`` driven low and the chains are stitched by location after
 global placement. No chain ends on the first stage of a synchronizer. Shift
 runs both clocks at 40 ns.
 
-The 19 core chains hold 8,550 flops. The block's storage comes to about 5,300
-core flops, and the pipelines add an estimated 3,000:
+The 19 core chains hold 8,550 flops. Above that the 450-flop limit cannot be
+met with 20 chains, and since more chains change the pin list, that case goes
+back to review. The synthesized netlist of placement P7 has 8,709 flops,
+8,404 in the core domain and 305 in the ring domain. That leaves 146 core
+places free (the 19 chains are 98.3% full) and fills chain 19 to 68%. We count
+the flops of the netlist by the net on their clock pin, ``clk_ring`` for the
+ring domain and the core clock or a clock gate's output for the core. The
+counts per unit below are approximate, because synthesis merges equal flops
+of different units into one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Flops
-     - Basis
-   * - intake register
-     - 609
-     - 608 data bits and a valid bit
-   * - SRAM read capture
-     - 832
-     - 64 bits in each of the 13 wrappers
-   * - write-launch registers
-     - about 590
-     - 128 state, 192 envelope, 31 per history macro, addresses and enables
-   * - CMC channel state
-     - 2,880
-     - ``S`` 24, ``Q`` 40, ``n`` 9, last epoch 11, flags 3 and last reported
-       flags 3, for 32 channels
-   * - envelope valid bits and tags
-     - 256
-     - 4 bits for each of 64 entries
-   * - configuration copy in the core
-     - 124
+   * - Unit
+     - e427691
+     - P7
+     - What changed
+   * - ``u_cmc``
+     - 4,996
+     - 4,837
+     - window decision a stage earlier, variance in one stage, sample and
+       low epoch bits of stages 1 and 2 read back from the launch registers,
+       one stage 7 sum register
+   * - ``u_env``
+     - 1,085
+     - 1,090
      -
-   * - pipelines, queues and BIST
-     - about 3,000
-     - lane, loop, envelope and CMC stages, record queue, collars (estimate)
-   * - core total
-     - about 8,300
-     - 97% of the 19 chains
+   * - ``u_loop``
+     - 845
+     - 826
+     - the loop record keeps its shift amount instead of ``out``
+   * - ``u_intake``
+     - 613
+     - 613
+     -
+   * - lanes
+     - 487
+     - 487
+     -
+   * - ``u_results``
+     - 450
+     - 327
+     - three loop buffer entries behind the loop's record register, envelope
+       records taken straight from the envelope unit
+   * - ``u_cfg_sync``
+     - 230
+     - 144
+     - configuration read from the held data in the apply step
+   * - ``u_bist``, ``u_disc``, reset synchronizer
+     - 80
+     - 80
+     -
+   * - core domain
+     - 8,786
+     - 8,404
+     -
+   * - ring domain
+     - 305
+     - 305
+     -
 
-With the ring's 300 the block has about 8,600 flops, above our first estimate
-of 7,000 to 7,500, and the core chains are almost full. The synthesized count
-decides. Above 8,550 core flops the 450-flop limit cannot be met with 20
-chains, and since more chains change the pin list, that case goes back to
-review. The synthesized count of e427691 is 9,091 flops (4,996 of them in
-the CMC unit, whose pipeline grew for timing, and about 300 in the ring
-domain), so this limit is missed by about 230 core flops and is open.
+The storage alone comes to about 5,300 core flops: the intake register (609),
+the SRAM read capture (832), the write-launch registers (about 590), the CMC
+channel state (2,880) and the envelope valid bits and tags (256). The rest
+are pipeline, queue and BIST flops.
 
 TAP and BIST
 ~~~~~~~~~~~~
@@ -746,8 +800,8 @@ Open points
 - Outline, channel heights, band widths, spare grid and decap count follow
   from the synthesized netlist at RTL freeze. The figures above rest on the
   0.65 mm2 estimate.
-- The flop count against the 19 core chains (see `Scan`_) is not settled
-  until synthesis.
+- The flop count against the 19 core chains (see `Scan`_) is measured at
+  synthesis and has 146 places to spare at P7.
 - The channel heights stand until the global-route trial of this floorplan.
 - The three longest cycles of the pipeline are estimates until placement
   timing.

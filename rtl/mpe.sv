@@ -95,7 +95,7 @@ module mpe
 
   // RECORDS
   logic [95:0]          flags_all;
-  logic                 loop_record_valid;
+  logic                 loop_record_load;
   logic [63:0]          loop_record;
   logic                 cmc_record_valid;
   logic [63:0]          cmc_record;
@@ -193,7 +193,7 @@ module mpe
     .error             (error),
     .restart_valid     (restart_valid),
     .restart_mask      (restart_mask),
-    .loop_record_valid (loop_record_valid),
+    .loop_record_load  (loop_record_load),
     .loop_record       (loop_record),
     .busy              (loop_busy),
     .bist_en           (bist_en),
@@ -275,7 +275,7 @@ module mpe
     .test_enable       (test_se),
     .dump_valid        (dump_valid),
     .loop_credit       (loop_credit),
-    .loop_record_valid (loop_record_valid),
+    .loop_record_load  (loop_record_load),
     .loop_record       (loop_record),
     .cmc_record_valid  (cmc_record_valid),
     .cmc_record        (cmc_record),

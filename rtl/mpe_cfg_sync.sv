@@ -47,7 +47,7 @@ module mpe_cfg_sync
   logic        req_dropped;
   logic [1:0]  drain_count;
   logic [3:0]  env_count;
-  mpe_cfg_t    cfg_staged;
+  mpe_cfg_t    cfg_held;
   logic        env_staged;
   logic        thr_changed;
   logic        finish;
@@ -90,17 +90,25 @@ module mpe_cfg_sync
     end
   end
 
-  // Copy of the update register, qualified by capture
+  // Commands copied at capture, qualified by it
+  // The configuration fields are not copied: the apply state reads them from
+  // the held data, which the ring keeps until the acknowledge. A ring reset
+  // that cuts the transfer loads its defaults at least 10 ring cycles (68 core
+  // cycles) after it asserts, and the apply state follows capture within about
+  // 20 core cycles, because the drain waits for the dump and measurement
+  // pipelines only, never for the results port. The commands are copied,
+  // because the restart mask feeds clock gate enables and the envelope
+  // request is used after the sweep.
   always_ff @(posedge clk) begin
     if (capture) begin
-      cfg_staged <= held_data[85:0];
       restart_mask <= held_data[117:86];
       env_staged <= held_data[118];
       env_channel <= held_data[123:119];
     end
   end
 
-  assign thr_changed = (cfg_staged.thr_mean != cfg.thr_mean) | (cfg_staged.thr_var != cfg.thr_var);
+  assign cfg_held = held_data[85:0];
+  assign thr_changed = (cfg_held.thr_mean != cfg.thr_mean) | (cfg_held.thr_var != cfg.thr_var);
 
   // APPLY SEQUENCE
   // A reload after a core reset or BIST applies the configuration fields only.
@@ -141,7 +149,7 @@ module mpe_cfg_sync
           end
         end
         STATE_APPLY: begin
-          cfg <= cfg_staged;
+          cfg <= cfg_held;
           restart_valid <= ~reload & (restart_mask != 32'd0);
           thr_sweep <= thr_changed;
           state <= STATE_SWEEP;

@@ -106,58 +106,61 @@ module mpe_cmc
   logic [63:0]        macro_rdata [8];
 
   // PIPELINE VALID BITS
-  logic [10:1]        stage_valid;
+  logic [9:1]         stage_valid;
 
   // ISSUE TO OLD SAMPLE
-  logic [1:0]         stage_kind [1:10];
-  logic [4:0]         stage_channel [1:10];
-  logic [10:0]        stage1_epoch;
-  logic [15:0]        stage1_sample;
-  logic [10:0]        stage2_epoch;
-  logic [15:0]        stage2_sample;
-  logic [10:0]        stage3_epoch;
+  logic [1:0]         stage_kind [1:9];
+  logic [4:0]         stage_channel [1:9];
+  logic [2:0]         stage1_epoch_high;
+  logic [2:0]         stage2_epoch_high;
+  logic [10:0]        stage3_epoch_before;
   logic [15:0]        stage3_sample;
   logic [63:0]        stage3_word;
-  logic [10:0]        stage4_epoch;
+  logic [10:0]        stage4_epoch_before;
   logic [15:0]        stage4_sample;
   logic [15:0]        stage4_old;
+  logic               stage4_forward_near;
+  logic               stage4_forward_far;
+  logic [31:0]        stage4_select;        // stage 4 channel, one-hot
 
-  // SQUARES
+  // WINDOW DECISION
   logic signed [15:0] sample_signed;
   logic signed [15:0] old_signed;
   logic [30:0]        sample_square;
   logic [30:0]        old_square;
-  logic [10:0]        stage5_epoch;
-  logic [10:0]        stage5_epoch_before;
-  logic [15:0]        stage5_sample;
-  logic [16:0]        stage5_change;
-  logic [30:0]        stage5_sample_square;
-  logic [30:0]        stage5_old_square;
-  logic               stage5_forward;
-  logic [31:0]        stage5_select;        // stage 5 channel, one-hot
+  logic [16:0]        change;
   logic [8:0]         selected_count;
-  logic [23:0]        selected_sum;
-  logic [39:0]        selected_square_sum;
   logic [10:0]        selected_last;
-
-  // WINDOW UPDATE
   logic [8:0]         read_count;
-  logic [23:0]        read_sum;
-  logic [39:0]        read_square_sum;
   logic [10:0]        read_last;
   logic               window_empty;
   logic               window_full;
   logic               window_restart;
-  logic               meas_at_stage5;
-  logic [23:0]        sum_base;
-  logic [23:0]        sum_step;
-  logic [39:0]        square_base;
-  logic [39:0]        square_add;
-  logic [39:0]        square_remove;
-  logic               square_subtract;
+  logic               meas_at_stage4;
+  logic               clear_next;
+  logic [16:0]        step_next;
+  logic               subtract_next;
   logic [8:0]         count_next;
   logic               ready_next;
   logic [10:0]        last_next;
+  logic               stage5_clear;         // start the sums from zero
+  logic [16:0]        stage5_step;
+  logic [30:0]        stage5_square_add;
+  logic [30:0]        stage5_old_square;
+  logic               stage5_subtract;
+  logic [8:0]         stage5_count;
+  logic               stage5_ready;
+  logic [10:0]        stage5_last;
+  logic               stage5_forward;
+  logic [31:0]        stage5_select;        // stage 5 channel, one-hot
+
+  // SUM READ
+  logic [23:0]        selected_sum;
+  logic [39:0]        selected_square_sum;
+  logic [23:0]        sum_base;
+  logic [39:0]        square_base;
+  logic [39:0]        square_add;
+  logic [39:0]        square_remove;
   logic [23:0]        stage6_sum_base;
   logic [23:0]        stage6_sum_step;
   logic [39:0]        stage6_square_partial;
@@ -167,8 +170,9 @@ module mpe_cmc
   logic [10:0]        stage6_last;
 
   // NEW SUMS
+  logic [23:0]        new_sum;
+  logic [39:0]        new_square_sum;
   logic [23:0]        stage7_sum;
-  logic [23:0]        stage7_statistics_sum;
   logic [39:0]        stage7_square_sum;
   logic [8:0]         stage7_count;
   logic               stage7_ready;
@@ -187,17 +191,11 @@ module mpe_cmc
   logic [22:0]        stage8_high;
   logic [23:0]        stage8_cross;
   logic [23:0]        stage8_low;
+  logic [48:0]        spread;
   logic               stage9_ready;
   logic [10:0]        stage9_last;
   logic [15:0]        stage9_mean;
-  logic [48:0]        scaled_sum;
-  logic [35:0]        stage9_scaled_sum;
-  logic [34:0]        stage9_square_part;
-  logic [35:0]        spread;
-  logic               stage10_ready;
-  logic [10:0]        stage10_last;
-  logic [15:0]        stage10_mean;
-  logic [26:0]        stage10_variance;
+  logic [26:0]        stage9_variance;
   logic [15:0]        mean_folded;
   logic [2:0]         new_flags;
   logic               record_done;
@@ -346,7 +344,7 @@ module mpe_cmc
     end
   end
 
-  assign record_done = stage_valid[10] & (stage_kind[10] == OP_RECORD);
+  assign record_done = stage_valid[9] & (stage_kind[9] == OP_RECORD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -405,7 +403,7 @@ module mpe_cmc
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[9:1], sweep_issue | record_issue | meas_issue};
+      stage_valid <= {stage_valid[8:1], sweep_issue | record_issue | meas_issue};
     end
   end
 
@@ -424,143 +422,170 @@ module mpe_cmc
       stage_kind[1] <= OP_MEAS;
       stage_channel[1] <= head_channel;
     end
-    for (int k = 2; k <= 10; k++) begin
+    for (int k = 2; k <= 9; k++) begin
       stage_kind[k] <= stage_kind[k-1];
       stage_channel[k] <= stage_channel[k-1];
     end
   end
 
-  // Stage 1: issue
+  // Stages 1 to 3: issue, macro read, then write and read capture
+  // A measurement's sample and low epoch bits stay in its macro's launch
+  // registers until its write, which is the edge where it enters stage 3, so
+  // they are taken from there. The epoch is carried on as the epoch before
+  // it, which is what the window decision compares with.
   always_ff @(posedge clk) begin
-    stage1_epoch <= head_epoch;
-    stage1_sample <= head_sample;
-  end
-
-  // Stages 2 and 3: macro read, then write and read capture
-  always_ff @(posedge clk) begin
-    stage2_epoch <= stage1_epoch;
-    stage2_sample <= stage1_sample;
-    stage3_epoch <= stage2_epoch;
-    stage3_sample <= stage2_sample;
+    stage1_epoch_high <= head_epoch[10:8];
+    stage2_epoch_high <= stage1_epoch_high;
+    stage3_epoch_before <= {stage2_epoch_high, macro_address[stage_channel[2][2:0]]} - 11'd1;
+    stage3_sample <= macro_sample[stage_channel[2][2:0]];
   end
 
   // Stage 4: old sample from the captured word
   assign stage3_word = macro_rdata[stage_channel[3][2:0]];
 
   always_ff @(posedge clk) begin
-    stage4_epoch <= stage3_epoch;
+    stage4_epoch_before <= stage3_epoch_before;
     stage4_sample <= stage3_sample;
     stage4_old <= stage3_word[16*stage_channel[3][4:3] +: 16];
+    stage4_forward_near <= stage_valid[5] & (stage_kind[5] == OP_MEAS) & (stage_channel[5] == stage_channel[3]);
+    stage4_forward_far <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[3]);
+    stage4_select <= 32'd1 << stage_channel[3];
   end
 
-  // Stage 5: squares, sample change and the forwarding choice
-  // A measurement of the same channel two cycles ahead writes its sums at the
-  // edge where this operation reads them, so the read takes that
-  // measurement's new sums from stage 7 instead.
+  // Stage 5: window decision, squares and sample change
+  // The count and last epoch are read through an AND-OR of a one-hot select,
+  // as the sums are a stage later. A measurement of the same channel two or
+  // three cycles ahead has not written them yet, so the read takes them from
+  // its stage 6 or stage 7 registers instead.
   assign sample_signed = stage4_sample;
   assign old_signed = stage4_old;
   assign sample_square = 31'(sample_signed * sample_signed);
   assign old_square = 31'(old_signed * old_signed);
+  assign change = {sample_signed[15], sample_signed} - {old_signed[15], old_signed};
 
-  always_ff @(posedge clk) begin
-    stage5_epoch <= stage4_epoch;
-    stage5_epoch_before <= stage4_epoch - 11'd1;
-    stage5_sample <= stage4_sample;
-    stage5_change <= {sample_signed[15], sample_signed} - {old_signed[15], old_signed};
-    stage5_sample_square <= sample_square;
-    stage5_old_square <= old_square;
-    stage5_forward <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[4]);
-    stage5_select <= 32'd1 << stage_channel[4];
-  end
-
-  // Stage 6: channel read and window decision
-  // The channel registers are read through an AND-OR of a one-hot select
-  // decoded a stage ahead. A binary select fanned out to every bit of the 32:1
-  // read and took half the cycle in buffers after placement.
   always_comb begin
     selected_count = '0;
-    selected_sum = '0;
-    selected_square_sum = '0;
     selected_last = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      selected_count = selected_count | ({9{stage5_select[c]}} & channel_count[c]);
-      selected_sum = selected_sum | ({24{stage5_select[c]}} & channel_sum[c]);
-      selected_square_sum = selected_square_sum | ({40{stage5_select[c]}} & channel_square_sum[c]);
-      selected_last = selected_last | ({11{stage5_select[c]}} & channel_epoch[c]);
+      selected_count = selected_count | ({9{stage4_select[c]}} & channel_count[c]);
+      selected_last = selected_last | ({11{stage4_select[c]}} & channel_epoch[c]);
     end
   end
 
-  assign read_count = stage5_forward ? stage7_count : selected_count;
-  assign read_sum = stage5_forward ? stage7_sum : selected_sum;
-  assign read_square_sum = stage5_forward ? stage7_square_sum : selected_square_sum;
-  assign read_last = stage5_forward ? stage7_last : selected_last;
+  always_comb begin
+    if (stage4_forward_near) begin
+      read_count = stage6_count;
+      read_last = stage6_last;
+    end else if (stage4_forward_far) begin
+      read_count = stage7_count;
+      read_last = stage7_last;
+    end else begin
+      read_count = selected_count;
+      read_last = selected_last;
+    end
+  end
 
-  assign meas_at_stage5 = (stage_kind[5] == OP_MEAS);
+  assign meas_at_stage4 = (stage_kind[4] == OP_MEAS);
   assign window_empty = (read_count == 9'd0);
   assign window_full = (read_count == WINDOW);
-  assign window_restart = window_empty | (read_last != stage5_epoch_before);
+  assign window_restart = window_empty | (read_last != stage4_epoch_before);
 
   // A channel with no samples reads as zero, which stands in for clearing its
   // sums. Records and sweeps pass the sums on unchanged.
   always_comb begin
-    sum_base = read_sum;
-    sum_step = 24'd0;
-    square_base = read_square_sum;
-    square_add = 40'd0;
-    square_subtract = 1'b0;
+    clear_next = 1'b0;
+    step_next = 17'd0;
+    subtract_next = 1'b0;
     count_next = read_count;
     ready_next = window_full;
     last_next = read_last;
-    if (meas_at_stage5 && window_restart) begin
-      sum_base = 24'd0;
-      sum_step = {{8{stage5_sample[15]}}, stage5_sample};
-      square_base = 40'd0;
-      square_add = {9'd0, stage5_sample_square};
+    if (meas_at_stage4 && window_restart) begin
+      clear_next = 1'b1;
+      step_next = {stage4_sample[15], stage4_sample};
       count_next = 9'd1;
       ready_next = 1'b0;
-      last_next = stage5_epoch;
-    end else if (meas_at_stage5 && window_full) begin
-      sum_step = {{7{stage5_change[16]}}, stage5_change};
-      square_add = {9'd0, stage5_sample_square};
-      square_subtract = 1'b1;
-      last_next = stage5_epoch;
-    end else if (meas_at_stage5) begin
-      sum_step = {{8{stage5_sample[15]}}, stage5_sample};
-      square_add = {9'd0, stage5_sample_square};
+      last_next = stage4_epoch_before + 11'd1;
+    end else if (meas_at_stage4 && window_full) begin
+      step_next = change;
+      subtract_next = 1'b1;
+      last_next = stage4_epoch_before + 11'd1;
+    end else if (meas_at_stage4) begin
+      step_next = {stage4_sample[15], stage4_sample};
       count_next = read_count + 9'd1;
       ready_next = (read_count == WINDOW - 9'd1);
-      last_next = stage5_epoch;
+      last_next = stage4_epoch_before + 11'd1;
     end else if (window_empty) begin
-      sum_base = 24'd0;
-      square_base = 40'd0;
+      clear_next = 1'b1;
       last_next = 11'd0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    stage5_clear <= clear_next;
+    stage5_step <= step_next;
+    stage5_square_add <= meas_at_stage4 ? sample_square : 31'd0;
+    stage5_old_square <= old_square;
+    stage5_subtract <= subtract_next;
+    stage5_count <= count_next;
+    stage5_ready <= ready_next;
+    stage5_last <= last_next;
+    stage5_forward <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[4]);
+    stage5_select <= stage4_select;
+  end
+
+  // Stage 6: sum read
+  // The sums are read through an AND-OR of the one-hot select, passed on from
+  // stage 4. A binary select fanned out to every bit of the 32:1 read and
+  // took half the cycle in buffers after placement. A measurement of the same
+  // channel two cycles ahead writes its sums at the edge where this operation
+  // reads them, so the read takes its new sums from stage 7 instead.
+  always_comb begin
+    selected_sum = '0;
+    selected_square_sum = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      selected_sum = selected_sum | ({24{stage5_select[c]}} & channel_sum[c]);
+      selected_square_sum = selected_square_sum | ({40{stage5_select[c]}} & channel_square_sum[c]);
+    end
+  end
+
+  assign sum_base = stage5_clear ? 24'd0 : stage5_forward ? stage7_sum : selected_sum;
+  assign square_base = stage5_clear ? 40'd0 : stage5_forward ? stage7_square_sum : selected_square_sum;
+  assign square_add = {9'd0, stage5_square_add};
+
   // Q + x*x - old*old in carry-save form, the two's complement of old*old
   // completed by the carry-in at bit 0
-  assign square_remove = square_subtract ? ~{9'd0, stage5_old_square} : 40'd0;
+  assign square_remove = stage5_subtract ? ~{9'd0, stage5_old_square} : 40'd0;
 
   always_ff @(posedge clk) begin
     stage6_sum_base <= sum_base;
-    stage6_sum_step <= sum_step;
+    stage6_sum_step <= {{7{stage5_step[16]}}, stage5_step};
     stage6_square_partial <= square_base ^ square_add ^ square_remove;
-    stage6_square_carry <= {((square_base[38:0] & square_add[38:0]) | (square_base[38:0] & square_remove[38:0]) | (square_add[38:0] & square_remove[38:0])), square_subtract};
-    stage6_count <= count_next;
-    stage6_ready <= ready_next;
-    stage6_last <= last_next;
+    stage6_square_carry <= {((square_base[38:0] & square_add[38:0]) | (square_base[38:0] & square_remove[38:0]) | (square_add[38:0] & square_remove[38:0])), stage5_subtract};
+    stage6_count <= stage5_count;
+    stage6_ready <= stage5_ready;
+    stage6_last <= stage5_last;
   end
 
   // Stage 7: new sums
-  // The new S is registered twice. stage7_sum fans out to the 32 channels and
-  // the forwarding path and loads for measurements only, and the copy feeds
-  // the multipliers of stage 8 alone.
+  mpe_prefix_add #(
+    .WIDTH (24)
+  ) u_sum_add (
+    .a   (stage6_sum_base),
+    .b   (stage6_sum_step),
+    .sum (new_sum)
+  );
+
+  mpe_prefix_add #(
+    .WIDTH (40)
+  ) u_square_sum_add (
+    .a   (stage6_square_partial),
+    .b   (stage6_square_carry),
+    .sum (new_square_sum)
+  );
+
   always_ff @(posedge clk) begin
-    if (stage_valid[6] && stage_kind[6] == OP_MEAS) begin
-      stage7_sum <= stage6_sum_base + stage6_sum_step;
-    end
-    stage7_statistics_sum <= stage6_sum_base + stage6_sum_step;
-    stage7_square_sum <= stage6_square_partial + stage6_square_carry;
+    stage7_sum <= new_sum;
+    stage7_square_sum <= new_square_sum;
     stage7_count <= stage6_count;
     stage7_ready <= stage6_ready;
     stage7_last <= stage6_last;
@@ -569,50 +594,40 @@ module mpe_cmc
   // Stage 8: mean and partial products of S*S
   // S = high*4096 + low, with high signed and low unsigned, so
   // S*S = high*high*2^24 + high*low*2^13 + low*low.
-  assign sum_high = stage7_statistics_sum[23:12];
-  assign sum_low = {1'b0, stage7_statistics_sum[11:0]};
+  assign sum_high = stage7_sum[23:12];
+  assign sum_low = {1'b0, stage7_sum[11:0]};
   assign high_product = 23'(sum_high * sum_high);
   assign cross_product = 24'(sum_high * sum_low);
-  assign low_product = stage7_statistics_sum[11:0] * stage7_statistics_sum[11:0];
+  assign low_product = stage7_sum[11:0] * stage7_sum[11:0];
 
   always_ff @(posedge clk) begin
     stage8_ready <= stage7_ready;
     stage8_last <= stage7_last;
-    stage8_mean <= stage7_statistics_sum[23:8];
+    stage8_mean <= stage7_sum[23:8];
     stage8_square_sum <= stage7_square_sum;
     stage8_high <= high_product;
     stage8_cross <= cross_product;
     stage8_low <= low_product;
   end
 
-  // Stage 9: (256*Q - low*low) / 2^13 and (S*S - low*low) / 2^13
-  // The second is exact, so the bits below 2^13 of the first never reach V.
-  assign scaled_sum = {1'b0, stage8_square_sum, 8'd0} - {25'd0, stage8_low};
+  // Stage 9: variance, (256*Q - S*S) / 2^16 clipped
+  // One sum of four terms, 256*Q - low*low - high*high*2^24 - high*low*2^13,
+  // modulo 2^49. The spread is never negative, so only its upper end needs
+  // the clip.
+  assign spread = {1'b0, stage8_square_sum, 8'd0} - {25'd0, stage8_low} - {2'd0, stage8_high, 24'd0} - {{12{stage8_cross[23]}}, stage8_cross, 13'd0};
 
   always_ff @(posedge clk) begin
     stage9_ready <= stage8_ready;
     stage9_last <= stage8_last;
     stage9_mean <= stage8_mean;
-    stage9_scaled_sum <= scaled_sum[48:13];
-    stage9_square_part <= {1'b0, stage8_high, 11'd0} + {{11{stage8_cross[23]}}, stage8_cross};
+    stage9_variance <= (|spread[48:43]) ? {27{1'b1}} : spread[42:16];
   end
 
-  // Stage 10: variance, (256*Q - S*S) / 2^16 clipped
-  // The spread is never negative, so only its upper end needs the clip.
-  assign spread = stage9_scaled_sum - {stage9_square_part[34], stage9_square_part};
-
-  always_ff @(posedge clk) begin
-    stage10_ready <= stage9_ready;
-    stage10_last <= stage9_last;
-    stage10_mean <= stage9_mean;
-    stage10_variance <= (|spread[35:30]) ? {27{1'b1}} : spread[29:3];
-  end
-
-  // A record of the same channel behind the operation in stage 10
+  // A record of the same channel behind the operation in stage 9
   always_comb begin
     record_behind = 1'b0;
-    for (int k = 1; k < 10; k++) begin
-      if (stage_valid[k] && stage_kind[k] == OP_RECORD && stage_channel[k] == stage_channel[10]) begin
+    for (int k = 1; k < 9; k++) begin
+      if (stage_valid[k] && stage_kind[k] == OP_RECORD && stage_channel[k] == stage_channel[9]) begin
         record_behind = 1'b1;
       end
     end
@@ -621,10 +636,10 @@ module mpe_cmc
   // Flags from the variance and mean
   // A negative mean M has |M| = ~M + 1, so |M| > thr_mean is ~M >= thr_mean.
   // The sign bit below the folded mean turns > into >= for negative means.
-  assign mean_folded = stage10_mean[15] ? ~stage10_mean : stage10_mean;
-  assign new_flags[0] = stage10_ready;
-  assign new_flags[1] = stage10_ready & ({mean_folded, stage10_mean[15]} > {thr_mean, 1'b0});
-  assign new_flags[2] = stage10_ready & (stage10_variance > {3'd0, thr_var});
+  assign mean_folded = stage9_mean[15] ? ~stage9_mean : stage9_mean;
+  assign new_flags[0] = stage9_ready;
+  assign new_flags[1] = stage9_ready & ({mean_folded, stage9_mean[15]} > {thr_mean, 1'b0});
+  assign new_flags[2] = stage9_ready & (stage9_variance > {3'd0, thr_var});
 
   // CHANNEL STATE
   // One clock gate per channel loads its sums, count and last epoch from the
@@ -682,11 +697,11 @@ module mpe_cmc
       end else begin
         if (record_issue && choice_channel == 5'(c)) begin
           pending[c] <= 1'b0;
-        end else if (stage_valid[10] && stage_kind[10] != OP_RECORD && stage_channel[10] == 5'(c)) begin
+        end else if (stage_valid[9] && stage_kind[9] != OP_RECORD && stage_channel[9] == 5'(c)) begin
           pending[c] <= pending[c] | ((new_flags != channel_reported[c]) & ~record_behind);
         end
-        if (stage_valid[10] && stage_channel[10] == 5'(c)) begin
-          if (stage_kind[10] == OP_RECORD) begin
+        if (stage_valid[9] && stage_channel[9] == 5'(c)) begin
+          if (stage_kind[9] == OP_RECORD) begin
             channel_reported[c] <= new_flags;
           end else begin
             channel_flags[c] <= new_flags;
@@ -712,7 +727,7 @@ module mpe_cmc
   // Record data, qualified by cmc_record_valid
   always_ff @(posedge clk) begin
     if (record_done) begin
-      cmc_record <= {REC_CMC, stage_channel[10], new_flags, stage10_last, stage10_mean, stage10_variance};
+      cmc_record <= {REC_CMC, stage_channel[9], new_flags, stage9_last, stage9_mean, stage9_variance};
     end
   end
 

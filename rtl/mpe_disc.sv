@@ -79,8 +79,46 @@ module mpe_disc
   assign plus_sum = j_in_stage2 ? 26'd0 : late_j[25:0];
   assign plus_carry = j_in_stage2 ? 26'd0 : late_j[51:26];
 
+  // Three carry-save levels, then one carry-propagate add. The two minus
+  // terms enter inverted, and the two ones that complete them go into the
+  // free low bits of the first two carry vectors.
+  logic [25:0] double_i;
+  logic [25:0] level1_sum;
+  logic [25:0] level1_majority;
+  logic [25:0] level1_carry;
+  logic [25:0] level2_sum;
+  logic [25:0] level2_majority;
+  logic [25:0] level2_carry;
+  logic [25:0] level3_sum;
+  logic [25:0] level3_majority;
+  logic [25:0] level3_carry;
+  logic [25:0] error_sum;
+
+  function automatic logic [25:0] majority(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  assign double_i = {diff_i, 1'b0};
+  assign level1_sum = double_i ^ ~minus_sum ^ ~minus_carry;
+  assign level1_majority = majority(double_i, ~minus_sum, ~minus_carry);
+  assign level1_carry = {level1_majority[24:0], 1'b1};
+  assign level2_sum = level1_sum ^ level1_carry ^ plus_sum;
+  assign level2_majority = majority(level1_sum, level1_carry, plus_sum);
+  assign level2_carry = {level2_majority[24:0], 1'b1};
+  assign level3_sum = level2_sum ^ level2_carry ^ plus_carry;
+  assign level3_majority = majority(level2_sum, level2_carry, plus_carry);
+  assign level3_carry = {level3_majority[24:0], 1'b0};
+
+  mpe_prefix_add #(
+    .WIDTH (26)
+  ) u_error_sum (
+    .a   (level3_sum),
+    .b   (level3_carry),
+    .sum (error_sum)
+  );
+
   always_ff @(posedge clk) begin
-    error <= {diff_i, 1'b0} - minus_sum - minus_carry + plus_sum + plus_carry;
+    error <= error_sum;
   end
 
 endmodule

@@ -24,7 +24,7 @@ module mpe_loop
   input  logic         restart_valid,
   input  logic [31:0]  restart_mask,
 
-  output logic         loop_record_valid,
+  output logic         loop_record_load,    // loop_record takes a new record at the next edge
   output logic [63:0]  loop_record,
   output logic         busy,
 
@@ -177,6 +177,8 @@ module mpe_loop
 
   logic [85:0]        p2_pair;     // carry-save pairs, carry above sum
   logic [85:0]        p12_pair;
+  logic [42:0]        p2_sum;
+  logic [42:0]        p12_sum;
   logic signed [41:0] p2_q;
   logic signed [42:0] p12_q;       // p1 + p2
 
@@ -185,9 +187,25 @@ module mpe_loop
     p12_pair <= gain_product(error, gain_sum, 17, P12_LEVELS);
   end
 
+  mpe_prefix_add #(
+    .WIDTH (43)
+  ) u_p2_sum (
+    .a   (p2_pair[42:0]),
+    .b   (p2_pair[85:43]),
+    .sum (p2_sum)
+  );
+
+  mpe_prefix_add #(
+    .WIDTH (43)
+  ) u_p12_sum (
+    .a   (p12_pair[42:0]),
+    .b   (p12_pair[85:43]),
+    .sum (p12_sum)
+  );
+
   always_ff @(posedge clk) begin
-    p2_q <= 42'(p2_pair[42:0] + p2_pair[85:43]);
-    p12_q <= p12_pair[42:0] + p12_pair[85:43];
+    p2_q <= p2_sum[41:0];
+    p12_q <= p12_sum;
   end
 
   // FORWARDING WINDOW
@@ -232,11 +250,16 @@ module mpe_loop
   end
 
   // STATE SELECT
-  // The channel compare for the select in the cycle after A+4 is made a
-  // cycle earlier and registered, so the select starts from flops. With a
-  // two-cycle slot an older dump forms its result at A+4, so the compare
-  // then sees the window as it will be after that edge.
-  localparam int MATCH_CONTEXT = 2 / PASSES;    // context of the dump in the cycle after A+3
+  // With a slot of three cycles the result of the dump a slot ahead is in the
+  // window from A+3, so the state is selected in the cycle after A+3 and
+  // N + R is added in place in the cycle after A+4. With a two-cycle slot
+  // that result lands at A+4, and select and sum share the cycle after it.
+  // The channel compare is made a cycle ahead of the select and registered,
+  // so the select starts from flops. An older dump forms its result at the
+  // edge where the compare is registered, so the compare sees the window as
+  // it will be after that edge.
+  localparam int SELECT_EDGE = (PASSES >= 3) ? 3 : 4;
+  localparam int MATCH_CONTEXT = (SELECT_EDGE - 2) / PASSES;    // context of the dump in the cycle before the select
 
   logic [FORWARD-1:0] next_valid;
   logic [4:0]         next_channel [FORWARD];
@@ -250,30 +273,18 @@ module mpe_loop
   logic [63:0]        rate_q;
   logic [63:0]        phase_rate_q;    // N + R
 
-  if (2 % PASSES == 0) begin : gen_window_moves
-    logic result_next;
-
-    assign result_next = stage_valid[5];
-
-    always_comb begin
-      if (result_next) begin
-        next_valid = FORWARD'({window_valid, 1'b1});
-        next_channel[0] = context_channel[UPDATE_CONTEXT];
-        for (int k = 1; k < FORWARD; k++) begin
-          next_channel[k] = window_channel[k-1];
-        end
-      end else begin
-        next_valid = window_valid;
-        for (int k = 0; k < FORWARD; k++) begin
-          next_channel[k] = window_channel[k];
-        end
+  always_comb begin
+    if (stage_valid[5]) begin
+      next_valid = FORWARD'({window_valid, 1'b1});
+      next_channel[0] = context_channel[UPDATE_CONTEXT];
+      for (int k = 1; k < FORWARD; k++) begin
+        next_channel[k] = window_channel[k-1];
       end
-    end
-  end else begin : gen_window_holds
-    assign next_valid = window_valid;
-
-    for (genvar k = 0; k < FORWARD; k++) begin : gen_channel
-      assign next_channel[k] = window_channel[k];
+    end else begin
+      next_valid = window_valid;
+      for (int k = 0; k < FORWARD; k++) begin
+        next_channel[k] = window_channel[k];
+      end
     end
   end
 
@@ -300,34 +311,84 @@ module mpe_loop
     end
   end
 
-  always_ff @(posedge clk) begin
-    rate_q <= state_rate;
-    phase_rate_q <= state_phase + state_rate;
+  if (SELECT_EDGE == 3) begin : gen_sum_after_select
+    logic [63:0] state_sum;
+
+    mpe_prefix_add #(
+      .WIDTH (64)
+    ) u_state_sum (
+      .a   (phase_rate_q),
+      .b   (rate_q),
+      .sum (state_sum)
+    );
+
+    // phase_rate_q holds N from A+4 and N + R from A+5
+    always_ff @(posedge clk) begin
+      if (stage_valid[3]) begin
+        rate_q <= state_rate;
+        phase_rate_q <= state_phase;
+      end else if (stage_valid[4]) begin
+        phase_rate_q <= state_sum;
+      end
+    end
+  end else begin : gen_sum_with_select
+    logic [63:0] state_sum;
+
+    mpe_prefix_add #(
+      .WIDTH (64)
+    ) u_state_sum (
+      .a   (state_phase),
+      .b   (state_rate),
+      .sum (state_sum)
+    );
+
+    always_ff @(posedge clk) begin
+      rate_q <= state_rate;
+      phase_rate_q <= state_sum;
+    end
   end
 
   // ACCUMULATE
-  assign rate_new = rate_q + 64'(p2_q);
-  assign phase_new = phase_rate_q + 64'(p12_q);
+  mpe_prefix_add #(
+    .WIDTH (64)
+  ) u_rate_sum (
+    .a   (rate_q),
+    .b   (64'(p2_q)),
+    .sum (rate_new)
+  );
+
+  mpe_prefix_add #(
+    .WIDTH (64)
+  ) u_phase_sum (
+    .a   (phase_rate_q),
+    .b   (64'(p12_q)),
+    .sum (phase_new)
+  );
 
   // LOOP RECORD
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loop_record_valid <= 1'b0;
-    end else begin
-      loop_record_valid <= stage_valid[5];
-    end
-  end
+  // The fields load with the write-launch registers and hold until the next
+  // record, and the results unit keeps track of whether the record has been
+  // taken. out is shifted from the launched N', which holds as long, so the
+  // shift runs in the crossing cycle and not behind the accumulate. The
+  // shift amount is kept with the record, because a configuration transfer
+  // may apply while the record waits.
+  logic [36:0] record_fields;
+  logic [5:0]  record_shift;
+
+  assign loop_record_load = stage_valid[5];
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      loop_record <= {REC_LOOP,
-                      context_channel[UPDATE_CONTEXT],
-                      context_tag[UPDATE_CONTEXT],
-                      context_flags[UPDATE_CONTEXT],
-                      context_prompt[UPDATE_CONTEXT],
-                      27'($signed(phase_new) >>> out_shift)};
+      record_fields <= {REC_LOOP,
+                        context_channel[UPDATE_CONTEXT],
+                        context_tag[UPDATE_CONTEXT],
+                        context_flags[UPDATE_CONTEXT],
+                        context_prompt[UPDATE_CONTEXT]};
+      record_shift <= out_shift;
     end
   end
+
+  assign loop_record = {record_fields, 27'($signed(window_phase[0]) >>> record_shift)};
 
   // MACRO LAUNCH
   // Reads launch at A+1 and writes at A+6, which never share an edge for a

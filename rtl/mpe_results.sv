@@ -9,7 +9,7 @@ module mpe_results
   // Loop records and dump credit
   input  logic        dump_valid,
   output logic        loop_credit,
-  input  logic        loop_record_valid,
+  input  logic        loop_record_load,
   input  logic [63:0] loop_record,
 
   // CMC records
@@ -30,12 +30,14 @@ module mpe_results
 );
 
   // Dumps are taken while fewer than LIMIT loop records are outstanding, so the
-  // buffer holds every loop record even while the output register carries
-  // another record. LIMIT is ceil(8 / slot) + 1, enough for one dump per slot.
+  // loop's record register and the buffer hold every loop record even while
+  // the output register carries another record. LIMIT is ceil(8 / slot) + 1,
+  // enough for one dump per slot.
   localparam int LIMIT = (8 + PASSES - 1) / PASSES + 1;
-  localparam int DEPTH = LIMIT;
+  localparam int DEPTH = LIMIT - 1;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(LIMIT + 1);
 
   // LOOP BUFFER
   logic [63:0]              buffer_data [DEPTH];
@@ -48,14 +50,15 @@ module mpe_results
   logic                     buffer_push;
   logic                     buffer_pop;
 
-  // SLOTS
+  // LOOP RECORD REGISTER
+  logic                     loop_held;    // loop_record holds a record not yet taken or moved to the buffer
+  logic                     loop_take;
+
+  // CMC SLOT
   logic                     cmc_valid;
   logic [63:0]              cmc_data;
   logic                     cmc_clk;
   logic                     cmc_take;
-  logic                     env_valid;
-  logic [63:0]              env_data;
-  logic                     env_clk;
   logic                     env_take;
 
   // OUTPUT REGISTER
@@ -70,18 +73,19 @@ module mpe_results
   logic [63:0]              pick_data;
 
   // CREDIT
-  logic [COUNT_BITS-1:0]    outstanding;
-  logic [COUNT_BITS-1:0]    outstanding_now;
+  logic [CREDIT_BITS-1:0]   outstanding;
+  logic [CREDIT_BITS-1:0]   outstanding_now;
   logic                     loop_transfer;
 
   // SELECTION
-  // The choice uses registered state and loop_record_valid only. res_ready
-  // reaches just the load enables, because it arrives late in the cycle.
+  // The choice uses registered state only. res_ready reaches just the load
+  // enables and the envelope unit's record step, because it arrives late in
+  // the cycle.
   assign buffer_empty = (buffer_count == '0);
   assign pick_buffer = ~buffer_empty;
-  assign pick_loop = buffer_empty & loop_record_valid;
-  assign pick_cmc = buffer_empty & ~loop_record_valid & cmc_valid;
-  assign pick_env = buffer_empty & ~loop_record_valid & ~cmc_valid & env_valid;
+  assign pick_loop = buffer_empty & loop_held;
+  assign pick_cmc = buffer_empty & ~loop_held & cmc_valid;
+  assign pick_env = buffer_empty & ~loop_held & ~cmc_valid & env_record_valid;
   assign pick_any = pick_buffer | pick_loop | pick_cmc | pick_env;
 
   always_comb begin
@@ -92,7 +96,7 @@ module mpe_results
     end else if (pick_cmc) begin
       pick_data = cmc_data;
     end else begin
-      pick_data = env_data;
+      pick_data = env_record;
     end
   end
 
@@ -119,10 +123,24 @@ module mpe_results
     end
   end
 
+  // LOOP RECORD REGISTER
+  // The newest loop record waits in the loop's own register. It goes to the
+  // output register once no older one waits, and moves into the buffer at the
+  // edge where the next record replaces it. The buffer is therefore empty
+  // whenever the register holds no record.
+  assign loop_take = out_load & pick_loop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_held <= 1'b0;
+    end else begin
+      loop_held <= loop_record_load | (loop_held & ~loop_take);
+    end
+  end
+
   // LOOP BUFFER
-  // A loop record goes straight to the output register only when no older one waits.
   assign buffer_pop = out_load & pick_buffer;
-  assign buffer_push = loop_record_valid & ~(out_load & pick_loop);
+  assign buffer_push = loop_record_load & loop_held & ~loop_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,12 +162,13 @@ module mpe_results
     end
   end
 
-  // Buffer entries, qualified by the head, tail and count. Every loop record
-  // is written into the tail entry, which is always free, and the tail moves
-  // on only if the record waits. The gate enables then come from registers
-  // alone, without res_ready.
+  // Buffer entries, qualified by the head, tail and count. The loop record
+  // register is copied into the tail entry, which is always free, at every
+  // edge where it takes a new record, and the tail moves on only if the
+  // copied record waits. The gate enables then come from registers alone,
+  // without res_ready.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_buffer
-    assign buffer_load[i] = loop_record_valid & (buffer_tail == POINTER_BITS'(i));
+    assign buffer_load[i] = loop_record_load & (buffer_tail == POINTER_BITS'(i));
 
     mpe_clock_gate u_gate (
       .clk         (clk),
@@ -167,26 +186,23 @@ module mpe_results
     assign buffer_data[i] = entry;
   end
 
-  // CMC AND ENVELOPE SLOTS
+  // CMC SLOT
+  // The CMC unit can form its next record while the slot holds one. An
+  // envelope record is taken straight from the envelope unit, which holds it
+  // until it is taken.
   assign cmc_take = out_load & pick_cmc;
   assign env_take = out_load & pick_env;
   assign cmc_record_ready = ~cmc_valid;
-  assign env_record_ready = ~env_valid;
+  assign env_record_ready = env_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmc_valid <= 1'b0;
-      env_valid <= 1'b0;
     end else begin
       if (cmc_record_valid && !cmc_valid) begin
         cmc_valid <= 1'b1;
       end else if (cmc_take) begin
         cmc_valid <= 1'b0;
-      end
-      if (env_record_valid && !env_valid) begin
-        env_valid <= 1'b1;
-      end else if (env_take) begin
-        env_valid <= 1'b0;
       end
     end
   end
@@ -198,34 +214,23 @@ module mpe_results
     .gated_clk   (cmc_clk)
   );
 
-  mpe_clock_gate u_env_gate (
-    .clk         (clk),
-    .enable      (env_record_valid & ~env_valid),
-    .test_enable (test_enable),
-    .gated_clk   (env_clk)
-  );
-
-  // Slot data, qualified by cmc_valid and env_valid
+  // Slot data, qualified by cmc_valid
   always_ff @(posedge cmc_clk) begin
     cmc_data <= cmc_record;
-  end
-
-  always_ff @(posedge env_clk) begin
-    env_data <= env_record;
   end
 
   // OUTSTANDING LOOP RECORDS
   // The count in this cycle includes the dump in the intake register, and
   // the registered dmp_ready of the next cycle follows from it.
   assign loop_transfer = res_valid & res_ready & out_is_loop;
-  assign outstanding_now = outstanding + COUNT_BITS'(dump_valid);
-  assign loop_credit = (outstanding_now < COUNT_BITS'(LIMIT));
+  assign outstanding_now = outstanding + CREDIT_BITS'(dump_valid);
+  assign loop_credit = (outstanding_now < CREDIT_BITS'(LIMIT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding_now - COUNT_BITS'(loop_transfer);
+      outstanding <= outstanding_now - CREDIT_BITS'(loop_transfer);
     end
   end
 
