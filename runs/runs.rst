@@ -110,3 +110,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - README
+   * - P6
+     - abb942b without the kept adders
+     - detailed placement
+     - -1.29
+     - -35.62
+     - 
+     - 
+     - 
+     - 1,025,385
+     - 04-placement-rtl-restructure.rst
+   * - P7
+     - abb942b
+     - detailed placement
+     - -0.01
+     - -0.01
+     - 
+     - 
+     - 
+     - 1,036,512
+     - 04-placement-rtl-restructure.rst

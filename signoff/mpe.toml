@@ -2,10 +2,14 @@ include = "signoff/mpe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a trial run elsewhere is read with -D flow=PATH.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v"
-odb = "build/flow/final/results/ihp-sg13g2/mpe/base/6_final.odb"
-gds = "build/flow/final/results/ihp-sg13g2/mpe/base/6_final.gds"
+synth = "$flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v"
+odb = "$flow/final/results/ihp-sg13g2/mpe/base/6_final.odb"
+gds = "$flow/final/results/ihp-sg13g2/mpe/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
