@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases/mpe_dumps.hex", "tests/cases/mpe_measurements.hex"],
     "seconds": 15,
-    "plusargs": ["+test=workload", "+test=gaps", "+test=near", "+test=backpressure", "+test=cmc",
+    "plusargs": ["+test=workload", "+test=gaps", "+test=near", "+test=backpressure", "+test=cmc", "+test=transfer_records",
                  "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=bist"]
   },
   "spec": "doc/interface.rst",

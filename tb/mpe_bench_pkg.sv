@@ -94,8 +94,8 @@ package mpe_bench_pkg;
       if (finished)
         return;
       finished = 1'b1;
-      $display("summary: %0d dumps, %0d measurements, %0d loop, %0d CMC and %0d envelope records, %0d transfers",
-               dumps_accepted, measurements_accepted, loop_records, cmc_records, envelope_records, transfers_applied);
+      $display("summary: %0d dumps, %0d measurements, %0d loop, %0d CMC and %0d envelope records, %0d transfers, %0d CMC records held to round-robin order",
+               dumps_accepted, measurements_accepted, loop_records, cmc_records, envelope_records, transfers_applied, order_records);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -221,6 +221,11 @@ package mpe_bench_pkg;
     logic [63:0] cmc_states[CHANNELS][$];
     logic [2:0] reported_flags[CHANNELS];
     bit pending_change[CHANNELS];
+    bit order_armed;
+    int order_expected[$];
+    longint order_cycle;
+    int order_records;
+    longint armed_cycle;
     loop_expect_t expected_loop[$];
     logic [63:0] expected_envelope[$];
     int outstanding;
@@ -306,6 +311,7 @@ package mpe_bench_pkg;
       int c;
       int found;
       bit changed;
+      string order_text;
       c = int'(got[61:57]);
 
       // A channel pending for long before the previous record, with res_ready
@@ -315,6 +321,21 @@ package mpe_bench_pkg;
           if (pending_change[z] && pending_since[z] < last_cmc_cycle - 100)
             fail($sformatf("CMC record of channel %0d after channel %0d passes over channel %0d, pending since cycle %0d",
                            c, last_cmc_channel, z, pending_since[z]));
+
+      // exact round-robin order after a clean transfer
+      if (order_expected.size() > 0) begin
+        if (c != order_expected[0]) begin
+          order_text = "";
+          foreach (order_expected[k])
+            order_text = $sformatf("%s %0d", order_text, order_expected[k]);
+          fail($sformatf("CMC record of channel %0d after the transfer applied at cycle %0d, expected channel %0d (channels left in round-robin order after channel %0d:%s)",
+                         c, order_cycle, order_expected[0], last_cmc_channel, order_text));
+          order_expected.delete();
+        end else begin
+          void'(order_expected.pop_front());
+          order_records++;
+        end
+      end
       last_cmc_channel = c;
 
       found = -1;
@@ -370,6 +391,8 @@ package mpe_bench_pkg;
         pending_change[c] = 1'b0;
       end
       transfer_state = TRANSFER_IDLE;
+      order_armed = 1'b0;
+      order_expected.delete();
       last_cmc_channel = CHANNELS - 1;
       last_cmc_cycle = cycle;
       phase_reference = -1;
@@ -395,12 +418,25 @@ package mpe_bench_pkg;
         note_flags(c, 1'b1);
       if (word.env_request)
         model.envelope_records(int'(word.env_channel), expected_envelope);
+
+      // The transfer forms the flags of every channel in one step, so when
+      // nothing was pending before it and no measurement follows, its
+      // changes leave in plain round-robin order after the last channel sent.
+      if (order_armed) begin
+        order_cycle = cycle;
+        for (int k = 1; k <= CHANNELS; k++)
+          if (pending_change[(last_cmc_channel + k) % CHANNELS])
+            order_expected.push_back((last_cmc_channel + k) % CHANNELS);
+        order_armed = 1'b0;
+      end
       transfer_state = TRANSFER_IDLE;
       transfers_applied++;
     endfunction
 
     function void transfer_begin(ring_word_t word);
       if (core_state == CORE_RUNNING) begin
+        order_expected.delete();
+        order_armed = !any_pending_change() && cycle - last_measurement_cycle >= 40;
         transfer_state = TRANSFER_WAIT;
         transfer_word = word;
         transfer_deadline = $realtime + OPEN_RING_CYCLES * RING_PERIOD;
@@ -508,6 +544,7 @@ package mpe_bench_pkg;
         if (transfer_state == TRANSFER_WAIT) begin
           if (!bus.meas_ready) begin
             transfer_state = TRANSFER_ARMED;
+            armed_cycle = cycle;
             foreach (expected_loop[k])
               if (cycle - expected_loop[k].accepted >= 1 && cycle - expected_loop[k].accepted <= 12)
                 offset_hits[int'(cycle - expected_loop[k].accepted)]++;
@@ -636,6 +673,8 @@ package mpe_bench_pkg;
         if (measurement_junk)
           fail("measurement accepted in a cycle whose meas_ready was low after the previous edge");
         c = int'(measurement_channel(bus.meas_data));
+        order_armed = 1'b0;
+        order_expected.delete();
         model.measure(bus.meas_data);
         note_flags(c, 1'b0);
         note_cmc_state(c);
@@ -1081,7 +1120,10 @@ package mpe_bench_pkg;
           open_deadline = FOREVER_NS;
         end
       end
-      // A transfer whose ports have closed is applied completely.
+      // A transfer whose ports have closed is applied completely. The core may
+      // also drop it, so its records are not held to an order.
+      order_armed = 1'b0;
+      order_expected.delete();
       if (transfer_state == TRANSFER_ARMED)
         apply_transfer(transfer_word);
       transfer_state = TRANSFER_IDLE;
@@ -1757,6 +1799,112 @@ package mpe_bench_pkg;
       drain("cmc");
     endtask
 
+    // TEST: RECORDS AROUND A TRANSFER
+    // Channels 2, 3, 30 and 31 hold a mean between the two thresholds used,
+    // and channel 20 sends the last record before each change. The changes
+    // then leave pending channels above and below the last one sent, and the
+    // sweep reaches the highest ones last.
+    task test_transfer_records();
+      ring_word_t word;
+      int changing[4] = '{2, 3, 30, 31};
+      int restarted[$];
+      int c;
+      int close_offers;
+      bit outlier_queued;
+      logic sdo;
+      bring_up();
+      word = without_commands(ring_update_register);
+      foreach (changing[k])
+        set_samples(changing[k], 450, 40);
+      set_samples(20, -30, 40);
+      res_ready_percent = 100;
+
+      // windows fill, channel 20 last
+      core_sync();
+      for (int round = 0; round < WINDOW; round++) begin
+        foreach (changing[k])
+          queue_measurement(changing[k], 0);
+        if (round < WINDOW - 1)
+          queue_measurement(20, 0);
+      end
+      wait_measurements_sent();
+      wait_cmc_quiet();
+      core_sync();
+      queue_measurement(20, 0);
+      wait_measurements_sent();
+      wait_cmc_quiet();
+      if (last_cmc_channel != 20 || model.flags(20) != 3'b001)
+        fail($sformatf("stimulus: last CMC record from channel %0d, channel 20 flags %03b", last_cmc_channel, model.flags(20)));
+      foreach (changing[k])
+        if (model.flags(changing[k]) != 3'b011)
+          fail($sformatf("stimulus: channel %0d flags %03b before the threshold change", changing[k], model.flags(changing[k])));
+
+      // mean threshold above the four means, then back below them
+      word.thr_mean = 16'd600;
+      ring_write(word, 1'b1);
+      wait_cmc_quiet();
+      if (last_cmc_channel != 3)
+        fail($sformatf("stimulus: last CMC record after the first change from channel %0d", last_cmc_channel));
+      word.thr_mean = 16'd300;
+      ring_write(word, 1'b1);
+      drain("threshold changes");
+      if (order_records != 8)
+        fail($sformatf("stimulus: %0d CMC records checked against the round-robin order, expected 8", order_records));
+      foreach (changing[k])
+        if (reported_flags[changing[k]] != 3'b011)
+          fail($sformatf("stimulus: channel %0d reported flags %03b after the second change", changing[k], reported_flags[changing[k]]));
+
+      // Restart of a channel whose flags change just before the update. The
+      // outlier that changes them is offered 0 to 96 ns after the ring edge
+      // before the update edge, one offset per channel, so that some land in
+      // the cycles where the core drains for the transfer. The cleared channel
+      // must then be reported once, and its record never repeated.
+      for (int k = 4; k < 30; k++)
+        if (k != 20) begin
+          restarted.push_back(k);
+          set_samples(k, 206, 0);
+        end
+      core_sync();
+      for (int round = 0; round < WINDOW; round++)
+        foreach (restarted[k])
+          queue_measurement(restarted[k], 0);
+      wait_measurements_sent();
+      wait_cmc_quiet();
+      close_offers = 0;
+      foreach (restarted[k]) begin
+        c = restarted[k];
+        if (model.flags(c) != 3'b001 || reported_flags[c] != 3'b001)
+          fail($sformatf("stimulus: channel %0d flags %03b, reported %03b before its restart", c, model.flags(c), reported_flags[c]));
+        set_samples(c, 32767, 0);
+        word = without_commands(ring_update_register);
+        word.restart = 32'(1) << c;
+        ring_capture_idle({2'b00, word});
+        wait_cmc_quiet();
+        ring_sync();
+        outlier_queued = 1'b0;
+        fork
+          begin
+            #(4.0 * k);
+            queue_measurement(c, 0);
+            outlier_queued = 1'b1;
+          end
+        join_none
+        ring_step(1'b0, 1'b0, 1'b0, 1'b1, sdo);
+        ring_update_register = word;
+        transfer_begin(word);
+        wait (outlier_queued);
+        wait_transfer_applied();
+        wait_measurements_sent();
+        if (armed_cycle > last_measurement_cycle && armed_cycle - last_measurement_cycle <= 12)
+          close_offers++;
+        ring_wait_idle("after a restart");
+        wait_cmc_quiet();
+      end
+      drain("restarts");
+      if (close_offers < 4)
+        fail($sformatf("stimulus: only %0d outliers accepted in the 12 cycles before the ports closed", close_offers));
+    endtask
+
     // A restart of one channel and an envelope channel with no request
     function ring_word_t command_word();
       ring_word_t word;
@@ -2340,6 +2488,8 @@ package mpe_bench_pkg;
       workload_meas_closed = 0;
       workload_window = 1'b0;
       last_cmc_channel = CHANNELS - 1;
+      order_armed = 1'b0;
+      order_records = 0;
       checks_enabled = 1'b0;
       bist_run = 1'b0;
       ring_in_reset = 1'b1;
@@ -2418,6 +2568,7 @@ package mpe_bench_pkg;
         "near": test_near();
         "backpressure": test_backpressure();
         "cmc": test_cmc();
+        "transfer_records": test_transfer_records();
         "ring": test_ring();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
