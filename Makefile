@@ -23,6 +23,7 @@ coverage:
 # FLOW
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # README PICTURE
 # doc/images/mpe_placed.png is made by this target from the placed database.

@@ -11,3 +11,7 @@ set dump_budget 4.7
 set measure_budget 3.3
 set result_budget 2.9
 source constraints/mpe_ports.sdc
+
+# SCAN ENABLE
+# test_se switches only in scan test, where both clocks run at 40 ns, and every sign-off mode holds it constant. The flow gives its paths five core periods, to the ring flops too, so that the tree to 9,000 scan flops is not sized for a change within one core cycle. Hold keeps its default check.
+set_max_delay [expr {5 * $core_period}] -from [get_ports test_se]

@@ -599,8 +599,19 @@ and hold two macros' capture registers, lane selects, collars and write hold
 cells with pin access from both sides. If the global-route trial shows
 overflow at a state or envelope mouth, height moves there from the history
 channels. The cells of the fullest channel (state) come to about 25,000 um2,
-28% of its area, and the placer is held to at most half of a channel's area so
-that other logic stays in the bands.
+28% of its area.
+
+The macros block Metal2 and Metal4 across the whole column, so a net between
+two channels must leave one channel, run vertically in a band and enter the
+other. The global router does not find such detours: with the placer free to
+fill each channel to half its area, 1,793 nets of the placement had pins in
+two channels (mostly the CMC read gather, repair buffers and shared ties), and
+global routing stalled on 10,000 overflows over the macros. The floorplan
+therefore makes each channel an exclusive region for global placement that
+holds only its macros' wrappers (read capture registers and BIST collars).
+All other logic, the write-launch registers included, is placed in the bands,
+and the regions are released before repair and legalization so that buffers
+can still be placed on nets that run through a channel.
 
 Pins
 ~~~~

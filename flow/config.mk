@@ -54,9 +54,46 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # PLACEMENT
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channels_soft.tcl
+# Scan chains and spare groups go in once global placement has put the flops
+# in their places, and the channel regions of the floorplan are released.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the trunk.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export MPE_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# Timing is repaired after the tree, and repair with global-route parasitics
+# costs more than the routing itself at this size, so global routing only reports it.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The macro column blocks Metal2 and Metal4 over 784 um, so a net between two
+# channels must detour round the column's end, and the router does not find
+# all those detours. It keeps its result with the overflow left, which the
+# congestion report shows.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Antennas are repaired in the hook above, with a margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+# Each antenna round after detailed routing reroutes the whole block, about
+# 15 minutes here, so two rounds follow the repair at global route.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Decap is placed before detailed routing, so only plain fill cells come after it.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINISHING
+# Metal fill for Metal1 to TopMetal1 from flow/fill.json, which the final
+# target passes on the command line, because the platform sets FILL_CONFIG
+# after this file. TopMetal2 gets its fill in the stream.
+export USE_FILL = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scan_trace.tcl

@@ -53,3 +53,74 @@ check-floorplan: $(CHECK_ODB)
 
 early: $(PLACE_ODB)
 	signoff run signoff/mpe.toml --early $(PLACE_ODB)
+
+# CLOCK TREE, ROUTING AND FINISHING
+CTS_ODB := $(call stage_results,cts)/4_cts.odb
+GRT_ODB := $(call stage_results,grt)/5_1_grt.odb
+ROUTE_ODB := $(call stage_results,route)/5_route.odb
+FINAL_RESULTS := $(call stage_results,final)
+FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
+
+.PHONY: cts grt route final handoff signoff
+
+cts: $(PLACE_ODB)
+	$(call start_stage,cts,place,3_place)
+	$(ORFS) WORK_HOME=$(call stage_work,cts) do-cts
+
+$(CTS_ODB):
+	$(MAKE) cts
+
+grt: $(CTS_ODB)
+	$(call start_stage,grt,cts,4_cts)
+	$(ORFS) WORK_HOME=$(call stage_work,grt) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(GRT_ODB):
+	$(MAKE) grt
+
+route: $(GRT_ODB)
+	$(call start_stage,route,grt,5_1_grt)
+	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTE_ODB):
+	$(MAKE) route
+
+# The stream that ORFS merges gets the fill that the database does not hold:
+# Activ in the die margin and TopMetal2 outside the chip's strap lanes.
+final: $(ROUTE_ODB)
+	$(call start_stage,final,route,5_route)
+	cp $(call stage_results,place)/scan_chains.txt $(FINAL_RESULTS)/
+	$(ORFS) WORK_HOME=$(call stage_work,final) FILL_CONFIG=$(CURDIR)/flow/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(PYTHON_EXE) flow/fill_gds.py $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds \
+	    > $(FLOW_BUILD)/final/logs/ihp-sg13g2/mpe/base/6_2_fill_gds.log
+
+$(FINAL_ODB):
+	$(MAKE) final
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session with only that corner loaded.
+HANDOFF_DIR := $(abspath build/handoff)
+HANDOFF_RUN = $(ORFS) WORK_HOME=$(call stage_work,final) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff: $(FINAL_ODB)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) CORNERS=slow HANDOFF_STEP=model RUN_LOG_NAME_STEM=handoff_model_slow
+	$(HANDOFF_RUN) CORNERS=fast HANDOFF_STEP=model RUN_LOG_NAME_STEM=handoff_model_fast
+	for mode in func shift bist; do \
+	    $(HANDOFF_RUN) CORNERS=slow HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+	done
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/mpe.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/mpe.v
+	cp $(FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/mpe_scan_chains.txt
+
+# SIGN-OFF
+# The whole flow from an empty build folder, sign-off, then the project's own
+# checks. Every step runs to the end, and the target fails if any of them failed.
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) final
+	status=0; \
+	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run signoff/mpe.toml --out build/signoff/mpe || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -81,7 +81,6 @@ foreach {group weight} $column channel $channels {
     set pin_edge [expr {[$core yMin] + ($y - [[$upper getMaster] getHeight] - [$core yMin]) / $row_height * $row_height}]
     lappend layout $upper R0 $pin_edge
     set channel_bottom [expr {$pin_edge - $channel}]
-    lappend channel_boxes [list $channel_bottom $pin_edge]
     set y $channel_bottom
     if {[llength $group] == 2} {
         set lower [dict get $instance_of [lindex $group 1]]
@@ -99,16 +98,4 @@ foreach {inst orientation y} $layout {
     puts [format "Macro %-28s %s at (%.2f, %.2f)" [$inst getName] $orientation $x_um $y_um]
 }
 
-# CHANNEL DENSITY
-# A channel holds its macros' capture and launch registers and BIST collars.
-# A partial blockage keeps the placer from filling the rest with other logic.
-set channel_density 50
-set column_x1 [expr {$column_x + $macro_width}]
-foreach box $channel_boxes {
-    lassign $box bottom top
-    set region [list [expr {double($column_x) / $dbu}] [expr {double($bottom - $shift) / $dbu}] \
-        [expr {double($column_x1) / $dbu}] [expr {double($top - $shift) / $dbu}]]
-    create_blockage -region $region -max_density $channel_density
-    puts [format "Channel %.2f um high at y = %.2f, at most %d%% cells" \
-        [expr {double($top - $bottom) / $dbu}] [lindex $region 1] $channel_density]
-}
+source [file join [file dirname [info script]] channel_regions.tcl]

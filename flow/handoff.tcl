@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set corner $::env(CORNERS)
+set out $::env(HANDOFF_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# PARASITICS
+# The extraction rules are nominal. The capacitance moves by the same 12%
+# as in sign-off's own extraction: up at the slow corner, down at the fast.
+if {$::env(HANDOFF_STEP) eq "model"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $out/mpe_$corner.spef
+}
+read_spef $out/mpe_$corner.spef
+
+set ::clock_tree_built 1
+if {$::env(HANDOFF_STEP) eq "sdc"} {
+    read_sdc constraints/mpe_$::env(HANDOFF_MODE).sdc
+    write_sdc -no_timestamp $out/mpe_$::env(HANDOFF_MODE).sdc
+} else {
+    # TIMING MODEL
+    # The model is written without the SDC's driving cells, because
+    # write_timing_model would count the clock port's driver into every arc.
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc constraints/mpe_func.sdc
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name mpe_$corner -cell_name mpe $out/mpe_$corner.lib
+}
+if {$::env(HANDOFF_STEP) ne "model" || $corner ne "slow"} {
+    exit
+}
+
+# ABSTRACT
+# The obstructions are written here: Metal1 to TopMetal1 over the whole
+# outline, and TopMetal2 outside the chip's three strap lanes, where the
+# stream carries the block's fill.
+write_abstract_lef -bloat_occupied_layers $out/mpe.lef
+proc lef_rect {dbu x0 y0 x1 y1} {
+    return [format "      RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+set obstructions "  OBS\n"
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    append obstructions "    LAYER $layer ;\n[lef_rect $dbu [$die xMin] [$die yMin] [$die xMax] [$die yMax]]"
+}
+append obstructions "    LAYER TopMetal2 ;\n"
+set bottom [$die yMin]
+foreach fraction {0.2 0.5 0.8} {
+    set centre [expr {[$die yMin] + round($fraction * [$die dy])}]
+    append obstructions [lef_rect $dbu [$die xMin] $bottom [$die xMax] [expr {$centre - round(15.0 * $dbu)}]]
+    set bottom [expr {$centre + round(15.0 * $dbu)}]
+}
+append obstructions [lef_rect $dbu [$die xMin] $bottom [$die xMax] [$die yMax]]
+
+set channel [open $out/mpe.lef]
+set lef [read $channel]
+close $channel
+set first [string first "  OBS\n" $lef]
+set last [string last "  END\nEND mpe" $lef]
+if {$first < 0 || $last < $first} {
+    error "no obstruction section in $out/mpe.lef"
+}
+set channel [open $out/mpe.lef w]
+puts -nonewline $channel "[string range $lef 0 [expr {$first - 1}]]$obstructions[string range $lef $last end]"
+close $channel
+
+# PIN ORDER
+# West and east pins from north to south, south pins from west to east.
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer_name [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+        lappend pins [list 0 [expr {-$y}] west [$bterm getName] $layer_name $x $y]
+    } elseif {[$box xMax] == [$die xMax]} {
+        lappend pins [list 1 [expr {-$y}] east [$bterm getName] $layer_name $x $y]
+    } else {
+        lappend pins [list 2 $x south [$bterm getName] $layer_name $x $y]
+    }
+}
+set channel [open $out/mpe_pins.txt w]
+puts $channel [format "%-6s %-16s %-9s %10s %10s" edge pin layer x_um y_um]
+foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $pin rank key edge name layer_name x y
+    puts $channel [format "%-6s %-16s %-9s %10.3f %10.3f" $edge $name $layer_name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $channel

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] channel_release.tcl]

@@ -1,0 +1,99 @@
+Global routing: nets between macro channels
+===========================================
+
+The first runs past placement used placement P3 (e427691) and then the RTL of
+abb942b with the floorplan as it was: a partial blockage of 50% over each
+macro channel, so that the placer could fill half of a channel with any
+logic. Clock tree and repair went through, but global routing never
+converged.
+
+G2: the stock channel blockages
+-------------------------------
+
+On P3 with the tree (scan stitched, 2,874 hold buffers, 3,311 macro antenna
+diodes), 15 rounds of congestion iterations left a total overflow of 6,961
+(Metal2 2,111, Metal3 534, Metal4 3,873, Metal5 443). Of the 7,868 congested
+gcells after 10 rounds, 7,304 were vertical ones with no capacity at all, over
+the middle of the macros. The congestion report named 418 distinct nets there,
+most of them repair buffers (``net*``), synthesis nets, gated CMC channel
+clocks and ``sram_dout`` nets.
+
+The macros span the column's full width (784 um) and block Metal2 and Metal4
+over all of it, so a vertical connection between two channels has no route
+inside the column. It must leave one channel, run in a band and enter the
+other, and FastRoute's maze search does not find detours of several hundred
+microns. A count on the placement of abb942b (P8) found 1,793 signal nets with
+pins in two channels: the CMC read gather (placed between the history
+channels), repair buffers on those nets, shared tie cells and scan nets. The
+earlier trial G1, without the tree, hold buffers and diodes, had routed only
+because the overflow then stayed under the router's threshold.
+
+Fix: channel fences for global placement
+-----------------------------------------
+
+``flow/channel_regions.tcl`` makes each channel an exclusive region that holds
+only its macros' wrappers (read capture registers and BIST collars), and
+``flow/channel_release.tcl`` removes the regions after global placement. The
+first trial also fenced the write-launch registers into the channels; the
+logic that loads them then had to reach into the channel, and the placed
+slack fell to -7.48 ns (``u_cmc.queue_channel -> u_cmc.macro_address[7]``), so
+only the wrappers stay fenced. The regions are released before repair and
+legalization, because legalization cannot move a cell out of a channel's
+middle (DPL-0036 on 327 repair buffers, 390 um from either band).
+
+With the fences the count of nets with pins in two channels fell from 1,793
+to 214, most of them round the column's ends.
+
+Timing cost
+-----------
+
+The fences move the CMC read gather out of the channels into the east band,
+where it spans the die's height: the history macros stand in pairs at about
+220, 580, 1,700 and 2,050 um. The select from ``u_cmc.stage_channel`` and the
+gather to ``u_cmc.old_signed`` then take over 9 ns. That path was short before
+only because the placer put its gates inside the channels, on a straight line
+through the macros that no route can take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Placed WNS (ns)
+     - WNS after the tree (ns)
+     - Hold (ns)
+     - Nets in two channels
+     - Global route
+   * - G2 (P3 RTL)
+     - 50% blockages
+     - -0.51 (P3)
+     - -0.199
+     - +0.049
+     - about 900
+     - overflow 6,961 after 15 rounds
+   * - P8, C2 (abb942b)
+     - 50% blockages
+     - -0.615
+     - +0.008
+     - -0.001
+     - 1,793
+     - stopped, not converging
+   * - P9 (abb942b)
+     - fences with launch registers
+     - -7.48
+     -
+     -
+     -
+     - not run
+   * - P10, C3 (abb942b)
+     - wrapper fences
+     - -4.63
+     - -2.09
+     - +0.048
+     - 214
+     - see G3
+
+The remaining path needs an RTL change: the one-hot select of the history
+read should be registered once beside each channel pair (a copy of the select
+per pair), so that each pair's 16-bit lane is selected at the channel mouth
+and only the OR of four lanes crosses the band within the cycle.

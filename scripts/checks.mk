@@ -1,0 +1,142 @@
+CHECKS_BUILD ?= build/checks
+FINAL_RESULTS ?= build/flow/final/results/ihp-sg13g2/mpe/base
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(FINAL_RESULTS)/scan_chains.txt
+SYNTH_NETLIST ?= build/flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v
+FLOORPLAN_ODB ?= build/flow/floorplan/results/ihp-sg13g2/mpe/base/2_floorplan.odb
+
+OPENROAD_BATCH := openroad -no_splash -exit
+PYTHON_EXE ?= python3
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+OWN_CHECKS := utilization decap spares topmetal2 four-state scan-shift
+
+.PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS))
+
+own-checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_BUILD)/$$check.log 2>&1; then \
+	        echo "PASS $$check"; \
+	    else \
+	        echo "FAIL $$check ($(CHECKS_BUILD)/$$check.log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# LAYOUT CHECKS
+check-utilization:
+	@status=0; \
+	CHECK_ODB=$(FLOORPLAN_ODB) REFERENCE_ODB= $(OPENROAD_BATCH) scripts/check_utilization.tcl || status=1; \
+	CHECK_ODB=$(FINAL_ODB) REFERENCE_ODB=$(FLOORPLAN_ODB) $(OPENROAD_BATCH) scripts/check_utilization.tcl || status=1; \
+	exit $$status
+
+check-decap:
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_decap.tcl
+
+check-spares:
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_spares.tcl
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) $(LAYER_PROPERTIES)
+
+# SIMULATIONS
+# The kit's flop and latch models get 0.1 ns on Q. With zero-delay clock
+# buffers, Icarus otherwise lets a flop deeper in the clock tree sample the
+# new value of the flop before it.
+SIM_CELLS := $(CHECKS_BUILD)/models/sg13g2_stdcell.v
+SIM_MODELS := $(SIM_CELLS) $(CELL_VERILOG)/sg13g2_udp.v \
+    $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(SIM_CELLS): $(CELL_VERILOG)/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' $< > $@
+	test $$(grep -c 'buf #0.1' $@) -ge 20
+
+# $(call need,file) fails with a message when the file is missing.
+need = { test -f $(1) || { echo "missing $(1)"; false; }; }
+
+# $(call simulate,top,run,sources,plusargs) passes when the run prints PASS.
+simulate = { rm -f $(2).vvp $(2).log; echo "== $(notdir $(2))"; \
+    { iverilog -g2012 -DFUNCTIONAL -o $(2).vvp -s $(1) $(3) $(SIM_MODELS) > $(2).compile.log 2>&1 \
+      || { echo "compile failed, see $(2).compile.log"; false; }; } \
+    && vvp -n $(2).vvp $(4) > $(2).log 2>&1; \
+    tail -n 3 $(2).log; grep -q " PASS" $(2).log; }
+
+check-four-state: $(SIM_CELLS)
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@status=0; \
+	$(call simulate,four_state_tb,$(CHECKS_BUILD)/four_state/rtl,tests/four_state_tb.sv $(RTL_FILES)) || status=1; \
+	$(call need,$(SYNTH_NETLIST)) && \
+	    $(call simulate,four_state_tb,$(CHECKS_BUILD)/four_state/synth,tests/four_state_tb.sv $(SYNTH_NETLIST)) || status=1; \
+	$(call need,$(FINAL_NETLIST)) && \
+	    $(call simulate,four_state_tb,$(CHECKS_BUILD)/four_state/final,tests/four_state_tb.sv $(FINAL_NETLIST)) || status=1; \
+	exit $$status
+
+check-scan-shift: $(SIM_CELLS)
+	@mkdir -p $(CHECKS_BUILD)/scan_shift
+	@rm -f $(CHECKS_BUILD)/scan_shift/lengths.txt
+	@$(call need,$(FINAL_NETLIST))
+	@status=0; \
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_shift/lengths.txt || status=1; \
+	$(call simulate,scan_shift_tb,$(CHECKS_BUILD)/scan_shift/final,tests/scan_shift_tb.sv $(FINAL_NETLIST),+lengths=$(CHECKS_BUILD)/scan_shift/lengths.txt) || status=1; \
+	exit $$status
+
+# SELF-TEST
+# Each check runs on a copy with a planted fault and must fail with the
+# expected line. The copies come from the final outputs unless named.
+SELFTEST := $(CHECKS_BUILD)/selftest
+SELFTEST_FLOORPLAN_ODB ?= $(FLOORPLAN_ODB)
+SELFTEST_ODB ?= $(FINAL_ODB)
+SELFTEST_GDS ?= $(FINAL_GDS)
+SELFTEST_NETLIST ?= $(FINAL_NETLIST)
+SELFTEST_CHAINS ?= $(SCAN_CHAINS)
+
+# $(call expect_failure,name,command,line) runs a check on a faulty copy.
+expect_failure = if { $(2); } > $(SELFTEST)/$(1).log 2>&1; then \
+        echo "FAIL $(1): the check passed a faulty input"; status=1; \
+    elif grep -q -E '$(3)' $(SELFTEST)/$(1).log; then \
+        echo "PASS $(1): $$(grep -m 1 -E '$(3)' $(SELFTEST)/$(1).log)"; \
+    else \
+        echo "FAIL $(1): no line matching '$(3)' in $(SELFTEST)/$(1).log"; status=1; \
+    fi
+
+# $(call expect_line,name,line) looks for one more line in that log.
+expect_line = if grep -q -E '$(2)' $(SELFTEST)/$(1).log; then \
+        echo "PASS $(1): $$(grep -m 1 -E '$(2)' $(SELFTEST)/$(1).log)"; \
+    else \
+        echo "FAIL $(1): no line matching '$(2)' in $(SELFTEST)/$(1).log"; status=1; \
+    fi
+
+own-checks-selftest: $(SIM_CELLS)
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	@status=0; \
+	FAULT=macro FAULT_IN=$(SELFTEST_FLOORPLAN_ODB) FAULT_OUT=$(SELFTEST)/floorplan.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
+	$(call expect_failure,utilization-floorplan,CHECK_ODB=$(SELFTEST)/floorplan.odb REFERENCE_ODB= $(OPENROAD_BATCH) scripts/check_utilization.tcl,UTILIZATION FAIL: utilization); \
+	FAULT=outline FAULT_IN=$(SELFTEST_ODB) FAULT_OUT=$(SELFTEST)/outline.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
+	$(call expect_failure,utilization-final,CHECK_ODB=$(SELFTEST)/outline.odb REFERENCE_ODB=$(SELFTEST_FLOORPLAN_ODB) $(OPENROAD_BATCH) scripts/check_utilization.tcl,outline changed); \
+	FAULT=decap FAULT_IN=$(SELFTEST_ODB) FAULT_OUT=$(SELFTEST)/decap.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
+	$(call expect_failure,decap,CHECK_ODB=$(SELFTEST)/decap.odb $(OPENROAD_BATCH) scripts/check_decap.tcl,DECAP FAIL: [0-9]+ decap cells); \
+	FAULT=spares FAULT_IN=$(SELFTEST_ODB) FAULT_OUT=$(SELFTEST)/spares.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
+	$(call expect_failure,spares,CHECK_ODB=$(SELFTEST)/spares.odb $(OPENROAD_BATCH) scripts/check_spares.tcl,has 0 inverter); \
+	$(call expect_line,spares,is on scan net); \
+	$(call expect_line,spares,nand2_[0-9]+/A not on a tie net); \
+	$(PYTHON_EXE) scripts/topmetal2_fault.py $(SELFTEST_GDS) $(LAYER_PROPERTIES) $(SELFTEST)/topmetal2.gds; \
+	$(call expect_failure,topmetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(SELFTEST)/topmetal2.gds $(LAYER_PROPERTIES),TOPMETAL2 FAIL: [1-9][0-9]* TM2.bR gaps .* [1-9][0-9]* pieces in the keep-out); \
+	python3 scripts/netlist_fault.py cut $(SELFTEST_NETLIST) $(SELFTEST)/cut.v ring_sdo; \
+	$(call expect_failure,four-state,$(call simulate,four_state_tb,$(SELFTEST)/four_state,tests/four_state_tb.sv $(SELFTEST)/cut.v),FOUR STATE FAIL: [0-9]+ of); \
+	$(call expect_line,four_state,ring_sdo is 0*z$$); \
+	python3 scripts/netlist_fault.py link $(SELFTEST_NETLIST) $(SELFTEST)/link.v $(SELFTEST_CHAINS) 3; \
+	$(call expect_failure,scan-chains,python3 scripts/scan_chains.py $(SELFTEST)/link.v $(SELFTEST_CHAINS) $(SELFTEST)/lengths.txt,MISS: chain 3:); \
+	$(call expect_failure,scan-shift,$(call simulate,scan_shift_tb,$(SELFTEST)/scan_shift,tests/scan_shift_tb.sv $(SELFTEST)/link.v,+lengths=$(SELFTEST)/lengths.txt),SCAN SHIFT FAIL: 1 of 20); \
+	$(call expect_line,scan_shift,chain 3: [0-9]+ flops. [0-9]+ of); \
+	exit $$status

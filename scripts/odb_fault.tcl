@@ -1,0 +1,74 @@
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+switch $::env(FAULT) {
+    macro {
+        # Any macro less takes the floorplan more than a point under 53%.
+        set macro [lindex [lmap inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set inst
+        }] end]
+        puts "removed macro [$macro getName]"
+        odb::dbInst_destroy $macro
+    }
+    outline {
+        set die [$block getDieArea]
+        set wider [odb::Rect]
+        $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * $dbu}] [$die yMax]
+        $block setDieArea $wider
+        puts "die widened by 10 um"
+    }
+    decap {
+        set decaps [lmap inst [$block getInsts] {
+            if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+            set inst
+        }]
+        if {![llength $decaps]} {
+            error "no decap cells in $::env(FAULT_IN)"
+        }
+        set removed 0
+        foreach {keep remove} $decaps {
+            if {$remove ne ""} {
+                odb::dbInst_destroy $remove
+                incr removed
+            }
+        }
+        puts "removed $removed of [llength $decaps] decap cells"
+    }
+    spares {
+        # In the first group: the inverter goes, a NAND2 input moves to a
+        # functional net, and the scan flop's SCD joins chain 0's input.
+        set groups [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_(.+)_[^_]+$} [$inst getName] -> name]} {
+                dict lappend groups $name $inst
+            }
+        }
+        if {![dict size $groups]} {
+            error "no spare cells in $::env(FAULT_IN)"
+        }
+        set members [dict get $groups [lindex [lsort [dict keys $groups]] 0]]
+        set functional [[$block findBTerm dmp_valid] getNet]
+        set chain [[$block findBTerm {test_si[0]}] getNet]
+        foreach inst $members {
+            $inst setDoNotTouch false
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                puts "removed [$inst getName]"
+                odb::dbInst_destroy $inst
+            } elseif {[string match sg13g2_nand2_* $master] && $functional ne ""} {
+                [$inst findITerm A] disconnect
+                [$inst findITerm A] connect $functional
+                puts "[$inst getName]/A on [$functional getName]"
+                set functional ""
+            } elseif {[string match sg13g2_sdf* $master]} {
+                [$inst findITerm SCD] disconnect
+                [$inst findITerm SCD] connect $chain
+                puts "[$inst getName]/SCD on [$chain getName]"
+            }
+        }
+    }
+}
+
+write_db $::env(FAULT_OUT)
