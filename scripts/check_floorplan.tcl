@@ -355,6 +355,98 @@ if {[llength $plain_flops]} {
     note "every flop is a scan flop"
 }
 
+# SCAN CHAINS
+# Each chain is followed from test_si through buffers to the next flop's scan
+# input, until test_so. The clock of a flop is followed back through clock
+# gates and buffers to its port.
+proc chain_loads {net} {
+    set flops {}
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend flops $inst
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lassign [chain_loads [[$inst findITerm X] getNet]] more_flops more_ends
+            lappend flops {*}$more_flops
+            lappend ends {*}$more_ends
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend ends [$bterm getName]
+    }
+    return [list $flops $ends]
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+set chained 0
+for {set chain 0} {$chain < 20} {incr chain} {
+    set bterm [$block findBTerm "test_si\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        miss "chain $chain has no scan-in net"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set clocks {}
+    set ended 0
+    while {$length <= 9100} {
+        lassign [chain_loads $net] flops ends
+        if {[lsearch -exact $ends "test_so\[$chain\]"] >= 0} {
+            set ended 1
+            break
+        }
+        if {[llength $flops] != 1} {
+            break
+        }
+        set flop [lindex $flops 0]
+        incr length
+        dict set clocks [clock_port $flop] 1
+        set net [[$flop findITerm Q] getNet]
+    }
+    incr chained $length
+    set expected [expr {$chain == 19 ? "clk_ring" : "clk_core"}]
+    set report "chain $chain: $length flops on [join [dict keys $clocks] {, }]"
+    if {!$ended} {
+        miss "$report, broken before test_so\[$chain\]"
+    } elseif {$length > 450} {
+        miss "$report, over 450"
+    } elseif {[dict keys $clocks] ne $expected} {
+        miss "$report, expected $expected alone"
+    } else {
+        note $report
+    }
+}
+note "$chained flops in the chains"
+
 if {$misses} {
     puts "FLOORPLAN CHECK FAIL: $misses misses"
     exit 1
