@@ -44,7 +44,7 @@ while {[llength $loads] > 1} {
         set group [lrange $loads $first [expr {$first + $fanout - 1}]]
         set name "scan_enable_${level}_[llength $next]"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm X] connect $net
         set x 0
         set y 0
