@@ -256,3 +256,39 @@ below was fixed in the specification before the testbench was written.
      - The search starts at channel 0.
      - testbench run test=cmc
 
+
+Findings from the flow runs
+---------------------------
+
+These two faults were found by the flow runs recorded in runs/, not by a
+reviewer. The floorplan change for F1 has not yet had an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The macros block Metal2 and Metal4 across the column's full width, so
+       a net with pins in two channels has no vertical route inside the
+       column. With the placer free to fill half of each channel, 1,793 nets
+       had pins in two channels and global routing stalled at about 7,000
+       overflows.
+     - high
+     - Each channel is an exclusive region for global placement that holds
+       only its macros' wrappers. 214 such nets remain, and global routing
+       still overflows (open).
+     - runs G2 and G3, CI floorplan check (channel density)
+   * - F2
+     - With no logic in the channels, the CMC history read gathers one
+       16-bit lane from macros at four heights across the die in one cycle
+       after a single select register, and misses by 2.09 ns after the clock
+       tree.
+     - high
+     - Open: the select is to be registered beside each channel pair, so
+       that only an OR of the lanes crosses the band.
+     - runs P10 and C3

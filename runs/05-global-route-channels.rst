@@ -91,9 +91,45 @@ through the macros that no route can take.
      - -2.09
      - +0.048
      - 214
-     - see G3
+     - overflow 966 after 15 rounds (G3)
 
 The remaining path needs an RTL change: the one-hot select of the history
 read should be registered once beside each channel pair (a copy of the select
 per pair), so that each pair's 16-bit lane is selected at the channel mouth
 and only the OR of four lanes crosses the band within the cycle.
+
+G3: global routing with the fences
+----------------------------------
+
+Global routing of P10 after the tree, 15 rounds, 8 threads::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          253105        145245           57.39%             1 /  2 / 228
+    Metal3          462095        271801           58.82%             3 /  0 / 111
+    Metal4          617000        279246           45.26%             1 /  2 / 532
+    Metal5          713149        229878           32.23%             3 /  1 / 95
+    Total          2045349        926170           45.28%             8 /  5 / 966
+
+The overflow fell from 6,961 to 966, but it is not zero, so detailed routing
+was not started. After five rounds 171 distinct nets still crossed a macro
+vertically: 105 repair or hold buffer nets, then synthesis nets, clock nets
+of the core tree and the gated CMC channels, scan-enable tree nets, shared
+tie nets and hold delay nets. These come from cells placed in a channel after
+the regions are released. With global-route parasitics the slack is -5.04 ns
+(the CMC history read) and hold -1.56 ns, and the clock's insertion delay is
+about 5.6 ns, against about 3.8 ns estimated at the tree.
+
+Checks of P10 and C3
+--------------------
+
+- CI floorplan check of the placement: PASS (utilization 53.86%, channels at
+  7% to 16% cells, chains 0 to 18 at 442 or 443 flops on clk_core, chain 19
+  at 305 on clk_ring).
+- signoff --early on the placement: exceptions, constrained and sdc pass.
+- Own checks on the clock-tree database and its netlist: scan shift
+  simulation PASS on all 20 chains (1,006 shifts); spares PASS (1,672 cells
+  in 209 groups, 2.19% of 76,471 instances, farthest flop 86.3 um);
+  utilization 53.03% at the floorplan and 61.13% after the tree, in the same
+  outline. The scan shift simulation first failed to compile, because the
+  scan-enable tree gave its nets the names of their buffers; the flow now
+  names them apart, and the run used a copy with the nets renamed.

@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow or of sign-off on the RTL of the commit
 named. Slack is at the slow corner (1.08 V, 125 C) with 5% derate and
-0.22 ns setup uncertainty, ideal clocks, and parasitics estimated from
-placement. Area is the placed standard-cell area without fill, decap and
+0.22 ns setup uncertainty. Up to placement the clocks are ideal and the
+parasitics estimated from placement; "tree" figures have propagated clocks
+after clock-tree repair, and "routed estimate" figures use global-route
+parasitics. Hold is the worst of the slow and fast corners. Area is the placed standard-cell area without fill, decap and
 antenna cells. A dash is a figure that the run did not produce.
 
 .. list-table::
@@ -130,3 +132,43 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 1,036,512
      - 04-placement-rtl-restructure.rst
+   * - G2
+     - e427691 (P3 with scan, spares, tree)
+     - global route, 15 rounds
+     - -0.20 (tree)
+     - -1.21 (tree)
+     - +0.049
+     - 6,961
+     - 
+     - 
+     - 05-global-route-channels.rst
+   * - P8, C2
+     - abb942b, 50% channel blockages
+     - clock tree
+     - -0.62 placed, +0.008 tree
+     - -12.54 placed
+     - -0.001
+     - not converging (stopped)
+     - 
+     - 
+     - 05-global-route-channels.rst
+   * - P9
+     - abb942b, fences with launch registers
+     - detailed placement
+     - -7.48
+     - -1,679.57
+     - 
+     - 
+     - 
+     - 
+     - 05-global-route-channels.rst
+   * - P10, C3, G3
+     - abb942b, channel fences (build/flow-r3)
+     - global route, 15 rounds
+     - -4.63 placed, -2.09 tree, -5.04 routed estimate
+     - -62.93 placed, -6.15 tree
+     - +0.048 tree, -1.56 routed estimate
+     - 966
+     - 
+     - 
+     - 05-global-route-channels.rst

@@ -13,10 +13,11 @@ macros.
 
 ![Placed layout of mpe](doc/images/mpe_placed.png)
 
-*Placed layout of placement run P3 (commit e427691), rendered by
+*Placed layout of run P10 (RTL abb942b, build/flow-r3), rendered by
 `scripts/layout_picture.py`: the west band with intake, lanes, loop and
-envelope logic, the macro column of seven facing pairs and channels, and the
-east band with the CMC statistics and results.*
+envelope logic, the macro column of seven facing pairs whose channels hold
+only the macros' capture registers and BIST collars, and the east band with
+the CMC statistics and results.*
 
 The specification is in `doc/`: "MPE specification" (`doc/specification.rst`,
 units, pipeline, memories, clocks, floorplan and power, with the derived
@@ -26,69 +27,90 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench and the flow through
-placement exist at full size; routing, the GDS and a whole sign-off run are
-the next work. Figures below come from commit e427691 (RTL) and 7015eeb
-(flow and scripts), in the runs named.
+The block is **not signed off**. No routed database, GDS or whole sign-off run
+exists yet: global routing still overflows round the macro column, so
+detailed routing was not started. Figures below name their run (runs/) and
+the commit of the RTL.
 
 Closed:
 
 - Full RTL of every unit of the plan at `LANES` = 4 (four lanes, 13 macros),
   and a self-checking testbench written from "MPE interface", which checks
-  every record against a reference model over nine runs. Sign-off's lock,
-  design, bench, coverage and mutants checks pass and run in CI.
+  every record against a reference model over ten runs. Sign-off's lock,
+  design, bench, coverage, mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop record
   leaves 8 cycles after its dump, both at the specification's bound.
-- Floorplan at 53% utilization with flops counted as scan flops, the macro
-  column in facing pairs, pins by interface and edge, a Metal5 and TopMetal1
-  grid with five taps per rail; the floorplan and scan check and sign-off's
-  early check pass on the placed database. A global-route trial of the
-  column has no overflow.
+- Placed setup slack within 5% of the period: -0.010 ns in run P7 (abb942b,
+  with the floorplan of that commit). See the open items for what the
+  routable floorplan did to it.
+- Scan: 20 chains stitched by location after global placement, chains 0 to
+  18 at 442 or 443 core flops and chain 19 at 305 ring flops (P10); the CI
+  floorplan check traces them, and the scan shift simulation of the
+  clock-tree netlist passes on every chain.
+- Clock tree with the kit's fanout limit of 8 and hold repaired at both
+  corners (+0.048 ns after the tree, C3); spares at 2.19% of instances with
+  every flop within 86 um of a group.
 
 Open:
 
-- Placed setup slack is -0.51 ns at the slow corner (run P3), against the
-  bound of -0.36 ns. The loop's 64-bit state sum after the forwarding select
-  and the CMC channel read are the two paths left (`runs/03-placement-repair.rst`).
-- The design is about twice the requirements' size estimate: 53,588 cells
-  at synthesis (buffers and ties aside, macros included) and 61,689
-  instances as placed, against about 29,000. `LANES` = 6 synthesizes to
-  60,775, so 4 stays. The locked size bound (1.5 times 58,000 cells at
-  synthesis) holds.
-- 9,091 flops do not fit 20 scan chains of at most 450 (9,000); the flop
-  count must come down before the chains are stitched.
-- Not run yet: scan stitching, clock tree, routing, antenna repair, decap,
-  spares, fill, the GDS, DRC, LVS, IR drop, gate-level and BIST simulation
-  of the final netlist, timing with extracted parasitics in the three modes,
-  and the project's own scripts for what sign-off does not measure.
-- Two mutants survive in the BIST logic (an inverted write enable in one
-  collar, and the BIST enable left high after a finished run until `run`
-  is cleared). Neither changes anything that a port shows with fault-free
-  macro models; both are listed here rather than tested.
+- Global routing: 966 overflows after 15 rounds (G3, abb942b), down from
+  6,961 once each macro channel was fenced for global placement. The macros
+  block Metal2 and Metal4 across the column's full width, and 171 nets still
+  cross a macro vertically, mostly buffers placed in a channel after the
+  fences are released (`runs/05-global-route-channels.rst`).
+- Setup: with no logic in the channels, the CMC history read gathers its
+  lane from four heights across the die in one cycle, and misses by 2.09 ns
+  after the tree (C3). The fix is a select register beside each channel pair.
+  The placed slack of the routable floorplan is -4.63 ns (P10).
+- Not run yet: detailed routing, antenna repair on routed wires, decap,
+  fill, the GDS, DRC, LVS, IR drop, power, gate-level and BIST simulation of
+  the final netlist, timing with extracted parasitics in the three modes, and
+  the hand-off views. The flow's targets for them exist (`make route final
+  handoff signoff`) but have run only on an unrouted trial copy.
+- RTL freeze is not declared: the open setup path calls for an RTL change.
+- The design is about twice the requirements' size estimate: 76,471
+  instances after the tree (P10), 63,537 as placed in P7, against about
+  29,000. `LANES` = 6 synthesizes larger, so 4 stays. The locked size bound
+  (1.5 times 58,000 cells at synthesis) holds.
+- Two mutants survive in the BIST logic: an inverted write enable in the
+  `u_env2` collar and the BIST enable left high after a finished run until
+  `run` is cleared. With fault-free macro models no port can show either: the
+  first only disarms u_env2's compares (its fail bit stays 0 and the macro
+  ends with the same contents), and the second leaves `A_BIST_EN` high while
+  the core is held in reset and the memory enables are low, until the same
+  events lower it.
 - In an RTL simulation that starts from random register values, a CMC
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
+- The own four-state simulation moves slightly different traffic on the RTL
+  (214 dumps, 674 measurements, 221 records) than on the netlists (211, 652,
+  226) under the same stimulus; the cause was not investigated.
 
 `signoff/pending` lists the open items that the project's own figures
 measure.
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
-| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, e427691 | met |
-| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, e427691 | met |
-| testbench | every run passes | 9 of 9 runs | sign-off bench, e427691 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, e427691 | met, 2 survivors listed |
-| coverage | 90% of lines and branches | 99.80% lines, 99.76% branches | sign-off coverage, 3be20ab; passes at e427691 | met |
-| utilization at the floorplan | 53% | 53.00% | P3, e427691 | met |
-| outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,747.68 x 2,271.78 um, core 1,687.20 x 2,211.30 um | P3, e427691 | met, not frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.51 ns, TNS -29.39 ns | P3, e427691 | **missed** |
-| global-route overflow | none | 0 | G1 (placement P1) | met |
-| size | about 29,000 instances as placed (estimate) | 61,689 placed, 53,588 at synthesis | P3, e427691 | over the estimate |
-| scan chains | 20 chains of at most 450 flops | 9,091 flops, not stitched | synthesis, e427691 | **missed** |
-| antenna, fill, decap, spares, DRC, LVS, IR drop, BIST on the final netlist, sign-off timing | see requirements | not run | | open |
+| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, 25425ce | met |
+| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, 25425ce | met |
+| testbench | every run passes | 10 of 10 runs | sign-off bench, 25425ce | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 25425ce | met, 2 survivors listed |
+| coverage | 90% of lines and branches | 99.80% lines, 99.77% branches | sign-off coverage, 25425ce | met |
+| BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
+| utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
+| outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,750.56 x 2,275.56 um, core 1,690.08 x 2,215.08 um | P10, abb942b | met, not frozen |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan); -4.63 ns with channel fences | P7, P10, abb942b | **missed** on the routable floorplan |
+| setup after the clock tree | 0 | -2.09 ns, TNS -6.15 ns | C3, abb942b | **missed** |
+| hold after the clock tree | 0 at slow and fast | +0.048 ns | C3, abb942b | met |
+| global-route overflow | none | 966 | G3, abb942b | **missed** |
+| scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
+| scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
+| spares | at least 1% of instances, every flop within 150 um | 2.19%, 86.3 um | C3, abb942b | met (not yet on the final layout) |
+| size | about 29,000 instances as placed (estimate) | 76,471 after the tree | C3, abb942b | over the estimate |
+| antenna, fill, decap, DRC, LVS, IR drop, BIST on the final netlist, sign-off timing | see requirements | not run | | open |
 
 ## Building and checking
 
@@ -101,10 +123,14 @@ repository.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants checks, synthesis and the flow through placement, sign-off's early check of the placed database, and the floorplan and scan check of the placed design |
+| `make check` | the test command that CI runs: sign-off's lock, design, bench, coverage, mutants and faults checks, synthesis and the flow through placement, sign-off's early check of the placed database, and the floorplan and scan check of the placed design |
 | `make bench` | sign-off's lock, design and bench checks (the nine testbench runs) |
 | `make mutants`, `make coverage` | sign-off's mutant and coverage checks |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each restarting from the database the stage before saved |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing and the filled GDS, each from the stage before |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC by mode and pin order into `build/handoff/` |
+| `make signoff` | the whole flow from an empty build folder to the GDS, the hand-off views, `signoff run signoff/mpe.toml` and the project's own checks |
+| `make own-checks` | the project's own checks on the final outputs: utilization, decap share, spares, TopMetal2 spacing and lanes, four-state simulation, scan shift simulation (`make own-checks-selftest` plants a fault for each) |
 | `make gr-trial` | a global-route trial of the placed design, for the macro channels |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make picture` | the README picture, `doc/images/mpe_placed.png`, from the placed database |
