@@ -130,6 +130,8 @@ Checks of P10 and C3
   simulation PASS on all 20 chains (1,006 shifts); spares PASS (1,672 cells
   in 209 groups, 2.19% of 76,471 instances, farthest flop 86.3 um);
   utilization 53.03% at the floorplan and 61.13% after the tree, in the same
-  outline. The scan shift simulation first failed to compile, because the
+  outline; four-state simulation PASS on the RTL, the synthesized netlist
+  and the clock-tree netlist (5,087 samples each, 214 dumps, 674
+  measurements and 221 records on all three). The scan shift simulation first failed to compile, because the
   scan-enable tree gave its nets the names of their buffers; the flow now
   names them apart, and the run used a copy with the nets renamed.

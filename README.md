@@ -83,10 +83,6 @@ Open:
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
-- The own four-state simulation moves slightly different traffic on the RTL
-  (214 dumps, 674 measurements, 221 records) than on the netlists (211, 652,
-  226) under the same stimulus; the cause was not investigated.
-
 `signoff/pending` lists the open items that the project's own figures
 measure.
 
@@ -108,6 +104,7 @@ measure.
 | global-route overflow | none | 966 | G3, abb942b | **missed** |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
 | scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
+| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
 | spares | at least 1% of instances, every flop within 150 um | 2.19%, 86.3 um | C3, abb942b | met (not yet on the final layout) |
 | size | about 29,000 instances as placed (estimate) | 76,471 after the tree | C3, abb942b | over the estimate |
 | antenna, fill, decap, DRC, LVS, IR drop, BIST on the final netlist, sign-off timing | see requirements | not run | | open |
