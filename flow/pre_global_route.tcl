@@ -1,4 +1,21 @@
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] local_ties.tcl]
+source [file join [file dirname [info script]] channel_exits.tcl]
+
+# HOLD AFTER THE CHANNEL EXITS
+# Tree buffers that left the channels drive longer wires, so clock arrivals
+# move by up to 0.6 ns and hold is repaired again at both corners.
+estimate_parasitics -placement
+puts "Slack after the channel exits:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+repair_timing_helper -hold
+estimate_parasitics -placement
+puts "Slack after hold repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # CLOCK RULES
 # The router cannot clear the overflow round the macro column. It then takes
