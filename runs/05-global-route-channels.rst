@@ -135,3 +135,76 @@ Checks of P10 and C3
   measurements and 221 records on all three). The scan shift simulation first failed to compile, because the
   scan-enable tree gave its nets the names of their buffers; the flow now
   names them apart, and the run used a copy with the nets renamed.
+
+G4: ties kept local, channel exits and band capacity
+----------------------------------------------------
+
+The congestion of G3 had two causes. Of the 666 capacity-0 vertical
+overflows left after 15 rounds, 354 came from nets with pins in two channels;
+most of the rest were band nets that the router spilled over the macros,
+because the east band was full. At mid-height the route guides used 237 of
+240 vertical tracks on Metal2 and 578 of 576 on Metal4, and shared tie nets
+alone took 51 vertical tracks at one cut, since the ties had been shared
+before placement and their loads ended far apart.
+
+Three changes went in before global routing, on a copy of P10's clock-tree
+database (build/flow2-work/r3b):
+
+- Tie nets are split into groups of loads within 100 um of each other on one
+  side of every macro edge, with a tie at each group's centre (750 nets,
+  1,262 tie cells added).
+- Every movable cell on a net that joins two channels moves to the band mouth
+  at its channel's height, and a net whose fixed pins lie in two channels
+  gets one driver per channel (539 cells moved, 57 nets split, 86 drivers
+  added). Hold is then repaired again at both corners (851 buffers), because
+  the moved tree buffers shift clock arrivals by up to 0.6 ns.
+- The global router's adjustment on Metal2 falls from 0.65 to 0.5 and on
+  Metal4 from 0.15 to 0.1, about 18% more vertical capacity in the bands.
+
+A trial with the channel exits alone made things worse (overflow 1,721,
+WNS -9.62 ns): it pushed more wiring into the full bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G3
+     - G4
+   * - Overflow Metal2 / Metal3 / Metal4 / Metal5
+     - 228 / 111 / 532 / 95
+     - 0 / 6 / 1 / 9
+   * - Total overflow
+     - 966
+     - 16
+   * - Overflow after 5 rounds
+     - 3,839
+     - 407
+   * - Setup WNS, global-route parasitics (ns)
+     - -5.04
+     - -3.62
+   * - Setup TNS (ns)
+     - -821.7
+     - -191.8
+   * - Hold, worst of both corners (ns)
+     - -1.56
+     - +0.003
+   * - Wirelength (m)
+     - 8.47
+     - 7.65
+   * - Global-route time (8 threads)
+     - 8 min 27 s
+     - 4 min 40 s
+
+The last 16 overflows sit one or two to a gcell at the west mouths of the
+envelope and state channels and at one spot of the east band. Detailed
+routing was not started, because setup is still far from met.
+
+Left open and not checked: a re-estimate of parasitics from the route
+guides gave different figures (hold -0.523 ns at the fast corner on
+``u_cmc.u_hist5`` A_DIN, WNS -1.87 ns), and which is right was not worked
+out. The 851 hold buffers cost setup (the envelope window path fell to
+-2.11 ns with four delay cells on it), and the BIST enable broadcast to the
+collars falls to -1.51 ns, because its split trunk was not buffered again.
+Most of the hold cost comes from moving tree buffers; a clock tree built per
+channel, with its trunk in the bands, would avoid the move. The tie split
+raises the instance count to 78,670.

@@ -172,3 +172,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 05-global-route-channels.rst
+   * - G4
+     - abb942b, P10 and C3 with local ties and channel exits (build/flow2-work/r3b)
+     - global route, 15 rounds
+     - -3.62 routed estimate
+     - -191.8 routed estimate
+     - +0.003
+     - 16
+     - 
+     - 
+     - 05-global-route-channels.rst
