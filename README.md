@@ -28,8 +28,9 @@ register, fully enough to verify from), "MPE integration notes"
 ## Status
 
 The block is **not signed off**. No routed database, GDS or whole sign-off run
-exists yet: global routing still overflows round the macro column, so
-detailed routing was not started. Figures below name their run (runs/) and
+exists yet: global routing is nearly clean (16 overflows), but setup still
+misses by several nanoseconds on the CMC history read, so detailed routing
+was not started. Figures below name their run (runs/) and
 the commit of the RTL.
 
 Closed:
@@ -53,11 +54,12 @@ Closed:
 
 Open:
 
-- Global routing: 966 overflows after 15 rounds (G3, abb942b), down from
-  6,961 once each macro channel was fenced for global placement. The macros
-  block Metal2 and Metal4 across the column's full width, and 171 nets still
-  cross a macro vertically, mostly buffers placed in a channel after the
-  fences are released (`runs/05-global-route-channels.rst`).
+- Global routing: 16 overflows after 15 rounds (G4, abb942b), down from
+  6,961 (G2) and 966 (G3). Each macro channel is fenced for global placement,
+  tie nets are kept local, and cells on nets that would join two channels
+  move to the band mouths before global routing, because the macros block
+  Metal2 and Metal4 across the column's full width
+  (`runs/05-global-route-channels.rst`). Detailed routing waits on setup.
 - Setup: with no logic in the channels, the CMC history read gathers its
   lane from four heights across the die in one cycle, and misses by 2.09 ns
   after the tree (C3). The fix is a select register beside each channel pair.
@@ -101,7 +103,8 @@ measure.
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan); -4.63 ns with channel fences | P7, P10, abb942b | **missed** on the routable floorplan |
 | setup after the clock tree | 0 | -2.09 ns, TNS -6.15 ns | C3, abb942b | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.048 ns | C3, abb942b | met |
-| global-route overflow | none | 966 | G3, abb942b | **missed** |
+| global-route overflow | none | 16 (966 before the ties and channel exits) | G4, abb942b | **missed** |
+| setup with global-route parasitics | 0 | -3.62 ns, TNS -191.8 ns (hold +0.003 ns) | G4, abb942b | **missed** |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
 | scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
 | four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
