@@ -397,7 +397,9 @@ The 19 core chains hold 8,550 flops. Above that the 450-flop limit cannot be
 met with 20 chains, and since more chains change the pin list, that case goes
 back to review. The synthesized netlist of placement P7 has 8,709 flops,
 8,404 in the core domain and 305 in the ring domain. That leaves 146 core
-places free (the 19 chains are 98.3% full) and fills chain 19 to 68%. We count
+places free (the 19 chains are 98.3% full) and fills chain 19 to 68%. The
+history read of placement P12 adds 56 flops to ``u_cmc``, which leaves 8,460
+in the core domain and 90 places free. We count
 the flops of the netlist by the net on their clock pin, ``clk_ring`` for the
 ring domain and the core clock or a clock gate's output for the core. The
 counts per unit below are approximate, because synthesis merges equal flops
@@ -612,6 +614,40 @@ holds only its macros' wrappers (read capture registers and BIST collars).
 All other logic, the write-launch registers included, is placed in the bands,
 and the regions are released before repair and legalization so that buffers
 can still be placed on nets that run through a channel.
+
+The CMC logic is therefore placed in the east band at mid-height, while the
+history capture registers stay in their channels at about 220, 580, 1,700
+and 2,050 um. A gather of the old sample beside ``stage4_old`` spanned the
+die's height, with its binary select fanned out to all eight macros, and
+missed setup by 2.09 ns after the clock tree (C3). We read the old sample in
+two steps instead:
+
+- Each macro has four select bits of its own, a one-hot decode of the stage
+  2 channel registered at the edge where the operation enters stage 3.
+  Channel m+8L sets bit L of macro m.
+- Each macro picks its 16-bit lane beside its channel mouth, and the two
+  lanes of a pair are ORed there.
+- Only the OR of the four pair lanes (16 bits) crosses the band to
+  ``stage4_old``.
+
+The lane and pair nets are kept through synthesis, so that the mapping
+cannot spread the gather over the macros again. The select bits need no keep
+because each decodes a different channel.
+
+Stage 3 also takes the measurement's sample from the write-launch registers,
+now under one hit bit per macro. In C3 a 3-bit select drove the 192 sample
+and address bits of all eight macros through a buffer tree, which left 0.09 ns
+of slack. The low epoch bits are no longer read back from the address launch
+registers. These are placed by the macros' address pins at the middle of the
+column, and in P11 they went to the west band, so the full epoch is carried
+through stages 1 and 2 and decremented there. The count, sums and last epoch are channel registers in the east
+band, not macro reads, and keep their one-hot selects of stages 4 and 5.
+Together these add 56 core flops (32 select bits, 8 hit bits and 16 epoch
+bits).
+
+After the clock tree of P12 (C5) the old-sample path reads -0.11 ns, the
+sample and epoch reads keep over 3 ns of slack, and the worst path of the
+block is the sample square of stage 5 at -0.47 ns.
 
 Pins
 ~~~~

@@ -111,11 +111,15 @@ module mpe_cmc
   // ISSUE TO OLD SAMPLE
   logic [1:0]         stage_kind [1:9];
   logic [4:0]         stage_channel [1:9];
-  logic [2:0]         stage1_epoch_high;
-  logic [2:0]         stage2_epoch_high;
+  logic [10:0]        stage1_epoch;
+  logic [10:0]        stage2_epoch_before;
+  logic [7:0]         stage2_macro_hit;     // stage 2 channel's macro, one-hot
+  logic [15:0]        sample_read;
   logic [10:0]        stage3_epoch_before;
   logic [15:0]        stage3_sample;
-  logic [63:0]        stage3_word;
+  logic [3:0]         stage3_lane_select [8];  // stage 3 channel, one-hot per macro
+  (* keep *) logic [15:0] macro_old [8];
+  (* keep *) logic [15:0] pair_old [4];
   logic [10:0]        stage4_epoch_before;
   logic [15:0]        stage4_sample;
   logic [15:0]        stage4_old;
@@ -429,24 +433,60 @@ module mpe_cmc
   end
 
   // Stages 1 to 3: issue, macro read, then write and read capture
-  // A measurement's sample and low epoch bits stay in its macro's launch
-  // registers until its write, which is the edge where it enters stage 3, so
-  // they are taken from there. The epoch is carried on as the epoch before
-  // it, which is what the window decision compares with.
+  // A measurement's sample stays in its macro's launch registers until its
+  // write, which is the edge where it enters stage 3, so it is taken from
+  // there under a hit bit per macro. A 3-bit select fanned out to all eight
+  // macros' launch bits needed a buffer tree that took most of the cycle.
+  // The epoch is carried in the pipeline instead, because the address launch
+  // registers are placed by the macros' address pins, which lie at the middle
+  // of the column and far from the CMC logic. It becomes the epoch before it,
+  // which is what the window decision compares with.
+  always_comb begin
+    sample_read = '0;
+    for (int k = 0; k < 8; k++) begin
+      sample_read = sample_read | ({16{stage2_macro_hit[k]}} & macro_sample[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage1_epoch_high <= head_epoch[10:8];
-    stage2_epoch_high <= stage1_epoch_high;
-    stage3_epoch_before <= {stage2_epoch_high, macro_address[stage_channel[2][2:0]]} - 11'd1;
-    stage3_sample <= macro_sample[stage_channel[2][2:0]];
+    for (int k = 0; k < 8; k++) begin
+      stage2_macro_hit[k] <= (stage_channel[1][2:0] == 3'(k));
+    end
+    stage1_epoch <= head_epoch;
+    stage2_epoch_before <= stage1_epoch - 11'd1;
+    stage3_epoch_before <= stage2_epoch_before;
+    stage3_sample <= sample_read;
+    for (int k = 0; k < 8; k++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        stage3_lane_select[k][lane] <= (stage_channel[2] == 5'(8*lane + k));
+      end
+    end
   end
 
   // Stage 4: old sample from the captured word
-  assign stage3_word = macro_rdata[stage_channel[3][2:0]];
+  // The capture registers sit in the channels between the macros of a pair,
+  // at four heights of the column. Each macro picks its own 16-bit lane at
+  // its channel mouth with four select bits of its own, and the pairs' lanes
+  // are ORed, so that only 16 bits cross the band to stage4_old. The lane
+  // and pair nets are kept so that the mapping cannot restructure the gather
+  // across macros. The select bits need no keep against merging, because
+  // each decodes a different channel.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      macro_old[k] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        macro_old[k] = macro_old[k] | ({16{stage3_lane_select[k][lane]}} & macro_rdata[k][16*lane +: 16]);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      pair_old[p] = macro_old[2*p] | macro_old[2*p + 1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     stage4_epoch_before <= stage3_epoch_before;
     stage4_sample <= stage3_sample;
-    stage4_old <= stage3_word[16*stage_channel[3][4:3] +: 16];
+    stage4_old <= pair_old[0] | pair_old[1] | pair_old[2] | pair_old[3];
     stage4_forward_near <= stage_valid[5] & (stage_kind[5] == OP_MEAS) & (stage_channel[5] == stage_channel[3]);
     stage4_forward_far <= stage_valid[6] & (stage_kind[6] == OP_MEAS) & (stage_channel[6] == stage_channel[3]);
     stage4_select <= 32'd1 << stage_channel[3];
