@@ -289,6 +289,7 @@ reviewer. The floorplan change for F1 has not yet had an independent review.
        after a single select register, and misses by 2.09 ns after the clock
        tree.
      - high
-     - Open: the select is to be registered beside each channel pair, so
-       that only an OR of the lanes crosses the band.
-     - runs P10 and C3
+     - Each macro has its own decoded lane select and picks its lane at its
+       channel mouth, so that only an OR of four pair lanes crosses the band
+       (-0.11 ns after the tree). The block's setup is not yet met.
+     - runs P10, C3, P12 and C5

@@ -182,3 +182,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 05-global-route-channels.rst
+   * - P11, C4
+     - 79c0285 without the epoch change
+     - clock tree
+     - -2.69 placed, -1.10 tree
+     - -25.09 tree
+     - -0.123
+     - 
+     - 
+     - 
+     - 06-cmc-read-at-channel-mouths.rst
+   * - P12, C5
+     - 79c0285
+     - clock tree
+     - -2.54 placed, -0.47 tree
+     - -3.97 tree
+     - -0.019
+     - 
+     - 
+     - 
+     - 06-cmc-read-at-channel-mouths.rst

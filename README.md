@@ -28,9 +28,9 @@ register, fully enough to verify from), "MPE integration notes"
 ## Status
 
 The block is **not signed off**. No routed database, GDS or whole sign-off run
-exists yet: global routing is nearly clean (16 overflows), but setup still
-misses by several nanoseconds on the CMC history read, so detailed routing
-was not started. Figures below name their run (runs/) and
+exists yet: global routing is nearly clean (16 overflows, measured on
+abb942b), and setup after the clock tree misses by 0.47 ns on 79c0285, so
+detailed routing was not started. Figures below name their run (runs/) and
 the commit of the RTL.
 
 Closed:
@@ -45,12 +45,13 @@ Closed:
   with the floorplan of that commit). See the open items for what the
   routable floorplan did to it.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
-  18 at 442 or 443 core flops and chain 19 at 305 ring flops (P10); the CI
+  18 at 442 or 443 core flops and chain 19 at 305 ring flops (P10; 8,460 core
+  flops at 79c0285, 445 a chain); the CI
   floorplan check traces them, and the scan shift simulation of the
   clock-tree netlist passes on every chain.
 - Clock tree with the kit's fanout limit of 8 and hold repaired at both
-  corners (+0.048 ns after the tree, C3); spares at 2.19% of instances with
-  every flop within 86 um of a group.
+  corners (+0.048 ns after the tree in C3, -0.019 ns in C5); spares at 2.19%
+  of instances with every flop within 86 um of a group (C3).
 
 Open:
 
@@ -60,10 +61,14 @@ Open:
   move to the band mouths before global routing, because the macros block
   Metal2 and Metal4 across the column's full width
   (`runs/05-global-route-channels.rst`). Detailed routing waits on setup.
-- Setup: with no logic in the channels, the CMC history read gathers its
-  lane from four heights across the die in one cycle, and misses by 2.09 ns
-  after the tree (C3). The fix is a select register beside each channel pair.
-  The placed slack of the routable floorplan is -4.63 ns (P10).
+- Setup after the clock tree: -0.471 ns, TNS -3.97 ns, hold -0.019 ns at the
+  fast corner (C5, 79c0285). With no logic in the channels, the CMC history
+  read had to gather across the die (-2.09 ns in C3); each macro now picks its
+  lane at its channel mouth, which brought that path to -0.11 ns. The worst
+  paths left are the CMC stage-5 sample square (34 levels), the
+  discriminator and the lane squares, mostly weak cells on long wires
+  (`runs/06-cmc-read-at-channel-mouths.rst`). The placed slack of the
+  routable floorplan, with ideal clocks and before repair, is -2.54 ns (P12).
 - Not run yet: detailed routing, antenna repair on routed wires, decap,
   fill, the GDS, DRC, LVS, IR drop, power, gate-level and BIST simulation of
   the final netlist, timing with extracted parasitics in the three modes, and
@@ -92,17 +97,17 @@ measure.
 
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
-| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, 25425ce | met |
-| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, 25425ce | met |
-| testbench | every run passes | 10 of 10 runs | sign-off bench, 25425ce | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 25425ce | met, 2 survivors listed |
-| coverage | 90% of lines and branches | 99.80% lines, 99.77% branches | sign-off coverage, 25425ce | met |
+| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, 79c0285 | met |
+| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, 79c0285 | met |
+| testbench | every run passes | 10 of 10 runs | sign-off bench, 79c0285 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 79c0285 | met, 2 survivors listed |
+| coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,750.56 x 2,275.56 um, core 1,690.08 x 2,215.08 um | P10, abb942b | met, not frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan); -4.63 ns with channel fences | P7, P10, abb942b | **missed** on the routable floorplan |
-| setup after the clock tree | 0 | -2.09 ns, TNS -6.15 ns | C3, abb942b | **missed** |
-| hold after the clock tree | 0 at slow and fast | +0.048 ns | C3, abb942b | met |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -2.54 ns with channel fences | P7; P12, 79c0285 | **missed** on the routable floorplan |
+| setup after the clock tree | 0 | -0.471 ns, TNS -3.97 ns | C5, 79c0285 | **missed** |
+| hold after the clock tree | 0 at slow and fast | -0.019 ns (fast), +0.066 ns (slow) | C5, 79c0285 | **missed** |
 | global-route overflow | none | 16 (966 before the ties and channel exits) | G4, abb942b | **missed** |
 | setup with global-route parasitics | 0 | -3.62 ns, TNS -191.8 ns (hold +0.003 ns) | G4, abb942b | **missed** |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
