@@ -78,3 +78,31 @@ over four seeds of 400,000 cycles with no mismatch, and failed on a
 deliberately broken copy; it is not part of the project. Global routing and
 everything after it were not run on this RTL, and the G4 changes (local ties,
 channel exits) were measured on abb942b only.
+
+G5: global routing of 79c0285
+-----------------------------
+
+Global routing of C5 with the hooks of G4 (local ties, channel exits, band
+capacity), 15 rounds at 4 threads (build/rtl2-work/flow-r5). The tie split
+added 1,231 cells. After the channel exits the slack with placement
+parasitics was -6.81 ns and hold -0.645 ns; hold repair brought hold to
++0.050 ns with setup unchanged::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          364799        214117           58.69%             1 /  4 / 840
+    Metal3          465287        306408           65.85%             6 /  1 / 521
+    Metal4          677301        277658           40.99%             1 /  5 / 2385
+    Metal5          715940        243616           34.03%             7 /  1 / 312
+    Total          2223327       1041799           46.86%            15 / 11 / 4058
+
+The G4 result (16 overflows on abb942b) does not carry over. Of the
+overflow in the last congestion report, 2,921 is vertical in the east band
+with capacity left to it and 2,812 vertical over the macros. The east band
+(344 um) carries the CMC logic, whose lane picks, sample launch and channel
+registers now connect to four heights of the column, and its vertical
+capacity is the limit. The next floorplan trial should widen the east band
+(the column sits at 440 : 270 of the width beside it) and route the G4
+hooks' moved tree buffers differently. The setup cost of the channel exits
+(-6.81 ns against -0.471 ns after the tree) also needs its cause read from
+the paths, which was not done in this session. The run's antenna repair and
+final timing report had not finished when this record was written.

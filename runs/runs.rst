@@ -202,3 +202,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 06-cmc-read-at-channel-mouths.rst
+   * - G5
+     - 79c0285, P12 and C5 with the G4 hooks (build/rtl2-work/flow-r5)
+     - global route, 15 rounds
+     - -6.81 after the channel exits (placement parasitics)
+     - 
+     - +0.050
+     - 4,058
+     - 
+     - 
+     - 06-cmc-read-at-channel-mouths.rst
+   * - CI2
+     - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
+     - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README

@@ -28,9 +28,9 @@ register, fully enough to verify from), "MPE integration notes"
 ## Status
 
 The block is **not signed off**. No routed database, GDS or whole sign-off run
-exists yet: global routing is nearly clean (16 overflows, measured on
-abb942b), and setup after the clock tree misses by 0.47 ns on 79c0285, so
-detailed routing was not started. Figures below name their run (runs/) and
+exists yet: global routing still overflows round the macro column (4,058 on
+79c0285, 16 on abb942b) and setup after the clock tree misses by 0.47 ns on
+79c0285, so detailed routing was not started. Figures below name their run (runs/) and
 the commit of the RTL.
 
 Closed:
@@ -55,12 +55,15 @@ Closed:
 
 Open:
 
-- Global routing: 16 overflows after 15 rounds (G4, abb942b), down from
-  6,961 (G2) and 966 (G3). Each macro channel is fenced for global placement,
-  tie nets are kept local, and cells on nets that would join two channels
-  move to the band mouths before global routing, because the macros block
-  Metal2 and Metal4 across the column's full width
-  (`runs/05-global-route-channels.rst`). Detailed routing waits on setup.
+- Global routing: 4,058 overflows after 15 rounds on 79c0285 (G5), mostly
+  vertical in the east band and over the macros. On abb942b the same flow
+  reached 16 (G4), down from 6,961 (G2): each macro channel is fenced for
+  global placement, tie nets are kept local, and cells on nets that would
+  join two channels move to the band mouths, because the macros block Metal2
+  and Metal4 across the column's full width. The CMC change of 79c0285 adds
+  vertical wiring in the 344 um east band, which is now the limit, and the
+  channel exits cost setup (-6.81 ns before routing in G5)
+  (`runs/05-global-route-channels.rst`, `runs/06-cmc-read-at-channel-mouths.rst`).
 - Setup after the clock tree: -0.471 ns, TNS -3.97 ns, hold -0.019 ns at the
   fast corner (C5, 79c0285). With no logic in the channels, the CMC history
   read had to gather across the die (-2.09 ns in C3); each macro now picks its
@@ -90,6 +93,9 @@ Open:
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
+The landing check (`bash .ci/run`, run CI2 in runs/) passes in a fresh clone
+of 79c0285 with an empty HOME in 22 minutes 43 seconds.
+
 `signoff/pending` lists the open items that the project's own figures
 measure.
 
@@ -108,7 +114,7 @@ measure.
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -2.54 ns with channel fences | P7; P12, 79c0285 | **missed** on the routable floorplan |
 | setup after the clock tree | 0 | -0.471 ns, TNS -3.97 ns | C5, 79c0285 | **missed** |
 | hold after the clock tree | 0 at slow and fast | -0.019 ns (fast), +0.066 ns (slow) | C5, 79c0285 | **missed** |
-| global-route overflow | none | 16 (966 before the ties and channel exits) | G4, abb942b | **missed** |
+| global-route overflow | none | 4,058 (79c0285); 16 on abb942b | G5; G4 | **missed** |
 | setup with global-route parasitics | 0 | -3.62 ns, TNS -191.8 ns (hold +0.003 ns) | G4, abb942b | **missed** |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
 | scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
