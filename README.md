@@ -30,8 +30,8 @@ register, fully enough to verify from), "MPE integration notes"
 The block is **not signed off**. No routed database, GDS or whole sign-off run
 exists yet: global routing still overflows round the macro column (4,058 on
 79c0285, 16 on abb942b) and setup after the clock tree misses by 0.47 ns on
-79c0285, so detailed routing was not started. Figures below name their run (runs/) and
-the commit of the RTL.
+79c0285, so detailed routing was not started. Figures below name their run
+(runs/) and the commit of the RTL; the README describes the tree at 5ebc2f6.
 
 Closed:
 
@@ -46,9 +46,8 @@ Closed:
   routable floorplan did to it.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
   18 at 442 or 443 core flops and chain 19 at 305 ring flops (P10; 8,460 core
-  flops at 79c0285, 445 a chain); the CI
-  floorplan check traces them, and the scan shift simulation of the
-  clock-tree netlist passes on every chain.
+  flops at 79c0285, 445 a chain). The CI floorplan check traces them, and
+  the scan shift simulation of the clock-tree netlist passes on every chain.
 - Clock tree with the kit's fanout limit of 8 and hold repaired at both
   corners (+0.048 ns after the tree in C3, -0.019 ns in C5); spares at 2.19%
   of instances with every flop within 86 um of a group (C3).
@@ -77,7 +76,7 @@ Open:
   the final netlist, timing with extracted parasitics in the three modes, and
   the hand-off views. The flow's targets for them exist (`make route final
   handoff signoff`) but have run only on an unrouted trial copy.
-- RTL freeze is not declared: the open setup path calls for an RTL change.
+- RTL freeze is not declared: the open setup paths may call for RTL changes.
 - The design is about twice the requirements' size estimate: 76,471
   instances after the tree (P10), 63,537 as placed in P7, against about
   29,000. `LANES` = 6 synthesizes larger, so 4 stays. The locked size bound
@@ -93,6 +92,7 @@ Open:
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
+
 The landing check (`bash .ci/run`, run CI2 in runs/) passes in a fresh clone
 of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 
