@@ -31,7 +31,7 @@ The block is **not signed off**. No routed database, GDS or whole sign-off run
 exists yet: global routing still overflows round the macro column (4,058 on
 79c0285, 16 on abb942b) and setup after the clock tree misses by 0.47 ns on
 79c0285, so detailed routing was not started. Figures below name their run
-(runs/) and the commit of the RTL; the README describes the tree at 5ebc2f6.
+(runs/) and the commit of the RTL.
 
 Closed:
 
