@@ -104,5 +104,15 @@ capacity is the limit. The next floorplan trial should widen the east band
 (the column sits at 440 : 270 of the width beside it) and route the G4
 hooks' moved tree buffers differently. The setup cost of the channel exits
 (-6.81 ns against -0.471 ns after the tree) also needs its cause read from
-the paths, which was not done in this session. The run's antenna repair and
-final timing report had not finished when this record was written.
+the paths, which was not done in this session. With global-route parasitics the
+slack is -9.53 ns (TNS -451.3 ns) and hold -1.27 ns, on 81,683 placed
+instances::
+
+    -9.527 u_cmc.stage5_select[17] -> u_cmc.stage6_square_partial[5]   (14.0 ns of cells)
+    -2.350 u_bist.bist_ren -> u_loop.u_state_lo.u_collar.sram_bist_ren
+    -0.995 u_bist.bist_ren -> u_env.u_env0.u_collar.sram_bist_ren
+    -0.889 gen_lane[1].u_lane.power_diff[11] -> u_disc.error[19]
+
+The CMC window decision (stage 5 select into the square) and the BIST bus
+broadcast, whose trunk the channel exits split without buffering it again,
+are the paths to read first.

@@ -205,9 +205,9 @@ antenna cells. A dash is a figure that the run did not produce.
    * - G5
      - 79c0285, P12 and C5 with the G4 hooks (build/rtl2-work/flow-r5)
      - global route, 15 rounds
-     - -6.81 after the channel exits (placement parasitics)
-     - 
-     - +0.050
+     - -6.81 after the channel exits, -9.53 routed estimate
+     - -451.3 routed estimate
+     - -1.27 routed estimate
      - 4,058
      - 
      - 

@@ -61,7 +61,8 @@ Open:
   join two channels move to the band mouths, because the macros block Metal2
   and Metal4 across the column's full width. The CMC change of 79c0285 adds
   vertical wiring in the 344 um east band, which is now the limit, and the
-  channel exits cost setup (-6.81 ns before routing in G5)
+  channel exits cost setup (-6.81 ns before routing and -9.53 ns with
+  global-route parasitics in G5)
   (`runs/05-global-route-channels.rst`, `runs/06-cmc-read-at-channel-mouths.rst`).
 - Setup after the clock tree: -0.471 ns, TNS -3.97 ns, hold -0.019 ns at the
   fast corner (C5, 79c0285). With no logic in the channels, the CMC history
