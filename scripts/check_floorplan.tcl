@@ -359,26 +359,7 @@ if {[llength $plain_flops]} {
 # Each chain is followed from test_si through buffers to the next flop's scan
 # input, until test_so. The clock of a flop is followed back through clock
 # gates and buffers to its port.
-proc chain_loads {net} {
-    set flops {}
-    set ends {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
-            lappend flops $inst
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            lassign [chain_loads [[$inst findITerm X] getNet]] more_flops more_ends
-            lappend flops {*}$more_flops
-            lappend ends {*}$more_ends
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend ends [$bterm getName]
-    }
-    return [list $flops $ends]
-}
+source [file join [file dirname [info script]] .. flow scan_loads.tcl]
 
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -418,16 +399,21 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set length 0
     set clocks {}
     set ended 0
+    set inverted 0
     while {$length <= 9100} {
-        lassign [chain_loads $net] flops ends
-        if {[lsearch -exact $ends "test_so\[$chain\]"] >= 0} {
-            set ended 1
+        set loads [scan_loads $net 0]
+        if {[llength $loads] != 1} {
             break
         }
-        if {[llength $flops] != 1} {
+        lassign [lindex $loads 0] kind name inversions
+        if {$inversions % 2} {
+            set inverted 1
+        }
+        if {$kind eq "port"} {
+            set ended [expr {$name eq "test_so\[$chain\]"}]
             break
         }
-        set flop [lindex $flops 0]
+        set flop [$block findInst $name]
         incr length
         dict set clocks [clock_port $flop] 1
         set net [[$flop findITerm Q] getNet]
@@ -437,6 +423,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set report "chain $chain: $length flops on [join [dict keys $clocks] {, }]"
     if {!$ended} {
         miss "$report, broken before test_so\[$chain\]"
+    } elseif {$inverted} {
+        miss "$report, inverted on the way"
     } elseif {$length > 450} {
         miss "$report, over 450"
     } elseif {[dict keys $clocks] ne $expected} {
