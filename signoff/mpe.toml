@@ -39,3 +39,33 @@ ports = ["test_si*", "test_so*"]
 hold = { test_se = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL carries the scan ports unconnected"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_cfg_sync.ack", "u_cfg_sync.need", "u_cfg_sync.core_open", "u_tap.bist_run", "u_bist.bist_done"]
+reason = "configuration handshake, BIST start and BIST done are levels that each pass a two-flop mpe_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+reason = "asynchronous assertion, release after two core edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.first_q", "u_ring_reset.second_q"]
+reason = "asynchronous assertion, release after two ring edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_data"]
+to = ["u_cfg_sync.*"]
+reason = "the ring holds the update register from the rise of req until ack returns; the core copies it only in the idle cycle after the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loop.u_state_*.u_collar.bist_fail", "u_env.u_env*.u_collar.bist_fail", "u_cmc.u_hist*.u_collar.bist_fail"]
+to = ["u_tap.*"]
+reason = "fail bits stay fixed once the BIST has finished; the TAP captures them only while the synchronised bist_done is high"
