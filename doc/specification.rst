@@ -548,9 +548,12 @@ The macros stack to 5 x 64.36 + 8 x 118.78 = 1,272.04 um, which leaves
 align each pin edge with the rows, and the remaining 720.02 um is shared
 between the channels in the ratio 110 : 90 in whole rows, which gives the
 heights above (703.08 um in all). The last 17 um splits between the column's
-two ends. The column starts 468.0 um from the core's west edge, which divides
-the width beside it in the ratio 440 : 270 and leaves a west band of 468.0 um
-and an east band of 286.9 um.
+two ends. The column divides the width beside it in the ratio 6 : 5 between
+the west and east bands. The east band carries the CMC's vertical wiring to
+all four history pairs, and in global routing at 440 : 270 it needed 1.7 times
+the west band's vertical wiring per um beside the lower pairs. On the
+synthesized outline of the frozen RTL (core 1,696.80 um wide) this gives a
+west band of 497.8 um and an east band of 414.6 um.
 
 Channel routing
 ~~~~~~~~~~~~~~~

@@ -118,23 +118,31 @@ proc routed_nets {inst} {
     return $nets
 }
 
-# A cell goes to the band mouth on the side of its pins, at the height of
-# its pins' centre held inside the channel that it still serves.
-proc band_point {column x y channel width} {
-    set left [dict get $column left]
-    set right [dict get $column right]
-    if {$x < ($left + $right) / 2} {
-        set x [expr {$left - $width - 2 * [dict get $column edge]}]
-    } else {
-        set x [expr {$right + 2 * [dict get $column edge]}]
-    }
+# A cell goes to the band mouth at the median height of the pins that it
+# connects to, held inside the channel that it still serves. Of the two
+# mouths it takes the one with the shorter Manhattan wiring to those pins.
+# Taking the side of the pins' mean x sent cells standing beside one mouth
+# to the other, up to 790 um away, and strung the BIST compare logic of one
+# collar across the column several times.
+proc band_point {column points channel width} {
+    set heights [lsort -integer [lmap point $points {lindex $point 1}]]
+    set y [lindex $heights [expr {[llength $heights] / 2}]]
     if {$channel ne {}} {
         lassign [lindex [dict get $column channels] $channel] low high
         set low [expr {max($low, [dict get $column bottom])}]
         set high [expr {min($high, [dict get $column top]) - [dict get $column row_height]}]
         set y [expr {max($low, min($high, $y))}]
     }
-    return [list $x $y]
+    set west [expr {[dict get $column left] - $width - 2 * [dict get $column edge]}]
+    set east [expr {[dict get $column right] + 2 * [dict get $column edge]}]
+    set west_length 0
+    set east_length 0
+    foreach point $points {
+        set x [lindex $point 0]
+        incr west_length [expr {abs($x - $west)}]
+        incr east_length [expr {abs($x - $east)}]
+    }
+    return [list [expr {$west_length <= $east_length ? $west : $east}] $y]
 }
 
 proc crossing_nets {column block} {
@@ -161,9 +169,7 @@ foreach net $crossing {
 }
 
 foreach inst $movers {
-    set x_sum 0
-    set y_sum 0
-    set count 0
+    set points {}
     set served {}
     foreach net [routed_nets $inst] {
         foreach iterm [$net getITerms] {
@@ -171,9 +177,7 @@ foreach inst $movers {
                 continue
             }
             lassign [pin_point $iterm] x y
-            incr x_sum $x
-            incr y_sum $y
-            incr count
+            lappend points [list $x $y]
             set channel [channel_of $column $x $y]
             if {$channel ne {} && $channel ni $served} {
                 lappend served $channel
@@ -181,7 +185,7 @@ foreach inst $movers {
         }
     }
     set channel [expr {[llength $served] == 1 ? [lindex $served 0] : {}}]
-    set point [band_point $column [expr {$x_sum / $count}] [expr {$y_sum / $count}] $channel [[$inst getMaster] getWidth]]
+    set point [band_point $column $points $channel [[$inst getMaster] getWidth]]
     $inst setLocation {*}$point
     $inst setPlacementStatus PLACED
 }
@@ -227,8 +231,7 @@ foreach net [crossing_nets $column $block] {
             continue
         }
         set loads {}
-        set x_sum 0
-        set y_sum 0
+        set points {}
         set port 0
         foreach pin $pins {
             if {[string match *dbBTerm* $pin]} {
@@ -239,26 +242,28 @@ foreach net [crossing_nets $column $block] {
                 continue
             }
             lappend loads $pin
-            lassign [pin_point $pin] x y
-            incr x_sum $x
-            incr y_sum $y
+            lappend points [pin_point $pin]
         }
         if {$port || $loads eq {}} {
             puts "Channel exit: [$net getName] keeps a port or a second driver in channel $channel"
             continue
         }
-        set x [expr {$x_sum / [llength $loads]}]
-        set y [expr {$y_sum / [llength $loads]}]
+        set x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
 
+        # The new driver's mouth is chosen with its source among the pins.
+        if {$driver ne {}} {
+            lappend points [pin_point $driver]
+        }
         if {$driver_inst ne {} && [is_tie $driver_inst]} {
             set master [$driver_inst getMaster]
             set point [list $x $y]
         } elseif {$input_net ne {} && $input_net ne "NULL"} {
             set master [$driver_inst getMaster]
-            set point [band_point $column $x $y $channel [$master getWidth]]
+            set point [band_point $column $points $channel [$master getWidth]]
         } else {
             set master $buffer_master
-            set point [band_point $column $x $y $channel [$master getWidth]]
+            set point [band_point $column $points $channel [$master getWidth]]
         }
         set inst [odb::dbInst_create $block $master "channel_exit_$added"]
         set exit_net [odb::dbNet_create $block "channel_exit_net_$added"]

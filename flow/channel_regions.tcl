@@ -95,3 +95,21 @@ dict for {channel members} $regions {
     incr count
 }
 puts "Channel regions: $count, holding $wrapper_cells wrapper cells"
+
+# COLUMN ENDS
+# The strips above the top macro and below the bottom one hold no macro
+# pins, yet the placer filled them with BIST compare logic beside the
+# collars, on nets that then join a strip to a channel across a macro. The
+# channel exits moved 238 such cells to the band mouths (G5), so the strips
+# are blocked for the whole flow.
+set core [$block getCoreArea]
+set column_left [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMin}]] 0]
+set column_right [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMax}]] end]
+set column_bottom [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] yMin}]] 0]
+set column_top [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] yMax}]] end]
+foreach {low high} [list [$core yMin] $column_bottom $column_top [$core yMax]] {
+    if {$high > $low} {
+        odb::dbBlockage_create $block $column_left $low $column_right $high
+        puts [format "Column end blocked: y %.2f to %.2f um" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    }
+}

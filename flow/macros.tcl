@@ -70,9 +70,12 @@ foreach {group weight} $column {
     lappend channels [expr {$channel_space * $weight / $weight_sum / $row_height * $row_height}]
 }
 
-# Bands west and east of the column in the ratio 440 : 270.
+# Bands west and east of the column in the ratio 6 : 5. In the route guides
+# of 79c0285 (G5) the east band beside the lower history pairs carried 1.7
+# times the vertical wiring per um of the west band at that height, and
+# 6 : 5 evens out the two bands' demand per um at their worst rows.
 set macro_width [[[dict get $instance_of u_hist0] getMaster] getWidth]
-set column_x [expr {[$core xMin] + round(([$core dx] - $macro_width) * 440.0 / 710 / $site_width) * $site_width}]
+set column_x [expr {[$core xMin] + round(([$core dx] - $macro_width) * 6.0 / 11 / $site_width) * $site_width}]
 
 set layout {}
 set y [$core yMax]

@@ -2,14 +2,32 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] local_ties.tcl]
 source [file join [file dirname [info script]] channel_exits.tcl]
 
-# HOLD AFTER THE CHANNEL EXITS
-# Tree buffers that left the channels drive longer wires, so clock arrivals
-# move by up to 0.6 ns and hold is repaired again at both corners.
+# REPAIR AFTER THE CHANNEL EXITS
+# A moved cell drives its old neighbours from the band mouth, and a split
+# trunk drives its clones with no new buffering, both on weak cells (in G5
+# the BIST compare logic lost 6.8 ns and the BIST read enable 2.35 ns). The
+# cells are legalized where they now stand, then slew, capacitance and setup
+# are repaired in a bounded round. Hold follows at both corners, because
+# moved tree buffers shift clock arrivals by up to 0.6 ns.
 estimate_parasitics -placement
 puts "Slack after the channel exits:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup -max_iterations 300 -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
+puts "Slack after setup repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
 repair_timing_helper -hold
 estimate_parasitics -placement
 puts "Slack after hold repair:"
