@@ -212,6 +212,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 06-cmc-read-at-channel-mouths.rst
+   * - P13, C6
+     - 79c0285, flow a2d4fb8 (build/flow3)
+     - clock tree
+     - -1.195 placed, -0.192 tree
+     - -0.289 tree
+     - +0.029
+     - 
+     - 
+     - 
+     - 07-east-band-and-first-route.rst
+   * - G6
+     - 79c0285, flow a2d4fb8, P13 and C6 (build/flow3)
+     - global route, 15 rounds
+     - -0.458 after the channel exits and repair, -2.354 routed estimate
+     - -120.5 routed estimate
+     - -0.095 routed estimate
+     - 85
+     - 
+     - 
+     - 07-east-band-and-first-route.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -1,0 +1,98 @@
+East band, channel exits and the first detailed route
+====================================================
+
+G6: east band widened and channel exits repaired (a2d4fb8)
+---------------------------------------------------------
+
+G5 (runs/06-cmc-read-at-channel-mouths.rst) overflowed 4,058 in global
+routing and lost 6.3 ns of setup in the channel exits. A replay of the
+pre-global-route hooks on G5's clock-tree database showed three causes:
+
+- The exits moved 630 cells (median 332 um, 487 of them over 200 um) and
+  added 93 drivers. A moved cell went to the mouth on the side of its pins'
+  mean x, which sent cells standing beside one mouth to the other, up to
+  790 um away. The -6.81 ns path was the BIST compare logic of ``u_hist1``,
+  which the placer had put in the strip above the top macro. Its cells were
+  sent to the west, east and west mouths in turn, so each gate drove 0.05 to
+  0.14 pF.
+- After the exits only hold was repaired. Weak cells (``nand2_1``,
+  ``a221oi_1``, ``buf_1``) drove 0.2 to 0.31 pF with slews of 3 to 6 ns, and
+  the split BIST read-enable trunk was never buffered again.
+- In the route guides the east band beside the lower history pairs carried
+  1.7 times the vertical wiring per um of the west band at that height.
+
+Changes in a2d4fb8:
+
+- The bands are 6 : 5 instead of 440 : 270 (east band 414.6 um, west band
+  497.8 um). This evens out the demand per um of the two bands at their
+  worst rows.
+- The strips above the top macro and below the bottom one (17 and 21 um) are
+  blocked for the whole flow. 238 of G5's 630 moved cells came from them.
+- A moved cell or new driver takes the mouth with the shorter wiring to its
+  pins, at their median height.
+- After the exits the cells are legalized, slew and capacitance are
+  repaired, and setup gets a bounded round (300 iterations) before hold.
+
+Replaying only the new mouth choice on G5's database took the slack after
+the exits from -6.81 to -3.93 ns, and to -1.28 ns with the repair added.
+The full run (build/flow3, 4 threads, synthesis of 79c0285 reused)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          364813        176468           48.37%             0 /  1 /  4
+    Metal3          466691        246145           52.74%             1 /  0 / 21
+    Metal4          677278        234540           34.63%             0 /  1 /  1
+    Metal5          716353        186289           26.01%             2 /  0 / 59
+    Total          2225135        843442           37.91%             3 /  2 / 85
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G5 (P12, C5)
+     - G6 (P13, C6)
+   * - Total overflow after 15 rounds
+     - 4,058
+     - 85
+   * - Placed WNS (ns)
+     - -2.539
+     - -1.195
+   * - After the tree, slow: WNS / TNS / hold (ns)
+     - -0.471 / -3.97 / +0.066
+     - -0.192 / -0.289 / +0.072
+   * - After the tree, fast: hold (ns)
+     - -0.019
+     - +0.029
+   * - After the exits, placement parasitics (ns)
+     - -6.81
+     - -0.777, -0.458 after repair
+   * - Global-route parasitics, slow: WNS / TNS (ns)
+     - -9.527 / -451.3
+     - -2.354 / -120.5
+   * - Global-route parasitics: hold, slow / fast (ns)
+     - - / -1.27
+     - -0.079 / -0.095
+   * - Instances
+     - 81,683
+     - 79,761
+
+The 85 overflows left are mostly horizontal, at the west mouths of the
+envelope and state channels, on repair and hold buffer nets and the
+``u_env.read_data``, ``u_loop.read_phase`` and ``read_rate`` buses. The
+busiest mouth of every channel is at 83 to 95% of its horizontal capacity,
+so reweighting the channels has no room to give. The worst paths with
+global-route parasitics::
+
+    -2.354 u_cmc.stage_kind[0][18] -> u_cmc.pending[13]   (buf_2 driving 0.57 pF, nand2_1 0.50 pF across the state channel)
+    -1.85 to -1.67 u_cfg_sync.restart_valid -> CMC clock-gate GATE pins
+    -1.6  u_cmc.stage4_select -> u_cmc.stage5_step
+
+322 of the 343 failing paths launch through core-tree trunk buffers that the
+tree builder placed over the column, because the die's centre lies inside
+it, and that the exits then moved 300 to 775 um. A tree with its trunk in
+the bands would avoid that move. Placement parasitics (-0.458 ns after the
+repair) and global-route parasitics (-2.354 ns) disagree by 1.9 ns, which
+was not resolved.
+
+A scratch run that moved the exits ahead of the repair after the tree used
+fewer hold buffers (1,763 against 2,775) but came out worse at global route
+(-2.914 ns, TNS -154.2 ns, overflow 86), and was not kept.
