@@ -497,9 +497,12 @@ and the core needs (0.650 + 0.998) / 0.53 = 3.109 mm2. The die is W wide and
 On the site and row grid (0.48 and 3.78 um, with the margin rounded to
 30.24 um) this gives a core of 1,539.36 by 2,018.52 um (534 rows) and a die of
 1,599.84 by 2,079.00 um, at 53.0%. The floorplan step recomputes the outline
-from the synthesized netlist and prints both areas and the utilization. With
-about 8,600 flops (see `Scan`_) the cells would be nearer 0.75 mm2 and the
-core about 6% larger.
+from the synthesized netlist and prints both areas and the utilization.
+
+For the frozen RTL (79c0285) the synthesized netlist gives a core of
+1,696.80 by 2,222.64 um (588 rows) and a die of 1,757.28 by 2,283.12 um
+(4,012,081 um2) at 53.04%, with the core margin of 30.24 um. The estimate
+above counted 7,000 flops where the netlist has 8,765.
 
 Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
 row area and spares about 0.01 mm2. All of them fit in the same outline, which
@@ -847,9 +850,9 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- Outline, channel heights, band widths, spare grid and decap count follow
-  from the synthesized netlist at RTL freeze. The figures above rest on the
-  0.65 mm2 estimate.
+- Channel heights, spare grid and decap count above rest on the 0.65 mm2
+  estimate. The flow derives them from the frozen outline, and the runs
+  under runs/ give the figures it reached.
 - The flop count against the 19 core chains (see `Scan`_) is measured at
   synthesis and has 146 places to spare at P7.
 - The channel heights stand until the global-route trial of this floorplan.

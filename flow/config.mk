@@ -85,9 +85,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Antennas are repaired in the hook above, with a margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-# Each antenna round after detailed routing reroutes the whole block, about
-# 15 minutes here, so two rounds follow the repair at global route.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Detailed routing stops after ten rounds. In G6 the markers fell from
+# 37,888 to one by the fourth, and the later rounds only circled that one.
+# Each antenna round after it would reroute the whole block for another
+# hour, so the stage after the router (route_eco.tcl) reroutes the nets of
+# any marker left and repairs antennas on the routed wires.
+export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Decap is placed before detailed routing, so only plain fill cells come after it.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -79,7 +79,10 @@ $(GRT_ODB):
 
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
-	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
+	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_drt.odb
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):
 	$(MAKE) route
