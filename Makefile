@@ -5,7 +5,7 @@ CONFIG := signoff/mpe.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all check bench mutants coverage picture ci clean
+.PHONY: all check bench mutants coverage picture picture-routed ci clean
 
 all: bench
 
@@ -35,6 +35,11 @@ PICTURE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.l
 picture: $(PLACE_ODB)
 	PICTURE_ODB=$(PLACE_ODB) PICTURE_DEF=$(BUILD)/placed.def openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.def doc/images/mpe_placed.png $(PICTURE_LEFS)
+
+# doc/images/mpe_routed.png is the final report's routing image of the flow,
+# scaled down to 480 pixels wide with ImageMagick.
+picture-routed: $(FINAL_ODB)
+	convert $(subst /results/,/reports/,$(FINAL_RESULTS))/final_routing.webp.png -resize 480x -colors 64 doc/images/mpe_routed.png
 
 # CI
 # The landing check: function checks, then the flow through placement and the

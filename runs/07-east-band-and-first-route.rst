@@ -96,3 +96,30 @@ was not resolved.
 A scratch run that moved the exits ahead of the repair after the tree used
 fewer hold buffers (1,763 against 2,775) but came out worse at global route
 (-2.914 ns, TNS -154.2 ns, overflow 86), and was not kept.
+
+R1: first detailed route (build/flow3)
+--------------------------------------
+
+G6 was routed with the committed settings at 8 threads, ten rounds at most
+and no antenna rounds after the router (``make route`` with
+``DETAILED_ROUTE_END_ITERATION=10 SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the
+command line, now in the configuration). The markers fell quickly once the
+router left the Metal2 pin-access crowding behind::
+
+    round        0       1       2     3    4    5 to 10
+    markers  37,888  10,838  10,025   246    3    1
+
+The run took 74 minutes, for 6.16 m of wire. One marker stayed: a Metal2
+short between VSS and net ``_062702_`` at (187.1, 1663.1) um. The antenna
+check found 47 nets over the rule (52 pins).
+
+A copy of G5 (4,058 overflows) routed in the same way for comparison stood
+at 49,644, 15,978, 14,472 and 3,422 markers after rounds 0 to 3, about 22
+minutes a round, and was stopped.
+
+The route ECO stage (``flow/route_eco.tcl``) then ran on the routed
+database: it rerouted the marked net, and inserted 75 diodes for the 47
+antenna nets. After four rounds there were no markers and no antenna
+violations. build/flow3b holds the route with that stage and its final
+stage. The final report of the flow (extracted parasitics, slow corner)
+gives setup WNS -2.93 ns and TNS -207.0 ns on build/flow3b.

@@ -11,13 +11,15 @@ envelope records leave on a 64-bit results port. A register ring on its own
 20 MHz clock configures it, and a TAP starts a March C- BIST of its 13 SRAM
 macros.
 
-![Placed layout of mpe](doc/images/mpe_placed.png)
+![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Placed layout of run P10 (RTL abb942b, build/flow-r3), rendered by
-`scripts/layout_picture.py`: the west band with intake, lanes, loop and
-envelope logic, the macro column of seven facing pairs whose channels hold
-only the macros' capture registers and BIST collars, and the east band with
-the CMC statistics and results.*
+*Routed layout of run R1 with the route ECO stage (RTL 79c0285, flow
+a2d4fb8 and a2879da, build/flow3b), the routing image of the flow's final
+report scaled by `make picture-routed`: the west band with intake, lanes,
+loop and envelope logic, the macro column of seven facing pairs whose
+channels hold only the macros' capture registers and BIST collars, and the
+east band with the CMC statistics and results. `make picture` draws the
+placed database (`doc/images/mpe_placed.png`, run P10).*
 
 The specification is in `doc/`: "MPE specification" (`doc/specification.rst`,
 units, pipeline, memories, clocks, floorplan and power, with the derived
@@ -27,11 +29,19 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. No routed database, GDS or whole sign-off run
-exists yet: global routing still overflows round the macro column (4,058 on
-79c0285, 16 on abb942b) and setup after the clock tree misses by 0.47 ns on
-79c0285, so detailed routing was not started. Figures below name their run
-(runs/) and the commit of the RTL.
+The block is **not signed off**. The first full pass is done: the RTL is
+frozen at 79c0285, the block is routed to a filled GDS, and one whole
+sign-off run (S1, all three modes) has finished on it. Figures below name
+their run (runs/) and the commit of the RTL; runs/runs.rst lists every run.
+
+RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
+the clock tree and routing are wiring and buffering (clock-tree trunk
+buffers over the column, weak cells on long wires, one register driving 32
+clock-gate enables across the east band), and none of them calls for an RTL
+change. From now on an RTL change needs a reason from a report, a review or a
+failing test. The outline that 53% gives for the frozen netlist is a core of
+1,696.80 x 2,222.64 um in a die of 1,757.28 x 2,283.12 um (4,012,081 um2),
+with a core margin of 30.24 um.
 
 Closed:
 
@@ -41,47 +51,48 @@ Closed:
   design, bench, coverage, mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop record
   leaves 8 cycles after its dump, both at the specification's bound.
-- Placed setup slack within 5% of the period: -0.010 ns in run P7 (abb942b,
-  with the floorplan of that commit). See the open items for what the
-  routable floorplan did to it.
+- Global routing: 85 overflows after 15 rounds (G6), down from 4,058 (G5),
+  with the east band widened to 6 : 5 and the channel exits repaired.
+- Detailed routing (R1): one marker after ten rounds, and none after the
+  route ECO stage, which also repaired the 47 antenna nets (build/flow3b).
+- Sign-off run S1 on R1 (without the route ECO stage): lock, design, size,
+  structure, bench, coverage, crossings, equiv, gatesim (the synthesized
+  and the final netlist, BIST included), placement, grid, macros,
+  parasitics, corners, power (111 mW on the burst workload), IR drop (0.75%
+  on VDD against 1.6%), constrained, exceptions and sdc pass.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
-  18 at 442 or 443 core flops and chain 19 at 305 ring flops (P10; 8,460 core
-  flops at 79c0285, 445 a chain). The CI floorplan check traces them, and
-  the scan shift simulation of the clock-tree netlist passes on every chain.
-- Clock tree with the kit's fanout limit of 8 and hold repaired at both
-  corners (+0.048 ns after the tree in C3, -0.019 ns in C5); spares at 2.19%
-  of instances with every flop within 86 um of a group (C3).
+  18 at 442 to 445 core flops and chain 19 at 305 ring flops. The CI
+  floorplan check traces them, and the scan shift simulation of the
+  clock-tree netlist passes on every chain.
+- Spares at 2.19% of instances with every flop within 86 um of a group (C3).
 
-Open:
+Open (details in `runs/07-east-band-and-first-route.rst` and
+`signoff/pending`):
 
-- Global routing: 4,058 overflows after 15 rounds on 79c0285 (G5), mostly
-  vertical in the east band and over the macros. On abb942b the same flow
-  reached 16 (G4), down from 6,961 (G2): each macro channel is fenced for
-  global placement, tie nets are kept local, and cells on nets that would
-  join two channels move to the band mouths, because the macros block Metal2
-  and Metal4 across the column's full width. The CMC change of 79c0285 adds
-  vertical wiring in the 344 um east band, which is now the limit, and the
-  channel exits cost setup (-6.81 ns before routing and -9.53 ns with
-  global-route parasitics in G5)
-  (`runs/05-global-route-channels.rst`, `runs/06-cmc-read-at-channel-mouths.rst`).
-- Setup after the clock tree: -0.471 ns, TNS -3.97 ns, hold -0.019 ns at the
-  fast corner (C5, 79c0285). With no logic in the channels, the CMC history
-  read had to gather across the die (-2.09 ns in C3); each macro now picks its
-  lane at its channel mouth, which brought that path to -0.11 ns. The worst
-  paths left are the CMC stage-5 sample square (34 levels), the
-  discriminator and the lane squares, mostly weak cells on long wires
-  (`runs/06-cmc-read-at-channel-mouths.rst`). The placed slack of the
-  routable floorplan, with ideal clocks and before repair, is -2.54 ns (P12).
-- Not run yet: detailed routing, antenna repair on routed wires, decap,
-  fill, the GDS, DRC, LVS, IR drop, power, gate-level and BIST simulation of
-  the final netlist, timing with extracted parasitics in the three modes, and
-  the hand-off views. The flow's targets for them exist (`make route final
-  handoff signoff`) but have run only on an unrouted trial copy.
-- RTL freeze is not declared: the open setup paths may call for RTL changes.
-- The design is about twice the requirements' size estimate: 76,471
-  instances after the tree (P10), 63,537 as placed in P7, against about
-  29,000. `LANES` = 6 synthesizes larger, so 4 stays. The locked size bound
-  (1.5 times 58,000 cells at synthesis) holds.
+- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -418.5 ns in S1
+  (func and bist). The worst path is `u_cfg_sync.restart_valid` to the 32
+  CMC channel clock-gate enables, then CMC stage-4 and stage-5 logic. No
+  timing repair runs after detailed routing yet.
+- Hold: -0.077 ns at the fast corner on the scan input `test_si[1]` (32
+  endpoints). Recovery: -0.27 ns in func and bist, and -4.40 ns in shift,
+  where the test-mode reset bypass drives every reset pin from `rst_core_n`
+  through weak repair buffers within the specification's 7.272 ns bound
+  for asynchronous inputs.
+- Electrical: 534 pins over the slew limit and 141 over the capacitance
+  limit at the slow corner (weak placement buffers on long routes), and two
+  clock buffers in the results unit's gated clocks drive 16 sinks against
+  the fanout limit of 8. Clock slew: three CMC flops see 184 ps against 150
+  ps at the typical corner.
+- Routing and LVS in S1: the one Metal2 short (VSS to `_062702_`) that the
+  route ECO stage removes; antenna: 47 nets in S1, none after that stage.
+  S2 reruns sign-off on the database with the stage (see below).
+- DRC, rtl, mutants, faults, goals and record: see the S1 results below.
+- Not yet on the final layout: the own checks (utilization, decap, spares,
+  TopMetal2, four-state and scan shift simulation) and the hand-off views.
+- The design is about 2.7 times the requirements' size estimate: 79,761
+  instances before routing (G6) against about 29,000. `LANES` = 6
+  synthesizes larger, so 4 stays. The locked size bound (1.5 times 58,000
+  cells at synthesis) holds.
 - Two mutants survive in the BIST logic: an inverted write enable in the
   `u_env2` collar and the BIST enable left high after a finished run until
   `run` is cleared. With fault-free macro models no port can show either: the
@@ -97,9 +108,6 @@ Open:
 The landing check (`bash .ci/run`, run CI2 in runs/) passes in a fresh clone
 of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 
-`signoff/pending` lists the open items that the project's own figures
-measure.
-
 ## Targets and measured results
 
 | target | specification | measured | run, RTL commit | state |
@@ -111,18 +119,23 @@ measure.
 | coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
-| outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,750.56 x 2,275.56 um, core 1,690.08 x 2,215.08 um | P10, abb942b | met, not frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -2.54 ns with channel fences | P7; P12, 79c0285 | **missed** on the routable floorplan |
-| setup after the clock tree | 0 | -0.471 ns, TNS -3.97 ns | C5, 79c0285 | **missed** |
-| hold after the clock tree | 0 at slow and fast | -0.019 ns (fast), +0.066 ns (slow) | C5, 79c0285 | **missed** |
-| global-route overflow | none | 4,058 (79c0285); 16 on abb942b | G5; G4 | **missed** |
-| setup with global-route parasitics | 0 | -3.62 ns, TNS -191.8 ns (hold +0.003 ns) | G4, abb942b | **missed** |
+| outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,757.28 x 2,283.12 um, core 1,696.80 x 2,222.64 um | P13, 79c0285 | met, frozen |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -1.195 ns with channel fences | P7; P13, 79c0285 | **missed** on the routable floorplan |
+| setup after the clock tree | 0 | -0.192 ns, TNS -0.289 ns | C6, 79c0285 | **missed** |
+| hold after the clock tree | 0 at slow and fast | +0.029 ns (fast), +0.072 ns (slow) | C6, 79c0285 | met |
+| global-route overflow | none | 85 | G6, 79c0285 | **missed** (detailed routing closed it) |
+| setup with global-route parasitics | 0 | -2.354 ns, TNS -120.5 ns (hold -0.095 ns) | G6, 79c0285 | **missed** |
+| detailed routing | no marker | 1 after the router, 0 after the route ECO stage | R1, 79c0285 | met after the ECO stage |
+| sign-off setup, slow corner | 0 | -3.83 ns, TNS -418.5 ns | S1, 79c0285 | **missed** |
+| sign-off hold | 0 at every corner | -0.077 ns (fast, `test_si[1]`) | S1, 79c0285 | **missed** |
+| IR drop | at most 1.6% | 0.75% (VSS), 0.74% (VDD) at 111 mW | S1, 79c0285 | met |
+| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S1, 79c0285 | met |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
 | scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
 | four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
 | spares | at least 1% of instances, every flop within 150 um | 2.19%, 86.3 um | C3, abb942b | met (not yet on the final layout) |
 | size | about 29,000 instances as placed (estimate) | 76,471 after the tree | C3, abb942b | over the estimate |
-| antenna, fill, decap, DRC, LVS, IR drop, BIST on the final netlist, sign-off timing | see requirements | not run | | open |
+| antenna, LVS, DRC | none | antenna 47 nets, LVS 1 short (S1); DRC: see S1 | S1, 79c0285 | **missed** in S1 |
 
 ## Building and checking
 
