@@ -502,7 +502,7 @@ from the synthesized netlist and prints both areas and the utilization.
 For the frozen RTL (79c0285) the synthesized netlist gives a core of
 1,696.80 by 2,222.64 um (588 rows) and a die of 1,757.28 by 2,283.12 um
 (4,012,081 um2) at 53.04%, with the core margin of 30.24 um. The estimate
-above counted 7,000 flops where the netlist has 8,765.
+above counted 7,000 flops where the routed netlist has 8,764.
 
 Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
 row area and spares about 0.01 mm2. All of them fit in the same outline, which

@@ -123,3 +123,32 @@ antenna nets. After four rounds there were no markers and no antenna
 violations. build/flow3b holds the route with that stage and its final
 stage. The final report of the flow (extracted parasitics, slow corner)
 gives setup WNS -2.93 ns and TNS -207.0 ns on build/flow3b.
+
+Own checks on R1
+----------------
+
+``make own-checks`` on build/flow3b (the route with the ECO stage): all six
+pass. Utilization is 53.08% at the floorplan and 61.75% of the outline
+without decap at the end, decap covers 30.26% of the row area, the 1,672
+spare cells in 209 groups are 2.10% of the 79,761 placed instances with
+every flop within 77.4 um of a group, TopMetal2 has no TM2.bR gap and clear
+lanes at 35.7% density, the four-state simulation finds no control output
+unknown on the RTL, synthesized and final netlists, and the scan shift
+simulation passes all 20 chains (8,764 flops) of the final netlist.
+
+Timing ECO after detailed routing: tried, not kept
+--------------------------------------------------
+
+A scratch ECO on the routed database of R1 (extracted parasitics, bounded
+setup repair, hold repair, locked legalization, incremental global and
+detailed routing) brought the extracted estimate from -2.930 to -1.746 ns
+(TNS -183.9 ns) and fast hold from -0.066 to +0.050 ns before rerouting. The
+setup repair stopped after about 25 moves with RSZ-0074 (no tree from the
+global routes of a net), so the ``restart_valid`` fanout got no buffer tree.
+The router could not read 82 Metal2 wires at macro pins and ports
+(DRT-1010), so those nets, and in the end every macro and port net (2,974),
+were rerouted, and the detailed router stood at 304,228 markers halfway
+through its first round when it was stopped. No rerouted result exists, and
+the script is not part of the flow. The next attempt should repair at global
+route, where the routes are consistent, and build the clock-gate enable tree
+there.

@@ -232,6 +232,36 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 07-east-band-and-first-route.rst
+   * - R1
+     - 79c0285, flow a2d4fb8, G6 (build/flow3); route ECO stage a2879da (build/flow3b)
+     - detailed route, ten rounds, 8 threads, 74 min; final with fill and GDS
+     - -2.93 final report (slow, extracted)
+     - -207.0 final report
+     - -0.07 final report
+     - 
+     - 1 marker, 0 after the route ECO stage
+     - 
+     - 07-east-band-and-first-route.rst
+   * - S1
+     - 79c0285, R1 without the route ECO stage (build/flow3), signoff run, all modes
+     - whole sign-off run (see the record for each check)
+     - -3.83 setup, -4.40 recovery (shift)
+     - -418.5
+     - -0.077 fast
+     - 
+     - 1 short, antenna 47 nets
+     - 
+     - 07-east-band-and-first-route.rst
+   * - S2
+     - 79c0285, R1 with the route ECO stage (build/flow3b), signoff run, all modes
+     - whole sign-off run (see the record for each check)
+     - see the record
+     - 
+     - 
+     - 
+     - antenna and LVS pass
+     - 
+     - 07-east-band-and-first-route.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

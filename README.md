@@ -64,7 +64,12 @@ Closed:
   18 at 442 to 445 core flops and chain 19 at 305 ring flops. The CI
   floorplan check traces them, and the scan shift simulation of the
   clock-tree netlist passes on every chain.
-- Spares at 2.19% of instances with every flop within 86 um of a group (C3).
+- The project's own checks pass on the final layout with the route ECO
+  stage (R1, build/flow3b): utilization 53.08% at the floorplan, decap 30.26%
+  of the row area, spares 2.10% of instances with every flop within 77.4 um
+  of a group, TopMetal2 spacing and lanes (fill density 35.7%), the
+  four-state simulation on the RTL, synthesized and final netlists, and the
+  scan shift simulation of all 20 chains of the final netlist.
 
 Open (details in `runs/07-east-band-and-first-route.rst` and
 `signoff/pending`):
@@ -87,8 +92,7 @@ Open (details in `runs/07-east-band-and-first-route.rst` and
   route ECO stage removes; antenna: 47 nets in S1, none after that stage.
   S2 reruns sign-off on the database with the stage (see below).
 - DRC, rtl, mutants, faults, goals and record: see the S1 results below.
-- Not yet on the final layout: the own checks (utilization, decap, spares,
-  TopMetal2, four-state and scan shift simulation) and the hand-off views.
+- Not yet made from the final layout: the hand-off views (`make handoff`).
 - The design is about 2.7 times the requirements' size estimate: 79,761
   instances before routing (G6) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound (1.5 times 58,000
@@ -131,10 +135,12 @@ of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 | IR drop | at most 1.6% | 0.75% (VSS), 0.74% (VDD) at 111 mW | S1, 79c0285 | met |
 | gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S1, 79c0285 | met |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
-| scan shift simulation | every chain | 20 of 20 chains, clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
-| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the clock-tree netlist | C3, abb942b | met (not yet on the final netlist) |
-| spares | at least 1% of instances, every flop within 150 um | 2.19%, 86.3 um | C3, abb942b | met (not yet on the final layout) |
-| size | about 29,000 instances as placed (estimate) | 76,471 after the tree | C3, abb942b | over the estimate |
+| scan shift simulation | every chain | 20 of 20 chains, final netlist | R1, 79c0285 | met |
+| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | R1, 79c0285 | met |
+| spares | at least 1% of instances, every flop within 150 um | 2.10%, 77.4 um | R1, 79c0285 | met |
+| decap | at least 4% of the row area | 30.26% | R1, 79c0285 | met |
+| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | R1, 79c0285 | met |
+| size | about 29,000 instances as placed (estimate) | 79,761 before routing | G6, 79c0285 | over the estimate |
 | antenna, LVS, DRC | none | antenna 47 nets, LVS 1 short (S1); DRC: see S1 | S1, 79c0285 | **missed** in S1 |
 
 ## Building and checking
