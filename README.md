@@ -92,7 +92,10 @@ Open (details in `runs/07-east-band-and-first-route.rst` and
   route ECO stage removes; antenna: 47 nets in S1, none after that stage.
   S2 reruns sign-off on the database with the stage (see below).
 - DRC, rtl, mutants, faults, goals and record: see the S1 results below.
-- Not yet made from the final layout: the hand-off views (`make handoff`).
+- Hand-off views: `make handoff` wrote them from the final layout with the
+  route ECO stage (GDS, LEF, Liberty and SPEF at the slow and fast corners,
+  netlist, SDC for func, shift and bist, pin order, scan chains). No check
+  has read them yet, and no top-level trial has used them.
 - The design is about 2.7 times the requirements' size estimate: 79,761
   instances before routing (G6) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound (1.5 times 58,000
