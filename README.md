@@ -29,9 +29,14 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The first full pass is done: the RTL is
-frozen at 79c0285, the block is routed to a filled GDS, and one whole
-sign-off run (S1, all three modes) has finished on it. Figures below name
+The block is **not signed off**. The first full pass is nearly done: the RTL is
+frozen at 79c0285 and the block is routed to a filled GDS. The first whole
+sign-off run (S1, all three modes) did not finish: the kernel's
+out-of-memory handler killed its main process after 83 minutes, while two
+sign-off runs and a flow trial shared the machine, so it printed no verdict
+and drc, rtl, mutants, faults, goals, record and levels gave no result. The
+second (S2, on the route with the ECO stage) is reported below as far as it
+had come when this commit was made. Figures below name
 their run (runs/) and the commit of the RTL; runs/runs.rst lists every run.
 
 RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
@@ -55,11 +60,13 @@ Closed:
   with the east band widened to 6 : 5 and the channel exits repaired.
 - Detailed routing (R1): one marker after ten rounds, and none after the
   route ECO stage, which also repaired the 47 antenna nets (build/flow3b).
-- Sign-off run S1 on R1 (without the route ECO stage): lock, design, size,
-  structure, bench, coverage, crossings, equiv, gatesim (the synthesized
-  and the final netlist, BIST included), placement, grid, macros,
-  parasitics, corners, power (111 mW on the burst workload), IR drop (0.75%
-  on VDD against 1.6%), constrained, exceptions and sdc pass.
+- In the unfinished sign-off run S1 on R1 (without the route ECO stage)
+  these checks passed before it stopped: lock, design, size, structure,
+  bench, coverage, crossings, equiv, gatesim (the synthesized and the final
+  netlist, BIST included), placement, grid, macros, parasitics, corners,
+  power (111 mW on the burst workload), IR drop (0.75% against 1.6%),
+  constrained, exceptions and sdc. In S2, on the route with the ECO stage,
+  antenna, routing and LVS pass as well.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
   18 at 442 to 445 core flops and chain 19 at 305 ring flops. The CI
   floorplan check traces them, and the scan shift simulation of the
@@ -91,7 +98,11 @@ Open (details in `runs/07-east-band-and-first-route.rst` and
 - Routing and LVS in S1: the one Metal2 short (VSS to `_062702_`) that the
   route ECO stage removes; antenna: 47 nets in S1, none after that stage.
   S2 reruns sign-off on the database with the stage (see below).
-- DRC, rtl, mutants, faults, goals and record: see the S1 results below.
+- DRC, mutants, faults, goals, record and levels: no result from S1 (see
+  above). rtl in S2: 210 of 8,831 registers and 136 macro inputs compare
+  as different, because the final netlist names bits of the unpacked array
+  `u_cmc.macro_address` beyond its width and the comparison pairs the wrong
+  registers; equiv and gatesim pass.
 - Hand-off views: `make handoff` wrote them from the final layout with the
   route ECO stage (GDS, LEF, Liberty and SPEF at the slow and fast corners,
   netlist, SDC for func, shift and bist, pin order, scan chains). No check
