@@ -152,3 +152,61 @@ through its first round when it was stopped. No rerouted result exists, and
 the script is not part of the flow. The next attempt should repair at global
 route, where the routes are consistent, and build the clock-gate enable tree
 there.
+
+S1 and S2: the first whole sign-off runs
+----------------------------------------
+
+S1 ran ``signoff run signoff/mpe.toml -D flow=build/flow3 -j 6 --record``
+on R1 without the route ECO stage. After 83 minutes the kernel's
+out-of-memory handler killed its main process (8 GB resident), while S2, a
+flow trial and the own checks ran beside it, so S1 printed no verdict, wrote
+no report.json and recorded nothing. What it had printed by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S1
+   * - lock, design, size, structure, bench, coverage, crossings, equiv
+     - pass
+   * - gatesim (synthesized and final netlist, BIST included)
+     - pass, 20 of 20
+   * - placement, grid, macros, parasitics, corners, constrained, exceptions, sdc
+     - pass
+   * - power
+     - pass, 111 mW on the burst workload at the typical corner
+   * - ir
+     - pass, 0.75% (VSS) and 0.74% (VDD) against 1.6%, over the five pins of each rail
+   * - antenna
+     - fail, 47 nets (ratio up to 269 against 200)
+   * - routing, lvs
+     - fail, the one Metal2 short between VSS and ``_062702_``
+   * - slack
+     - fail, 45 of 60 items: setup -3.83 ns (569 endpoints, TNS -418.5 ns),
+       hold -0.077 ns (fast, ``test_si[1]``), recovery -0.27 ns (func, bist)
+       and -4.40 ns (shift)
+   * - electrical
+     - fail, 1 of 28 items: 534 slew and 141 capacitance misses at the slow
+       corner, fanout 16 on two clock buffers of the results unit's gated clocks
+   * - clocks
+     - fail, 21 of 24 items: 184 ps clock slew on three CMC flops at the typical corner
+   * - drc, rtl, mutants, faults, goals, record, levels
+     - no result
+
+The worst setup path is ``u_cfg_sync.restart_valid`` into the 32 CMC
+channel clock-gate enables, one register driving gates spread over the east
+band. The shift-mode recovery path runs from ``rst_core_n`` through the
+test-mode reset bypass and a chain of ``buf_1`` repair buffers to the
+reset pins, against the specification's 7.272 ns bound for asynchronous
+inputs.
+
+S2 ran the same command without ``--record`` on build/flow3b (the route
+with the ECO stage). Antenna, routing (6 of 6) and LVS (11 of 11) pass
+there. Its rtl check fails: 210 of 8,831 registers and 136 of 3,646 macro
+inputs compare as different. The final netlist names bits of the unpacked
+array ``u_cmc.macro_address`` (eight registers of 8 bits) beyond their
+width, such as ``macro_address[0][10]``, and 144 netlist and 56 RTL
+registers have no partner, so the comparison pairs the wrong registers.
+equiv (final against synthesized netlist) and gatesim pass on the same
+netlist. S2 was still running its DRC when this record was written; the
+README gives its state at the time of the commit.

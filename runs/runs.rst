@@ -244,7 +244,7 @@ antenna cells. A dash is a figure that the run did not produce.
      - 07-east-band-and-first-route.rst
    * - S1
      - 79c0285, R1 without the route ECO stage (build/flow3), signoff run, all modes
-     - whole sign-off run (see the record for each check)
+     - whole sign-off run, stopped after 83 min by the out-of-memory handler, no verdict
      - -3.83 setup, -4.40 recovery (shift)
      - -418.5
      - -0.077 fast
