@@ -60,6 +60,15 @@ Closed:
   with the east band widened to 6 : 5 and the channel exits repaired.
 - Detailed routing (R1): one marker after ten rounds, and none after the
   route ECO stage, which also repaired the 47 antenna nets (build/flow3b).
+- Sign-off run S2 (on the route with the ECO stage, all three modes), as
+  printed when this commit was made, 27 checks in: lock, design, size,
+  bench, structure, antenna, placement, coverage, crossings, grid, equiv,
+  macros, parasitics, corners, lvs, exceptions, constrained, sdc, power
+  (111 mW), routing, gatesim (20 of 20, BIST included), ir and mutants (28
+  of 30 and 20 of 20) pass; electrical, slack, clocks and rtl fail (below).
+  drc was still running, and faults, goals, record and levels had not
+  reported, so S2 has no verdict in this commit and nothing is recorded in
+  runs/signoff.csv yet.
 - In the unfinished sign-off run S1 on R1 (without the route ECO stage)
   these checks passed before it stopped: lock, design, size, structure,
   bench, coverage, crossings, equiv, gatesim (the synthesized and the final
@@ -81,7 +90,7 @@ Closed:
 Open (details in `runs/07-east-band-and-first-route.rst` and
 `signoff/pending`):
 
-- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -418.5 ns in S1
+- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -417.4 ns in S2
   (func and bist). The worst path is `u_cfg_sync.restart_valid` to the 32
   CMC channel clock-gate enables, then CMC stage-4 and stage-5 logic. No
   timing repair runs after detailed routing yet.
