@@ -14,11 +14,17 @@ if {![file exists $marker_report]} {
     error "no marker report $marker_report"
 }
 set marked {}
+set violations 0
+set sources 0
 set stream [open $marker_report]
 while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+        incr violations
+    }
     if {![regexp {^\s*srcs:} $line]} {
         continue
     }
+    incr sources
     foreach source [regexp -all -inline {net:\S+} $line] {
         set net [$block findNet [string range $source 4 end]]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $marked $net] < 0} {
@@ -27,6 +33,9 @@ while {[gets $stream line] >= 0} {
     }
 }
 close $stream
+if {$sources != $violations} {
+    error "$marker_report: $violations markers but $sources source lines"
+}
 foreach net $marked {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
