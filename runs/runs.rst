@@ -242,6 +242,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - 1 marker, 0 after the route ECO stage
      - 
      - 07-east-band-and-first-route.rst
+   * - R0
+     - 79c0285, G5 (build/rtl2-work/flow-r5 and build/r5b)
+     - detailed route of the overflowing G5, stopped after round 3 (49,644, 15,978, 14,472, 3,422 markers; about 22 min a round)
+     - 
+     - 
+     - 
+     - 4,058
+     - 3,422 when stopped
+     - 
+     - 07-east-band-and-first-route.rst
+   * - E1
+     - 79c0285, R1 (build/eco-work)
+     - timing ECO on the routed database, stopped in rerouting (304,228 markers halfway through round 0); not kept
+     - -2.930 before, -1.746 after repair (extracted plus estimates, not rerouted)
+     - -183.9 after repair
+     - +0.050 fast after repair
+     - 
+     - 
+     - 
+     - 07-east-band-and-first-route.rst
    * - S1
      - 79c0285, R1 without the route ECO stage (build/flow3), signoff run, all modes
      - whole sign-off run, stopped after 83 min by the out-of-memory handler, no verdict
