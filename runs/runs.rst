@@ -282,6 +282,16 @@ antenna cells. A dash is a figure that the run did not produce.
      - antenna and LVS pass
      - 
      - 07-east-band-and-first-route.rst
+   * - S3
+     - 79c0285, R1 with the route ECO stage (build/flow3b), signoff run alone, all modes, ``--record``
+     - whole sign-off run, finished: SIGNOFF FAIL (25 pass; drc fails; rtl, slack, clocks, electrical open)
+     - -3.830 (setup), -4.371 (shift recovery)
+     - -417.4
+     - -0.077
+     - 
+     - density M1 to M5, NW.b1 (3,114), TopMetal1 pin grid (32)
+     - 1,351,500
+     - 08-first-whole-signoff.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -29,14 +29,12 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The first full pass is nearly done: the RTL is
-frozen at 79c0285 and the block is routed to a filled GDS. The first whole
-sign-off run (S1, all three modes) did not finish: the kernel's
-out-of-memory handler killed its main process after 83 minutes, while two
-sign-off runs and a flow trial shared the machine, so it printed no verdict
-and drc, rtl, mutants, faults, goals, record and levels gave no result. The
-second (S2, on the route with the ECO stage) is reported below as far as it
-had come when this commit was made. Figures below name
+The block is **not signed off**. The first full pass is done: the RTL is
+frozen at 79c0285, the block is routed to a filled GDS, and one whole
+sign-off run (S3, at commit c362f87, all three modes) has finished on it:
+SIGNOFF FAIL, with 25 checks passing, drc failing, and rtl, slack, clocks
+and electrical open (listed in `signoff/pending`). Its figures are in
+`runs/signoff.csv` and `runs/08-first-whole-signoff.rst`. Figures below name
 their run (runs/) and the commit of the RTL; runs/runs.rst lists every run.
 
 RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
@@ -60,22 +58,15 @@ Closed:
   with the east band widened to 6 : 5 and the channel exits repaired.
 - Detailed routing (R1): one marker after ten rounds, and none after the
   route ECO stage, which also repaired the 47 antenna nets (build/flow3b).
-- Sign-off run S2 (on the route with the ECO stage, all three modes), as
-  printed when this commit was made, 27 checks in: lock, design, size,
-  bench, structure, antenna, placement, coverage, crossings, grid, equiv,
-  macros, parasitics, corners, lvs, exceptions, constrained, sdc, power
-  (111 mW), routing, gatesim (20 of 20, BIST included), ir and mutants (28
-  of 30 and 20 of 20) pass; electrical, slack, clocks and rtl fail (below).
-  drc was still running, and faults, goals, record and levels had not
-  reported, so S2 has no verdict in this commit and nothing is recorded in
-  runs/signoff.csv yet.
-- In the unfinished sign-off run S1 on R1 (without the route ECO stage)
-  these checks passed before it stopped: lock, design, size, structure,
-  bench, coverage, crossings, equiv, gatesim (the synthesized and the final
-  netlist, BIST included), placement, grid, macros, parasitics, corners,
-  power (111 mW on the burst workload), IR drop (0.75% against 1.6%),
-  constrained, exceptions and sdc. In S2, on the route with the ECO stage,
-  antenna, routing and LVS pass as well.
+- Sign-off run S3 (R1 with the route ECO stage, build/flow3b, all three
+  modes, 104 minutes): lock, design, size, bench, structure, coverage,
+  goals, faults, equiv, gatesim (20 of 20, synthesized and final netlist,
+  BIST included), mutants (28 of 30 and 20 of 20), crossings (9 of 9),
+  constrained, exceptions, sdc, corners, parasitics, placement, grid,
+  macros, routing, antenna, LVS (11 of 11), IR drop (0.75% against 1.6%)
+  and power (111.12 mW on the burst workload) pass. S1 and S2 ran on the
+  same kind of layout but did not finish (S1 was killed for memory, S2 was
+  cut off by the end of a session).
 - Scan: 20 chains stitched by location after global placement, chains 0 to
   18 at 442 to 445 core flops and chain 19 at 305 ring flops. The CI
   floorplan check traces them, and the scan shift simulation of the
@@ -87,31 +78,32 @@ Closed:
   four-state simulation on the RTL, synthesized and final netlists, and the
   scan shift simulation of all 20 chains of the final netlist.
 
-Open (details in `runs/07-east-band-and-first-route.rst` and
-`signoff/pending`):
+Open (details in `runs/08-first-whole-signoff.rst`,
+`runs/07-east-band-and-first-route.rst` and `signoff/pending`):
 
-- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -417.4 ns in S2
+- DRC (S3, 3 of 12 items): the global density of Metal1 to Metal5 is under
+  35% (Metal2 22.96%, Metal3 23.86%), Metal2 and Metal3 fail the 25%
+  window rule in 10 and 9 windows, NW.b1 fails at 3,114 places, and 32
+  shapes of the supply pins lie off the 5 nm grid.
+- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -417.4 ns in S3
   (func and bist). The worst path is `u_cfg_sync.restart_valid` to the 32
-  CMC channel clock-gate enables, then CMC stage-4 and stage-5 logic. No
-  timing repair runs after detailed routing yet.
-- Hold: -0.077 ns at the fast corner on the scan input `test_si[1]` (32
-  endpoints). Recovery: -0.27 ns in func and bist, and -4.40 ns in shift,
+  CMC channel clock-gate enables through a weak buffer on a 657 fF detour
+  round the macro column, then CMC stage-4 and stage-5 logic. The layout
+  had no repair with global-route parasitics.
+- Hold: -0.077 ns at the fast corner on the scan input `test_si[1]` (31
+  endpoints). Recovery: -0.24 ns in func and bist, and -4.37 ns in shift,
   where the test-mode reset bypass drives every reset pin from `rst_core_n`
   through weak repair buffers within the specification's 7.272 ns bound
   for asynchronous inputs.
-- Electrical: 534 pins over the slew limit and 141 over the capacitance
+- Electrical: 532 pins over the slew limit and 140 over the capacitance
   limit at the slow corner (weak placement buffers on long routes), and two
   clock buffers in the results unit's gated clocks drive 16 sinks against
   the fanout limit of 8. Clock slew: three CMC flops see 184 ps against 150
   ps at the typical corner.
-- Routing and LVS in S1: the one Metal2 short (VSS to `_062702_`) that the
-  route ECO stage removes; antenna: 47 nets in S1, none after that stage.
-  S2 reruns sign-off on the database with the stage (see below).
-- DRC, mutants, faults, goals, record and levels: no result from S1 (see
-  above). rtl in S2: 210 of 8,831 registers and 136 macro inputs compare
-  as different, because the final netlist names bits of the unpacked array
-  `u_cmc.macro_address` beyond its width and the comparison pairs the wrong
-  registers; equiv and gatesim pass.
+- rtl (S3): 210 of 8,831 registers and 136 macro inputs compare as
+  different, because the final netlist names bits of the unpacked array
+  `u_cmc.macro_address` and other arrays after merged memory words, so the
+  comparison pairs the wrong registers; equiv and gatesim pass.
 - Hand-off views: `make handoff` wrote them from the final layout with the
   route ECO stage (GDS, LEF, Liberty and SPEF at the slow and fast corners,
   netlist, SDC for func, shift and bist, pin order, scan chains). No check
@@ -153,10 +145,10 @@ of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 | global-route overflow | none | 85 | G6, 79c0285 | **missed** (detailed routing closed it) |
 | setup with global-route parasitics | 0 | -2.354 ns, TNS -120.5 ns (hold -0.095 ns) | G6, 79c0285 | **missed** |
 | detailed routing | no marker | 1 after the router, 0 after the route ECO stage | R1, 79c0285 | met after the ECO stage |
-| sign-off setup, slow corner | 0 | -3.83 ns, TNS -418.5 ns | S1, 79c0285 | **missed** |
-| sign-off hold | 0 at every corner | -0.077 ns (fast, `test_si[1]`) | S1, 79c0285 | **missed** |
-| IR drop | at most 1.6% | 0.75% (VSS), 0.74% (VDD) at 111 mW | S1, 79c0285 | met |
-| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S1, 79c0285 | met |
+| sign-off setup, slow corner | 0 | -3.83 ns, TNS -417.4 ns | S3, 79c0285 | **missed** |
+| sign-off hold | 0 at every corner | -0.077 ns (fast, `test_si[1]`) | S3, 79c0285 | **missed** |
+| IR drop | at most 1.6% | 0.75% (VSS), 0.74% (VDD) at 111 mW | S3, 79c0285 | met |
+| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S3, 79c0285 | met |
 | scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
 | scan shift simulation | every chain | 20 of 20 chains, final netlist | R1, 79c0285 | met |
 | four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | R1, 79c0285 | met |
@@ -164,7 +156,8 @@ of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 | decap | at least 4% of the row area | 30.26% | R1, 79c0285 | met |
 | TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | R1, 79c0285 | met |
 | size | about 29,000 instances as placed (estimate) | 79,761 before routing | G6, 79c0285 | over the estimate |
-| antenna, LVS, DRC | none | antenna 47 nets, LVS 1 short (S1); DRC: see S1 | S1, 79c0285 | **missed** in S1 |
+| antenna, LVS | none | none (47 antenna nets and 1 short in S1, before the route ECO stage) | S3, 79c0285 | met |
+| DRC | none | metal density M1 to M5, NW.b1 at 3,114 places, 32 pin shapes off grid | S3, 79c0285 | **missed** |
 
 ## Building and checking
 
