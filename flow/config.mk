@@ -73,9 +73,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# Timing is repaired after the tree, and repair with global-route parasitics
-# costs more than the routing itself at this size, so global routing only reports it.
+# The stock repair after global routing ends with an incremental route that
+# stops on the overflow the macro column leaves, so flow/global_route.tcl
+# repairs with global-route parasitics itself; the stock repair is off.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Bound of the setup repair with global-route parasitics (iterations).
+export MPE_GRT_SETUP_ITERATIONS = 1000
 # The macro column blocks Metal2 and Metal4 over 784 um, so a net between two
 # channels must detour round the column's end, and the router does not find
 # all those detours. It keeps its result with the overflow left, which the

@@ -72,6 +72,7 @@ $(CTS_ODB):
 
 grt: $(CTS_ODB)
 	$(call start_stage,grt,cts,4_cts)
+	$(ORFS) WORK_HOME=$(call stage_work,grt) run RUN_SCRIPT=$(CURDIR)/flow/global_route_prepare.tcl RUN_LOG_NAME_STEM=5_0_grt_prepare
 	$(ORFS) WORK_HOME=$(call stage_work,grt) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(GRT_ODB):

@@ -1,13 +1,14 @@
+source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] slack.tcl]
+mpe_split_clock_fanout 8 sg13g2_buf_16
+
 # The port budgets count from the clock arrival at the registers, so the
 # constraints are read again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(MPE_FLOW_SDC)
 estimate_parasitics -placement
 
-puts "Slack with the tree, before repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+print_slack "Slack with the tree, before repair"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -21,9 +22,7 @@ repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 
-puts "Slack after hold repair and legalization:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
+print_slack "Slack after hold repair and legalization"
 repair_timing_helper -setup -max_iterations 500
 detailed_placement
 estimate_parasitics -placement
@@ -59,10 +58,7 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
-puts "Slack after repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+print_slack "Slack after repair"
 foreach corner {slow fast} {
     puts "Worst hold paths at $corner:"
     report_checks -path_delay min -scenes $corner -group_path_count 3 -format end -digits 3

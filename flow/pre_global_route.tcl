@@ -1,6 +1,7 @@
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] local_ties.tcl]
 source [file join [file dirname [info script]] channel_exits.tcl]
+source [file join [file dirname [info script]] slack.tcl]
 
 # REPAIR AFTER THE CHANNEL EXITS
 # A moved cell drives its old neighbours from the band mouth, and a split
@@ -10,10 +11,7 @@ source [file join [file dirname [info script]] channel_exits.tcl]
 # are repaired in a bounded round. Hold follows at both corners, because
 # moved tree buffers shift clock arrivals by up to 0.6 ns.
 estimate_parasitics -placement
-puts "Slack after the channel exits:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+print_slack "Slack after the channel exits"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -23,17 +21,11 @@ repair_design_helper
 repair_timing_helper -setup -max_iterations 300 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
-puts "Slack after setup repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+print_slack "Slack after setup repair"
 
 repair_timing_helper -hold
 estimate_parasitics -placement
-puts "Slack after hold repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+print_slack "Slack after hold repair"
 
 # CLOCK RULES
 # The router cannot clear the overflow round the macro column. It then takes
