@@ -88,12 +88,15 @@ route: $(GRT_ODB)
 $(ROUTE_ODB):
 	$(MAKE) route
 
-# The stream that ORFS merges gets the fill that the database does not hold:
-# Activ in the die margin and TopMetal2 outside the chip's strap lanes.
+# The database gets the TopMetal1 fill and its supply pins on the 5 nm grid.
+# The stream that ORFS merges gets the rest: Activ in the die margin, Metal1 to
+# Metal5 fill, well joints between abutting macros, and TopMetal2 outside the
+# chip's strap lanes.
 final: $(ROUTE_ODB)
 	$(call start_stage,final,route,5_route)
 	cp $(call stage_results,place)/scan_chains.txt $(FINAL_RESULTS)/
-	$(ORFS) WORK_HOME=$(call stage_work,final) FILL_CONFIG=$(CURDIR)/flow/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) WORK_HOME=$(call stage_work,final) FILL_CONFIG=$(CURDIR)/flow/fill.json \
+	    PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/pin_grid.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(PYTHON_EXE) flow/fill_gds.py $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds \
 	    > $(FLOW_BUILD)/final/logs/ihp-sg13g2/mpe/base/6_2_fill_gds.log
 

@@ -3,6 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set tap_length [expr {round(20.0 * $dbu)}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 
 # Returns the {xMin xMax} of every TopMetal1 stripe of the net.
 proc top_stripes {net layer} {
@@ -51,7 +52,7 @@ foreach net [list $vdd $vss] type {POWER GROUND} {
 
 foreach {fx fy} {0.25 0.2  0.75 0.2  0.5 0.5  0.25 0.8  0.75 0.8} {
     set x [expr {round($fx * [$die xMax])}]
-    set y [expr {round($fy * [$die yMax])}]
+    set y [expr {round($fy * [$die yMax] / $grid) * $grid}]
     set vdd_stripe [nearest $vdd_stripes $x]
     set vss_stripe [nearest $vss_stripes [expr {([lindex $vdd_stripe 0] + [lindex $vdd_stripe 1]) / 2}]]
     foreach net {VDD VSS} stripe [list $vdd_stripe $vss_stripe] {
