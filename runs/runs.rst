@@ -292,6 +292,46 @@ antenna cells. A dash is a figure that the run did not produce.
      - density M1 to M5, NW.b1 (3,114), TopMetal1 pin grid (32)
      - 1,351,500
      - 08-first-whole-signoff.rst
+   * - G7 tries
+     - 79c0285, C6 (build/flow4a)
+     - global route with repair after it, stopped twice at the first repair by EST-0104
+     - -2.354 routed estimate before repair
+     - -113.8
+     - -0.079
+     - 
+     - 
+     - 
+     - 09-global-route-repair.rst
+   * - P14, C7
+     - 79c0285, flow 74034c7 (build/flow4)
+     - clock tree
+     - -0.625 placed, -0.021 tree
+     - -6.83 placed, -0.021 tree
+     - +0.042
+     - 
+     - 
+     - 
+     - 09-global-route-repair.rst
+   * - G7
+     - 79c0285, flow 74034c7, P14 and C7 (build/flow4)
+     - global route, 15 rounds, repair with global-route parasitics, antenna hook
+     - -1.765 before repair, -0.443 after setup repair, -1.537 after hold repair, -3.360 after the antenna hook
+     - -279.2 before, -142.5 at the end
+     - -1.367 at the end
+     - 712
+     - 
+     - 
+     - 09-global-route-repair.rst
+   * - G7b
+     - 79c0285, G7's saved database (build/flow4b), trial without the antenna hook
+     - global route and repair as G7
+     - -1.537
+     - -41.9
+     - +0.023
+     - 712
+     - 
+     - 
+     - 09-global-route-repair.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -37,6 +37,13 @@ and electrical open (listed in `signoff/pending`). Its figures are in
 `runs/signoff.csv` and `runs/08-first-whole-signoff.rst`. Figures below name
 their run (runs/) and the commit of the RTL; runs/runs.rst lists every run.
 
+Since S3 the flow keeps the register names of unpacked arrays in synthesis,
+repairs slew, capacitance, setup and hold with global-route parasitics,
+splits clock nets over the fanout limit, cuts Metal1 to Metal5 fill in the
+stream, joins the wells of back-to-back macros and puts the supply pins on
+the grid (commits 74034c7 and b6d0a86). F4 (`runs/09-global-route-repair.rst`)
+is the first build with these changes; its figures are in the table below.
+
 RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
 the clock tree and routing are wiring and buffering (clock-tree trunk
 buffers over the column, weak cells on long wires, one register driving 32
@@ -139,11 +146,11 @@ of 79c0285 with an empty HOME in 22 minutes 43 seconds.
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,757.28 x 2,283.12 um, core 1,696.80 x 2,222.64 um | P13, 79c0285 | met, frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -1.195 ns with channel fences | P7; P13, 79c0285 | **missed** on the routable floorplan |
-| setup after the clock tree | 0 | -0.192 ns, TNS -0.289 ns | C6, 79c0285 | **missed** |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -0.625 ns with channel fences | P7; P14, 79c0285 | **missed** on the routable floorplan |
+| setup after the clock tree | 0 | -0.021 ns, TNS -0.021 ns (hold +0.042 ns) | C7, 79c0285 | **missed** by 21 ps |
 | hold after the clock tree | 0 at slow and fast | +0.029 ns (fast), +0.072 ns (slow) | C6, 79c0285 | met |
-| global-route overflow | none | 85 | G6, 79c0285 | **missed** (detailed routing closed it) |
-| setup with global-route parasitics | 0 | -2.354 ns, TNS -120.5 ns (hold -0.095 ns) | G6, 79c0285 | **missed** |
+| global-route overflow | none | 712 (85 in G6) | G7, 79c0285 | **missed** |
+| setup with global-route parasitics | 0 | -1.537 ns after repair, -3.360 ns (hold -1.367 ns) after the antenna repair | G7, G7b, 79c0285 | **missed** |
 | detailed routing | no marker | 1 after the router, 0 after the route ECO stage | R1, 79c0285 | met after the ECO stage |
 | sign-off setup, slow corner | 0 | -3.83 ns, TNS -417.4 ns | S3, 79c0285 | **missed** |
 | sign-off hold | 0 at every corner | -0.077 ns (fast, `test_si[1]`) | S3, 79c0285 | **missed** |
