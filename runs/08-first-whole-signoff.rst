@@ -86,8 +86,35 @@ The kit's density deck reported (density.log)::
   5 nm grid, for example at (436.82, 446.62).
 
 None of them was seen before, since no earlier run reached the end of drc.
-The fill, the well spacing and the pin shapes are being mended in the
-finishing scripts; the next whole run shows whether they pass.
+
+Causes and fixes (commit b6d0a86):
+
+- Density: the database fill of the final stage paired the width and
+  height lists of flow/fill.json by position, so each layer got one piece
+  size, kept 1.0 um from wires; between the Metal1 rails nothing fitted.
+  Metal1 to Metal5 fill is now cut in the stream by flow/fill_gds.py. On a
+  copy of this route (build/drc-work) the kit's density deck gave Metal1
+  40.34%, Metal2 39.52%, Metal3 38.41%, Metal4 40.28% and Metal5 46.52%,
+  with no density or window marker.
+- NW.b1: all 4,662 marker items of the report lie inside the SRAMs or
+  within 1 um of their edges. The layout that sign-off checks keeps the
+  macros' NWell but not their Activ, contacts and Metal1, so each macro
+  well counts as a net of its own, and wells of one net inside the macro
+  are judged by the 1.8 um rule for different nets. On the full stream
+  with the kit's macro layouts, a clip of two back-to-back macros gave no
+  NW.b1 marker with the kit's deck, but 260 NW.b markers (0.62 um between
+  wells of one net), because the macros stand 0.58 um apart. NWell joints
+  now close those gaps. The markers inside the macros are expected to
+  remain in sign-off, which a finishing script cannot change; this is to
+  be confirmed on the next layout, and if so listed as a fault of the
+  sign-off command's macro handling.
+- Pin grid: the tap height of the supply pins was 0.2 x 2,283.12 um =
+  456.624 um, off the 5 nm grid. flow/supply_pins.tcl rounds it, and the
+  final stage puts existing off-grid pins on the grid (flow/pin_grid.tcl,
+  8 pins on this route).
+
+The full main deck and the kit's filler width and spacing rules
+(M*Fil.a1 and .b) were not run on the trial.
 
 What this run does not show
 ---------------------------

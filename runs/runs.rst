@@ -342,3 +342,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - README
+   * - CI3
+     - b6d0a86 (RTL 79c0285, flow with the synthesis of 74034c7), fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4
+     - lock (N/A), design, bench, coverage, mutants, faults, early (exceptions, constrained, sdc), floorplan and scan check (20 chains, 8,759 flops): all pass in 27 min 3 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README

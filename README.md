@@ -131,8 +131,8 @@ Open (details in `runs/08-first-whole-signoff.rst`,
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
 
-The landing check (`bash .ci/run`, run CI2 in runs/) passes in a fresh clone
-of 79c0285 with an empty HOME in 22 minutes 43 seconds.
+The landing check (`bash .ci/run`, run CI3 in runs/) passes in a fresh clone
+of b6d0a86 with an empty HOME in 27 minutes at four threads.
 
 ## Targets and measured results
 
