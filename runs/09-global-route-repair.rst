@@ -116,3 +116,29 @@ a session of its own before a second global route is the next trial.
 After G7b the worst paths are CMC stage 5 to 6 (launch clock at 5.5 ns,
 6.9 ns in 13 cells) and the CMC input difference (31 cells), then the
 lanes at -0.458 ns.
+
+Antenna hook first (G7c)
+------------------------
+
+A second trial (build/flow4c, three threads) ran the antenna hook in a
+session of its own on the unrepaired global route, saved the database,
+and routed it again in a fresh session before the repair. The hook alone
+took setup from -1.765 to -2.990 ns (hold unchanged at -0.964 ns). The
+second global route gave -3.631 ns (TNS -540.0 ns, hold -1.221 ns), the
+slew and capacitance repair -3.186 ns, and the setup repair (1,000
+iterations, 888 s) -1.193 ns (TNS -48.6 ns), against -0.443 ns in G7. The
+hold repair was still running when this record was written. Putting the
+antenna repair first does not recover what it costs.
+
+Detailed routing of F4 (R2)
+---------------------------
+
+R2 routes G7's database (build/flow4, eight threads) with the committed
+route target. The router's markers by round::
+
+    44,914  15,129  13,849  1,748  903  754  586  475  416  295
+
+R1 had 37,888 after round 0 and 246 after round 3. Round 0 took 41
+minutes here against about 20 in R1, from G7's 712 overflows. The route
+ECO stage, the final stage with the new fill, and a sign-off run on F4 had
+not been reached when this record was written; they are the next step.

@@ -332,6 +332,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 09-global-route-repair.rst
+   * - G7c
+     - 79c0285, F4's saved database (build/flow4c), trial: antenna hook in its own session, then global route and repair
+     - global route and repair; hold repair not finished at the time of the record
+     - -2.990 after the antenna hook, -1.193 after setup repair
+     - -48.6 after setup repair
+     - -1.221 before hold repair
+     - 
+     - 
+     - 
+     - 09-global-route-repair.rst
+   * - R2
+     - 79c0285, G7 (build/flow4), committed route target, 8 threads
+     - detailed route, round 9 of 10 reached (295 markers); route ECO stage and final not reached at the time of the record
+     - 
+     - 
+     - 
+     - 
+     - 295 after round 9
+     - 
+     - 09-global-route-repair.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -43,6 +43,9 @@ splits clock nets over the fanout limit, cuts Metal1 to Metal5 fill in the
 stream, joins the wells of back-to-back macros and puts the supply pins on
 the grid (commits 74034c7 and b6d0a86). F4 (`runs/09-global-route-repair.rst`)
 is the first build with these changes; its figures are in the table below.
+Its detailed routing (R2) had reached round 9 with 295 markers when this
+commit was made, so no sign-off run has yet checked these changes on a
+layout.
 
 RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
 the clock tree and routing are wiring and buffering (clock-tree trunk
@@ -111,6 +114,18 @@ Open (details in `runs/08-first-whole-signoff.rst`,
   different, because the final netlist names bits of the unpacked array
   `u_cmc.macro_address` and other arrays after merged memory words, so the
   comparison pairs the wrong registers; equiv and gatesim pass.
+- Repair with global-route parasitics (G7): setup repair reaches -0.443
+  ns, but legalization after the hold repair loses 1.1 ns and the antenna
+  hook (jumpers and diodes) a further 1.8 ns of setup and 1.4 ns of hold
+  (-3.360 ns, hold -1.367 ns). Without the hook the stage ends at -1.537
+  ns (G7b); with the hook first, setup repair reaches only -1.193 ns (G7c).
+  The cause inside the antenna repair is not found yet.
+- NW.b1 in S3 lies entirely inside the SRAMs or at their edges, where the
+  layout that sign-off checks keeps the macros' NWell without their
+  contacts. The real gaps between back-to-back macros are now joined; the
+  markers inside the macros are expected to stay, which would make this a
+  fault of the sign-off command's macro handling (to be confirmed on the
+  next layout).
 - Hand-off views: `make handoff` wrote them from the final layout with the
   route ECO stage (GDS, LEF, Liberty and SPEF at the slow and fast corners,
   netlist, SDC for func, shift and bist, pin order, scan chains). No check
