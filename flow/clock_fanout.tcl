@@ -6,6 +6,7 @@
 # buffer of its own at the group's centre.
 proc mpe_split_clock_fanout {limit buffer_cell} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -46,11 +47,13 @@ proc mpe_split_clock_fanout {limit buffer_cell} {
                 incr sy $y
             }
             set n [llength $members]
-            set dbu [$block getDbUnitsPerMicron]
             set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
             insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
                 -buffer_name "clock_split_${split}" -net_name "clock_split_net_${split}"
-            [$block findNet "clock_split_net_${split}"] setSigType CLOCK
+            # insert_buffer may add a suffix to the names it is given, so the
+            # new net is taken from a load.
+            lassign [lindex $members 0] x y inst pin
+            [[$inst findITerm $pin] getNet] setSigType CLOCK
             incr split
         }
         puts "Clock net [$net getName]: $count loads split into $groups groups"
