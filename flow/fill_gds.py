@@ -13,14 +13,21 @@ def um(value):
     return int(round(value / layout.dbu))
 
 
+def grid(x_range, y_range, width, height):
+    """Boxes of the given size, with lower-left corners at each pair of x_range and y_range."""
+    boxes = db.Region()
+    for x in x_range:
+        for y in y_range:
+            boxes.insert(db.Box(x, y, x + um(width), y + um(height)))
+    return boxes
+
+
 def tiles(area, size, pitch):
     """Squares of the given size on a grid of the given pitch, each wholly inside area."""
     box = area.bbox()
-    grid = db.Region()
-    for x in range(box.left, box.right - um(size) + 1, um(pitch)):
-        for y in range(box.bottom, box.top - um(size) + 1, um(pitch)):
-            grid.insert(db.Box(x, y, x + um(size), y + um(size)))
-    return grid.inside(area)
+    x_range = range(box.left, box.right - um(size) + 1, um(pitch))
+    y_range = range(box.bottom, box.top - um(size) + 1, um(pitch))
+    return grid(x_range, y_range, size, size).inside(area)
 
 
 def add(region, layer, datatype):
@@ -82,10 +89,8 @@ for name, layer, vertical, across, along, gap, over_macros in (
     if not over_macros:
         open_area -= macro_area.sized(um(0.5))
     width, height = (across, along) if vertical else (along, across)
-    slots = db.Region()
-    for x in range(die.left, die.right, um(width + gap)):
-        for y in range(die.bottom, die.top, um(height + gap)):
-            slots.insert(db.Box(x, y, x + um(width), y + um(height)))
+    slots = grid(range(die.left, die.right, um(width + gap)),
+                 range(die.bottom, die.top, um(height + gap)), width, height)
     pieces = (open_area & slots).sized(-um(0.5)).sized(um(0.5)) & slots
     metal_fill[name] = add(pieces.snapped(um(0.005), um(0.005)), layer, 22)
 
