@@ -130,6 +130,8 @@ module mpe_cmc
   // WINDOW DECISION
   logic signed [15:0] sample_signed;
   logic signed [15:0] old_signed;
+  logic [61:0]        sample_square_rows;   // carry-save, {carry, sum}
+  logic [61:0]        old_square_rows;
   logic [30:0]        sample_square;
   logic [30:0]        old_square;
   logic [16:0]        change;
@@ -492,6 +494,76 @@ module mpe_cmc
     stage4_select <= 32'd1 << stage_channel[3];
   end
 
+  // SQUARES
+  // x*x of a 16-bit two's-complement x, written x = u - 2^15 s with u its
+  // low 15 bits and s its sign: the bit products of u*u folded on the
+  // diagonal, -2^16 s u as the inverted row of s AND u plus 2^16, and 2^30 s.
+  // The rows add up exactly modulo 2^31, and x*x is at most 2^30. A
+  // carry-save tree brings the 16 rows to two, and a prefix adder finishes
+  // them in the same cycle. The generic signed multiplier took 39 gates and
+  // was the worst placed path after the lanes.
+  localparam int SQUARE_ROWS = 16;
+
+  function automatic int square_levels(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int SQUARE_LEVELS = square_levels(SQUARE_ROWS);
+
+  function automatic logic [61:0] square_rows(input logic [15:0] x);
+    logic [30:0] rows [SQUARE_ROWS];
+    logic [30:0] a;
+    logic [30:0] b;
+    logic [30:0] c;
+    int          count;
+    int          groups;
+    for (int r = 0; r < 15; r++) begin
+      rows[r] = '0;
+      rows[r][2*r] = x[r];
+      for (int j = r + 1; j < 15; j++) begin
+        rows[r][r+j+1] = x[r] & x[j];
+      end
+    end
+    rows[15] = {~({15{x[15]}} & x[14:0]), 16'd0};
+    // Free places of the first row: the 2^16 that completes the inversion,
+    // and 2^30 s
+    rows[0][16] = 1'b1;
+    rows[0][30] = x[15];
+    count = SQUARE_ROWS;
+    for (int level = 0; level < SQUARE_LEVELS; level++) begin
+      groups = count / 3;
+      // Rows are rewritten in place from the front, behind the rows still
+      // to be read.
+      for (int g = 0; g < SQUARE_ROWS / 3; g++) begin
+        if (g < groups) begin
+          a = rows[3*g];
+          b = rows[3*g+1];
+          c = rows[3*g+2];
+          rows[2*g] = a ^ b ^ c;
+          rows[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (r < count % 3) begin
+          rows[2*groups+r] = rows[3*groups+r];
+        end
+      end
+      count = 2 * groups + count % 3;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  assign sample_square_rows = square_rows(stage4_sample);
+  assign old_square_rows = square_rows(stage4_old);
+
   // Stage 5: window decision, squares and sample change
   // The count and last epoch are read through an AND-OR of a one-hot select,
   // as the sums are a stage later. A measurement of the same channel two or
@@ -499,8 +571,23 @@ module mpe_cmc
   // its stage 6 or stage 7 registers instead.
   assign sample_signed = stage4_sample;
   assign old_signed = stage4_old;
-  assign sample_square = 31'(sample_signed * sample_signed);
-  assign old_square = 31'(old_signed * old_signed);
+
+  mpe_prefix_add #(
+    .WIDTH (31)
+  ) u_sample_square_add (
+    .a   (sample_square_rows[61:31]),
+    .b   (sample_square_rows[30:0]),
+    .sum (sample_square)
+  );
+
+  mpe_prefix_add #(
+    .WIDTH (31)
+  ) u_old_square_add (
+    .a   (old_square_rows[61:31]),
+    .b   (old_square_rows[30:0]),
+    .sum (old_square)
+  );
+
   assign change = {sample_signed[15], sample_signed} - {old_signed[15], old_signed};
 
   always_comb begin

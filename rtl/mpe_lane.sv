@@ -72,18 +72,34 @@ module mpe_lane
 
   // PASS SELECT
   // Pass k runs in the cycle of phase k+1, so the select for the next cycle
-  // is the order entry of the current phase. The one-hot copy drives the bin
-  // multiplexer in front of the squares.
+  // is the order entry of the current phase. One-hot copies drive the bin
+  // multiplexer in front of the squares, one copy for each 12-bit field, so
+  // that no select register drives more than 12 multiplexer gates. With a
+  // single copy, synthesis decoded the binary select in front of all 48 bits
+  // and placement reached the gates through five buffers (2.1 ns of the
+  // worst placed path). The copies are kept apart from each other and from
+  // the binary select.
+  localparam int FIELDS = 4;    // EI, EQ, LI, LQ
+
   logic [1:0]        select;
-  logic [PASSES-1:0] select_hot;
+  logic [PASSES-1:0] select_hot [FIELDS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select <= '0;
-      select_hot <= '0;
     end else begin
       select <= order[phase];
-      select_hot <= PASSES'(1) << order[phase];
+    end
+  end
+
+  for (genvar f = 0; f < FIELDS; f++) begin : gen_select_hot
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_hot[f] <= '0;
+      end else begin
+        select_hot[f] <= PASSES'(1) << order[phase];
+      end
     end
   end
 
@@ -137,8 +153,10 @@ module mpe_lane
 
   always_comb begin
     bin_fields = '0;
-    for (int k = 0; k < PASSES; k++) begin
-      bin_fields = bin_fields | ({48{select_hot[k]}} & bin_data[48*k +: 48]);
+    for (int f = 0; f < FIELDS; f++) begin
+      for (int k = 0; k < PASSES; k++) begin
+        bin_fields[12*f +: 12] = bin_fields[12*f +: 12] | ({12{select_hot[f][k]}} & bin_data[48*k + 12*f +: 12]);
+      end
     end
   end
 

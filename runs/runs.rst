@@ -352,6 +352,36 @@ antenna cells. A dash is a figure that the run did not produce.
      - 295 after round 9
      - 
      - 09-global-route-repair.rst
+   * - P15
+     - RTL with lane select copies and folded CMC squares (build/flow5-p15, trial)
+     - placement
+     - -0.487
+     - -2.34
+     - 
+     - 
+     - 
+     - 
+     - 10-placed-bound.rst
+   * - P16, P17
+     - P15 with a registered BIST byte compare (build/flow5, trial, not kept: chains over 450 flops)
+     - placement; P17: sizing after detailed placement
+     - -1.364 (P16), +0.024 (P17)
+     - -48.17 (P16), 0 (P17)
+     - 
+     - 
+     - 
+     - 
+     - 10-placed-bound.rst
+   * - P18, C8
+     - RTL with lane select copies and folded CMC squares, flow with sizing at placement (build/flow6, 4 threads)
+     - clock tree
+     - -0.259 placed (-0.487 before sizing), +0.010 tree
+     - -0.27 placed, 0 tree
+     - +0.050
+     - 
+     - 
+     - 
+     - 10-placed-bound.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -19,7 +19,7 @@ report scaled by `make picture-routed`: the west band with intake, lanes,
 loop and envelope logic, the macro column of seven facing pairs whose
 channels hold only the macros' capture registers and BIST collars, and the
 east band with the CMC statistics and results. `make picture` draws the
-placed database (`doc/images/mpe_placed.png`, run P10).*
+placed database (`doc/images/mpe_placed.png`, run P18).*
 
 The specification is in `doc/`: "MPE specification" (`doc/specification.rst`,
 units, pipeline, memories, clocks, floorplan and power, with the derived
@@ -47,12 +47,18 @@ Its detailed routing (R2) had reached round 9 with 295 markers when this
 commit was made, so no sign-off run has yet checked these changes on a
 layout.
 
-RTL freeze: the RTL is frozen at commit 79c0285. The setup misses left after
-the clock tree and routing are wiring and buffering (clock-tree trunk
-buffers over the column, weak cells on long wires, one register driving 32
-clock-gate enables across the east band), and none of them calls for an RTL
-change. From now on an RTL change needs a reason from a report, a review or a
-failing test. The outline that 53% gives for the frozen netlist is a core of
+RTL freeze: the RTL was frozen at commit 79c0285. One change has been made
+since, with the placement report P14 as its reason (the placed bound missed
+at -0.625 ns): the lanes keep one copy of the one-hot pass select for each
+12-bit field, and the CMC builds its two squares from folded bit products,
+a carry-save tree and a prefix adder (runs/10-placed-bound.rst). The flow
+now also sizes gates for setup after detailed placement. On that RTL and
+flow, placement P18 (build/flow6) reads -0.259 ns, within the bound. The
+setup misses left after the clock tree and routing are wiring and buffering
+(clock-tree trunk buffers over the column, weak cells on long wires, one
+register driving 32 clock-gate enables across the east band), and none of
+them calls for an RTL change. Any further RTL change needs a reason from a
+report, a review or a failing test. The outline that 53% gives for the frozen netlist is a core of
 1,696.80 x 2,222.64 um in a die of 1,757.28 x 2,283.12 um (4,012,081 um2),
 with a core margin of 30.24 um.
 
@@ -155,14 +161,14 @@ of b6d0a86 with an empty HOME in 27 minutes at four threads.
 |---|---|---|---|---|
 | burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, 79c0285 | met |
 | discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, 79c0285 | met |
-| testbench | every run passes | 10 of 10 runs | sign-off bench, 79c0285 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 79c0285 | met, 2 survivors listed |
-| coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 | met |
+| testbench | every run passes | 10 of 10 runs (14 of 14 items) | sign-off bench, 79c0285 and the placed-bound RTL | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 79c0285 and the placed-bound RTL | met, 2 survivors listed |
+| coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 and the placed-bound RTL | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,757.28 x 2,283.12 um, core 1,696.80 x 2,222.64 um | P13, 79c0285 | met, frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.010 ns (P7 floorplan, abb942b); -0.625 ns with channel fences | P7; P14, 79c0285 | **missed** on the routable floorplan |
-| setup after the clock tree | 0 | -0.021 ns, TNS -0.021 ns (hold +0.042 ns) | C7, 79c0285 | **missed** by 21 ps |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.259 ns, TNS -0.27 ns, after sizing at placement (-0.487 ns before it); P14 on 79c0285 read -0.625 ns | P18, RTL of the placed-bound commit (see runs/10-placed-bound.rst) | met |
+| setup after the clock tree | 0 | +0.010 ns, TNS 0 (hold +0.050 ns) | C8 (F6, build/flow6), RTL of the placed-bound commit | met |
 | hold after the clock tree | 0 at slow and fast | +0.029 ns (fast), +0.072 ns (slow) | C6, 79c0285 | met |
 | global-route overflow | none | 712 (85 in G6) | G7, 79c0285 | **missed** |
 | setup with global-route parasitics | 0 | -1.537 ns after repair, -3.360 ns (hold -1.367 ns) after the antenna repair | G7, G7b, 79c0285 | **missed** |
