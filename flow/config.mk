@@ -84,8 +84,8 @@ export MPE_GRT_SETUP_ITERATIONS = 1000
 # all those detours. It keeps its result with the overflow left, which the
 # congestion report shows.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Antennas are repaired in the hook above, with a margin.
+# Antennas are repaired after detailed routing (flow/route_eco.tcl), not at
+# global routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 # Detailed routing stops after ten rounds. In G6 the markers fell from

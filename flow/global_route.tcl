@@ -20,36 +20,51 @@ print_slack "Slack with global-route parasitics before repair"
 # 657 fF through such a detour (4.1 ns slew), and setup fell from -0.458 ns
 # with placement parasitics to -2.354 ns at global route and -3.83 ns at
 # sign-off. Slew, capacitance and setup are therefore repaired here, on the
-# routed estimates, and hold again at both corners. Each repair is followed
+# routed estimates. Each repair is followed
 # by legalization and an incremental route of the nets it touched, which
 # keeps the overflow that the first route left.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+proc legalize_and_route {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/$report
+    estimate_parasitics -global_routing
+}
+
 repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
+legalize_and_route congestion_post_repair_design.rpt
 print_slack "Slack with global-route parasitics after slew and capacitance repair"
 
+# Hold is not repaired here. Hold was repaired with placement parasitics
+# before global routing, and S3, whose layout had no hold repair with
+# global-route parasitics, missed hold at sign-off by 0.077 ns only. With
+# global-route parasitics hold read -0.964 ns in F4 (203 buffers, then
+# legalization moved cells up to 94.6 um and took setup from -0.443 to
+# -1.537 ns) and -0.832 ns at 1,221 endpoints in F6 (G9: about 1,900
+# buffers in 36 minutes, -0.322 ns left, legalization moved cells up to
+# 277 um and took setup to -14.195 ns).
 repair_timing_helper -setup -max_iterations $::env(MPE_GRT_SETUP_ITERATIONS) -skip_last_gasp
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
-print_slack "Slack with global-route parasitics after timing repair"
+legalize_and_route congestion_post_repair_timing.rpt
+print_slack "Slack with global-route parasitics after setup repair"
+
+# SECOND SETUP REPAIR, BY SIZING
+# Legalizing the buffers of the first pass moves cells. A second repair
+# with buffers (G8) reached -0.409 ns, but legalizing its 80 buffers moved
+# cells up to 90.2 um and left -1.938 ns. This pass only sizes gates and
+# swaps pins, which legalizes with moves of about a site.
+repair_timing_helper -setup -max_iterations $::env(MPE_GRT_SETUP_ITERATIONS) -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning
+legalize_and_route congestion_post_second_repair.rpt
+print_slack "Slack with global-route parasitics after the second setup repair"
 
 # ANTENNAS
-# Diodes that the antenna repair inserts leave the resizer unable to repair
-# later in the same session (EST-0104), so the hook comes after the timing
-# repair. In F4 its jumpers and diodes took setup from -1.537 to -3.360 ns
-# and hold from +0.023 to -1.367 ns.
-source_step_tcl POST GLOBAL_ROUTE
-estimate_parasitics -global_routing
-print_slack "Slack with global-route parasitics"
+# No antenna repair here: in F4 the repair's jumpers and diodes took setup
+# from -1.537 to -3.360 ns and hold from +0.023 to -1.367 ns (a net of the
+# CMC's macro lanes reached 1.03 pF). The route ECO stage repairs antennas on
+# the routed wires instead, as in the layout of S3, whose antenna check passed.
 source [file join [file dirname [info script]] timing_report.tcl]
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -353,7 +353,7 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 09-global-route-repair.rst
    * - P15
-     - RTL with lane select copies and folded CMC squares (build/flow5-p15, trial)
+     - 2579e45 without the sizing hook (build/flow5-p15, trial)
      - placement
      - -0.487
      - -2.34
@@ -373,7 +373,7 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 10-placed-bound.rst
    * - P18, C8
-     - RTL with lane select copies and folded CMC squares, flow with sizing at placement (build/flow6, 4 threads)
+     - 2579e45 (build/flow6, 4 threads)
      - clock tree
      - -0.259 placed (-0.487 before sizing), +0.010 tree
      - -0.27 placed, 0 tree
@@ -382,6 +382,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 10-placed-bound.rst
+   * - R2, R2E
+     - 79c0285, G7 (build/flow4), 8 threads
+     - detailed route finished (3 h 07 min); route ECO stage stopped: DRT-1231 on its first try, no convergence on its second
+     - 
+     - 
+     - 
+     - 
+     - 260 after round 10; ECO rounds 35,596, 34,061, 33,996
+     - 
+     - 11-route-eco-and-second-repair.rst
+   * - G8
+     - 79c0285, C7 (build/flow4g), global-route stage without the antenna hook and with a second setup repair with buffers, 4 threads
+     - global route and repair
+     - -1.938 (-0.409 before the last legalization)
+     - -36.9
+     - +0.023
+     - 712
+     - 
+     - 
+     - 11-route-eco-and-second-repair.rst
    * - CI2
      - 79c0285, fresh clone, empty HOME, ``bash .ci/run``
      - lock (N/A), design, bench, coverage, mutants, faults, placement, early, floorplan and scan check: all pass in 22 min 43 s

@@ -29,38 +29,46 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The first full pass is done: the RTL is
-frozen at 79c0285, the block is routed to a filled GDS, and one whole
-sign-off run (S3, at commit c362f87, all three modes) has finished on it:
-SIGNOFF FAIL, with 25 checks passing, drc failing, and rtl, slack, clocks
-and electrical open (listed in `signoff/pending`). Its figures are in
-`runs/signoff.csv` and `runs/08-first-whole-signoff.rst`. Figures below name
-their run (runs/) and the commit of the RTL; runs/runs.rst lists every run.
+The block is **not signed off**. Two whole sign-off runs have finished, both
+on RTL 79c0285: S3 on R1 with the route ECO stage (SIGNOFF FAIL, 25 checks
+passing; `runs/08-first-whole-signoff.rst`) and S4 on F4's detailed route R2
+without that stage (SIGNOFF FAIL, 21 passing; rtl, routing, antenna and lvs
+failing; drc, slack, clocks and electrical open;
+`runs/12-second-whole-signoff.rst`). `runs/signoff.csv` holds S4's figures.
+Figures below name their run (runs/) and the commit of the RTL;
+runs/runs.rst lists every run. This README's figures come from the runs
+named in it, up to commit 2579e45 and the commit that adds
+`runs/12-second-whole-signoff.rst`.
 
-Since S3 the flow keeps the register names of unpacked arrays in synthesis,
-repairs slew, capacitance, setup and hold with global-route parasitics,
-splits clock nets over the fanout limit, cuts Metal1 to Metal5 fill in the
-stream, joins the wells of back-to-back macros and puts the supply pins on
-the grid (commits 74034c7 and b6d0a86). F4 (`runs/09-global-route-repair.rst`)
-is the first build with these changes; its figures are in the table below.
-Its detailed routing (R2) had reached round 9 with 295 markers when this
-commit was made, so no sign-off run has yet checked these changes on a
-layout.
+S4 confirms three changes made after S3: the RTL check now proves every
+register, output and macro input of the final netlist against the RTL (the
+array register names are kept), and the metal density and pin-grid rules
+of drc pass. It also shows what is left in drc: the Metal1 to Metal5 fill
+that flow/fill_gds.py cuts breaks the fill width (1 um) and space (0.42 um)
+rules at about 650 places, the router's markers remain without the route
+ECO stage, and NW.b1 remains only at the SRAMs (a 'tool:' row in
+`signoff/pending`).
+
+Since 2579e45 the RTL has the lane and CMC change for the placed bound, and
+placement sizes gates for setup (`runs/10-placed-bound.rst`): placement P18
+reads -0.259 ns (bound -0.36 ns) and the clock tree C8 +0.010 ns with hold
++0.050 ns. F6 (build/flow6) is that build; its global-route stage (G10)
+ends at -1.461 ns with 172 overflows, and it has not been routed yet. The
+global-route stage no longer repairs antennas (G7: that cost 1.8 ns of
+setup and 1.4 ns of hold) or hold (G9: 1,900 hold buffers whose
+legalization left -14.195 ns) with global-route parasitics
+(`runs/11-route-eco-and-second-repair.rst`).
 
 RTL freeze: the RTL was frozen at commit 79c0285. One change has been made
 since, with the placement report P14 as its reason (the placed bound missed
 at -0.625 ns): the lanes keep one copy of the one-hot pass select for each
 12-bit field, and the CMC builds its two squares from folded bit products,
-a carry-save tree and a prefix adder (runs/10-placed-bound.rst). The flow
-now also sizes gates for setup after detailed placement. On that RTL and
-flow, placement P18 (build/flow6) reads -0.259 ns, within the bound. The
-setup misses left after the clock tree and routing are wiring and buffering
-(clock-tree trunk buffers over the column, weak cells on long wires, one
-register driving 32 clock-gate enables across the east band), and none of
-them calls for an RTL change. Any further RTL change needs a reason from a
-report, a review or a failing test. The outline that 53% gives for the frozen netlist is a core of
-1,696.80 x 2,222.64 um in a die of 1,757.28 x 2,283.12 um (4,012,081 um2),
-with a core margin of 30.24 um.
+a carry-save tree and a prefix adder. The setup misses left after the clock
+tree and routing are wiring, legalization and buffering, and none of them
+calls for an RTL change. Any further RTL change needs a reason from a
+report, a review or a failing test. The outline that 53% gives for the
+frozen netlist is a core of 1,696.80 x 2,222.64 um in a die of 1,757.28 x
+2,283.12 um (4,012,081 um2), with a core margin of 30.24 um.
 
 Closed:
 
@@ -84,7 +92,7 @@ Closed:
   same kind of layout but did not finish (S1 was killed for memory, S2 was
   cut off by the end of a session).
 - Scan: 20 chains stitched by location after global placement, chains 0 to
-  18 at 442 to 445 core flops and chain 19 at 305 ring flops. The CI
+  18 at 446 to 447 core flops (P18, 2579e45) and chain 19 at 305 ring flops. The CI
   floorplan check traces them, and the scan shift simulation of the
   clock-tree netlist passes on every chain.
 - The project's own checks pass on the final layout with the route ECO
@@ -94,44 +102,29 @@ Closed:
   four-state simulation on the RTL, synthesized and final netlists, and the
   scan shift simulation of all 20 chains of the final netlist.
 
-Open (details in `runs/08-first-whole-signoff.rst`,
-`runs/07-east-band-and-first-route.rst` and `signoff/pending`):
+Open (details in `runs/12-second-whole-signoff.rst`,
+`runs/11-route-eco-and-second-repair.rst` and `signoff/pending`):
 
-- DRC (S3, 3 of 12 items): the global density of Metal1 to Metal5 is under
-  35% (Metal2 22.96%, Metal3 23.86%), Metal2 and Metal3 fail the 25%
-  window rule in 10 and 9 windows, NW.b1 fails at 3,114 places, and 32
-  shapes of the supply pins lie off the 5 nm grid.
-- Setup at the slow corner: -3.83 ns, 569 endpoints, TNS -417.4 ns in S3
-  (func and bist). The worst path is `u_cfg_sync.restart_valid` to the 32
-  CMC channel clock-gate enables through a weak buffer on a 657 fF detour
-  round the macro column, then CMC stage-4 and stage-5 logic. The layout
-  had no repair with global-route parasitics.
-- Hold: -0.077 ns at the fast corner on the scan input `test_si[1]` (31
-  endpoints). Recovery: -0.24 ns in func and bist, and -4.37 ns in shift,
-  where the test-mode reset bypass drives every reset pin from `rst_core_n`
-  through weak repair buffers within the specification's 7.272 ns bound
-  for asynchronous inputs.
-- Electrical: 532 pins over the slew limit and 140 over the capacitance
-  limit at the slow corner (weak placement buffers on long routes), and two
-  clock buffers in the results unit's gated clocks drive 16 sinks against
-  the fanout limit of 8. Clock slew: three CMC flops see 184 ps against 150
-  ps at the typical corner.
-- rtl (S3): 210 of 8,831 registers and 136 macro inputs compare as
-  different, because the final netlist names bits of the unpacked array
-  `u_cmc.macro_address` and other arrays after merged memory words, so the
-  comparison pairs the wrong registers; equiv and gatesim pass.
-- Repair with global-route parasitics (G7): setup repair reaches -0.443
-  ns, but legalization after the hold repair loses 1.1 ns and the antenna
-  hook (jumpers and diodes) a further 1.8 ns of setup and 1.4 ns of hold
-  (-3.360 ns, hold -1.367 ns). Without the hook the stage ends at -1.537
-  ns (G7b); with the hook first, setup repair reaches only -1.193 ns (G7c).
-  The cause inside the antenna repair is not found yet.
-- NW.b1 in S3 lies entirely inside the SRAMs or at their edges, where the
-  layout that sign-off checks keeps the macros' NWell without their
-  contacts. The real gaps between back-to-back macros are now joined; the
-  markers inside the macros are expected to stay, which would make this a
-  fault of the sign-off command's macro handling (to be confirmed on the
-  next layout).
+- Route ECO stage: on R2 it stopped with DRT-1231 (an output pin without
+  access point on a net whose wires it had removed); with a retry that
+  unroutes that cell's nets it ran on, but its rounds stayed at about 34,000
+  violations (R1's started at 1,078 and ended at 0). The cause is not found.
+- Legalization after repair with global-route parasitics: in G10 setup
+  repair reaches -0.298 ns, but legalizing its 200 buffers in the full CMC
+  rows of the east band moves cells up to 76 um and leaves -1.470 ns; a
+  second pass by sizing gets back only 9 ps.
+- Hold with global-route parasitics: -0.832 ns at 1,221 endpoints in F6,
+  nearly all scan inputs of CMC flops; it is left to the route ECO stage
+  and sign-off. S4: -0.373 ns at the fast corner.
+- DRC (S4): fill width and space on Metal2 to Metal5 (flow/fill_gds.py),
+  router markers, and NW.b1 at the SRAMs (tool: row).
+- Setup (S4): -6.945 ns at the slow corner on CMC stage 5 to 6 and the CMC
+  sample difference; recovery -3.72 ns in shift through the test-mode reset
+  bypass. Electrical (S4): 279 slew and 137 capacitance misses at the slow
+  corner. Clocks (S4): port skew 0.606 ns against 0.5 ns, clock slew 604.8
+  ps at typ on two TAP flops.
+- The clock tree launches the register tree 4.3 to 5.5 ns after the clock
+  port, behind delay buffers that balance it with the gated trees.
 - Hand-off views: `make handoff` wrote them from the final layout with the
   route ECO stage (GDS, LEF, Liberty and SPEF at the slow and fast corners,
   netlist, SDC for func, shift and bist, pin order, scan chains). No check
@@ -161,31 +154,32 @@ of b6d0a86 with an empty HOME in 27 minutes at four threads.
 |---|---|---|---|---|
 | burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | sign-off bench, 79c0285 | met |
 | discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | sign-off bench, 79c0285 | met |
-| testbench | every run passes | 10 of 10 runs (14 of 14 items) | sign-off bench, 79c0285 and the placed-bound RTL | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 79c0285 and the placed-bound RTL | met, 2 survivors listed |
-| coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 and the placed-bound RTL | met |
+| testbench | every run passes | 10 of 10 runs (14 of 14 items) | sign-off bench, 79c0285 and 2579e45 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, 79c0285 and 2579e45 | met, 2 survivors listed |
+| coverage | 90% of lines and branches | 99.81% lines, 99.77% branches | sign-off coverage, 79c0285 and 2579e45 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 53.03% (61.13% after the tree) | P10, abb942b | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um | die 1,757.28 x 2,283.12 um, core 1,696.80 x 2,222.64 um | P13, 79c0285 | met, frozen |
-| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.259 ns, TNS -0.27 ns, after sizing at placement (-0.487 ns before it); P14 on 79c0285 read -0.625 ns | P18, RTL of the placed-bound commit (see runs/10-placed-bound.rst) | met |
-| setup after the clock tree | 0 | +0.010 ns, TNS 0 (hold +0.050 ns) | C8 (F6, build/flow6), RTL of the placed-bound commit | met |
-| hold after the clock tree | 0 at slow and fast | +0.029 ns (fast), +0.072 ns (slow) | C6, 79c0285 | met |
-| global-route overflow | none | 712 (85 in G6) | G7, 79c0285 | **missed** |
-| setup with global-route parasitics | 0 | -1.537 ns after repair, -3.360 ns (hold -1.367 ns) after the antenna repair | G7, G7b, 79c0285 | **missed** |
-| detailed routing | no marker | 1 after the router, 0 after the route ECO stage | R1, 79c0285 | met after the ECO stage |
-| sign-off setup, slow corner | 0 | -3.83 ns, TNS -417.4 ns | S3, 79c0285 | **missed** |
-| sign-off hold | 0 at every corner | -0.077 ns (fast, `test_si[1]`) | S3, 79c0285 | **missed** |
-| IR drop | at most 1.6% | 0.75% (VSS), 0.74% (VDD) at 111 mW | S3, 79c0285 | met |
-| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S3, 79c0285 | met |
-| scan chains | 20 chains of at most 450 flops | 443 at most, chain 19 at 305 ring flops | P10, abb942b | met |
+| placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.259 ns, TNS -0.27 ns, after sizing at placement (-0.487 ns before it); P14 on 79c0285 read -0.625 ns | P18, 2579e45 | met |
+| setup after the clock tree | 0 | +0.010 ns, TNS 0 (hold +0.050 ns) | C8, 2579e45 | met |
+| hold after the clock tree | 0 at slow and fast | +0.050 ns | C8, 2579e45 | met |
+| global-route overflow | none | 172 (712 in G7) | G10, 2579e45 | **missed** |
+| setup with global-route parasitics | 0 | -1.461 ns, TNS -30.9 ns (-0.298 ns before the legalization of the setup repair), hold -0.832 ns left to the route ECO stage | G10, 2579e45 | **missed** |
+| detailed routing | no marker | 260 after round 10 (R2); R1: 0 after the route ECO stage | R2, R1, 79c0285 | **missed** on R2: its route ECO stage did not converge |
+| sign-off setup, slow corner | 0 | -6.945 ns, 359 endpoints (S4, no route ECO stage); -3.83 ns in S3 | S4, S3, 79c0285 | **missed** |
+| sign-off hold | 0 at every corner | -0.373 ns (fast, CMC scan inputs) in S4; -0.077 ns in S3 | S4, S3, 79c0285 | **missed** |
+| IR drop | at most 1.6% | 0.88% (VDD), 0.77% (VSS) at 112.7 mW | S4, 79c0285 | met |
+| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST included) | S4, S3, 79c0285 | met |
+| RTL against the final netlist | every register, output and macro input | 8,867 of 8,876 next states (9 on random runs), 69 of 69 outputs, 3,646 of 3,646 macro inputs | S4, 79c0285 | met (the check fails only on its stale pending row, now removed) |
+| scan chains | 20 chains of at most 450 flops | 447 at most, chain 19 at 305 ring flops | P18, 2579e45 | met |
 | scan shift simulation | every chain | 20 of 20 chains, final netlist | R1, 79c0285 | met |
 | four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | R1, 79c0285 | met |
 | spares | at least 1% of instances, every flop within 150 um | 2.10%, 77.4 um | R1, 79c0285 | met |
 | decap | at least 4% of the row area | 30.26% | R1, 79c0285 | met |
 | TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | R1, 79c0285 | met |
 | size | about 29,000 instances as placed (estimate) | 79,761 before routing | G6, 79c0285 | over the estimate |
-| antenna, LVS | none | none (47 antenna nets and 1 short in S1, before the route ECO stage) | S3, 79c0285 | met |
-| DRC | none | metal density M1 to M5, NW.b1 at 3,114 places, 32 pin shapes off grid | S3, 79c0285 | **missed** |
+| antenna, LVS | none | S4: 51 antenna nets and 12 shorts, the route ECO stage not run; S3: none | S4, S3, 79c0285 | **missed** in S4, met in S3 |
+| DRC | none | density and pin grid now pass; metal fill width and space (M2Fil.a1 238, M3Fil.a1 236, M2Fil.b 80, M3Fil.b 83, few on M4 and M5), router markers, NW.b1 518 (all at the SRAMs, pending with a tool: reason) | S4, 79c0285 | **missed** |
 
 ## Building and checking
 
