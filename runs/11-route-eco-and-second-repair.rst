@@ -1,5 +1,5 @@
 F4's route ECO stage, G8 and the global-route stage of F6
-========================================================
+=========================================================
 
 F4's route ECO stage (R2E)
 --------------------------

@@ -56,3 +56,23 @@ antenna hook)::
 F4's global-route stage ran the antenna hook (G7: -3.360 ns after it,
 -1.537 ns without it in G7b); the hook is no longer in the flow. Which of
 S4's misses come from the hook's jumpers and diodes was not traced.
+
+Fill width and space: a fix tried, not landed
+---------------------------------------------
+
+In S4's stream the Metal2 fill near a marker at (318.26, 454.23) has pieces
+of stepped outline, and two pieces in one slot 0.035 um apart: opening the
+cut pieces keeps them 1 um wide along the grid, but leaves thin gaps and
+steps where the free area has them. A version of flow/fill_gds.py that
+keeps only whole slots wholly inside the free area (then a second grid of
+1 um slots in what is left) was tried on F4's merged stream: the full
+script ran over 25 minutes without finishing (the committed one takes 8.5),
+and a scratch test of Metal2 alone spent over 13 minutes selecting the
+292,448 slots of the first grid against the merged keep-out region before
+it was stopped. The script stays as it was; the selection needs tiles (or
+the kit's fill deck's approach) to be fast enough.
+
+Landing check CI4: `bash .ci/run` in a fresh clone of 6f46f8a with an empty
+HOME, JOBS=4 and FLOW_CORES=4, passed in 25 minutes (lock N/A, design,
+bench, coverage, mutants, faults, early, floorplan and scan check; the
+placement reproduced P18: -0.487 ns before sizing, -0.259 ns after).

@@ -422,3 +422,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - README
+   * - S4
+     - 79c0285, R2 without the route ECO stage (build/flow4), worktree of ebe6614, ``-j 6 --record``
+     - whole sign-off, 108 min: FAIL, 21 pass; rtl (stale pending row), routing, antenna, lvs fail; drc, slack, clocks, electrical open
+     - -6.945
+     - 
+     - -0.373
+     - 
+     - 518 NW.b1, about 650 fill width and space, 40 router
+     - 
+     - 12-second-whole-signoff.rst
+   * - G9, G10
+     - 2579e45, C8 (build/flow6), 4 threads; G9 with hold repair at global route, G10 the committed stage
+     - global route and repair
+     - -14.195 (G9), -1.461 (G10)
+     - -3,297 (G9), -30.9 (G10)
+     - -0.322 (G9), -0.832 (G10, not repaired)
+     - 172
+     - 
+     - 
+     - 11-route-eco-and-second-repair.rst
+   * - CI4
+     - 6f46f8a, fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4
+     - lock (N/A), design, bench, coverage, mutants, faults, early, floorplan and scan check: all pass in 25 min
+     - -0.259 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-second-whole-signoff.rst

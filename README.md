@@ -45,9 +45,9 @@ register, output and macro input of the final netlist against the RTL (the
 array register names are kept), and the metal density and pin-grid rules
 of drc pass. It also shows what is left in drc: the Metal1 to Metal5 fill
 that flow/fill_gds.py cuts breaks the fill width (1 um) and space (0.42 um)
-rules at about 650 places, the router's markers remain without the route
-ECO stage, and NW.b1 remains only at the SRAMs (a 'tool:' row in
-`signoff/pending`).
+rules at about 650 places (a fix was tried and not landed), the router's
+markers remain without the route ECO stage, and NW.b1 remains only at the
+SRAMs (a 'tool:' row in `signoff/pending`).
 
 Since 2579e45 the RTL has the lane and CMC change for the placed bound, and
 placement sizes gates for setup (`runs/10-placed-bound.rst`): placement P18
@@ -145,8 +145,8 @@ Open (details in `runs/12-second-whole-signoff.rst`,
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
 
-The landing check (`bash .ci/run`, run CI3 in runs/) passes in a fresh clone
-of b6d0a86 with an empty HOME in 27 minutes at four threads.
+The landing check (`bash .ci/run`, run CI4 in runs/) passes in a fresh clone
+of 6f46f8a with an empty HOME in 25 minutes at four threads.
 
 ## Targets and measured results
 
