@@ -20,9 +20,9 @@ print_slack "Slack with global-route parasitics before repair"
 # 657 fF through such a detour (4.1 ns slew), and setup fell from -0.458 ns
 # with placement parasitics to -2.354 ns at global route and -3.83 ns at
 # sign-off. Slew, capacitance and setup are therefore repaired here, on the
-# routed estimates. Each repair is followed
-# by legalization and an incremental route of the nets it touched, which
-# keeps the overflow that the first route left.
+# routed estimates. Each repair is followed by legalization and an
+# incremental route of the nets it touched, which keeps the overflow that
+# the first route left.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
@@ -54,7 +54,8 @@ print_slack "Slack with global-route parasitics after setup repair"
 # Legalizing the buffers of the first pass moves cells. A second repair
 # with buffers (G8) reached -0.409 ns, but legalizing its 80 buffers moved
 # cells up to 90.2 um and left -1.938 ns. This pass only sizes gates and
-# swaps pins, which legalizes with moves of about a site.
+# swaps pins. In G10 it reached -1.170 ns, but its legalization in the full
+# CMC rows still moved cells up to 60.4 um and left -1.461 ns (from -1.470).
 repair_timing_helper -setup -max_iterations $::env(MPE_GRT_SETUP_ITERATIONS) -skip_last_gasp \
     -skip_buffering -skip_gate_cloning
 legalize_and_route congestion_post_second_repair.rpt

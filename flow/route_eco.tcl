@@ -53,7 +53,7 @@ global_connect
 # In R2 the router stopped on an output pin of a cell whose net had lost its
 # wires (DRT-1231, pin without access point; no cell had moved). The router
 # then runs again with every signal net of that cell unrouted, up to three
-# times, and stops if the same pin fails twice.
+# times, and stops if the same cell fails twice.
 proc route_once {} {
     set ::route_failed [catch {
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
