@@ -62,7 +62,7 @@ proc route_once {} {
     } ::route_error]
 }
 
-set failed_pins {}
+set failed_cells {}
 for {set try 1} {1} {incr try} {
     tee -variable ::route_output route_once
     if {!$::route_failed} {
@@ -71,10 +71,10 @@ for {set try 1} {1} {incr try} {
     if {![regexp {Pin (\S+)/\S+ does not have access point} $::route_output -> inst_name]} {
         error "detailed routing failed: $::route_error"
     }
-    if {$try >= 4 || [lsearch -exact $failed_pins $inst_name] >= 0} {
+    if {$try >= 4 || [lsearch -exact $failed_cells $inst_name] >= 0} {
         error "detailed routing failed on $inst_name again ($::route_error)"
     }
-    lappend failed_pins $inst_name
+    lappend failed_cells $inst_name
     set inst [$block findInst $inst_name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -143,3 +143,9 @@ Weaknesses
   (a trial, not committed) synthesized to 2,454,525 um2 against 2,416,307
   um2 (+38,218 um2, 1.6%), so the CMC keeps its own copy. The committed RTL
   synthesizes to the same netlist as F6, byte for byte (build/flow7).
+- The level count of a carry-save tree is also written three times (lane,
+  loop, CMC). One function in `mpe_pkg` for all three was tried: bench
+  passes and the logic is the same, but the changed source order made ABC
+  map differently (2,411,805 against 2,416,307 um2), so P18 and C8 would no
+  longer belong to the committed RTL. It waits for the next RTL change that
+  reruns placement.
