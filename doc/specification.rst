@@ -496,13 +496,18 @@ and the core needs (0.650 + 0.998) / 0.53 = 3.109 mm2. The die is W wide and
 
 On the site and row grid (0.48 and 3.78 um, with the margin rounded to
 30.24 um) this gives a core of 1,539.36 by 2,018.52 um (534 rows) and a die of
-1,599.84 by 2,079.00 um, at 53.0%. The floorplan step recomputes the outline
-from the synthesized netlist and prints both areas and the utilization.
+1,599.84 by 2,079.00 um, at 53.0%.
 
-For the frozen RTL (79c0285) the synthesized netlist gives a core of
-1,696.80 by 2,222.64 um (588 rows) and a die of 1,757.28 by 2,283.12 um
-(4,012,081 um2) at 53.04%, with the core margin of 30.24 um. The estimate
-above counted 7,000 flops where the routed netlist has 8,764.
+For the frozen RTL (79c0285) the same derivation from the synthesized netlist
+gives a core of 1,696.80 by 2,222.64 um (588 rows) and a die of 1,757.28 by
+2,283.12 um (4,012,081 um2) at 53.04%, with the core margin of 30.24 um. The
+estimate above counted 7,000 flops where the routed netlist has 8,764. This
+outline is fixed: the floorplan step sets these numbers and no longer derives
+them, so that a netlist change does not move the die (goal ``die_area_um2``,
+at most 4,012,082 um2). It prints the utilization that the netlist gives in
+the fixed core (52.47% for the netlist of 2579e45, whose CMC squares are
+smaller), and the floorplan check holds the die, the core, the 1.3 aspect and
+53 +- 1% utilization.
 
 Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
 row area and spares about 0.01 mm2. All of them fit in the same outline, which

@@ -54,6 +54,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # PLACEMENT
+# Target density of global placement, derived in the specification
+# (Placement density): the cells fill each band to about 50% at placement,
+# and the tree, repair, spares and decap add 7 to 13 points later. With the
+# platform's 0.65 the placer packed the CMC into a cluster at 65% in the
+# middle of the east band and left the band's ends nearly empty, so repair
+# there legalized up to 277 um away (G9). At 0.60 the east band is filled
+# from end to end (P19: -0.257 ns); at 0.55 two placements read -0.864 and
+# -0.886 ns on deep logic paths (P20, P21), so 0.60 stands.
+export PLACE_DENSITY = 0.60
 # Scan chains and spare groups go in once global placement has put the flops
 # in their places, and the channel regions of the floorplan are released.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
@@ -63,7 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the trunk.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MPE_FLOW_SDC = $(SDC_FILE)

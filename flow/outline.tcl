@@ -1,16 +1,25 @@
-set utilization 0.53
-set aspect 1.3
-# 30 um rounded up to a multiple of both the site width and the row pitch
+# OUTLINE
+# The outline was fixed at the RTL freeze and is set here as numbers, so that
+# a change of the netlist does not move the die. Its derivation is in the
+# specification (Floorplan): the cell area with every flop counted as its
+# scan flop, plus the macro area, at 53% utilization of a core 1.3 times as
+# tall as wide, with a margin of 30.24 um (30 um rounded up to a multiple of
+# both the site width, 0.48 um, and the row pitch, 3.78 um).
 set margin 30.24
-set site_width 0.48
-set row_height 3.78
+set core_width 1696.80
+set core_height 2222.64
 
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {$core_width + 2 * $margin}] \
+    [expr {$core_height + 2 * $margin}]]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# UTILIZATION OF THE NETLIST IN THE FIXED CORE
+# For the log and the floorplan check: every flop counts as the scan flop it
+# becomes; buffers are left out, because the floorplan step removes them.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# CELL AREAS
-# Every flop counts as the scan flop it becomes. Buffers are left out, because the floorplan step removes them.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -38,26 +47,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-
-# OUTLINE
-# The die is W by 1.3 W and the core is the die less the margin on each side.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set edge [expr {2 * $margin}]
-set a $aspect
-set b [expr {-$edge * (1 + $aspect)}]
-set c [expr {$edge * $edge - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_width [expr {round(($die_width - $edge) / $site_width) * $site_width}]
-set core_height [expr {round(($aspect * $die_width - $edge) / $row_height) * $row_height}]
-set die_width [expr {$core_width + $edge}]
-set die_height [expr {$core_height + $edge}]
-
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin \
-    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
 puts [format "Outline: standard cells %.0f um2 (%d flops as scan flops, %d buffers left out), macros %.0f um2" \
     $cell_area $flops $buffers $macro_area]
-puts [format "Outline: core %.2f x %.2f um = %.0f um2, die %.2f x %.2f um, utilization %.2f%%" \
-    $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+puts [format "Outline: core %.2f x %.2f um = %.0f um2, die %s, utilization %.2f%%" \
+    $core_width $core_height [expr {$core_width * $core_height}] $::env(DIE_AREA) \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

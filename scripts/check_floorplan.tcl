@@ -62,6 +62,22 @@ if {abs($utilization - 53.0) > 1.0} {
 
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+# The outline fixed at the RTL freeze (specification, Floorplan).
+set frozen_die {1757.28 2283.12}
+set frozen_core {30.24 30.24 1727.04 2252.88}
+set die_found [list $die_width $die_height]
+set core_found [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set outline_ok 1
+foreach found [concat $die_found $core_found] frozen [concat $frozen_die $frozen_core] {
+    if {abs($found - $frozen) > 0.001} {
+        set outline_ok 0
+    }
+}
+if {$outline_ok} {
+    note "outline: die $die_found um, core $core_found um, as frozen"
+} else {
+    miss "outline: die $die_found um, core $core_found um; frozen die $frozen_die, core $frozen_core"
+}
 set margins [list [expr {[um [$core xMin]] - [um [$die xMin]]}] [expr {[um [$die xMax]] - [um [$core xMax]]}] \
     [expr {[um [$core yMin]] - [um [$die yMin]]}] [expr {[um [$die yMax]] - [um [$core yMax]]}]]
 if {abs($die_height / $die_width - 1.3) > 0.005} {

@@ -86,3 +86,10 @@ max = 96
 [[goal]]
 figure = "bench_max_disc_latency"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze from 53% utilization: die 1,757.28 x 2,283.12 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4012082
