@@ -326,6 +326,94 @@ during shift. The gates and their enables are these:
   cycle),
 - the results buffers, enabled when a record is written.
 
+Clock plan
+~~~~~~~~~~
+
+Both clocks enter on the south edge under the west band (see `Pins`_), the
+core clock nearest the macro column. OpenROAD's tree builder builds an H-tree
+for each clock from ``sg13g2_buf_16``, with the registers clustered in groups
+of at most 8 within 50 um (the kit's fanout limit of 8 holds on clock nets
+too) and a buffer every 350 um along the trunk and the branches. The clock
+gates (``sg13g2_slgcp_1``, see `Clock gating`_) and the SRAMs hang on a
+second tree from the same root, and each gated group gets a tree of its own
+below its gate; the builder balances the gated subtrees against the
+register tree with delay buffers on the register trunk.
+
+Buffer spacing. A ``sg13g2_buf_16`` driving 350 um of clock wire at the
+platform's clock-wire estimate (2.49 ohm and 0.145 fF per um, about 51 fF)
+and the next buffer's input switches in 0.15 to 0.21 ns, with a slew of
+about 50 ps at the slow corner (CT2's worst path); the slew limit of 150 ps at the clock pins
+applies at the leaves, where each buffer drives at most 8 sinks within
+50 um. On P18's placement (trials CT1 to CT3, placement estimates) the
+register tree's depth and the core clock's insertion were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer spacing
+     - Register tree depth
+     - Mean / largest insertion (ns)
+     - Skew (ns)
+     - Worst setup after the tree's repair (ns)
+   * - 100 um (C8)
+     - 15 to 16
+     - 3.599 / 3.910
+     - 0.538
+     - +0.010
+   * - 200 um (CT1)
+     - 10 to 11
+     - 2.965 / 3.180
+     - 0.422
+     - +0.031
+   * - 350 um (CT2)
+     - 6 to 7
+     - 2.661 / 2.912
+     - 0.509
+     - +0.009
+   * - 500 um (CT3)
+     - 5 to 6
+     - 2.602 / 2.920
+     - 0.587
+     - +0.004
+
+350 um stands. On CT2's worst path the clock reaches the register at
+2.59 ns: 0.68 ns from the port to the first tree buffer (the port's driver
+and about 0.13 pF of wire), 0.66 ns in the four delay buffers that balance
+the gated subtrees and the register tree's root, and 1.26 ns in the seven
+levels of the tree.
+
+Targets. The clock-tree check (``make check-clock-tree``, part of the
+project's own checks) measures them on the final layout with extracted
+parasitics, in a session for each corner, and fails over them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Derived from
+   * - Largest insertion, register and macro clock pins
+     - 2.50 ns
+     - 1.30 ns
+     - under half the 5 ns of the first trees (G10), so that the port budgets, which count from the mean arrival, keep their share of the cycle
+   * - Skew over all sinks (spares aside)
+     - 0.60 ns
+     - 0.35 ns
+     - hold on scan paths: a flop's clock to output at fast (about 0.15 ns) plus the shortest scan wire, less hold time, 5% OCV on the part not shared and the 0.05 ns uncertainty
+   * - Spread of the gated groups' mean arrivals
+     - 0.40 ns
+     - 0.25 ns
+     - the same hold budget between neighbours in different groups
+   * - Port registers, farthest from their mean
+     - 0.40 ns
+     - 0.25 ns
+     - the port-register bar of 3% of the period or 500 ps, less 0.1 ns for what routing adds
+
+Scan order. Inside each chain the flops of one clock gate follow each other,
+so that only the few steps between groups see the skew between two gated
+branches (flow/scan_chains.tcl).
+
 Crossings
 ~~~~~~~~~
 
@@ -512,6 +600,21 @@ smaller), and the floorplan check holds the die, the core, the 1.3 aspect and
 Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
 row area and spares about 0.01 mm2. All of them fit in the same outline, which
 ends near 60% of the core and about 41% of the row area.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Global placement spreads the cells to a target density. At the placement of
+the frozen outline the cells fill the west band (497.8 um wide) to 49.4% and
+the east band (414.6 um) to 50.2% (P19); the tree, repair, spares and decap
+add 7 to 13 points later (G10: 56.6% and 64.0% before decap), the east band
+the most, since the CMC's repair is there. The platform's target of 0.65 let
+the placer pack the CMC into a cluster at 65% in the middle of the east band
+and leave the band's ends nearly empty, so each repair there legalized far
+(76 um in G10, 277 um in G9). The target is therefore set a few points above
+the bands' mean: 0.60 (P19, -0.257 ns) fills the east band from end to end.
+At 0.55 two placements read -0.864 and -0.886 ns (P20, P21) on deep logic
+paths of the discriminator and the CMC, so 0.60 stands.
 
 Macro column
 ~~~~~~~~~~~~
@@ -843,7 +946,20 @@ measures the distance from every flop.
 
 Active and metal fill are drawn into the final GDS after routing. TopMetal1
 straps cover 12.5% of the die, and TopMetal1 fill makes up the kit's 25%
-minimum. On TopMetal2 the block draws floating fill outside three 30 um
+minimum.
+
+Metal1 to Metal5 fill is cut from each layer's free area by slots along the
+layer's routing direction (2 by 5 um on Metal2 and Metal3, 1.5 by 5 um on
+the others), 0.5 um from the layer's shapes, and opened to 1 um. Where a
+drawn shape cuts a slot in steps, that leaves a piece under the kit's filler
+width (1 um) or two pieces under its filler space (0.42 um); every piece at
+such a place is dropped (573 of them on S4's layout), which costs no
+measurable density. The kit's own metal filler, run with its defaults (1 by
+1 um and 3.5 by 3.5 um squares 1.5 to 2 um apart), gave only 24% on Metal2
+and 23% on Metal3 (drawn and fill, against the kit's 35% minimum), and whole
+slots placed by KLayout's fill function on a 0.45 um spacing gave 31% and
+30%, because most of the free area between the bands' routes is narrower
+than a whole slot. The slots above give 39% and 38%. On TopMetal2 the block draws floating fill outside three 30 um
 keep-out lanes at 20%, 50% and 80% of the die height, where the chip's straps
 cross. The lanes take 4.3% of the die, and the fill must cover at least 26.1%
 of the rest to meet the kit's 25% (TM2.c). Fill lines keep 5 um from any

@@ -72,10 +72,17 @@ print(f"NWell joints between macros: {joints.count()}")
 # keep 0.5 um from the layer's own shapes and 1 um from the die edge. Metal2
 # and Metal3 carry the least wiring, so their slots are wider and closer. The
 # SRAMs draw their own Metal1 to Metal4, so only Metal5 is filled over them.
+# Where a drawn shape cuts a slot on a slant of steps, the opening leaves a
+# piece narrower than 1 um or two pieces closer than 0.42 um (the kit's
+# filler width and space, which S4 found at about 650 places); every piece
+# in such a place is dropped, and the rules are measured again on what is
+# left.
 macro_area = db.Region()
 for box in macros:
     macro_area.insert(box)
 metal_fill = {}
+fill_width = um(1.0)
+fill_space = um(0.42)
 for name, layer, vertical, across, along, gap, over_macros in (
     ("Metal1", 8, False, 1.5, 5.0, 0.8, False),
     ("Metal2", 10, True, 2.0, 5.0, 0.5, False),
@@ -91,8 +98,17 @@ for name, layer, vertical, across, along, gap, over_macros in (
     width, height = (across, along) if vertical else (along, across)
     slots = grid(range(die.left, die.right, um(width + gap)),
                  range(die.bottom, die.top, um(height + gap)), width, height)
-    pieces = (open_area & slots).sized(-um(0.5)).sized(um(0.5)) & slots
-    metal_fill[name] = add(pieces.snapped(um(0.005), um(0.005)), layer, 22)
+    pieces = ((open_area & slots).sized(-um(0.5)).sized(um(0.5)) & slots).snapped(um(0.005), um(0.005))
+    pieces.merge()
+    narrow = pieces.width_check(fill_width).polygons(1)
+    close = pieces.space_check(fill_space).polygons(1)
+    dropped = pieces.interacting(narrow + close)
+    pieces -= dropped
+    left = pieces.width_check(fill_width).count() + pieces.space_check(fill_space).count()
+    if left:
+        sys.exit(f"{name} fill: {left} width or space errors left after dropping pieces")
+    print(f"{name}: {dropped.count()} pieces dropped for the filler width and space")
+    metal_fill[name] = add(pieces, layer, 22)
 
 # TOPMETAL2
 # The chip's straps cross the block in three 30 um lanes at 20%, 50% and 80%

@@ -14,7 +14,7 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-OWN_CHECKS := utilization decap spares topmetal2 four-state scan-shift
+OWN_CHECKS := utilization decap spares topmetal2 clock-tree four-state scan-shift
 
 .PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS))
 
@@ -46,6 +46,29 @@ check-spares:
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) $(LAYER_PROPERTIES)
+
+# CLOCK TREE
+# One session for each mode and corner, each with only its corner loaded,
+# on the final layout with the flow's extracted parasitics (6_final.spef).
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+CLOCK_MODES := func shift bist
+CLOCK_CORNERS := slow fast
+# $(call clock_tree,odb,sdc,spef,corner,report) runs the check once.
+clock_tree = $(ORFS) WORK_HOME=$(abspath $(CHECKS_BUILD))/clock_tree_work run \
+    RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=$(notdir $(5)) CORNERS=$(4) \
+    CHECK_ODB=$(abspath $(1)) CHECK_SDC=$(CURDIR)/$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_REPORT=$(abspath $(5)).rpt
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)/clock_tree
+	@$(call need,$(FINAL_ODB)) && $(call need,$(FINAL_SPEF))
+	@status=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_tree,$(FINAL_ODB),constraints/mpe_$$mode.sdc,$(abspath $(FINAL_SPEF)),$$corner,$(CHECKS_BUILD)/clock_tree/$${mode}_$$corner) \
+	        > $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(clock|MISS|Clock tree check)' $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log \
+	        || { echo "$$mode $$corner: no result, see $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log"; status=1; }; \
+	done; done; \
+	exit $$status
 
 # SIMULATIONS
 # The kit's flop and latch models get 0.1 ns on Q. With zero-delay clock
@@ -132,6 +155,8 @@ own-checks-selftest: $(SIM_CELLS)
 	$(call expect_line,spares,nand2_[0-9]+/A not on a tie net); \
 	$(PYTHON_EXE) scripts/topmetal2_fault.py $(SELFTEST_GDS) $(LAYER_PROPERTIES) $(SELFTEST)/topmetal2.gds; \
 	$(call expect_failure,topmetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(SELFTEST)/topmetal2.gds $(LAYER_PROPERTIES),TOPMETAL2 FAIL: [1-9][0-9]* TM2.bR gaps .* [1-9][0-9]* pieces in the keep-out); \
+	FAULT=clock FAULT_IN=$(SELFTEST_ODB) FAULT_OUT=$(SELFTEST)/clock.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
+	$(call expect_failure,clock-tree,$(call clock_tree,$(SELFTEST)/clock.odb,constraints/mpe_func.sdc,,slow,$(SELFTEST)/clock_tree),MISS: clock core insertion [0-9.]+ ns over); \
 	python3 scripts/netlist_fault.py cut $(SELFTEST_NETLIST) $(SELFTEST)/cut.v ring_sdo; \
 	$(call expect_failure,four-state,$(call simulate,four_state_tb,$(SELFTEST)/four_state,tests/four_state_tb.sv $(SELFTEST)/cut.v),FOUR STATE FAIL: [0-9]+ of); \
 	$(call expect_line,four_state,ring_sdo is 0*z$$); \

@@ -69,6 +69,36 @@ switch $::env(FAULT) {
             }
         }
     }
+    clock {
+        # Twelve delay cells in series before the clock pin of one core
+        # register put it about 5 ns behind the rest of its tree.
+        set victim ""
+        foreach inst [$block getInsts] {
+            if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+                set victim $inst
+                break
+            }
+        }
+        if {$victim eq ""} {
+            error "no scan flop in $::env(FAULT_IN)"
+        }
+        set pin [$victim findITerm CLK]
+        set net [$pin getNet]
+        set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+        lassign [$victim getLocation] x y
+        $pin disconnect
+        for {set index 0} {$index < 12} {incr index} {
+            set delay [odb::dbInst_create $block $master "fault_clock_delay_$index"]
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            [$delay findITerm A] connect $net
+            set net [odb::dbNet_create $block "fault_clock_net_$index"]
+            $net setSigType CLOCK
+            [$delay findITerm X] connect $net
+        }
+        $pin connect $net
+        puts "12 delay cells before [$victim getName]/CLK"
+    }
 }
 
 write_db $::env(FAULT_OUT)
