@@ -71,6 +71,53 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [lmap entry [lsort -integer -index 0 $ring_flops] { lindex $entry 1 }]
 
+# CLOCK GROUPS
+# A scan path between two gated groups (say two CMC channels) sees the skew
+# between their branches, which the tree does not bound, and the flow then
+# mends its hold with delay buffers. Inside each chain the flops of one clock
+# gate follow each other, in their order along the curve, and the groups
+# come in the order of their first flop; only the few steps between groups
+# cross branches.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return "port"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|clkbuf)} [[$source getMaster] getName]]} {
+            return [$source getName]
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    error "no clock source found for scan flop [$inst getName]"
+}
+set grouped {}
+set crossings 0
+foreach flops $chains {
+    set order {}
+    set members {}
+    foreach inst $flops {
+        set group [clock_group $inst]
+        if {![dict exists $members $group]} {
+            lappend order $group
+        }
+        dict lappend members $group $inst
+    }
+    set chain_flops {}
+    foreach group $order {
+        lappend chain_flops {*}[dict get $members $group]
+    }
+    incr crossings [expr {[llength $order] - 1}]
+    lappend grouped $chain_flops
+}
+set chains $grouped
+puts "Scan chains ordered by clock group: $crossings steps between groups"
+
 # A synchronizer's first stage may be metastable, so it never drives a scan
 # output: the last flop of the chain that is not one moves to the end.
 proc is_first_stage {inst} {
