@@ -11,11 +11,18 @@ synth = "$flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v"
 odb = "$flow/final/results/ihp-sg13g2/mpe/base/6_final.odb"
 gds = "$flow/final/results/ihp-sg13g2/mpe/base/6_final.gds"
 
+# The kit's models, with a stuck read-data bit that the BIST run plants in
+# each macro in turn.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/mpe_sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[mode]]
 name = "func"

@@ -15,6 +15,7 @@ package mpe_bench_pkg;
   localparam int RESET_RING_CYCLES = 8;
   localparam int OPEN_RING_CYCLES = 40;
   localparam int BIST_CYCLES = 3000;
+  localparam int MACROS = 13;
   localparam int RING_BITS = 126;
   localparam int MAX_ERRORS = 25;
   localparam int CMC_FORM_CYCLES = 16;
@@ -22,6 +23,11 @@ package mpe_bench_pkg;
   localparam int CMC_WAIT = 32 * CMC_FORM_CYCLES + 64;
   localparam int BURST_GOAL = 32 * PASSES;
   localparam real FOREVER_NS = 1.0e15;
+
+  // Wrapper instances in the order of the BIST_STATUS fail bits
+  localparam string MACRO_NAMES[MACROS] = '{"u_state_lo", "u_state_hi", "u_env0", "u_env1", "u_env2",
+                                            "u_hist0", "u_hist1", "u_hist2", "u_hist3",
+                                            "u_hist4", "u_hist5", "u_hist6", "u_hist7"};
 
   // RECORDS AND STATES
   typedef enum int {CORE_RESET, CORE_LOADING, CORE_RUNNING, CORE_BIST_ENTRY, CORE_BIST} core_state_t;
@@ -1067,6 +1073,20 @@ package mpe_bench_pkg;
       tap_step(1'b0, 1'b0, tdo);
       update_time = $realtime;
       bist_stop(update_time);
+    endtask
+
+    // Polls BIST_STATUS until done, with BIST_STATUS already selected.
+    task bist_poll_done(output logic [14:0] status);
+      logic [31:0] captured;
+      real update_time;
+      for (int polls = 0; polls <= 200; polls++) begin
+        tap_scan(1'b0, 15, '0, captured, update_time);
+        status = captured[14:0];
+        if (status[13])
+          break;
+        if (status[12:0] != '0)
+          fail($sformatf("BIST fail bits read %013b before done", status[12:0]));
+      end
     endtask
 
     // Sets run, clears it delay ring cycles later and returns the done bit
@@ -2424,15 +2444,8 @@ package mpe_bench_pkg;
       bist_status(status);
       if (status[13] || !status[14])
         fail($sformatf("BIST_STATUS soon after a core reset with run set: %015b, expected a new run", status));
-      polls = 0;
       tap_instruction(4'b1001);
-      forever begin
-        tap_scan(1'b0, 15, '0, captured, update_time);
-        status = captured[14:0];
-        if (status[13] || polls > 200)
-          break;
-        polls++;
-      end
+      bist_poll_done(status);
       if (!status[13] || status[12:0] != '0)
         fail($sformatf("BIST_STATUS of the run after a core reset: %015b", status));
       bist_set_run(1'b0, update_time);
@@ -2452,6 +2465,30 @@ package mpe_bench_pkg;
         fail("BIST run still set after a ring reset");
       wait_core_cycles(300);
       drain("bist");
+      bist_macro_faults();
+    endtask
+
+    // One run for each macro with a stuck read-data bit planted in its model.
+    // Exactly that macro's fail bit must be set.
+    task bist_macro_faults();
+      real update_time;
+      for (int m = 0; m < MACROS; m++) begin
+        int bit_index = $urandom_range(0, 63);
+        logic value = 1'($urandom);
+        logic [14:0] expected = {2'b11, 13'(1) << m};
+        logic [14:0] status;
+
+        mpe_sram_fault_pkg::plant(MACRO_NAMES[m], bit_index, value);
+        bist_set_run(1'b1, update_time);
+        tap_instruction(4'b1001);
+        bist_poll_done(status);
+        if (status != expected)
+          fail($sformatf("BIST_STATUS with bit %0d of %s stuck at %0b: %015b, expected %015b",
+                         bit_index, MACRO_NAMES[m], value, status, expected));
+        bist_set_run(1'b0, update_time);
+        mpe_sram_fault_pkg::remove();
+        wait_running($sformatf("after the BIST run with a fault in %s", MACRO_NAMES[m]));
+      end
     endtask
 
     // MAIN
