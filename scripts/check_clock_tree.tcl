@@ -1,27 +1,6 @@
-# CLOCK TREE CHECK
-# Measures each clock's insertion delay and skew on a layout at one corner,
-# and fails where a figure is over the specification's clock plan (Clock
-# plan: targets). It runs in a session with one corner loaded (CORNERS=slow
-# or CORNERS=fast), since with several corners loaded the arrivals mix them.
-#
-# Inputs (environment):
-#   CHECK_ODB      the layout
-#   CHECK_SDC      the mode's constraints (the flow's SDC serves for func)
-#   CHECK_SPEF     parasitics of this corner; without it, placement estimates
-#   CHECK_CORNER   slow or fast, the corner loaded
-#   CHECK_REPORT   file that receives the figures
-#
-# Figures, for each clock:
-#   insertion      arrival at every sink's clock pin (registers and macros),
-#                  minimum, mean and maximum
-#   skew           maximum less minimum over all sinks
-#   groups         mean arrival of each gated group (the sinks behind one
-#                  clock gate) and of the ungated sinks; the spread of the
-#                  group means
-#   port registers the registers that launch to or capture from a port, and
-#                  the largest distance of one from their mean
-# Spare flops (spare_*) are clocked like any register but launch nothing;
-# they are counted apart and not held to the targets.
+# One corner is loaded a session (CORNERS=slow or fast), since with several
+# loaded the clock arrivals mix them. Spare flops (spare_*) are clocked like
+# any register but launch nothing, so they are counted apart.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

@@ -1,11 +1,11 @@
 CHECKS_BUILD ?= build/checks
-FINAL_RESULTS ?= build/flow/final/results/ihp-sg13g2/mpe/base
+FINAL_RESULTS ?= $(FLOW_BUILD)/final/results/ihp-sg13g2/mpe/base
 FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(FINAL_RESULTS)/scan_chains.txt
-SYNTH_NETLIST ?= build/flow/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v
-FLOORPLAN_ODB ?= build/flow/floorplan/results/ihp-sg13g2/mpe/base/2_floorplan.odb
+SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/results/ihp-sg13g2/mpe/base/1_2_yosys.v
+FLOORPLAN_ODB ?= $(FLOW_BUILD)/floorplan/results/ihp-sg13g2/mpe/base/2_floorplan.odb
 
 OPENROAD_BATCH := openroad -no_splash -exit
 PYTHON_EXE ?= python3
@@ -14,7 +14,7 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-OWN_CHECKS := utilization decap spares topmetal2 clock-tree four-state scan-shift
+OWN_CHECKS := utilization decap spares topmetal2 nwell clock-tree four-state scan-shift
 
 .PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS))
 
@@ -46,6 +46,11 @@ check-spares:
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) $(LAYER_PROPERTIES)
+
+# The kit's NWell rules on the whole stream stand in for sign-off's NW.b1,
+# which reads the SRAMs as black boxes (signoff/pending).
+check-nwell:
+	$(PYTHON_EXE) scripts/check_nwell.py $(FINAL_GDS) $(abspath $(CHECKS_BUILD))/nwell
 
 # CLOCK TREE
 # One session for each mode and corner, each with only its corner loaded,
@@ -155,6 +160,8 @@ own-checks-selftest: $(SIM_CELLS)
 	$(call expect_line,spares,nand2_[0-9]+/A not on a tie net); \
 	$(PYTHON_EXE) scripts/topmetal2_fault.py $(SELFTEST_GDS) $(LAYER_PROPERTIES) $(SELFTEST)/topmetal2.gds; \
 	$(call expect_failure,topmetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(SELFTEST)/topmetal2.gds $(LAYER_PROPERTIES),TOPMETAL2 FAIL: [1-9][0-9]* TM2.bR gaps .* [1-9][0-9]* pieces in the keep-out); \
+	$(PYTHON_EXE) scripts/nwell_fault.py $(SELFTEST_GDS) $(SELFTEST)/nwell.gds; \
+	$(call expect_failure,nwell,$(PYTHON_EXE) scripts/check_nwell.py $(SELFTEST)/nwell.gds $(abspath $(SELFTEST))/nwell,NWELL FAIL: [0-9]+ markers); \
 	FAULT=clock FAULT_IN=$(SELFTEST_ODB) FAULT_OUT=$(SELFTEST)/clock.odb $(OPENROAD_BATCH) scripts/odb_fault.tcl; \
 	$(call expect_failure,clock-tree,$(call clock_tree,$(SELFTEST)/clock.odb,constraints/mpe_func.sdc,,slow,$(SELFTEST)/clock_tree),MISS: clock core insertion [0-9.]+ ns over); \
 	python3 scripts/netlist_fault.py cut $(SELFTEST_NETLIST) $(SELFTEST)/cut.v ring_sdo; \
