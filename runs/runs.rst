@@ -452,3 +452,53 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 12-second-whole-signoff.rst
+   * - CT1, CT2, CT3
+     - 2579e45, P18's placement, tree buffers 200, 350 and 500 um apart, 3 threads
+     - clock tree and its repair
+     - +0.031, +0.009, +0.004
+     - 0
+     - +0.043, +0.044, +0.037
+     - 
+     - 
+     - 
+     - 13-frozen-outline-tree-and-density.rst
+   * - P19
+     - 2579e45, c4f87ee (frozen outline, density 0.60), build/flow9b, 4 threads
+     - detailed placement and sizing
+     - -0.257
+     - -0.509
+     - 
+     - 
+     - 
+     - 
+     - 13-frozen-outline-tree-and-density.rst
+   * - P20, P21
+     - 2579e45, density 0.55 (P21 with scan chains grouped by clock gate), build/flow9a, 9c, 4 threads
+     - detailed placement and sizing
+     - -0.864, -0.886
+     - -6.103, -6.395
+     - 
+     - 
+     - 
+     - 
+     - 13-frozen-outline-tree-and-density.rst
+   * - C9
+     - 2579e45, c4f87ee, P19, tree buffers 350 um apart, 4 threads
+     - clock tree and its repair
+     - -0.233
+     - -0.548
+     - +0.040
+     - 
+     - 
+     - 
+     - 13-frozen-outline-tree-and-density.rst
+   * - G11
+     - 2579e45, c4f87ee, C9, 8 threads
+     - global route and repair (routed estimate)
+     - -0.647
+     - -1.343
+     - -0.392 (not repaired)
+     - 1
+     - 
+     - 
+     - 13-frozen-outline-tree-and-density.rst
