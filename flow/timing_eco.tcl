@@ -1,0 +1,158 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Runs after the route ECO stage (flow/route_eco.tcl), before the fill cells.
+# Timing is read with parasitics extracted from the routed wires by OpenRCX
+# with the platform's rules (flow/extract.tcl), as sign-off extracts them
+# (sign-off scales them by about 11% for its slow and fast corners; the
+# margins below allow for it).
+#
+# A round: sizing for setup first (no new cells), then hold by buffers at
+# both corners, then setup by buffers in a bounded round. Cells that the
+# repair did not add or resize are locked while the placement is legalized,
+# so that only new and resized cells move. Each net whose pins changed, or
+# that touches a moved or resized cell, loses its wires, and is routed again
+# by an incremental global route and the detailed router.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_eco.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] slack.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The parasitics come from flow/extract.tcl, run on the same database in a
+# session of its own.
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if {![file exists $spef]} {
+    error "no SPEF $spef"
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_parasitic_annotation
+print_slack "Slack with extracted parasitics before the timing ECO"
+
+# SNAPSHOT
+# Each instance's master and place, and each signal net's pins.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_insts {}
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# ROUTES FOR THE REPAIR'S ESTIMATES
+# The router keeps the database's guides up to date as cells change, and
+# with only the stale guides of the routed database loaded the first
+# resizing crashed (addDirtyNet). A fresh global route of the whole block
+# gives it routes to update, and the repair estimates the nets that it
+# changes from them; every other net keeps its extracted parasitics, which
+# are read again over the estimates.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+print_slack "Slack with extracted parasitics, read again"
+
+global_route -start_incremental
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -match_cell_footprint \
+    -skip_pin_swap -max_iterations 300 -verbose
+print_slack "Slack after sizing for setup (estimates on changed nets)"
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+print_slack "Slack after hold repair (estimates on changed nets)"
+repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp -verbose
+print_slack "Slack after setup repair (estimates on changed nets)"
+
+# LEGALIZATION OF THE CHANGED CELLS
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        dict set changed_insts $name 1
+        continue
+    }
+    lassign [dict get $before_insts $name] master location status
+    if {[[$inst getMaster] getName] ne $master} {
+        dict set changed_insts $name 1
+        continue
+    }
+    # Decap cells have no signal pins, so they may make room.
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_decap_* $master]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]} {
+        lassign [dict get $before_insts $name] master location status
+        if {[$inst getLocation] ne $location} {
+            dict set changed_insts $name 1
+            incr moved
+        }
+    }
+}
+puts "Timing ECO: [dict size $changed_insts] cells added, resized or moved ($moved moved)"
+
+# NETS ROUTED AGAIN
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "Timing ECO: $rerouted nets routed again"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_timing_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_timing_eco.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/timing_eco_antennas.log
+if {![design_is_routed]} {
+    error "Design has unrouted nets after the timing ECO."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
