@@ -45,8 +45,16 @@ picture-routed: $(FINAL_ODB)
 # The landing check: function checks, then the flow through placement and the
 # checks of the placed database.
 
+# The function checks and the flow share nothing, so they run side by side.
+.PHONY: check-function check-layout
+
 check:
+	$(MAKE) -j 2 --output-sync=target check-function check-layout
+
+check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(JOBS) --out $(BUILD)/signoff-check
+
+check-layout:
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff-early
 	$(MAKE) check-floorplan
