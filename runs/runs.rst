@@ -502,3 +502,43 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 13-frozen-outline-tree-and-density.rst
+   * - R3
+     - 2579e45, flow 348a05f, G11 (build/flow9b), 8 threads
+     - detailed route (62 min) and the route ECO stage (24 min), extracted by OpenRCX
+     - -1.758
+     - -21.291
+     - -0.143
+     - 
+     - 0 (13 antenna nets)
+     - 
+     - 14-f9-route-and-fifth-signoff.rst
+   * - E2, E3
+     - 79c0285 (F4's R2) and 2579e45 (F9's R3), flow/timing_eco.tcl on trial, 4 threads
+     - timing ECO on extracted parasitics: E2 through its repair (legalization and routing were rerun with a fixed extraction and not finished), E3 stopped in its sizing pass by RSZ-0074
+     - E2: -5.726 to -2.599 before legalization; E3: -1.758 to -0.984
+     - E2: -302.1 to -12.8
+     - E2: -0.442 to +0.043
+     - 
+     - 
+     - 
+     - 14-f9-route-and-fifth-signoff.rst
+   * - CI5
+     - 147c109, fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4, function checks and flow side by side, machine busy with S5 and E3
+     - lock (N/A), design, bench, coverage, mutants, faults, early, floorplan and scan check: all pass in 26 min 16 s
+     - -0.235 placed
+     - -0.515
+     - 
+     - 
+     - 
+     - 
+     - 14-f9-route-and-fifth-signoff.rst
+   * - S5
+     - 2579e45, F9 (R3 with the route ECO stage, build/flow9b), checkout at 147c109, ``-j 6 --record``
+     - whole sign-off, 100 min: OPEN, 25 pass, none fail; antenna (13 nets), drc (NW.b1 518, tool: row), slack, clocks (clock-pin slew at typ), electrical open
+     - -2.533 (recovery in shift -2.605)
+     - -71.37
+     - -0.147
+     - 
+     - NW.b1 518 only
+     - 1,288,000 (sign-off's cell area)
+     - 14-f9-route-and-fifth-signoff.rst
