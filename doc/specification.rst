@@ -971,15 +971,13 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- Channel heights, spare grid and decap count above rest on the 0.65 mm2
-  estimate. The flow derives them from the frozen outline, and the runs
-  under runs/ give the figures it reached.
-- The flop count against the 19 core chains (see `Scan`_) is measured at
-  synthesis and has 146 places to spare at P7.
-- The channel heights stand until the global-route trial of this floorplan.
-- The three longest cycles of the pipeline are estimates until placement
-  timing.
-- Power and IR drop are estimates until the workload runs on the final
-  netlist with extracted parasitics.
-- Strap widths and pitches above are the starting point of the power grid
-  script, which the sign-off IR check judges.
+- The clock tree misses its targets on F9's final layout (3.205 ns insertion
+  at slow against 2.50 ns, skew 0.826 ns against 0.60 ns). About 1 ns lies
+  between the ``clk_core`` pin and the first tree buffer, where the port
+  drives 242 fF of wire to the tree's root.
+- The reset bypass of the shift mode is not timed by the flow, whose
+  constraints hold ``test_mode`` at 0, and misses recovery at sign-off.
+- Timing is not yet repaired after routing; the timing ECO stage is on
+  trial (see runs/).
+- Power and IR drop are taken from sign-off's workload on the final netlist
+  with extracted parasitics (S5: 105.04 mW, 0.78%).
