@@ -50,41 +50,9 @@ repair_antennas -ratio_margin 10
 global_connect
 
 # ROUTING
-# In R2 the router stopped on an output pin of a cell whose net had lost its
-# wires (DRT-1231, pin without access point; no cell had moved). The router
-# then runs again with every signal net of that cell unrouted, up to three
-# times, and stops if the same cell fails twice.
-proc route_once {} {
-    set ::route_failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-            -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } ::route_error]
-}
-
-set failed_cells {}
-for {set try 1} {1} {incr try} {
-    tee -variable ::route_output route_once
-    if {!$::route_failed} {
-        break
-    }
-    if {![regexp {Pin (\S+)/\S+ does not have access point} $::route_output -> inst_name]} {
-        error "detailed routing failed: $::route_error"
-    }
-    if {$try >= 4 || [lsearch -exact $failed_cells $inst_name] >= 0} {
-        error "detailed routing failed on $inst_name again ($::route_error)"
-    }
-    lappend failed_cells $inst_name
-    set inst [$block findInst $inst_name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "Routed again after DRT-1231: [$net getName]"
-        }
-    }
-}
-unset ::route_output
+source [file join [file dirname [info script]] eco_routing.tcl]
+eco_route eco
+antenna_rounds eco 3
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 if {![design_is_routed]} {

@@ -1,16 +1,5 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Runs after the route ECO stage (flow/route_eco.tcl), before the fill cells.
-# Timing is read with parasitics extracted from the routed wires by OpenRCX
-# with the platform's rules (flow/extract.tcl), as sign-off extracts them
-# (sign-off scales them by about 11% for its slow and fast corners; the
-# margins below allow for it).
-#
-# A round: sizing for setup first (no new cells), then hold by buffers at
-# both corners, then setup by buffers in a bounded round. Cells that the
-# repair did not add or resize are locked while the placement is legalized,
-# so that only new and resized cells move. Each net whose pins changed, or
-# that touches a moved or resized cell, loses its wires, and is routed again
-# by an incremental global route and the detailed router.
+# On trial, not called by make route: in E3 the repair stopped with RSZ-0074
+# while the incremental global route was open (runs/14).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
@@ -53,16 +42,15 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# ROUTES FOR THE REPAIR'S ESTIMATES
+# ROUTES FOR THE ROUTER'S UPDATES
 # The router keeps the database's guides up to date as cells change, and
 # with only the stale guides of the routed database loaded the first
-# resizing crashed (addDirtyNet). A fresh global route of the whole block
-# gives it routes to update, and the repair estimates the nets that it
-# changes from them; every other net keeps its extracted parasitics, which
-# are read again over the estimates.
+# resizing crashed (addDirtyNet), so the whole block is routed globally
+# first. The changed nets are estimated from placement, and every other net
+# keeps its extracted parasitics, read again over the estimates.
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -148,9 +136,9 @@ puts "Timing ECO: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_timing_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_timing_eco.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+source [file join [file dirname [info script]] eco_routing.tcl]
+eco_route timing_eco
+antenna_rounds timing_eco 3
 check_antennas -report_file $::env(REPORTS_DIR)/timing_eco_antennas.log
 if {![design_is_routed]} {
     error "Design has unrouted nets after the timing ECO."
