@@ -49,3 +49,13 @@ proc antenna_rounds {tag rounds} {
         eco_route $tag
     }
 }
+
+# Routing, antenna rounds and the checks that close an ECO stage.
+proc finish_eco_routing {tag} {
+    eco_route $tag
+    antenna_rounds $tag 3
+    check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
+    if {![design_is_routed]} {
+        error "Design has unrouted nets after the $tag routing."
+    }
+}

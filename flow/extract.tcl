@@ -15,8 +15,5 @@ foreach corner $::env(CORNERS) {
 }
 report_parasitic_annotation
 print_slack "Slack of [file rootname $::env(EXTRACT_ODB)] with extracted parasitics"
-foreach corner $::env(CORNERS) {
-    puts "Worst hold paths at $corner:"
-    report_checks -path_delay min -scenes $corner -group_path_count 3 -format end -digits 3
-}
+print_hold_paths $::env(CORNERS)
 report_checks -path_delay max -group_path_count 5 -format end -digits 3

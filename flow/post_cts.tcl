@@ -59,8 +59,5 @@ estimate_parasitics -placement
 global_connect
 
 print_slack "Slack after repair"
-foreach corner {slow fast} {
-    puts "Worst hold paths at $corner:"
-    report_checks -path_delay min -scenes $corner -group_path_count 3 -format end -digits 3
-}
+print_hold_paths {slow fast}
 source [file join [file dirname [info script]] timing_report.tcl]

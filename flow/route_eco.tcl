@@ -51,11 +51,5 @@ global_connect
 
 # ROUTING
 source [file join [file dirname [info script]] eco_routing.tcl]
-eco_route eco
-antenna_rounds eco 3
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-if {![design_is_routed]} {
-    error "Design has unrouted nets."
-}
+finish_eco_routing eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

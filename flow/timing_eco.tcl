@@ -12,11 +12,6 @@ set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 if {![file exists $spef]} {
     error "no SPEF $spef"
 }
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-report_parasitic_annotation
-print_slack "Slack with extracted parasitics before the timing ECO"
 
 # SNAPSHOT
 # Each instance's master and place, and each signal net's pins.
@@ -47,14 +42,15 @@ foreach net [$block getNets] {
 # with only the stale guides of the routed database loaded the first
 # resizing crashed (addDirtyNet), so the whole block is routed globally
 # first. The changed nets are estimated from placement, and every other net
-# keeps its extracted parasitics, read again over the estimates.
+# keeps its extracted parasitics, read over the estimates.
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
-print_slack "Slack with extracted parasitics, read again"
+report_parasitic_annotation
+print_slack "Slack with extracted parasitics before the timing ECO"
 
 global_route -start_incremental
 
@@ -137,10 +133,5 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
 source [file join [file dirname [info script]] eco_routing.tcl]
-eco_route timing_eco
-antenna_rounds timing_eco 3
-check_antennas -report_file $::env(REPORTS_DIR)/timing_eco_antennas.log
-if {![design_is_routed]} {
-    error "Design has unrouted nets after the timing ECO."
-}
+finish_eco_routing timing_eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
