@@ -542,3 +542,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - NW.b1 518 only
      - 1,288,000 (sign-off's cell area)
      - 14-f9-route-and-fifth-signoff.rst
+   * - R3E
+     - 2579e45, R3's database, the route ECO stage with antenna rounds (daaeabe), build/flow9r, 8 threads
+     - route ECO stage: first round as F9's (0 violations, 13 antenna nets), second round 0 violations and 4 antenna nets; third round not recorded
+     - 
+     - 
+     - 
+     - 
+     - 0 (4 antenna nets)
+     - 
+     - 14-f9-route-and-fifth-signoff.rst
