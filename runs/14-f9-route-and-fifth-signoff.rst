@@ -143,6 +143,7 @@ three more rounds (flow/eco_routing.tcl, shared with the timing ECO stage).
 Rerun on R3's database at 8 threads (build/flow9r), its first round repeated
 F9's exactly (5,551, 496, 385, 0 violations; 280 antenna nets to 13); the
 next round inserted 26 diodes, routed to 0 violations (814 after its first
-pass) and left 4 antenna nets. The third round was still running when the
-session's work landed, so its result and the stage's database are not
-recorded, and F9's final stream (S5) has the 13 nets.
+pass) and left 4 antenna nets; the one after it inserted 7 diodes and left 1.
+The last round (1 diode) was still routing when this was written, so its
+result and the stage's database are not recorded, and F9's final stream (S5)
+has the 13 nets.

@@ -544,11 +544,11 @@ antenna cells. A dash is a figure that the run did not produce.
      - 14-f9-route-and-fifth-signoff.rst
    * - R3E
      - 2579e45, R3's database, the route ECO stage with antenna rounds (daaeabe), build/flow9r, 8 threads
-     - route ECO stage: first round as F9's (0 violations, 13 antenna nets), second round 0 violations and 4 antenna nets; third round not recorded
+     - route ECO stage: first round as F9's (0 violations, 13 antenna nets), second round 0 violations and 4 antenna nets, third 1; the last round not recorded
      - 
      - 
      - 
      - 
-     - 0 (4 antenna nets)
+     - 0 (1 antenna net)
      - 
      - 14-f9-route-and-fifth-signoff.rst

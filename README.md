@@ -116,8 +116,8 @@ Open (details in `runs/14-f9-route-and-fifth-signoff.rst` and
   on SRAM data inputs.
 - Antennas (S5): 13 nets, left by the route ECO stage's one round of repair
   (280 before it); the stage now alternates repair and routing for up to
-  three rounds, and rerun on F9's route its second round left 4 (R3E; the
-  third round's result is not recorded).
+  three rounds, and rerun on F9's route its rounds left 4 and then 1 (R3E;
+  the last round's result is not recorded).
 - Clock tree (own check, F9's final layout with the flow's extracted
   parasitics): the core clock reaches its registers 2.38 to 3.21 ns after the
   port at slow (target at most 2.50 ns), skew 0.826 ns (0.60), and the gated
