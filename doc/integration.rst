@@ -7,53 +7,55 @@ outline. These notes give what the chip needs to place, supply, connect and
 time it. The behaviour at the ports is in "MPE interface", and the design
 behind the figures is in "MPE specification".
 
-No layout exists yet beyond placement. The outline, tap positions and lane
-positions below are estimates from our first size estimate, marked as such,
-and they are replaced by the figures of the hand-off run.
+The figures come from layout F9 (RTL 2579e45, flow 348a05f) and name the run
+that made them:
+
+- S5, the whole sign-off run on F9,
+- "F9 own check", the project's own checks on F9's final layout
+  (``make own-checks``),
+- "F9 hand-off", the views that ``make handoff`` wrote from F9's final
+  layout.
+
+The block is not signed off. S5 ended SIGNOFF OPEN, with antenna, drc,
+slack, clocks and electrical open, and the closing run will change some of
+the figures below (see `What the closing run can change`_).
 
 Outline
 -------
 
-The block is a rectangle whose west edge is 1.3 times its north edge. The core
-holds standard cells and macros at 53% utilization, with every flop counted as
-a scan flop, and the die adds a margin of 30.24 um (30 um on the site and row
-grid) on each side:
-
-   core area = (standard-cell area + macro area) / 0.53
-
-   (W - 60.48) x (1.3 W - 60.48) = core area
+The outline is frozen in the floorplan as numbers. It was derived from the
+synthesized netlist of the frozen RTL in "MPE specification", section
+"Outline". The core holds standard cells and macros at 53% with every flop
+counted as a scan flop, the die adds 30.24 um on each side, and the west
+edge is 1.3 times the north edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
-     - Final
-   * - standard cells, flops as scan flops
-     - 0.65 mm2
-     - from the netlist at RTL freeze
-   * - macros (5 x 64x64, 8 x 256x64)
-     - 0.998 mm2
-     - 0.998 mm2
+     - Value
+     - Run
+   * - die (LEF ``SIZE``), origin at the lower left corner
+     - 1,757.28 x 2,283.12 um (4,012,081 um2)
+     - F9 hand-off
    * - core
-     - 1,539.36 x 2,018.52 um
-     - from the hand-off LEF
-   * - die (block outline)
-     - 1,599.84 x 2,079.00 um
-     - from the hand-off LEF
-
-The outline is fixed at RTL freeze from the synthesized netlist and does not
-change after that. A count by unit in "MPE specification", section "Scan",
-suggests the cell area will be nearer 0.75 mm2, which would make the outline
-about 3% wider and taller than the estimate.
+     - 1,696.80 x 2,222.64 um, 30.24 um from each die edge
+     - F9 own check
+   * - utilization at the floorplan
+     - 52.48%
+     - F9 own check
+   * - macros
+     - 5 x RM_IHPSG13_1P_64x64_c2_bm_bist, 8 x RM_IHPSG13_1P_256x64_c2_bm_bist
+     - F9
 
 Layers
 ~~~~~~
 
 - Metal1 to Metal5 carry the block's signals and are obstructed over the
   whole outline in the LEF.
-- TopMetal1 carries the block's power grid and its supply taps. The chip
-  must not route on it over the block.
+- TopMetal1 carries the block's power grid and its supply taps. It is
+  obstructed over the whole outline, and the chip must not route on it over
+  the block.
 - TopMetal2 belongs to the chip. Over the block the chip may use it only
   inside the three keep-out lanes (see `TopMetal2 lanes`_), because the
   block's GDS carries floating TopMetal2 fill everywhere else. The LEF
@@ -62,98 +64,108 @@ Layers
 Pins
 ----
 
-All signal pins lie on the die boundary. West and east pins are on Metal3,
-south pins on Metal2, and the north edge has none. The order below is from
-north to south on the west and east edges and from west to east on the south
-edge. Coordinates come with the hand-off LEF.
+All signal pins lie on the die boundary, each a 0.2 by 1 um rectangle. West
+and east pins are on Metal3 and south pins on Metal2. The north edge has
+none. The order below runs from north to south on the west and east edges
+and from west to east on the south edge. The pin file of the hand-off
+(``mpe_pins.txt``) gives every pin's layer and centre.
 
-.. list-table::
+.. list-table:: Pin order (F9 hand-off)
    :header-rows: 1
 
    * - Edge
-     - Interface
-     - Order
-     - Pitch
+     - Pins in order
+     - Span (um)
+     - Pitch (um)
    * - west
-     - correlator dump (610 pins)
-     - ``dmp_data[0]`` to ``[143]`` in the northern quarter, ``[144]`` to
-       ``[287]`` in the second quarter, then at mid-height ``dmp_valid``,
-       ``dmp_ready`` and ``dmp_data[576]`` to ``[607]``, then ``[288]`` to
-       ``[431]`` and ``[432]`` to ``[575]`` in the southern quarters
-     - 3.0 um at mid-height, 3.1 to 3.5 um elsewhere
+     - ``dmp_data[0]`` to ``[143]`` (bins 0 to 2, lane 0)
+     - y = 2,250.78 to 1,699.32
+     - 3.78 and 4.20
+   * - west
+     - ``dmp_data[144]`` to ``[287]`` (bins 3 to 5, lane 1)
+     - y = 1,695.54 to 1,197.42
+     - 3.36 and 3.78
+   * - west
+     - ``dmp_valid``, ``dmp_ready``, ``dmp_data[576]`` to ``[607]`` (prompt,
+       channel, tag)
+     - y = 1,191.12 to 1,092.00
+     - 2.94 and 3.36
+   * - west
+     - ``dmp_data[288]`` to ``[431]`` (bins 6 to 8, lane 2)
+     - y = 1,085.70 to 587.58
+     - 3.36 and 3.78
+   * - west
+     - ``dmp_data[432]`` to ``[575]`` (bins 9 to 11, lane 3)
+     - y = 583.80 to 32.34
+     - 3.78 and 4.20
    * - east
-     - measurement (98 pins)
-     - ``meas_valid``, ``meas_ready``, ``meas_data[0]`` to ``[95]``, ending at
-       mid-height
-     - 2.52 um
+     - ``meas_valid``, ``meas_ready``, ``meas_data[0]`` to ``[95]``
+     - y = 1,387.26 to 1,142.82
+     - 2.52
    * - east
-     - results (66 pins)
-     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[63]``, starting at
-       mid-height
-     - 2.52 um
+     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[63]``
+     - y = 1,140.30 to 976.50
+     - 2.52
    * - south
-     - ring, test, clocks and resets (54 pins)
      - ``ring_sdi``, ``ring_sdo``, ``ring_shift``, ``ring_capture``,
        ``ring_update``, ``test_tms``, ``test_tdi``, ``test_tdo``,
        ``test_mode``, ``test_se``, ``test_si[0]`` to ``[19]``,
        ``test_so[0]`` to ``[19]``, ``rst_ring_n``, ``rst_core_n``,
-       ``clk_ring``, ``clk_core``, ending 20 um west of the macro column
-     - 5.04 um
+       ``clk_ring``, ``clk_core``
+     - x = 238.56 to 505.44, about 20 um west of the macro column
+     - 4.80 and 5.28
 
-The dump pins of each quarter feed the bin lane beside them, and the block's
-input window for them is short (see `Port budgets`_). The correlator bank's
-drivers should be placed to reach each quarter with a direct route.
+Each quarter of the west edge feeds the bin lane beside it, and the dump's
+input window is short (see `Port budgets`_). The correlator bank's drivers
+should reach each quarter by a direct route.
 
 Supply taps
 -----------
 
-Each rail has five taps on TopMetal1, at 25%, 50% and 75% of the die width and
-20%, 50% and 80% of its height. At each position the VDD tap lies on a 5 um
-VDD strap of the block's grid and the VSS tap on the VSS strap beside it, 10 um
-further east (centre to centre). A tap is a 20 um length of its strap,
-centred on the lane's centre line. These are the block's only supply pins.
+Each rail has five taps on TopMetal1, at 25% and 75% of the die width at 20%
+and 80% of its height, and at the centre. A tap is a 5 by 20 um piece of a
+vertical TopMetal1 strap of the block's grid, centred on its lane. The VSS
+tap stands 10 um east of the VDD tap, centre to centre. These are the
+block's only supply pins, and sign-off's IR analysis feeds the grid there.
 
-.. list-table:: Tap centres at the estimated outline (um from the lower left)
+.. list-table:: Tap rectangles in um from the lower left corner (F9 hand-off LEF)
    :header-rows: 1
 
    * - Position
      - VDD
      - VSS
    * - (25%, 20%)
-     - (399.96, 415.80)
-     - (409.96, 415.80)
+     - 436.82, 446.625 to 441.82, 466.625
+     - 446.82, 446.625 to 451.82, 466.625
    * - (75%, 20%)
-     - (1,199.88, 415.80)
-     - (1,209.88, 415.80)
+     - 1,315.42, 446.625 to 1,320.42, 466.625
+     - 1,325.42, 446.625 to 1,330.42, 466.625
    * - (50%, 50%)
-     - (799.92, 1,039.50)
-     - (809.92, 1,039.50)
+     - 876.12, 1,131.56 to 881.12, 1,151.56
+     - 886.12, 1,131.56 to 891.12, 1,151.56
    * - (25%, 80%)
-     - (399.96, 1,663.20)
-     - (409.96, 1,663.20)
+     - 436.82, 1,816.495 to 441.82, 1,836.495
+     - 446.82, 1,816.495 to 451.82, 1,836.495
    * - (75%, 80%)
-     - (1,199.88, 1,663.20)
-     - (1,209.88, 1,663.20)
+     - 1,315.42, 1,816.495 to 1,320.42, 1,836.495
+     - 1,325.42, 1,816.495 to 1,330.42, 1,836.495
 
-The chip's VDD and VSS straps in a lane both cross both taps of each position,
-and each strap drops TopVia2 only onto the tap of its own net.
-
-The block's static IR drop limit is 1.6% per rail at the workload's power,
-measured from these taps down (2% at 1.25 times the epoch-burst power). The
-chip's drop above the taps adds to it and is budgeted by the chip. Our
-estimate of the workload is 70 to 90 mW, which at 90 mW is 75 mA a rail. Each
-outer tap then carries about 15.4 mA and the centre tap about 13.7 mA. These
-currents are estimates until the workload runs on the final netlist.
+The taps expect one VDD and one VSS strap of the chip on TopMetal2 in each
+lane, running east to west across the block. Both straps cross both taps of
+each position, and each strap drops TopVia2 only onto the taps of its own
+net. The straps must stay at least 5 um inside the lane edges (see
+`TopMetal2 lanes`_), which leaves a band of 20 um that the taps span, for
+example two straps of 7.5 um with 5 um between them.
 
 TopMetal2 lanes
 ---------------
 
 The chip's TopMetal2 straps cross the block in three horizontal lanes, each
-30 um high and centred at 20%, 50% and 80% of the die height. The block draws
-no TopMetal2 inside them. Outside them it draws floating TopMetal2 fill that
-brings the block to the kit's 25% TopMetal2 density (TM2.c).
+30 um high and centred at 20%, 50% and 80% of the die height. The block
+draws no TopMetal2 inside them. Outside them it draws floating TopMetal2
+fill that brings the block to the kit's 25% TopMetal2 density (TM2.c).
 
-.. list-table:: Lanes at the estimated outline (um from the lower edge)
+.. list-table:: Lanes in um from the lower edge (F9 hand-off LEF, F9 own check)
    :header-rows: 1
 
    * - Lane
@@ -161,64 +173,71 @@ brings the block to the kit's 25% TopMetal2 density (TM2.c).
      - From
      - To
    * - 20%
-     - 415.80
-     - 400.80
-     - 430.80
+     - 456.624
+     - 441.624
+     - 471.624
    * - 50%
-     - 1,039.50
-     - 1,024.50
-     - 1,054.50
+     - 1,141.560
+     - 1,126.560
+     - 1,156.560
    * - 80%
-     - 1,663.20
-     - 1,648.20
-     - 1,678.20
+     - 1,826.496
+     - 1,811.496
+     - 1,841.496
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than
 5 um and they run side by side for over 50 um, and it applies between the
 chip's straps and the block's fill. The block keeps its fill outside the
-lanes, and the chip keeps its straps at least 5 um inside the lane edges. That
-leaves a band of 20 um in each lane for the two straps, which is where the
-taps lie (for example two 7.5 um straps 5 um apart). The block's own check
-holds its fill to TM2.bR on the filled GDS, because the kit's deck checks that
-rule only on drawn TopMetal2.
+lanes, and the chip keeps its straps 5 um inside the lane edges. The kit's
+deck checks that rule only on drawn TopMetal2 and among its recommended
+rules, so the block's own check measures it on the filled GDS. On F9 it
+found no TM2.bR gap, no fill inside the lanes and 35.7% TopMetal2 density
+(F9 own check).
 
-Port budgets
-------------
+Power and IR drop
+-----------------
 
-All budgets count from the mean clock arrival at the block's registers. The
-minimum delay on every port is 0 ns. An input may therefore change right at
-the clock edge, and an output keeps its value at least until the edge. Each
-input is assumed driven by ``sg13g2_buf_2`` and each output loaded with 20 fF.
-The chip's side of each path must fit in the outside budget.
+Sign-off's power comes from the bench's workload run on the final netlist
+(back-to-back bursts, all lanes busy, a history write every cycle), which is
+the epoch-burst power. Its static IR analysis feeds the grid at the five
+taps of each rail.
 
-.. list-table::
+.. list-table:: S5, workload run in mode ``func`` at the typical corner
    :header-rows: 1
 
-   * - Ports
-     - ``func`` and ``bist``
-     - ``shift``
-   * - ``dmp_valid``, ``dmp_data`` (in), ``dmp_ready`` (out)
-     - 4.7 ns of the 7.272 ns core period outside
-     - 20 ns of 40 ns
-   * - ``meas_valid``, ``meas_data`` (in), ``meas_ready`` (out)
-     - 3.3 ns
-     - 20 ns
-   * - ``res_ready`` (in), ``res_valid``, ``res_data`` (out)
-     - 2.9 ns
-     - 20 ns
-   * - ``ring_*``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``test_si[19]``,
-       ``test_so[19]``
-     - 25 ns of the 50 ns ring period
-     - 20 ns
-   * - ``test_se``, ``test_mode``, ``test_si[18:0]``, ``test_so[18:0]``
-     - 3.636 ns of the core period (static in these modes)
-     - 20 ns
-   * - ``rst_core_n``, ``rst_ring_n``
-     - asynchronous
-     - asynchronous
+   * - Figure
+     - VDD
+     - VSS
+   * - power on the workload
+     - 105.04 mW, of which 40.16 mW in the clock network
+     -
+   * - worst static IR drop
+     - 0.78% (9.39 mV)
+     - 0.67% (8.03 mV)
+   * - largest current in one grid segment
+     - 11.0 mA
+     - 11.7 mA
 
-Clocks and resets
------------------
+The specification's limit is 1.6% per rail at the workload's power (19.2 mV),
+which is the requirements' 2% at 1.25 times the burst power. It is the
+block's share from its taps down, and the chip's drop above the taps adds to
+it. Against that limit the block leaves 0.82 points (9.8 mV) on VDD and 0.93
+points (11.2 mV) on VSS. Static drop is linear in current, so at 1.25 times
+the burst power the block takes 0.98% (11.7 mV) on VDD and 0.84% (10.0 mV)
+on VSS. If the chip holds the sum from its supply to the block's cells to
+the same 2%, it keeps 1.02 points (12.3 mV) on VDD and 1.16 points
+(14.0 mV) on VSS for its own grid.
+
+At S5's 105.04 mW the taps carry 87.5 mA a rail, and 109 mA at 1.25 times
+that.
+Sign-off does not report the current per tap. Shared by area, as the
+specification's IR estimate does (20.5% of the die for each outer tap, 18%
+for the centre), an outer tap carries about 18 mA and the centre tap about
+16 mA at the workload's power, and 22 and 20 mA at 1.25 times. These tap
+currents are estimates.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +253,166 @@ Clocks and resets
      - 25 MHz (40 ns)
 
 The block is timed with 0.22 ns of setup and 0.05 ns of hold uncertainty on
-each clock. Its clock insertion delay will be in its Liberty views.
+each clock and 5% OCV. The two clocks meet only in synchronizers and
+qualified words, and every crossing is bounded by one core period.
 
-- Each reset must be held low for at least 8 ``clk_ring`` cycles (400 ns, 55
-  core cycles) with both clocks running. Either reset may be asserted at any
-  time, alone or with the other, and is released inside the block through a
-  synchronizer.
-- While a domain is in reset its ports take nothing (``dmp_ready``,
-  ``meas_ready`` and ``res_valid`` low). After a reset the ports reopen
-  within 40 ring cycles of the end of the later reset, as given in "MPE
-  interface", section "Core reset alone".
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below run from the clock port to the clock pins of the
+registers, and of the macros in the own check, with spare flops left out.
+The own check and S5 both drive the port through the SDC's
+``sg13g2_buf_2``, which takes about 0.6 ns at slow to charge the 242 fF that
+``clk_core`` presents. The own check reads the flow's extraction of the
+final layout, with nominal capacitance (1,017.5 pF in all), at both corners.
+S5 extracts each corner, so the two differ most at fast. The S5 figures are
+read from its table of clock arrivals at every register clock pin, and they
+agree with the mean (2.834 ns) and skew (0.836 ns) that S5 reports at slow.
+
+.. list-table:: Core clock, ns
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Insertion min / mean / max
+     - Skew
+     - Spread of gated groups' means
+     - Port registers, farthest from their mean
+   * - F9 own check
+     - slow
+     - 2.379 / 2.834 / 3.205
+     - 0.826
+     - 0.571
+     - 0.308
+   * - F9 own check
+     - fast
+     - 1.108 / 1.349 / 1.634
+     - 0.526
+     - 0.279
+     - 0.163
+   * - S5
+     - slow
+     - 2.381 / 2.833 / 3.217
+     - 0.836
+     -
+     -
+   * - S5
+     - typ
+     - 1.505 / 1.806 / 2.106
+     - 0.601
+     -
+     -
+   * - S5
+     - fast
+     - 1.002 / 1.219 / 1.472
+     - 0.470
+     -
+     -
+   * - target (specification)
+     - slow / fast
+     - at most 2.50 / 1.30
+     - 0.60 / 0.35
+     - 0.40 / 0.25
+     - 0.40 / 0.25
+
+.. list-table:: Ring clock, ns
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Insertion min / mean / max
+     - Skew
+   * - F9 own check
+     - slow
+     - 1.625 / 1.794 / 1.950
+     - 0.325
+   * - F9 own check
+     - fast
+     - 0.750 / 0.826 / 0.955
+     - 0.205
+   * - S5
+     - slow
+     - 1.659 / 1.824 / 1.987
+     - 0.328
+   * - S5
+     - typ
+     - 1.029 / 1.134 / 1.268
+     - 0.239
+   * - S5
+     - fast
+     - 0.664 / 0.735 / 0.847
+     - 0.183
+
+The core clock misses its targets in every mode at both corners (F9 own
+check, open). About 1 ns of the insertion lies before the first tree
+buffer (0.99 ns on S5's worst paths at slow), where the port drives 242 fF
+of wire from its pin on the south edge to the tree's root. Sign-off's own
+bar on the port registers passes. They lie within 0.453 ns of the mean core
+arrival at slow, 0.301 ns at typ and 0.218 ns at fast, against 0.5 ns (S5).
+Clock-pin slew is over its 150 ps at typ on 7 of 9,004 pins, the
+``u_cmc.u_hist1.rdata`` flops, at 310.2 ps (S5, open).
+
+The Liberty views give the block's insertion from the pin without the
+driving cell, which is the delay that the chip's clock tree balances
+against. The chip's own clock driver must drive the pin capacitance.
+
+.. list-table:: Clock pins (F9 hand-off Liberty)
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Clock tree path, min / max (ns)
+     - Pin capacitance (fF)
+   * - ``clk_core``
+     - slow
+     - 1.694 / 2.585
+     - 242.1
+   * - ``clk_core``
+     - fast
+     - 0.821 / 1.314
+     - 196.1
+   * - ``clk_ring``
+     - slow
+     - 0.842 / 1.180
+     - 305.7
+   * - ``clk_ring``
+     - fast
+     - 0.448 / 0.636
+     - 246.0
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer (``mpe_reset_sync``) in their own domain. The logic of
+a domain acts first at the third rising edge of its clock after the pin
+rises. With ``test_mode`` high the synchronizer passes the pin straight
+through, so in scan test the pin drives the flops' resets directly and the
+logic acts at the first edge after it rises.
+
+- Each reset must be held low for at least 8 ``clk_ring`` cycles (400 ns,
+  55 core cycles) with both clocks running ("MPE interface", section
+  "Clocks and resets"). The bench applies exactly that length.
+- Either reset may be asserted at any time, alone or with the other.
+- While the core is in reset, ``dmp_ready``, ``meas_ready`` and
+  ``res_valid`` are low. A core reset discards all core state and reloads
+  the ring's configuration. The ports reopen within 40 ring cycles (2 us)
+  of the end of the later reset.
+- A ring reset alone keeps the core's state and sends the ring's defaults
+  to the core by an ordinary transfer.
 - ``test_mode`` and ``test_se`` are held low in functional use and in BIST.
-  In scan shift both are high and both clocks run at 40 ns.
 
-Ring, TAP and scan
-------------------
+The reset inputs are timed from the mean clock arrival with a zero input
+delay, bounded by one core period and not checked for hold. In ``func`` and
+``bist`` the synchronized release meets recovery with +0.155 ns at slow
+(S5). In ``shift`` the pins drive the reset trees directly through the
+bypass, and recovery misses by 2.605 ns on 603 endpoints and setup from
+``rst_ring_n`` by 1.489 ns (S5, open). On the worst path the delay from
+``rst_core_n`` to the flop's reset pin is 6.451 ns at slow, mostly in five
+``sg13g2_buf_1`` that placement's repair left on the net.
+
+Ring, TAP, scan and BIST
+------------------------
 
 The register ring is a daisy chain on ``clk_ring``. ``ring_sdi`` comes from
 the previous block on the ring and ``ring_sdo`` goes to the next, and the
@@ -256,61 +420,237 @@ block adds a 126-bit shift register to the chain. Its fields, commands and
 the configuration transfer are in "MPE interface", sections "Register ring"
 and "Configuration transfer".
 
-The block has its own IEEE 1149.1 TAP on ``clk_ring`` with a 4-bit instruction
-register and no test reset pin. ``rst_ring_n``, or five edges with
-``test_tms`` high, bring it to Test-Logic-Reset. On a chip-level TAP chain it
-adds 4 instruction bits and a 1-bit bypass register. Memory BIST is started
-and read through it, as given in "MPE interface", section "Test access port
-and memory BIST".
+The block has its own IEEE 1149.1 TAP on ``clk_ring`` with a 4-bit
+instruction register and no test reset pin. ``rst_ring_n``, or five edges
+with ``test_tms`` high, bring it to Test-Logic-Reset, after which
+``BYPASS`` is selected. On a chip-level TAP chain it adds 4 instruction bits
+and a 1-bit bypass register.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 1000
+     - ``BIST_CTRL``
+     - 1 bit, ``run``
+   * - 1001
+     - ``BIST_STATUS``
+     - 15 bits: 13 fail bits, ``done``, ``run``
+   * - others
+     - ``BYPASS``
+     - 1 bit
+
+Setting ``run`` starts a March C- on all 13 macros in parallel at core
+speed, which takes under 3,000 core cycles. The ports close within two ring
+cycles of the Update-DR that sets ``run`` and reopen within 40 ring cycles
+of the one that clears it. The bench's BIST run passes, and with a stuck
+read bit planted in each macro in turn it sets exactly that macro's fail bit
+(S5). On F9 the BIST address of one macro misses hold (-0.147 ns at slow,
+-0.095 ns at fast at ``u_cmc.u_hist1.u_sram/A_BIST_ADDR``, S5, open), so
+BIST at speed is not yet signed off on this layout.
 
 The 20 scan chains come out on ``test_si[19:0]`` and ``test_so[19:0]``.
-Chains 0 to 18 shift on ``clk_core`` and chain 19 on ``clk_ring``, each with
-at most 450 flops. Until the chains are stitched in the layout, ``test_so``
-is driven low.
+Chains 0 to 18 shift on ``clk_core`` and hold 446 or 447 flops, and chain
+19 shifts on ``clk_ring`` and holds the 305 ring flops (F9 own check).
+Spare flops are outside the chains. In scan shift ``test_mode`` and
+``test_se`` are high, every clock gate is open, and both clocks run at
+40 ns. The hand-off's chain file (``mpe_scan_chains.txt``) lists each
+chain's flops from ``test_si`` to ``test_so``. The scan shift simulation
+passes all 20 chains of F9's final netlist (F9 own check). The block has no
+constraint set for scan capture.
+
+Port budgets
+------------
+
+The SDC of each mode (``constraints/mpe_func.sdc``, ``mpe_shift.sdc`` and
+``mpe_bist.sdc``, with the budgets in ``mpe_ports.sdc``) counts every budget
+from the mean clock arrival at the block's registers. The minimum delay on
+every port is 0 ns, so an input may change right at that edge and an output
+keeps its value at least until it. Each input is assumed to be driven by
+``sg13g2_buf_2`` and each output to load 20 fF. The chip's side of each path
+must fit in the outside budget. The slack column is read from S5's table of
+the worst path at each endpoint, so it covers the endpoints whose worst path
+starts or ends at these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside budget in ``func`` and ``bist``
+     - In ``shift``
+     - Worst slack inside, slow / fast (S5, ``func``)
+   * - ``dmp_valid``, ``dmp_data`` (in)
+     - 4.7 ns of 7.272 ns
+     - 20 ns of 40 ns
+     - setup +0.356 / +1.570 ns, hold +0.227 / +0.074 ns
+   * - ``dmp_ready`` (out)
+     - 4.7 ns
+     - 20 ns
+     - +1.189 / +1.926 ns
+   * - ``meas_valid``, ``meas_data`` (in)
+     - 3.3 ns
+     - 20 ns
+     - setup +1.732 / +2.821 ns, hold +0.558 / +0.206 ns
+   * - ``meas_ready`` (out)
+     - 3.3 ns
+     - 20 ns
+     - +2.623 / +3.377 ns
+   * - ``res_ready`` (in)
+     - 2.9 ns
+     - 20 ns
+     - setup **-0.737** / +2.413 ns (8 endpoints miss at slow)
+   * - ``res_valid``, ``res_data`` (out)
+     - 2.9 ns
+     - 20 ns
+     - +1.044 / +3.071 ns
+   * - ``ring_*``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``test_si[19]``,
+       ``test_so[19]``
+     - 25 ns of the 50 ns ring period
+     - 20 ns
+     - setup over 18 ns
+   * - ``test_si[18:0]``, ``test_so[18:0]``
+     - 3.636 ns of the core period
+     - 20 ns
+     - ``test_so[9]`` +0.031 / +2.191 ns
+   * - ``test_se``, ``test_mode``
+     - held at 0
+     - held at 1
+     -
+   * - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous (see `Resets`_)
+     - asynchronous
+     -
+
+The Liberty views were written from F9 with ``mpe_func.sdc``, with the clock
+source latency set to 0 and without the SDC's driving cells. They carry the
+block's real timing at its pins, referred to the clock pin and including the
+block's insertion, not the budgets above. At chip level the chip's timing
+must meet these arcs. The budgets are the share of the cycle that the block
+was signed off against.
+
+.. list-table:: Timing at the pins, ns (F9 hand-off Liberty, output arcs at 20 fF)
+   :header-rows: 1
+
+   * - Pins
+     - Arc to the rising clock
+     - Slow
+     - Fast
+   * - ``dmp_valid``, ``dmp_data``
+     - setup / hold
+     - -1.642 to -0.564 / 0.643 to 1.731
+     - -0.805 to -0.425 / 0.454 to 0.839
+   * - ``meas_valid``, ``meas_data``
+     - setup / hold
+     - -1.337 to -0.213 / 0.627 to 1.423
+     - -0.674 to -0.286 / 0.390 to 0.708
+   * - ``res_ready``
+     - setup / hold
+     - 1.481 to 1.587 / 1.341 to 1.372
+     - 0.295 to 0.325 / 0.656 to 0.670
+   * - ``dmp_ready``, ``meas_ready``
+     - clock to output
+     - 3.185 to 3.356
+     - 1.386 to 1.481
+   * - ``res_valid``, ``res_data``
+     - clock to output
+     - 2.800 to 5.135
+     - 1.288 to 2.075
+   * - ``test_si[18:0]``
+     - setup / hold
+     - -1.265 to -0.160 / 0.241 to 1.377
+     - -0.723 to -0.197 / 0.225 to 0.762
+   * - ``test_so[18:0]``
+     - clock to output
+     - 3.163 to 5.435
+     - 1.431 to 2.227
+   * - ring and TAP inputs, ``test_si[19]``
+     - setup / hold, to ``clk_ring``
+     - at most 5.049 / at most 0.154
+     - at most 1.688 / at most 0.137
+   * - ``ring_sdo``, ``test_tdo``, ``test_so[19]``
+     - clock to output, from ``clk_ring``
+     - 1.537 to 2.844
+     - 0.743 to 1.227
+
+Most pins present under 45 fF (F9 hand-off Liberty, slow). The exceptions,
+which the chip's drivers and loads must allow for, are ``res_ready``
+(268 fF), ``ring_shift`` (206 fF), ``ring_update`` (172 fF), ``ring_sdi``
+(156 fF), ``ring_sdo`` (165 fF), ``dmp_data`` (up to 91 fF), the clock pins
+above, and ``res_data``, whose output pins carry up to 401 fF of the
+block's own wire.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the flow's
+final layout. The figures in these notes come from the views written from
+F9. No check reads the views yet, and no top-level trial has used them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - State
    * - GDS
-     - the filled layout, TopMetal2 fill outside the lanes
-     - not produced
+     - ``mpe.gds``
+     - the final stream with Activ and metal fill, the kit's SRAM layouts and
+       TopMetal2 fill outside the lanes
    * - LEF
-     - outline, signal pins, supply taps, obstructions on Metal1 to TopMetal1
-       and on TopMetal2 outside the lanes
-     - not produced
+     - ``mpe.lef``
+     - outline, signal pins, supply taps, obstructions on Metal1 to
+       TopMetal1 and on TopMetal2 outside the lanes
    * - Liberty
-     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C, macros at -55 C), each
-       written in a session of its own
-     - not produced
+     - ``mpe_slow.lib``, ``mpe_fast.lib``
+     - timing model of the block at slow (1.08 V, 125 C) and fast (1.32 V,
+       -40 C), each written in a session with only that corner loaded
    * - netlist
+     - ``mpe.v``
      - the final netlist with scan chains and spare cells
-     - not produced
    * - SPEF
-     - slow with maximum RC, fast with minimum RC
-     - not produced
+     - ``mpe_slow.spef``, ``mpe_fast.spef``
+     - parasitics of the final layout at each corner
    * - SDC
-     - one set for each mode (``func``, ``shift``, ``bist``)
-     - written for the flow, handed off with the views
+     - ``mpe_func.sdc``, ``mpe_shift.sdc``, ``mpe_bist.sdc``
+     - the constraints of each mode as the timer read them on F9
    * - pin order
-     - the order above, with coordinates
-     - order set by the floorplan step, coordinates from the LEF
+     - ``mpe_pins.txt``
+     - edge, pin, layer and centre of every signal pin, in the order above
+   * - scan chains
+     - ``mpe_scan_chains.txt``
+     - each chain's length and its flops from ``test_si`` to ``test_so``
 
-Open items
-----------
+These parts of the views rest on an estimate or on a choice of ours:
 
-- The outline, tap coordinates and lane coordinates above are estimates until
-  RTL freeze.
-- The flow is set up through placement and a global-route trial. There is no
-  clock tree, routed layout, fill or GDS yet, and none of the views above has
-  been produced.
-- The scan chains are not yet stitched, and ``test_so`` is driven low.
-- The block's IR drop, power and tap currents are estimates, with no analysis
-  on a routed layout yet.
-- Sign-off, DRC, LVS and the BIST and scan simulations on the final netlist
-  have not been run.
+- The SPEF is the flow's own extraction (OpenRCX with the platform's rules
+  for the kit), with coupling and ground capacitance scaled by 1.12 at slow
+  and 0.88 at fast. Resistance is not scaled. Its total wire capacitance,
+  1,139.6 pF at slow and 895.4 pF at fast, equals what S5 reports for its
+  own extraction. Resistance was not compared.
+- The Liberty views rest on that SPEF. They hold only arcs at the pins, so
+  the block's internal misses (S5, setup -2.533 ns) do not show in them, and
+  they carry no power data.
+- The fast view joins the cells' model at -40 C with the kit's SRAM model at
+  -55 C, the only fast model that the kit has for the macros. The macros
+  have slow, typical and fast models, so no figure rests on a typical-only
+  macro model.
+- The SDC refers the port budgets to one register clock pin near the mean
+  arrival at slow (``u_cmc.macro_sample[1][10]``), chosen in the hand-off
+  session. It serves timing of the block's own netlist and SPEF, not of the
+  Liberty view.
+- The power and IR figures come from S5's workload on the final netlist at
+  the typical corner, and the tap currents above are shared by area.
+
+What the closing run can change
+-------------------------------
+
+The outline, the pin order and positions, the supply taps and the TopMetal2
+lanes are set by the frozen floorplan, and the closing run is not expected
+to move them. Everything that depends on timing repair, clock-tree repair
+and antenna repair after routing can change: the netlist, the SPEF, every
+Liberty arc, the clock insertion, skew and pin capacitance (the clock-root
+wire of ``clk_core`` is an open item), the port slacks, power and IR drop.
+The scan chains keep their count and limit, but their flops and order can
+change, since F9 was stitched before the chains were grouped by clock gate.
