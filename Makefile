@@ -5,7 +5,7 @@ CONFIG := signoff/mpe.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all check bench mutants coverage picture picture-routed ci clean
+.PHONY: all check bench mutants coverage picture picture-routed ci clean layer-rc
 
 all: bench
 
@@ -64,3 +64,14 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/signoff-* $(BUILD)/flow
+
+# LAYER PARASITICS
+# flow/layer_rc.tcl fits the flow's wire RC per layer and corner to the SPEF
+# that a sign-off run extracted from a routed layout of the flow.
+LAYER_RC_SIGNOFF ?= build/signoff-s5
+LAYER_RC_SOURCE ?= the routed layout of F9 and the SPEF that sign-off extracted from it in S5
+
+layer-rc: $(FINAL_ODB)
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_DEF=$(BUILD)/layer_rc.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/fit_layer_rc.py "$(LAYER_RC_SOURCE)" $(BUILD)/layer_rc.def flow/layer_rc.tcl \
+	    slow=$(LAYER_RC_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast=$(LAYER_RC_SIGNOFF)/parasitics/fast_1p32V_m40C.spef

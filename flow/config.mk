@@ -45,6 +45,12 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Wire RC of each layer and corner, fitted to sign-off's extraction of a
+# routed layout (make layer-rc). The platform's RC gives Metal5 0.086 fF/um;
+# sign-off extracted 0.22 on F9, so nets that cross the macro column on
+# Metal5 read half their load in the flow (S5: an xnor2_1 drove 331 fF
+# across the column, 3.1 ns, where global route had estimated far less).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -12,6 +12,7 @@ set die [$block getDieArea]
 # The extraction rules are nominal. The capacitance moves by the same 12%
 # as in sign-off's own extraction: up at the slow corner, down at the fast.
 if {$::env(HANDOFF_STEP) eq "model"} {
+    source [file join [file dirname [info script]] via_resistance.tcl]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     set factor [dict get {slow 1.12 fast 0.88} $corner]

@@ -2,6 +2,10 @@
 # flow runs global_connect only in its final report.
 global_connect
 
+# The detailed placement step reads the platform's layer RC after the load
+# step has read the flow's own (LAYER_PARASITICS_FILE), so it is read again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR BY SIZING
 # The area-oriented mapping leaves minimum-size gates on nets that placement
 # made long, and repair_design sizes only for slew and capacitance. In P16
