@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] slack.tcl]
+source [file join [file dirname [info script]] clock_root.tcl]
 mpe_split_clock_fanout 8 sg13g2_buf_16
 
 # The port budgets count from the clock arrival at the registers, so the
