@@ -14,7 +14,7 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-OWN_CHECKS := utilization decap spares topmetal2 nwell clock-tree four-state scan-shift
+OWN_CHECKS := utilization decap spares topmetal2 nwell clock-tree four-state scan-shift handoff
 
 .PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS))
 
@@ -73,6 +73,43 @@ check-clock-tree:
 	    grep -E '^(clock|MISS|Clock tree check)' $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log \
 	        || { echo "$$mode $$corner: no result, see $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log"; status=1; }; \
 	done; done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# The views in $(HANDOFF_DIR) against the final layout. Every OpenROAD session
+# loads one corner at most, since with several loaded a fast model gets slow
+# delays.
+HANDOFF_CHECK := $(CHECKS_BUILD)/handoff
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow fast
+# $(call handoff_session,views,work,name,variables) runs one session, logged in the work folder.
+handoff_session = $(ORFS) WORK_HOME=$(abspath $(2))/orfs run RUN_SCRIPT=$(CURDIR)/scripts/check_handoff.tcl \
+    RUN_LOG_NAME_STEM=$(3) HANDOFF_DIR=$(abspath $(1)) $(4) > $(2)/$(3).log 2>&1 \
+    || echo "$(3): the session failed, see $(2)/$(3).log"
+# $(call handoff_sdc,views,work,mode) loads one mode's SDC on the hand-off netlist and lists the netlist's ports.
+handoff_sdc = $(call handoff_session,$(1),$(2),sdc_$(3), \
+    CHECK_STEP=sdc CHECK_MODE=$(3) CORNERS=slow CHECK_OUT=$(abspath $(2))/sdc_$(3).txt)
+# $(call handoff_abstract,views,work) holds the LEF to the final stream and the netlist's ports.
+handoff_abstract = $(call handoff_session,$(1),$(2),abstract, \
+    CHECK_STEP=abstract CHECK_OUT=$(abspath $(2))/abstract.txt); \
+    $(PYTHON_EXE) scripts/check_handoff.py abstract $(2)/abstract.txt $(2)/sdc_func.txt $(FINAL_GDS) \
+        $(LAYER_PROPERTIES) $(1)/mpe_pins.txt
+# $(call handoff_timing,views,work,corner) holds one corner's Liberty model to the block's own port timing.
+handoff_timing = $(call handoff_session,$(1),$(2),block_$(3),CHECK_STEP=block CORNERS=$(3) \
+        CHECK_CORNER=$(3) CHECK_OUT=$(abspath $(2))/block_$(3).txt); \
+    $(call handoff_session,$(1),$(2),model_$(3),CHECK_STEP=model CHECK_CORNER=$(3) \
+        CHECK_REFERENCE=$(abspath $(2))/block_$(3).txt CHECK_OUT=$(abspath $(2))/model_$(3).txt); \
+    $(PYTHON_EXE) scripts/check_handoff.py timing $(3) $(1)/mpe_$(3).lib $(2)/block_$(3).txt $(2)/model_$(3).txt
+
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_handoff.py files $(HANDOFF_DIR) $(FINAL_RESULTS) || status=1; \
+	for mode in $(HANDOFF_MODES); do $(call handoff_sdc,$(HANDOFF_DIR),$(HANDOFF_CHECK),$$mode); done; \
+	$(PYTHON_EXE) scripts/check_handoff.py sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/sdc_$(mode).txt) || status=1; \
+	$(call handoff_abstract,$(HANDOFF_DIR),$(HANDOFF_CHECK)) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do $(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_CHECK),$$corner) || status=1; done; \
 	exit $$status
 
 # SIMULATIONS
@@ -171,4 +208,15 @@ own-checks-selftest: $(SIM_CELLS)
 	$(call expect_failure,scan-chains,python3 scripts/scan_chains.py $(SELFTEST)/link.v $(SELFTEST_CHAINS) $(SELFTEST)/lengths.txt,MISS: chain 3:); \
 	$(call expect_failure,scan-shift,$(call simulate,scan_shift_tb,$(SELFTEST)/scan_shift,tests/scan_shift_tb.sv $(SELFTEST)/link.v,+lengths=$(SELFTEST)/lengths.txt),SCAN SHIFT FAIL: 1 of 20); \
 	$(call expect_line,scan_shift,chain 3: [0-9]+ flops. [0-9]+ of); \
+	for fault in lef liberty; do \
+	    mkdir -p $(SELFTEST)/handoff_$$fault/views; \
+	    ln -s $(abspath $(HANDOFF_DIR))/* $(SELFTEST)/handoff_$$fault/views/; \
+	done; \
+	rm $(SELFTEST)/handoff_lef/views/mpe.lef $(SELFTEST)/handoff_liberty/views/mpe_slow.lib; \
+	$(PYTHON_EXE) scripts/handoff_fault.py lef $(HANDOFF_DIR)/mpe.lef $(SELFTEST)/handoff_lef/views/mpe.lef res_ready; \
+	$(call handoff_sdc,$(SELFTEST)/handoff_lef/views,$(SELFTEST)/handoff_lef,func); \
+	$(call expect_failure,handoff-lef,$(call handoff_abstract,$(SELFTEST)/handoff_lef/views,$(SELFTEST)/handoff_lef),LEF pin res_ready on Metal[0-9] at .* is no labelled pin shape); \
+	$(call expect_line,handoff-lef,stream pin res_ready on Metal[0-9] at .* is not in the LEF); \
+	$(PYTHON_EXE) scripts/handoff_fault.py liberty $(HANDOFF_DIR)/mpe_slow.lib $(SELFTEST)/handoff_liberty/views/mpe_slow.lib meas_valid; \
+	$(call expect_failure,handoff-liberty,$(call handoff_timing,$(SELFTEST)/handoff_liberty/views,$(SELFTEST)/handoff_liberty,slow),slow hold meas_valid clk_core rise: [-0-9.]+ ns in the block, no arc in mpe_slow.lib); \
 	exit $$status
