@@ -4,7 +4,7 @@
 # router then met 81 non-orthogonal wires, DRT-1010), so this session
 # writes no database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(EXTRACT_ODB) 5_1_grt.sdc
+load_design $::env(EXTRACT_ODB) $::env(EXTRACT_SDC)
 source [file join [file dirname [info script]] slack.tcl]
 set_propagated_clock [all_clocks]
 set name [file rootname $::env(EXTRACT_ODB)]

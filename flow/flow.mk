@@ -78,11 +78,16 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
+# Detailed routing, the route ECO (leftover markers and antennas), then the
+# timing ECO on the parasitics that sign-off extracts (flow/extract.tcl).
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
 	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_drt.odb
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+	    EXTRACT_ODB=5_2_route_eco.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):
@@ -99,6 +104,8 @@ final: $(ROUTE_ODB)
 	    PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/pin_grid.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(PYTHON_EXE) flow/fill_gds.py $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds \
 	    > $(FLOW_BUILD)/final/logs/ihp-sg13g2/mpe/base/6_2_fill_gds.log
+	$(ORFS) WORK_HOME=$(call stage_work,final) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
+	    EXTRACT_ODB=6_final.odb EXTRACT_SDC=6_final.sdc
 
 $(FINAL_ODB):
 	$(MAKE) final
@@ -117,7 +124,6 @@ handoff: $(FINAL_ODB)
 	    $(HANDOFF_RUN) CORNERS=slow HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/mpe.gds
-	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/mpe.v
 	cp $(FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/mpe_scan_chains.txt
 
 # SIGN-OFF

@@ -52,4 +52,4 @@ global_connect
 # ROUTING
 source [file join [file dirname [info script]] eco_routing.tcl]
 finish_eco_routing eco
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -1,16 +1,19 @@
-# On trial, not called by make route: in E3 the repair stopped with RSZ-0074
-# while the incremental global route was open (runs/14).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
-set_propagated_clock [all_clocks]
+
+# The flow's constraints as they stand, with the tree built, so that a
+# database routed before a change of the constraints is repaired to them.
+set ::clock_tree_built 1
+read_sdc $::env(MPE_FLOW_SDC)
 set block [ord::get_db_block]
 
 # The parasitics come from flow/extract.tcl, run on the same database in a
-# session of its own.
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-if {![file exists $spef]} {
-    error "no SPEF $spef"
+# session of its own, one SPEF for each corner.
+foreach corner $::env(CORNERS) {
+    if {![file exists $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef]} {
+        error "no SPEF for $corner"
+    }
 }
 
 # SNAPSHOT
@@ -37,33 +40,37 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# ROUTES FOR THE ROUTER'S UPDATES
-# The router keeps the database's guides up to date as cells change, and
-# with only the stale guides of the routed database loaded the first
-# resizing crashed (addDirtyNet), so the whole block is routed globally
-# first. The changed nets are estimated from placement, and every other net
-# keeps its extracted parasitics, read over the estimates.
+# PARASITICS
+# Every net keeps its extracted parasitics, read over placement estimates,
+# and a net that the repair changes is estimated again from placement with
+# the flow's layer RC. No global route is open during the repair: with one
+# open (E3), the resizer stopped with RSZ-0074 on its first buffer.
+# With the detailed routes loaded, the resizer's first pin swap crashed in
+# the global router's update of a dirty net (addDirtyNet, E4) unless the
+# router's guides were cleared first. Its buffering then builds its trees
+# from the routed wires, which fails (RSZ-0074) on a net that an earlier
+# repair of the session changed, so slew and capacitance are repaired first.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+grt::clear_route_guides
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
 }
 report_parasitic_annotation
 print_slack "Slack with extracted parasitics before the timing ECO"
 
-global_route -start_incremental
-
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -match_cell_footprint \
-    -skip_pin_swap -max_iterations 300 -verbose
-print_slack "Slack after sizing for setup (estimates on changed nets)"
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-print_slack "Slack after hold repair (estimates on changed nets)"
-repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp -verbose
-print_slack "Slack after setup repair (estimates on changed nets)"
+repair_design -slew_margin 10 -cap_margin 10
+print_slack "Slack after slew and capacitance repair"
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -max_iterations 300 -skip_last_gasp
+print_slack "Slack after sizing for setup"
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+print_slack "Slack after hold repair"
+repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp
+print_slack "Slack after setup repair"
 
 # LEGALIZATION OF THE CHANGED CELLS
 set changed_insts {}
@@ -129,8 +136,12 @@ foreach net [$block getNets] {
     }
 }
 puts "Timing ECO: $rerouted nets routed again"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
+
+# GUIDES
+# The whole block is routed globally again for fresh guides; the detailed
+# router keeps the wires of every net that still has them.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source [file join [file dirname [info script]] eco_routing.tcl]
 finish_eco_routing timing_eco
