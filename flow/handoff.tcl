@@ -33,11 +33,46 @@ if {$::env(HANDOFF_STEP) eq "sdc"} {
     proc set_driving_cell {args} {}
     read_sdc constraints/mpe_func.sdc
     set_clock_latency -source 0 [all_clocks]
+    # The chip applies its own OCV to the model's arcs, as to any cell's,
+    # so the model is written without the SDC's derate (with it, the
+    # clock-to-output arcs of F9's slow model came out 75 to 98 ps above
+    # the block's own timing while the input arcs did not move).
+    unset_timing_derate
     write_timing_model -library_name mpe_$corner -cell_name mpe $out/mpe_$corner.lib
+
+    # The model writer gives the supply pins as plain inputs. They become
+    # pg_pins, with the corner's supply voltage.
+    set voltage [dict get {slow 1.08 fast 1.32} $corner]
+    set channel [open $out/mpe_$corner.lib]
+    set liberty [read $channel]
+    close $channel
+    foreach {pin type} {VDD primary_power VSS primary_ground} {
+        set pattern "pin\\(\"$pin\"\\) \\{\\s*direction : input;\\s*capacitance : \\S+;\\s*\\}"
+        if {![regsub $pattern $liberty "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }" liberty]} {
+            error "no supply pin $pin in mpe_$corner.lib"
+        }
+    }
+    if {![regsub {(library\s*\([^)]*\)\s*\{\n)} $liberty "\\1  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n" liberty]} {
+        error "no library group in mpe_$corner.lib"
+    }
+    set channel [open $out/mpe_$corner.lib w]
+    puts -nonewline $channel $liberty
+    close $channel
 }
 if {$::env(HANDOFF_STEP) ne "model" || $corner ne "slow"} {
     exit
 }
+
+# NETLIST
+# The final netlist of the flow leaves out the antenna diodes, whose pins
+# the SPEF loads, so the hand-off netlist is written with them.
+set removed {}
+foreach name [find_physical_only_masters] {
+    if {[[[ord::get_db] findMaster $name] getType] ne "CORE_ANTENNACELL"} {
+        lappend removed $name
+    }
+}
+write_verilog -remove_cells $removed $out/mpe.v
 
 # ABSTRACT
 # The obstructions are written here: Metal1 to TopMetal1 over the whole

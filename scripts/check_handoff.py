@@ -6,7 +6,7 @@ import sys
 VIEWS = ("mpe.gds", "mpe.lef", "mpe_slow.lib", "mpe_fast.lib", "mpe.v", "mpe_slow.spef", "mpe_fast.spef",
          "mpe_func.sdc", "mpe_shift.sdc", "mpe_bist.sdc", "mpe_pins.txt", "mpe_scan_chains.txt")
 # Views that make handoff copies from the final results unchanged.
-COPIES = {"mpe.gds": "6_final.gds", "mpe.v": "6_final.v", "mpe_scan_chains.txt": "scan_chains.txt"}
+COPIES = {"mpe.gds": "6_final.gds", "mpe_scan_chains.txt": "scan_chains.txt"}
 # The reference repeats the analysis that writes the model, on the same
 # netlist and parasitics, so a sound model differs from it only by the
 # Liberty's five printed decimals (0.01 ps), and 2 ps allows for that with a

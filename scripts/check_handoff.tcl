@@ -108,6 +108,10 @@ if {$step eq "block"} {
     }
     set_clock_latency -source 0 [all_clocks]
 
+    # The model carries no OCV, because a chip applies its own derate to
+    # the block's arcs as to any cell's, so the reference drops the SDC's.
+    unset_timing_derate
+
     set clocks {}
     foreach clock [all_clocks] {
         set sources [get_property $clock sources]
@@ -140,6 +144,9 @@ if {$step eq "model"} {
     while {[$iterator has_next]} {
         set port [$iterator next]
         set name [$port name]
+        if {[sta::liberty_port_direction $port] in {power ground}} {
+            continue
+        }
         set range ""
         if {[$port is_bus]} {
             set bits {}

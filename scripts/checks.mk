@@ -54,8 +54,9 @@ check-nwell:
 
 # CLOCK TREE
 # One session for each mode and corner, each with only its corner loaded,
-# on the final layout with the flow's extracted parasitics (6_final.spef).
-FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+# on the final layout with that corner's parasitics as sign-off extracts
+# them (flow/extract.tcl in the final stage: 6_final_slow.spef, 6_final_fast.spef).
+final_spef = $(FINAL_RESULTS)/6_final_$(1).spef
 CLOCK_MODES := func shift bist
 CLOCK_CORNERS := slow fast
 # $(call clock_tree,odb,sdc,spef,corner,report) runs the check once.
@@ -65,10 +66,10 @@ clock_tree = $(ORFS) WORK_HOME=$(abspath $(CHECKS_BUILD))/clock_tree_work run \
 
 check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/clock_tree
-	@$(call need,$(FINAL_ODB)) && $(call need,$(FINAL_SPEF))
+	@$(call need,$(FINAL_ODB)) $(foreach corner,$(CLOCK_CORNERS),&& $(call need,$(call final_spef,$(corner))))
 	@status=0; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    $(call clock_tree,$(FINAL_ODB),constraints/mpe_$$mode.sdc,$(abspath $(FINAL_SPEF)),$$corner,$(CHECKS_BUILD)/clock_tree/$${mode}_$$corner) \
+	    $(call clock_tree,$(FINAL_ODB),constraints/mpe_$$mode.sdc,$(abspath $(FINAL_RESULTS))/6_final_$$corner.spef,$$corner,$(CHECKS_BUILD)/clock_tree/$${mode}_$$corner) \
 	        > $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(clock|MISS|Clock tree check)' $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log \
 	        || { echo "$$mode $$corner: no result, see $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log"; status=1; }; \

@@ -27,10 +27,12 @@ switch $::env(FAULT) {
         if {![llength $decaps]} {
             error "no decap cells in $::env(FAULT_IN)"
         }
+        # One in twenty stays: F9's decap fills 32% of the rows.
         set removed 0
-        foreach {keep remove} $decaps {
-            if {$remove ne ""} {
-                odb::dbInst_destroy $remove
+        set index 0
+        foreach inst $decaps {
+            if {[incr index] % 20} {
+                odb::dbInst_destroy $inst
                 incr removed
             }
         }
