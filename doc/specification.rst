@@ -382,6 +382,15 @@ and about 0.13 pF of wire), 0.66 ns in the four delay buffers that balance
 the gated subtrees and the register tree's root, and 1.26 ns in the seven
 levels of the tree.
 
+Root buffers. The tree builder leaves each clock port to drive the wire from
+its pin to the first tree buffer, which is 1,450 um long for ``clk_core`` on
+F9 (242 fF, 0.62 ns at slow behind the port budgets' ``sg13g2_buf_2``). Once
+the tree is built, an ``sg13g2_buf_16`` is placed just inside the core at
+each clock pin and takes that wire over (flow/clock_root.tcl). On F9's tree
+this took the mean register clock arrival at slow from 2.68 to 2.40 ns with
+placement parasitics. Placed before the tree, it led the builder to hang
+108 loads on one delay net, so it stays a step after the tree.
+
 Targets. The clock-tree check (``make check-clock-tree``, part of the
 project's own checks) measures them on the final layout with extracted
 parasitics, in a session for each corner, and fails over them:
@@ -844,6 +853,48 @@ keeps the 608 intake flops close to the mean arrival to avoid that. A
 ``meas_ready`` decided from ``meas_data`` would have 7.272 - 3.3 - 3.3 - 0.22
 = 0.45 ns for its logic, which is why it comes from a flop (row R8 of "MPE
 design review").
+
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+The flow estimates wires with a resistance and capacitance per um for each
+routing layer and corner that we fit to sign-off's extraction of a routed
+layout of this block (``make layer-rc``, a least-squares fit over about
+20,000 routed nets of F9 against S5's SPEF). The platform's own values give
+Metal5 0.086 fF/um, while sign-off extracts 0.22 fF/um there, so a net that
+crosses the macro column on Metal5 read half its load in the flow and was
+neither buffered nor sized for it (S5: -2.533 ns on such a net).
+
+.. list-table:: Fitted wire parasitics (F9, S5)
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, slow (fF/um)
+     - Capacitance, fast (fF/um)
+     - Resistance (ohm/um, vias included)
+   * - Metal2
+     - 0.184
+     - 0.145
+     - 2.41
+   * - Metal3
+     - 0.179
+     - 0.141
+     - 1.19
+   * - Metal4
+     - 0.197
+     - 0.155
+     - 0.89
+   * - Metal5
+     - 0.220
+     - 0.173
+     - 0.80
+
+The routed database is extracted by OpenRCX with the kit's rules, the
+technology LEF's via resistances (20 ohm for Via1 to Via4, where the
+platform's layer settings store 2 ohm) and the capacitance scaled by 1.12
+at slow and 0.88 at fast. On F9 this reproduced sign-off's setup and hold
+figures of S5 to the picosecond, so the timing ECO after routing repairs
+against the same parasitics that sign-off reads.
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~
