@@ -1,11 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
-
-# The flow's constraints as they stand, with the tree built, so that a
-# database routed before a change of the constraints is repaired to them.
-set ::clock_tree_built 1
-read_sdc $::env(MPE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The parasitics come from flow/extract.tcl, run on the same database in a
