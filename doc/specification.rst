@@ -1022,13 +1022,16 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- The clock tree misses its targets on F9's final layout (3.205 ns insertion
-  at slow against 2.50 ns, skew 0.826 ns against 0.60 ns). About 1 ns lies
-  between the ``clk_core`` pin and the first tree buffer, where the port
-  drives 242 fF of wire to the tree's root.
-- The reset bypass of the shift mode is not timed by the flow, whose
-  constraints hold ``test_mode`` at 0, and misses recovery at sign-off.
-- Timing is not yet repaired after routing; the timing ECO stage is on
-  trial (see runs/).
+- The clock tree misses its targets on F9E's final layout with the final
+  stage's extraction (3.384 ns insertion at slow against 2.50 ns, skew
+  0.883 ns against 0.60 ns). F9E has no root buffer; F10 is the first
+  build with one.
+- The reset bypass of the shift mode is timed by the flow from F10 on;
+  F9E, built with F9's constraints, still misses recovery there at
+  sign-off (S6: -2.485 ns).
+- The timing ECO after routing runs one round. Its legalization and
+  rerouting cost 0.675 ns on F9E (-0.106 ns before them, -0.781 ns at
+  sign-off), so a second round, or repair with tighter legalization, is
+  the next step.
 - Power and IR drop are taken from sign-off's workload on the final netlist
   with extracted parasitics (S5: 105.04 mW, 0.78%).

@@ -60,8 +60,10 @@ had stopped it (E2, E3, runs/14), and a third showed now:
   for fresh guides, and the detailed router and the antenna rounds finish.
 
 On F9's route ECO database, before legalization (E4 with F9's own
-constraints, E5 with the flow's constraints as they now stand, which time
-the reset bypass)::
+constraints; E5 read the flow's present constraints over them, but F9's
+case analysis on ``test_mode`` stayed in force, so the reset bypass was not
+timed there either, and the stage now keeps to the database's own
+constraints)::
 
                                           E4 setup  E5 setup   hold
     extracted, before                      -2.533    -2.533   -0.147
@@ -72,8 +74,46 @@ the reset bypass)::
 
 E5 changed 1,803 cells (1,307 of them decap cells moved by legalization)
 and rerouted 1,275 nets; legalization moved one cell 144.3 um. Detailed
-routing went 9,138, 967, 3, 0 in its rounds, and the first antenna round
-found 51 nets.
+routing went 9,138, 967, 3, 0 in its rounds, and the antenna rounds found
+51, 3 and then 0 nets. The stage took about 2 h 10 min at 6 threads on a
+machine that ran F10 beside it, most of it in the detailed router's
+rounds (each starts with pin access over the whole block).
+
+F9E and S6
+----------
+
+F9E is F9 with E5's database as its route (build/flow9e; synthesis to
+global routing are F9's), fill cells, the final stage and the final
+stage's own extraction. That extraction read setup -0.781 ns and hold
+-0.034 ns. Legalizing and routing the ECO cost 0.675 ns: the new worst
+path (u_cmc.stage_channel to stage3_lane_select) was not among the
+failing ones before the ECO, so a second round of the stage is needed.
+
+S6 ran ``signoff run signoff/mpe.toml -D flow=build/flow9e --record -j 8``
+in the checkout at fae2cd2, from 00:49. Against S5::
+
+                                      S5 (F9)          S6 (F9E)
+    setup, func and bist, slow      -2.533 (153 ep)   -0.781 (52 ep)
+    hold, fast                      -0.095            -0.0085 (1 ep)
+    hold, slow                      -0.147             met
+    recovery in shift (rst_core_n)  -2.605            -2.485 (935 ep)
+    setup in shift (rst_ring_n)     -1.489            -1.488
+    slew misses, slow               184               11 (SRAM A_DIN)
+    capacitance misses, slow        103               28
+    antenna nets                    13                0
+    clock-pin slew, typ             310.2 ps          312.2 ps
+
+S6 ended SIGNOFF FAIL after 114 min with 25 checks passing. The antenna
+check found no net; it is reported as failing because the pending list
+still held S5's antenna row. drc is open on NW.b1 alone (518, at the
+SRAMs, the 'tool:' row), and LVS (11 of 11), routing, IR drop (0.79%),
+power (105.12 mW), gatesim, rtl and mutants pass. The shift-mode misses stay, since
+F9's constraints, which F9E kept, hold test_mode at 0: neither its flow nor
+its ECO timed the bypass. The slew misses are at u_cmc.u_hist1's data
+inputs (1.087 ns against the macro's 0.595 ns), the worst capacitance is
+381 fF on u_cmc.macro_sample[6][2]/Q. F9E's own checks pass but for the
+clock tree (F9E has no root buffer: 3.384 ns insertion at slow with the
+final stage's extraction) and the hand-off check.
 
 Clock root
 ----------
@@ -102,3 +142,20 @@ scan order of d7bfb9b, build/flow10)::
 With the fitted RC, global routing now shows the crossing nets at their
 load (G11 had read -0.647 ns before repair with the platform's RC). Its
 first route left 4 overflows (Metal3 3, Metal5 1).
+
+Detailed routing (R4) and the route ECO stage went as on F9: no marker
+left, antenna rounds 13, 1, 0 nets. The flow's extraction of the route ECO
+database (sign-off's settings) then read::
+
+                                   setup     TNS      hold
+    R4 after the route ECO        -0.912    -8.84    -0.025
+    E6 after slew/capacitance     -1.077  -115.76    -0.088
+    E6 after sizing               -0.397    -3.04    -0.088
+    E6 after hold repair          -0.397    -3.04    +0.050
+    E6 after setup with buffers   -0.283    -3.46    +0.050
+
+Slew and capacitance repair (repair_design) cost 0.165 ns and 107 ns of
+TNS before sizing won it back. E6 changed 661 cells (322 moved) and
+rerouted 602 nets; its routing ended with no marker, and its antenna rounds
+were running when this record was written. F10's final stage and sign-off
+have not run.

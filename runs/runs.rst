@@ -552,3 +552,73 @@ antenna cells. A dash is a figure that the run did not produce.
      - 0 (1 antenna net)
      - 
      - 14-f9-route-and-fifth-signoff.rst
+   * - P22
+     - 2579e45, F10: fitted layer RC, test_mode free in the flow, grouped scan order (e0a950a), build/flow10
+     - detailed placement, before sizing
+     - -1.584
+     - -87.39
+     - -0.494
+     - 
+     - 
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - C10
+     - 2579e45, F10, clock root buffers
+     - tree and its repair
+     - -0.440
+     - -2.12
+     - +0.049
+     - 
+     - 
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - G12
+     - 2579e45, F10
+     - global route and its repair (fitted RC): -4.649 before repair
+     - -0.753
+     - -31.24
+     - -0.147
+     - 4 (first route)
+     - 
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - E4, E5
+     - 2579e45, F9's route ECO database, flow/timing_eco.tcl with sign-off-like extraction, 6 threads
+     - timing ECO: extracted -2.533; after repair -0.211 (E4), -0.106 (E5) before legalization; E5 routed: 9,138 to 0 markers, antenna rounds 51, 3, 0
+     - -0.106
+     - -0.643
+     - +0.050
+     - 
+     - 0
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - F9E
+     - 2579e45, F9 with E5 as its route, build/flow9e
+     - final stream; the final stage's extraction
+     - -0.781
+     - -8.964
+     - -0.034
+     - 1 (G11)
+     - 0 (router)
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - S6
+     - 2579e45, F9E, checkout at fae2cd2, ``-j 8 --record``
+     - whole sign-off, 114 min: FAIL, 25 pass; antenna fails only on S5's stale pending row (0 nets); drc (NW.b1 518, tool: row), slack, clocks, electrical open
+     - -0.781 (recovery in shift -2.485)
+     - -7.957
+     - -0.0085
+     - 
+     - NW.b1 518 only
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
+   * - R4, E6
+     - 2579e45, F10's route, route ECO and timing ECO (6298dc5), 8 threads
+     - routing with no marker, antenna rounds 13, 1, 0; timing ECO repair from -0.912 (hold -0.025) with sign-off-like extraction; its routing not finished when recorded
+     - -0.283
+     - -3.46
+     - +0.050
+     - 
+     - 0
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst
