@@ -622,3 +622,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 0
      - 
      - 15-parasitics-fit-and-timing-eco.rst
+   * - CI6
+     - 6a05c64, fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4, machine busy with F10
+     - lock (N/A), design, bench, coverage, mutants, faults, early, floorplan and scan check: all pass in 27 min 32 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15-parasitics-fit-and-timing-eco.rst

@@ -138,9 +138,9 @@ Open (details in `runs/15-parasitics-fit-and-timing-eco.rst` and
 - `make signoff` from a clean checkout has not been run; S6 ran on a build
   made stage by stage.
 
-The landing check (`bash .ci/run`, run CI5 in runs/) passes in a fresh clone
-of 147c109 with an empty HOME in 26 minutes at four threads, on a machine
-that was running sign-off and a flow stage at the same time.
+The landing check (`bash .ci/run`, run CI6 in runs/) passes in a fresh clone
+of 6a05c64 with an empty HOME in 27 minutes 32 seconds at four threads, on a
+machine that was running F10's flow at the same time.
 
 ## Targets and measured results
 
