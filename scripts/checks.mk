@@ -69,7 +69,7 @@ check-clock-tree:
 	@$(call need,$(FINAL_ODB)) $(foreach corner,$(CLOCK_CORNERS),&& $(call need,$(call final_spef,$(corner))))
 	@status=0; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    $(call clock_tree,$(FINAL_ODB),constraints/mpe_$$mode.sdc,$(abspath $(FINAL_RESULTS))/6_final_$$corner.spef,$$corner,$(CHECKS_BUILD)/clock_tree/$${mode}_$$corner) \
+	    $(call clock_tree,$(FINAL_ODB),constraints/mpe_$$mode.sdc,$(abspath $(call final_spef,$$corner)),$$corner,$(CHECKS_BUILD)/clock_tree/$${mode}_$$corner) \
 	        > $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(clock|MISS|Clock tree check)' $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log \
 	        || { echo "$$mode $$corner: no result, see $(CHECKS_BUILD)/clock_tree/$${mode}_$$corner.log"; status=1; }; \
