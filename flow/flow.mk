@@ -78,8 +78,10 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
-# Detailed routing, the route ECO (leftover markers and antennas), then the
-# timing ECO on the parasitics that sign-off extracts (flow/extract.tcl).
+# Detailed routing, the route ECO (leftover markers and antennas), then two
+# rounds of timing ECO on the parasitics that sign-off extracts
+# (flow/extract.tcl): repair with sizing and buffers, then removal of the
+# resizer's buffer chains and repair by sizing.
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
@@ -88,6 +90,11 @@ route: $(GRT_ODB)
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
 	    EXTRACT_ODB=5_2_route_eco.odb EXTRACT_SDC=5_1_grt.sdc
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
+	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco1.odb
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco1 \
+	    EXTRACT_ODB=5_2_route_eco1.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco2 \
+	    ECO_ROUND=2
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):

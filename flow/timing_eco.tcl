@@ -1,5 +1,10 @@
+# Round 1 reads the route ECO's database (5_2_route_eco); round 2 reads round
+# 1's result (5_2_route_eco1). Both write 5_2_route.odb.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_eco.odb 5_1_grt.sdc
+load_design $eco_in.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -7,7 +12,7 @@ set block [ord::get_db_block]
 # The parasitics come from flow/extract.tcl, run on the same database in a
 # session of its own, one SPEF for each corner.
 foreach corner $::env(CORNERS) {
-    if {![file exists $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef]} {
+    if {![file exists $::env(RESULTS_DIR)/${eco_in}_$corner.spef]} {
         error "no SPEF for $corner"
     }
 }
@@ -50,10 +55,84 @@ source $::env(FASTROUTE_TCL)
 grt::clear_route_guides
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${eco_in}_$corner.spef
 }
 report_parasitic_annotation
 print_slack "Slack with extracted parasitics before the timing ECO"
+
+# BUFFER CHAINS (round 2)
+# Setup repair strings buffers one after another on a side input: on F10 a
+# chain of 45 rebuffer cells (from the tree stage's repair, global route's
+# and round 1) put 7 ns between a NAND and the XOR that it drives, and
+# legalization and routing made it the worst path (-3.375 ns). Round 2
+# removes every chain of three or more single-fanout buffers that the
+# resizer made (names rebuffer*), and repairs by sizing only.
+proc sole_buffer_load {inst} {
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [set net [$out getNet]] eq "NULL"} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        return $load
+    }
+    return ""
+}
+proc buffer_chains {block} {
+    set next {}
+    set has_previous {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set load [sole_buffer_load $inst]
+        if {$load ne ""} {
+            dict set next [$inst getName] [$load getName]
+            dict set has_previous [$load getName] 1
+        }
+    }
+    set chains {}
+    dict for {name load} $next {
+        if {[dict exists $has_previous $name]} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= 3} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+if {$eco_round == 2} {
+    set chains [buffer_chains $block]
+    set names {}
+    foreach chain $chains {
+        lappend names {*}$chain
+    }
+    puts "Buffer chains of three or more: [llength $chains], [llength $names] buffers, longest [tcl::mathfunc::max 0 {*}[lmap c $chains {llength $c}]]"
+    # remove_buffers with no argument would strip every buffer, clock tree too.
+    if {[llength $names] > 0} {
+        set count_before [llength [$block getInsts]]
+        remove_buffers {*}$names
+        set removed [expr {$count_before - [llength [$block getInsts]]}]
+        if {$removed != [llength $names]} {
+            error "remove_buffers removed $removed cells for [llength $names] named"
+        }
+        print_slack "Slack after removing the buffer chains"
+    }
+}
 
 # REPAIR
 set setup_margin 0.05
@@ -65,8 +144,14 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 print_slack "Slack after sizing for setup"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 print_slack "Slack after hold repair"
-repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp
-print_slack "Slack after setup repair"
+if {$eco_round == 1} {
+    repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp
+    print_slack "Slack after setup repair"
+} else {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_iterations 300 -skip_last_gasp
+    print_slack "Slack after sizing and cloning for setup"
+}
+puts "Buffer chains of three or more after the repair: [llength [buffer_chains $block]]"
 
 # LEGALIZATION OF THE CHANGED CELLS
 set changed_insts {}
@@ -137,8 +222,8 @@ puts "Timing ECO: $rerouted nets routed again"
 # The whole block is routed globally again for fresh guides; the detailed
 # router keeps the wires of every net that still has them.
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco_tag.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source [file join [file dirname [info script]] eco_routing.tcl]
-finish_eco_routing timing_eco
+finish_eco_routing $eco_tag
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
