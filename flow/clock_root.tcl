@@ -22,7 +22,7 @@ foreach port {clk_core clk_ring} {
     set y [expr {max([$core yMin] / double($dbu) + 2, min($y, [$core yMax] / double($dbu) - 5))}]
     # insert_buffer appends a number to the names that it is given.
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net $port \
-        -location [list $x $y] -buffer_name ${port}_root -net_name ${port}_root]]
+        -location [list $x $y] -buffer_name ${port}_root_buffer -net_name ${port}_root]]
     if {$inst eq "NULL" || [llength [[$block findNet $port] getITerms]] != 1} {
         error "clock root: no buffer took over the loads of $port"
     }

@@ -108,7 +108,7 @@ final: $(ROUTE_ODB)
 	$(call start_stage,final,route,5_route)
 	cp $(call stage_results,place)/scan_chains.txt $(FINAL_RESULTS)/
 	$(ORFS) WORK_HOME=$(call stage_work,final) FILL_CONFIG=$(CURDIR)/flow/fill.json \
-	    PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/pin_grid.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	    PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/final_prepare.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(PYTHON_EXE) flow/fill_gds.py $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds \
 	    > $(FLOW_BUILD)/final/logs/ihp-sg13g2/mpe/base/6_2_fill_gds.log
 	$(ORFS) WORK_HOME=$(call stage_work,final) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
