@@ -31,12 +31,20 @@ if {$::env(HANDOFF_STEP) eq "sdc"} {
     # write_timing_model would count the clock port's driver into every arc.
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
+    set ::output_loads {}
+    rename set_load sdc_set_load
+    proc set_load {args} {
+        foreach port [lindex $args end] {
+            dict set ::output_loads [get_full_name $port] [lindex $args end-1]
+        }
+        sdc_set_load {*}$args
+    }
     read_sdc constraints/mpe_func.sdc
     set_clock_latency -source 0 [all_clocks]
-    # The chip applies its own OCV to the model's arcs, as to any cell's,
-    # so the model is written without the SDC's derate (with it, the
-    # clock-to-output arcs of F9's slow model came out 75 to 98 ps above
-    # the block's own timing while the input arcs did not move).
+
+    # The chip applies its own OCV to the model's arcs, as to any cell's.
+    # This write_timing_model gave F9E the same model with the SDC's
+    # derate as without it, and the derate is removed all the same.
     unset_timing_derate
     write_timing_model -library_name mpe_$corner -cell_name mpe $out/mpe_$corner.lib
 
@@ -55,6 +63,55 @@ if {$::env(HANDOFF_STEP) eq "sdc"} {
     if {![regsub {(library\s*\([^)]*\)\s*\{\n)} $liberty "\\1  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n" liberty]} {
         error "no library group in mpe_$corner.lib"
     }
+
+    # CLOCK-TO-OUTPUT TABLES
+    # write_timing_model takes each output's arrival with the SDC's load on
+    # the port, but anchors the delay table at the net's own capacitance,
+    # which is the pin's capacitance in the model. A chip that loads the pin
+    # got the driver's delay into 20 fF twice (F9E: 10 to 98 ps high at
+    # slow). Each table is shifted to give that arrival at the pin's
+    # capacitance plus the SDC's load. Written without the load instead, the
+    # model came out up to 15 ps low, since a table of the driver alone
+    # leaves out the port net's own response to the load.
+    proc table_value {loads values load} {
+        set i 0
+        while {$i < [llength $loads] - 2 && $load > [lindex $loads [expr {$i + 1}]]} {
+            incr i
+        }
+        lassign [lrange $loads $i [expr {$i + 1}]] x0 x1
+        lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+        return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+    }
+    set lines {}
+    set shifted 0
+    set pin ""
+    set table ""
+    foreach line [split $liberty "\n"] {
+        regexp {^\s*pin\("([^"]+)"\)} $line match pin
+        regexp {^\s*capacitance : (\S+);} $line match pin_capacitance
+        if {[regexp {^\s*(\w+)\(\S*\) \{} $line match table]} {
+            set loads {}
+        }
+        if {[regexp {^\s*index_1\("([^"]+)"\)} $line match index]} {
+            set loads [split [string map {" " ""} $index] ,]
+        }
+        if {$table in {cell_rise cell_fall} && [dict exists $::output_loads $pin]
+            && [regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line match indent values tail]} {
+            set values [split $values ,]
+            if {[llength $values] != [llength $loads]} {
+                error "$table of $pin in mpe_$corner.lib is not a table over the load alone"
+            }
+            set load [expr {$pin_capacitance + [dict get $::output_loads $pin]}]
+            set shift [expr {[table_value $loads $values $load] - [table_value $loads $values $pin_capacitance]}]
+            set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value - $shift}]}] ,]\")$tail"
+            incr shifted
+        }
+        lappend lines $line
+    }
+    if {!$shifted} {
+        error "no clock-to-output table of a loaded output in mpe_$corner.lib"
+    }
+    set liberty [join $lines "\n"]
     set channel [open $out/mpe_$corner.lib w]
     puts -nonewline $channel $liberty
     close $channel
