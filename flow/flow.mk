@@ -78,10 +78,11 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
-# Detailed routing, the route ECO (leftover markers and antennas), then two
+# Detailed routing, the route ECO (leftover markers and antennas), then three
 # rounds of timing ECO on the parasitics that sign-off extracts
-# (flow/extract.tcl): repair with sizing and buffers, then removal of the
-# resizer's buffer chains and repair by sizing.
+# (flow/extract.tcl): repair with sizing and buffers; removal of the
+# resizer's buffer chains and repair by sizing; buffers at clock and macro
+# pins whose routed slew is high.
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
@@ -95,6 +96,11 @@ route: $(GRT_ODB)
 	    EXTRACT_ODB=5_2_route_eco1.odb EXTRACT_SDC=5_1_grt.sdc
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco2 \
 	    ECO_ROUND=2
+	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco2.odb
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco2 \
+	    EXTRACT_ODB=5_2_route_eco2.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco3 \
+	    ECO_ROUND=3
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):

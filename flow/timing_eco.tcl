@@ -1,8 +1,8 @@
-# Round 1 reads the route ECO's database (5_2_route_eco); round 2 reads round
-# 1's result (5_2_route_eco1). Both write 5_2_route.odb.
+# Round 1 reads the route ECO's database (5_2_route_eco), each later round the
+# result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_in.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
@@ -134,11 +134,77 @@ if {$eco_round == 2} {
     }
 }
 
+# PIN BUFFERS (round 3)
+# Two slews that the repairs above leave, since repair_design estimates a net
+# again from placement once it looks at it. A register clock pin at the end
+# of a long tree wire (u_tap.dr_shift[10] read 458 ps at slow on F10, for a
+# sign-off bound of 150 ps at typical) and an SRAM data input on a net that
+# the router made three times its Steiner length (1.29 ns against the
+# macro's 0.595). Each such pin gets a buffer of its own beside it.
+set clock_pin_slew 0.170
+set macro_pin_slew 0.500
+proc pin_buffer {pin cell} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # Outside a macro, on the side of its edge that the pin is on.
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set gap [expr {4 * $dbu}]
+        set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+            0 {set x [expr {[$box xMin] - $gap}]}
+            1 {set x [expr {[$box xMax] + $gap}]}
+            2 {set y [expr {[$box yMin] - $gap}]}
+            3 {set y [expr {[$box yMax] + $gap}]}
+        }
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name pin_buffer]
+    if {$buffer eq ""} {
+        error "no buffer inserted at [get_full_name $pin]"
+    }
+}
+if {$eco_round == 3} {
+    set clock_pins {}
+    set macro_pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || [get_property $pin is_clock]} {
+            if {$slew ne "" && $slew > $clock_pin_slew} {
+                lappend clock_pins $pin
+            }
+            continue
+        }
+        if {$slew > $macro_pin_slew && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend macro_pins $pin
+        }
+    }
+    foreach pin $clock_pins {
+        puts "Clock pin buffer: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns"
+        pin_buffer $pin sg13g2_buf_4
+    }
+    foreach pin $macro_pins {
+        puts "Macro pin buffer: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns"
+        pin_buffer $pin sg13g2_buf_4
+    }
+    puts "Pin buffers: [llength $clock_pins] clock pins, [llength $macro_pins] macro inputs"
+    print_slack "Slack after the pin buffers"
+}
+
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
-print_slack "Slack after slew and capacitance repair"
+if {$eco_round != 3} {
+    repair_design -slew_margin 10 -cap_margin 10
+    print_slack "Slack after slew and capacitance repair"
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
     -max_iterations 300 -skip_last_gasp
 print_slack "Slack after sizing for setup"
