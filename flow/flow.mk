@@ -82,7 +82,8 @@ $(GRT_ODB):
 # rounds of timing ECO on the parasitics that sign-off extracts
 # (flow/extract.tcl): repair with sizing and buffers; removal of the
 # resizer's buffer chains and repair by sizing; buffers at clock and macro
-# pins whose routed slew is high.
+# pins whose routed slew is high, and a delayed clock at each register that
+# still misses setup while its own paths have time to spare.
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route

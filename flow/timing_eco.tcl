@@ -198,6 +198,73 @@ if {$eco_round == 3} {
     print_slack "Slack after the pin buffers"
 }
 
+# USEFUL SKEW (round 3)
+# After round 2 on F10 every setup miss ended at a register whose own paths
+# had 2.6 ns or more to spare and whose hold had 0.27 ns. Such a register's
+# clock is delayed by a cell at its clock pin: the first of the list below
+# that meets setup there with margin and keeps hold and the register's own
+# paths. The 5% derate on the delay is part of the timing it reads.
+set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set skew_margin 0.05
+proc path_slack {args} {
+    set slack 1e9
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [get_property $path slack]
+    }
+    return $slack
+}
+proc skew_slacks {pin inst} {
+    return [list [path_slack -path_delay max -to $pin] [path_slack -path_delay min -to $inst] \
+        [path_slack -path_delay max -from $inst]]
+}
+if {$eco_round == 3} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set skewed 0
+    foreach name $endpoints {
+        set pin [get_pins $name]
+        set inst [get_cells -of_objects $pin]
+        set db_inst [sta::sta_to_db_inst $inst]
+        set clock_pin [get_pins -of_objects $inst -filter "is_clock==1"]
+        if {[[$db_inst getMaster] isBlock] || [llength $clock_pin] != 1} {
+            puts "Useful skew: [get_full_name $inst] skipped, not a register of the rows"
+            continue
+        }
+        lassign [skew_slacks $pin $inst] setup hold launch
+        lassign [$db_inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_buffer]
+        set buffer [get_cells [get_full_name $buffer]]
+        set choice ""
+        set best ""
+        foreach cell $skew_cells {
+            replace_cell $buffer $cell
+            lassign [skew_slacks $pin $inst] new_setup new_hold new_launch
+            set worst [tcl::mathfunc::min $new_setup $new_hold $new_launch]
+            if {$best eq "" || $worst > [lindex $best 1]} {
+                set best [list $cell $worst]
+            }
+            if {$new_setup >= $skew_margin && $new_hold >= $skew_margin && $new_launch >= $skew_margin} {
+                set choice $cell
+                break
+            }
+        }
+        if {$choice eq ""} {
+            set choice [lindex $best 0]
+        }
+        replace_cell $buffer $choice
+        lassign [skew_slacks $pin $inst] new_setup new_hold new_launch
+        puts [format "Useful skew: %s %s, setup %.3f -> %.3f, hold %.3f -> %.3f, own paths %.3f -> %.3f" \
+            [get_full_name $inst] $choice $setup $new_setup $hold $new_hold $launch $new_launch]
+        incr skewed
+    }
+    puts "Useful skew: $skewed registers"
+    print_slack "Slack after useful skew"
+}
+
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
