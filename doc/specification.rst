@@ -896,6 +896,31 @@ at slow and 0.88 at fast. On F9 this reproduced sign-off's setup and hold
 figures of S5 to the picosecond, so the timing ECO after routing repairs
 against the same parasitics that sign-off reads.
 
+Timing ECO after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage ends with three rounds of repair on the routed database,
+each on a fresh extraction of the round before (flow/timing_eco.tcl). Every
+round legalizes only the cells that it added or resized, with every other
+cell locked, takes the wires off the nets that changed, routes globally for
+fresh guides and finishes with the detailed router and the antenna rounds.
+
+- Round 1 repairs slew and capacitance, then setup by sizing, hold, and
+  setup with buffers.
+- Round 2 removes every chain of three or more single-fanout buffers that
+  the resizer's setup repair left (on F10 a chain of 45 put 7 ns in front
+  of one XOR input) and repairs by sizing only.
+- Round 3 treats what the resizer cannot see, since it estimates a net again
+  from placement once it works on it. A register clock pin above 0.170 ns
+  or an SRAM input above 0.500 ns at slow (macro limit 0.595 ns, sign-off's
+  clock-pin bound 150 ps at typical) gets a buffer of its own beside the
+  pin. Then each register that still misses setup, while its own paths have
+  time to spare, gets its clock delayed by a cell at its clock pin, the
+  first of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1``, ``sd2`` and
+  ``sd3`` that gives it 50 ps of setup and keeps hold and its own paths.
+  On F10 every setup miss after round 2 was of this kind (35 registers in
+  the CMC, 2.6 ns or more to spare after them).
+
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~
 
