@@ -908,7 +908,7 @@ fresh guides and finishes with the detailed router and the antenna rounds.
 - Round 1 repairs slew and capacitance, then setup by sizing, hold, and
   setup with buffers.
 - Round 2 removes every chain of three or more single-fanout buffers that
-  the resizer's setup repair left (on F10 a chain of 45 put 7 ns in front
+  the resizer's setup repair left (on F10 a chain of 39 put 7 ns in front
   of one XOR input) and repairs by sizing only.
 - Round 3 treats what the resizer cannot see, since it estimates a net again
   from placement once it works on it. A register clock pin above 0.170 ns

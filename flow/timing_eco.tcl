@@ -62,7 +62,7 @@ print_slack "Slack with extracted parasitics before the timing ECO"
 
 # BUFFER CHAINS (round 2)
 # Setup repair strings buffers one after another on a side input: on F10 a
-# chain of 45 rebuffer cells (from the tree stage's repair, global route's
+# chain of 39 rebuffer cells (from the tree stage's repair, global route's
 # and round 1) put 7 ns between a NAND and the XOR that it drives, and
 # legalization and routing made it the worst path (-3.375 ns). Round 2
 # removes every chain of three or more single-fanout buffers that the
