@@ -78,12 +78,13 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
-# Detailed routing, the route ECO (leftover markers and antennas), then three
+# Detailed routing, the route ECO (leftover markers and antennas), then four
 # rounds of timing ECO on the parasitics that sign-off extracts
 # (flow/extract.tcl): repair with sizing and buffers; removal of the
 # resizer's buffer chains and repair by sizing; buffers at clock and macro
 # pins whose routed slew is high, and a delayed clock at each register that
-# still misses setup while its own paths have time to spare.
+# still misses setup while its own paths have time to spare; buffers after
+# drivers over their capacitance limit, then round 3's steps again.
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
@@ -102,6 +103,11 @@ route: $(GRT_ODB)
 	    EXTRACT_ODB=5_2_route_eco2.odb EXTRACT_SDC=5_1_grt.sdc
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco3 \
 	    ECO_ROUND=3
+	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco3.odb
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco3 \
+	    EXTRACT_ODB=5_2_route_eco3.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco4 \
+	    ECO_ROUND=4
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):

@@ -1,8 +1,8 @@
 # Round 1 reads the route ECO's database (5_2_route_eco), each later round the
 # result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_in.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] slack.tcl]
@@ -134,6 +134,78 @@ if {$eco_round == 2} {
     }
 }
 
+# DRIVER BUFFERS (round 4)
+# Capacitance over the limit on the routed wire stays for the same reason
+# (F10E3: up to 324 fF against 300 at slow, and SRAM outputs up to 77 fF
+# against 64). A macro output gets a buffer beside its pin, and a cell's
+# output one halfway between it and its loads, which takes about half of
+# the wire. Clock nets are left to the tree.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+if {$eco_round == 4} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 3
+    set report [sta::redirect_string_end]
+    set driver_pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
+            lappend driver_pins $name
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    foreach name [lsort -unique $driver_pins] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
+            error "driver pin $name of the capacitance report not found"
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        lassign [pin_location $iterm] x y
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu}]
+            set cell sg13g2_buf_4
+        } else {
+            set load_x 0
+            set load_y 0
+            set loads 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [pin_location $load] load_x_one load_y_one
+                    set load_x [expr {$load_x + $load_x_one}]
+                    set load_y [expr {$load_y + $load_y_one}]
+                    incr loads
+                }
+            }
+            if {!$loads} {
+                continue
+            }
+            set x [expr {($x + $load_x / $loads) / 2}]
+            set y [expr {($y + $load_y / $loads) / 2}]
+            set cell sg13g2_buf_8
+        }
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name driver_buffer]
+        if {$buffer eq ""} {
+            error "no buffer inserted after $name"
+        }
+        puts "Driver buffer: $name, $cell at ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]])"
+        incr buffered
+    }
+    puts "Driver buffers: $buffered"
+    print_slack "Slack after the driver buffers"
+}
+
 # PIN BUFFERS (round 3)
 # Two slews that the repairs above leave, since repair_design estimates a net
 # again from placement once it looks at it. A register clock pin at the end
@@ -171,7 +243,7 @@ proc pin_buffer {pin cell} {
         error "no buffer inserted at [get_full_name $pin]"
     }
 }
-if {$eco_round == 3} {
+if {$eco_round >= 3} {
     set clock_pins {}
     set macro_pins {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "direction==input"] {
@@ -206,6 +278,10 @@ if {$eco_round == 3} {
 # paths. The 5% derate on the delay is part of the timing it reads.
 set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set skew_margin 0.05
+# Round 4 takes a cell that leaves hold short by up to 150 ps, which the hold
+# repair below then mends on the short paths (round 3 did so for three
+# registers of F10E3), and it steps up a delay cell that round 3 placed.
+set hold_floor [expr {$eco_round == 3 ? $skew_margin : -0.150}]
 proc path_slack {args} {
     set slack 1e9
     foreach path [find_timing_paths {*}$args -group_path_count 1] {
@@ -217,7 +293,7 @@ proc skew_slacks {pin inst} {
     return [list [path_slack -path_delay max -to $pin] [path_slack -path_delay min -to $inst] \
         [path_slack -path_delay max -from $inst]]
 }
-if {$eco_round == 3} {
+if {$eco_round >= 3} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -233,21 +309,31 @@ if {$eco_round == 3} {
             continue
         }
         lassign [skew_slacks $pin $inst] setup hold launch
-        lassign [$db_inst getLocation] x y
-        set dbu [$block getDbUnitsPerMicron]
-        set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_buffer]
-        set buffer [get_cells [get_full_name $buffer]]
-        set choice ""
+        set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+        set clock_driver [$clock_net getFirstDriverInst]
+        set candidates $skew_cells
         set best ""
-        foreach cell $skew_cells {
+        if {$clock_driver ne "NULL" && [string match skew_buffer* [$clock_driver getName]] && [$clock_net getITermCount] == 2} {
+            set buffer [get_cells [$clock_driver getName]]
+            set master [[$clock_driver getMaster] getName]
+            set candidates [lrange $skew_cells [expr {[lsearch -exact $skew_cells $master] + 1}] end]
+            set best [list $master [tcl::mathfunc::min $setup $hold $launch]]
+        } else {
+            lassign [$db_inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_buffer]
+            set buffer [get_cells [get_full_name $buffer]]
+        }
+        set choice ""
+        foreach cell $candidates {
             replace_cell $buffer $cell
             lassign [skew_slacks $pin $inst] new_setup new_hold new_launch
             set worst [tcl::mathfunc::min $new_setup $new_hold $new_launch]
             if {$best eq "" || $worst > [lindex $best 1]} {
                 set best [list $cell $worst]
             }
-            if {$new_setup >= $skew_margin && $new_hold >= $skew_margin && $new_launch >= $skew_margin} {
+            if {$new_setup >= $skew_margin && $new_hold >= $hold_floor && $new_launch >= $skew_margin} {
                 set choice $cell
                 break
             }
@@ -268,7 +354,7 @@ if {$eco_round == 3} {
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
-if {$eco_round != 3} {
+if {$eco_round < 3} {
     repair_design -slew_margin 10 -cap_margin 10
     print_slack "Slack after slew and capacitance repair"
 }
