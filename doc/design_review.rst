@@ -13,15 +13,17 @@ table. Each row gives the failing case, its severity, the fix now
 in "MPE interface", "MPE specification" or the flow, the test or run that
 covers it, and its result on the latest design.
 
-The latest design is layout F9 (RTL 2579e45, flow 348a05f). Its latest whole
-sign-off run is S5, which ended SIGNOFF OPEN with 25 checks passing and
-antenna, drc, slack, clocks and electrical open. In S5 every one of the ten
-bench runs passed on the RTL, and gatesim passed each of them on the
-synthesized and on the final netlist from three random starts and from all
-ones. A row whose test is a bench run (``test=NAME``) therefore reads "pass
-(S5)". The project's own checks on F9's final layout (``make own-checks``)
-are named "F9 own check". Timing figures are at the slow corner unless a
-corner is named. Where no test covers a finding, the row says so.
+The latest design is layout F10E3 (RTL 2579e45), which is F10 after three
+rounds of timing ECO on its routed database (E6, E7 and E8). Its whole
+sign-off run is S9, which ended SIGNOFF OPEN with 26 checks passing and
+drc, slack, clocks and electrical open. In S9 every one of the ten bench
+runs passed on the RTL, and gatesim passed each of them on the synthesized
+and on the final netlist from three random starts and from all ones. A row
+whose test is a bench run (``test=NAME``) therefore reads "pass (S9)". The
+project's own checks on F10E3's final layout (``make own-checks``) are named
+"F10E3 own check". Timing figures are at the slow corner unless a corner is
+named. A few results still come from an earlier layout or run, which the
+row names. Where no test covers a finding, the row says so.
 
 Review of the plan
 ------------------
@@ -35,7 +37,7 @@ Review of the plan
      - Severity
      - Fix
      - Covered by
-     - Result on F9 (run)
+     - Result on F10E3 (run)
    * - R1
      - The die, not the core, was sized at 53%. With flops counted as scan
        flops, 0.65 mm2 of cells and 0.998 mm2 of macros need a 3.1 mm2 core,
@@ -44,7 +46,7 @@ Review of the plan
      - Core sized at 53% with flops counted as scan flops, die = core plus
        30 um on each side. The outline is frozen as numbers.
      - Own utilization check at the floorplan, CI floorplan check (53 +- 1%)
-     - 52.48% in the fixed core (F9 own check). CI5 passes.
+     - 52.48% in the fixed core (F10E3 own check). CI6 passes.
    * - R2
      - One channel per macro gave about 50 um each and about 150 usable
        horizontal tracks, while a state or envelope macro alone needs about
@@ -55,8 +57,8 @@ Review of the plan
        and 90 um for history. The history lane is selected inside its
        channel, and records cross over the macros on Metal5.
      - Global-route trial, then global and detailed routing, sign-off routing
-     - 1 overflow on Metal3 (G11, open). No router marker (R3). Routing 6 of 6
-       (S5).
+     - 4 overflows after F10's first global route, 3 on Metal3 and 1 on
+       Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S9).
    * - R3
      - With nothing drawn on TopMetal2 the block fails the kit's minimum
        TopMetal2 density (TM2.c, 25%), so the density rules cannot pass.
@@ -64,7 +66,8 @@ Review of the plan
      - Floating TopMetal2 fill outside three 30 um keep-out lanes at the
        chip's strap heights, with the lanes given to the chip.
      - Sign-off drc with density on the filled GDS, own TopMetal2 check
-     - Density passes (S5). No TM2.bR gap, lanes clear, 35.7% (F9 own check).
+     - Density passes (S9). No TM2.bR gap, lanes clear, 35.7% (F10E3 own
+       check).
    * - R4
      - Dumps accepted at edges 0, 3 and 7 put one channel's state write and
        another's state read on the same single-port macro at edge 8, and gaps
@@ -74,7 +77,7 @@ Review of the plan
        12/``LANES`` cycles, with fixed read and write phases per macro that
        never meet.
      - ``test=gaps`` (0 to 8 idle cycles between dumps)
-     - pass (S5)
+     - pass (S9)
    * - R5
      - With dumps of channel 5 at edges 0 and 6, the second reads the state
        at edge 7, before the first writes it at edge 8. Nothing is in flight
@@ -84,7 +87,7 @@ Review of the plan
      - Forwarding from every computed but unwritten result, write-launch
        registers included, in the loop and the envelope (widened by S1).
      - ``test=near`` (one channel back to back and one to three slots apart)
-     - pass (S5)
+     - pass (S9)
    * - R6
      - The envelope addressed by (epoch parity, channel) with add-into-read
        makes epoch 2 add onto the totals of epoch 0.
@@ -92,7 +95,7 @@ Review of the plan
      - A last tag per channel. A new tag starts from the last epoch's entry,
        and the same tag adds to this epoch's (widened by S4).
      - ``test=near`` (tags over several epochs, two dumps of one tag)
-     - pass (S5)
+     - pass (S9)
    * - R7
      - All 32 channels change flags in one epoch. 32 CMC records and 10 or 11
        loop records compete for 32 port cycles with no queue, and about 11
@@ -102,7 +105,7 @@ Review of the plan
        round-robin whenever the port is free of loop records.
      - ``test=cmc`` (all windows fill together, thresholds change under
        traffic), ``test=backpressure``
-     - pass (S5)
+     - pass (S9)
    * - R8
      - A stall decided from the channel in ``meas_data`` makes ``meas_ready``
        combinational, with 7.272 - 3.3 - 3.3 - 0.22 = 0.45 ns for about
@@ -111,8 +114,8 @@ Review of the plan
      - ``meas_ready`` from a flop, with a holding register behind the port.
      - Sign-off timing of the port, ``test=cmc`` (same-macro measurements
        back to back on every history macro)
-     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.623 ns of
-       output setup slack (S5). ``test=cmc`` pass (S5).
+     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.409 ns of
+       output setup slack (S9). ``test=cmc`` pass (S9).
    * - R9
      - A ring update loaded at edge 2 of a dump makes the combine take bins 3
        and 6 for lanes ordered for bins 4 and 7, and a gain change between
@@ -122,7 +125,7 @@ Review of the plan
        applies from the next accepted dump.
      - ``test=ring`` (updates until each offset 1 to 8 of a dump in flight
        is hit twice)
-     - pass (S5)
+     - pass (S9)
    * - R10
      - With a toggle handshake a core reset alone after an even number of
        updates leaves the core on defaults while the ring holds programmed
@@ -133,7 +136,7 @@ Review of the plan
      - ``test=core_reset``, ``test=ring_reset`` (each reset alone in traffic
        at 8 ring cycles, both together released in either order, each reset
        at 12 offsets of a transfer), gatesim from random starts
-     - pass (S5)
+     - pass (S9)
    * - R11
      - BIST under traffic leaves the CMC sums at twice the true value (mean
        2,000 for a steady 1,000) and lets ``A_MEN`` overlap an ``A_BIST_EN``
@@ -143,7 +146,7 @@ Review of the plan
        memory enables low for a cycle around an ``A_BIST_EN`` change.
      - ``test=bist`` (run started with measurements in flight, then checked
        against the model). The enable rule has no test.
-     - ``test=bist`` pass (S5). No test observes the enables at the macro
+     - ``test=bist`` pass (S9). No test observes the enables at the macro
        pins, because the bench sees only the ports and the kit's model does
        not check the rule (see F25).
    * - R12
@@ -153,7 +156,7 @@ Review of the plan
      - Per-channel valid bits in flops stand in for a clearing sweep, and the
        window keeps a sample count per channel.
      - Sign-off gatesim from random and all-ones starts
-     - 20 of 20 (S5)
+     - 20 of 20 (S9)
    * - R13
      - 16 chains of 450 hold 7,200 flops. ``LANES`` = 6 adds 150 to 250 and
        overflows them, and adding chains later changes the pin list.
@@ -161,8 +164,8 @@ Review of the plan
      - 20 chains (``test_si[19:0]``, ``test_so[19:0]``) of at most 450 flops,
        chain 19 for the ring domain.
      - Own scan shift simulation of the final netlist, CI floorplan check
-     - 20 of 20 chains, 1,014 shifts (F9 own check). Chains of 446 and 447
-       core flops and 305 ring flops. CI5 passes.
+     - 20 of 20 chains, 1,014 shifts (F10E3 own check). Chains of 446 and 447
+       core flops and 305 ring flops. CI6 passes.
    * - R14
      - The cycle ending at edge 8 carried the accumulate, the merge and a 1.1
        to 1.3 mm crossing, about 5.5 of 7.05 ns, with no spare cycle for the
@@ -172,9 +175,9 @@ Review of the plan
        ``A+3``, so the accumulate lands at ``A+6`` and the crossing has a
        cycle of its own, with the macro phases unchanged.
      - Goal ``bench_max_disc_latency``, placement and sign-off timing
-     - Latency 8 cycles (S5). Placed -0.257 ns (P19, bound met). At
-       sign-off the accumulate misses by 2.533 ns and the combine by
-       1.399 ns (S5, open, see F4 and F22).
+     - Latency 8 cycles (S9). Placed -0.257 ns on F9 (P19, bound met). At
+       sign-off the accumulate meets with +0.534 ns and the combine with
+       +0.365 ns (S9).
    * - S1
      - With two dumps of one channel one slot apart, the later one reads at
        its ``A+2``, before the earlier one writes at its ``A+7``. By the later
@@ -185,14 +188,14 @@ Review of the plan
        read, newest first, matched on the macro address and held until the
        dump's own update, in the loop and the envelope.
      - ``test=near``
-     - pass (S5)
+     - pass (S9)
    * - S2
      - One channel cannot be restarted without resetting all 32.
      - medium
      - A per-channel restart command (``restart``, one bit a channel) in the
        ring update register.
      - ``test=ring``, ``test=cmc``, ``test=transfer_records``
-     - pass (S5)
+     - pass (S9)
    * - S3
      - Nothing stops dump intake while results are stalled, so loop records
        can be lost.
@@ -202,7 +205,7 @@ Review of the plan
        ``LANES`` is in "MPE interface", section "Slots".
      - ``test=backpressure`` (fails if ``dmp_ready`` never closes on the
        credit)
-     - pass (S5)
+     - pass (S9)
    * - S4
      - Envelope entries addressed by epoch parity are wrong after a skipped
        epoch, when the other entry holds an epoch two or more back.
@@ -211,7 +214,7 @@ Review of the plan
        with a tag one less, otherwise the dump starts from zero and the last
        epoch reads as empty.
      - ``test=near`` (skipped epochs), ``test=cmc`` (tag of a cleared entry)
-     - pass (S5)
+     - pass (S9)
    * - S5
      - A ring reset can change the configuration data while the core captures
        it.
@@ -220,7 +223,7 @@ Review of the plan
        synchronously after the ring reset while the request is low, then sent
        by the normal transfer.
      - ``test=ring_reset`` (ring reset at 12 offsets of a transfer)
-     - pass (S5)
+     - pass (S9)
 
 Review of the interface specification
 -------------------------------------
@@ -238,7 +241,7 @@ below was fixed in the specification before the testbench was written.
      - Severity
      - Fix
      - Covered by
-     - Result on F9 (run)
+     - Result on F10E3 (run)
    * - V1
      - At ``LANES`` = 6 the credit "fewer than four, counting the new dump"
        accepts three dumps in ten cycles, so a burst takes 104 cycles.
@@ -246,7 +249,7 @@ below was fixed in the specification before the testbench was written.
      - Credit of 4 at ``LANES`` = 4 and 5 at ``LANES`` = 6, counted just
        before the phase-0 cycle.
      - ``test=workload`` (``bench_burst_cycles``) at ``LANES`` = 4
-     - 96 cycles (S5). The credit of 5 at ``LANES`` = 6 was not run, since
+     - 96 cycles (S9). The credit of 5 at ``LANES`` = 6 was not run, since
        the block is built at 4.
    * - V2
      - At ``LANES`` = 4 the credit reached 96 cycles only with ``res_ready``
@@ -254,15 +257,15 @@ below was fixed in the specification before the testbench was written.
      - low
      - The count is taken from registers only.
      - Sign-off timing of ``dmp_ready``
-     - ``dmp_ready`` leaves its flop with +1.189 ns of output setup slack,
-       and the flop's input keeps +4.560 ns (S5).
+     - ``dmp_ready`` leaves its flop with +1.448 ns of output setup slack,
+       and the flop's input keeps +3.616 ns (S9).
    * - V3
      - The moment of the envelope entry choice was not given, so a second
        dump of one epoch could start from zero and lose the first.
      - medium
      - Entry choice, tag and valid bit decided at acceptance, in order.
      - ``test=near``
-     - pass (S5)
+     - pass (S9)
    * - V4
      - A second ring update could reach the core while an envelope request
        was still being applied.
@@ -271,7 +274,7 @@ below was fixed in the specification before the testbench was written.
        it.
      - ``test=ring`` (update while busy, a capture in each ring cycle of a
        transfer, restart and envelope request in one word)
-     - pass (S5)
+     - pass (S9)
    * - V5
      - A core reset or BIST start during a transfer repeated or dropped its
        commands, depending on timing.
@@ -279,7 +282,7 @@ below was fixed in the specification before the testbench was written.
      - A reload after a core reset or BIST applies configuration fields only.
      - ``test=core_reset`` (core reset at 12 offsets of a transfer, some with
        an envelope request). A BIST start during a transfer has no test.
-     - Pass for a core reset (S5). Not run for a BIST start.
+     - Pass for a core reset (S9). Not run for a BIST start.
    * - V6
      - A ring reset during a capture: the outcome of the cut transfer was not
        given.
@@ -287,7 +290,7 @@ below was fixed in the specification before the testbench was written.
      - The update register has no reset, a cut transfer applies completely or
        not at all, and the defaults follow.
      - ``test=ring_reset``
-     - pass (S5)
+     - pass (S9)
    * - V7
      - The first ring access after a ring reset had no defined outcome.
      - medium
@@ -295,13 +298,13 @@ below was fixed in the specification before the testbench was written.
        commands count from the next edge.
      - ``test=ring_reset`` (commands held high through the reset and its
        three ending edges, then a shift and a capture)
-     - pass (S5)
+     - pass (S9)
    * - V8
      - A core reset during BIST left ``done`` low for ever.
      - medium
      - With ``run`` still set, BIST starts again when the reset ends.
      - ``test=bist``
-     - pass (S5)
+     - pass (S9)
    * - V9
      - The envelope text contradicted its pseudo-code, and the 3-bit tag
        aliases after a gap of exactly 8 epochs.
@@ -318,7 +321,7 @@ below was fixed in the specification before the testbench was written.
      - The rule is stated with that exception.
      - ``test=bist`` runs the cases (core reset with ``run`` set, ring reset
        during a run). No test observes the enables at the macro pins.
-     - ``test=bist`` pass (S5). Not run for the rule itself.
+     - ``test=bist`` pass (S9). Not run for the rule itself.
    * - V11
      - The round-robin start after a reset was undefined.
      - low
@@ -327,7 +330,7 @@ below was fixed in the specification before the testbench was written.
        record that skips a channel pending for over 100 cycles, counts from
        channel 0. The exact order is checked only after a transfer
        (``test=transfer_records``).
-     - pass (S5)
+     - pass (S9)
 
 Findings from the flow runs and sign-off
 ----------------------------------------
@@ -345,7 +348,7 @@ of F1 has not had an independent review.
      - Severity
      - Fix
      - Covered by
-     - Result on F9 (run)
+     - Result on F10E3 (run)
    * - F1
      - The macros block Metal2 and Metal4 across the column's full width, so
        a net with pins in two channels has no vertical route inside the
@@ -356,8 +359,8 @@ of F1 has not had an independent review.
      - Each channel is an exclusive region for global placement that holds
        only its macros' wrappers, released before repair.
      - CI floorplan check (cells per channel), global and detailed routing
-     - 1 overflow on Metal3 (G11, open). No router marker (R3). Channels at
-       6.6 to 15.4% cells (CI5).
+     - 4 overflows after F10's first global route (G12, open). No router
+       marker (R4). Channels at 6.6 to 15.4% cells (CI5).
    * - F2
      - With no logic in the channels, the CMC history read gathered one
        16-bit lane from macros at four heights after a single select
@@ -366,15 +369,15 @@ of F1 has not had an independent review.
      - Each macro has its own decoded lane select and picks its lane at its
        channel mouth, so only an OR of four pair lanes crosses the band.
      - Timing of the old-sample path
-     - +1.047 ns into ``u_cmc.old_signed`` (S5).
+     - +1.267 ns into ``u_cmc.old_signed`` (S9).
    * - F3
      - The binary stage-5 channel number selected all 84 bits of the CMC's
        32:1 channel read through a 3.5 ns buffer tree (P2, -1.18 ns).
      - high
      - One-hot select registered at stage 5 and an AND-OR read.
      - Placement and sign-off timing
-     - The stage-5 select into stage 6 misses by 1.133 ns on 30 endpoints
-       (S5, open under the slack row).
+     - The stage-5 select into stage 6 misses by 0.013 ns on 1 endpoint,
+       ``u_cmc.stage6_square_carry[10]`` (S9, open under the slack row).
    * - F4
      - The area-oriented mapping turned every 64-bit sum into a carry chain
        of about 40 gates, which filled the loop's select cycle (P3, P6).
@@ -382,9 +385,9 @@ of F1 has not had an independent review.
      - Kept Kogge-Stone adders (``mpe_prefix_add``), and the loop's select
        and ``N + R`` in cycles of their own (P7).
      - Placement and sign-off timing
-     - Placed -0.257 ns (P19). The accumulate misses by 2.533 ns (S5), with
-       6.5 ns of the path in three cells driving 300 to 331 fF, not in the
-       adder.
+     - Placed -0.257 ns on F9 (P19). The accumulate meets with +0.534 ns
+       (S9). On F9 it had missed by 2.533 ns (S5), with 6.5 ns of the path in
+       three cells driving 300 to 331 fF, not in the adder.
    * - F5
      - The RTL of e427691 had 9,091 flops, over 20 chains of 450.
      - high
@@ -392,7 +395,7 @@ of F1 has not had an independent review.
        36 flops.
      - CI floorplan check, own scan shift simulation
      - Chains of 446 and 447 core flops and 305 ring flops, 20 of 20 shift
-       (F9 own check). Only 3 or 4 places are left in each core chain.
+       (F10E3 own check). Only 3 or 4 places are left in each core chain.
    * - F6
      - With the fences, shared tie nets and cells on nets between channels
        overflowed the bands (966 in G3, 4,058 in G5), and the channel exits
@@ -403,16 +406,19 @@ of F1 has not had an independent review.
        mouth and repaired after the move, bands 6 : 5, the strips above and
        below the column blocked (G4, G6).
      - Global routing
-     - 1 overflow on Metal3 (G11, open).
+     - 4 overflows after F10's first global route, 3 on Metal3 and 1 on
+       Metal5 (G12, open).
    * - F7
      - Placement and global-route parasitics disagree by 1.9 ns (G6), and the
        global-route estimate puts the register tree's launch at 4.2 ns against
        about 2.3 ns with extracted parasitics (G11, R3).
      - medium
-     - None. The repair at global route works on the pessimistic estimate.
+     - Layer RC fitted to S5's extraction, used by the flow from F10, and a
+       timing ECO after routing that repairs on extracted parasitics.
      - No test
-     - Unresolved. Global route reads -0.647 ns (G11), the extracted routed
-       layout -1.758 ns (R3).
+     - Narrowed. Global route reads -0.753 ns after its repair (G12), the
+       extraction of the routed layout -0.912 ns (R4). The final stage's
+       extraction of F10E3 reads -0.129 ns, as S9 does.
    * - F8
      - The final netlist named bits of unpacked arrays beyond their width, so
        sign-off's rtl check paired the wrong registers (210 registers and 136
@@ -421,7 +427,9 @@ of F1 has not had an independent review.
      - Synthesis maps these memories itself, without widening (flow
        74034c7).
      - Sign-off rtl
-     - 7 of 7 (S5).
+     - 7 of 7 (S9). One of 30,533 compare points
+       (``u_cmc.stage8_cross[23]``) rests on 20,000 random cycles, not on a
+       proof.
    * - F9
      - Metal1 to Metal5 fill left the global density under 35% (S3), and the
        first fill cut in the stream broke the filler width and space rules at
@@ -430,7 +438,7 @@ of F1 has not had an independent review.
      - Fill cut in the stream by ``flow/fill_gds.py``, with every piece under
        the filler width or space dropped (580 on F9).
      - Sign-off drc
-     - Density and fill rules pass (S5).
+     - Density and fill rules pass (S9).
    * - F10
      - NW.b1 markers at the SRAMs (3,114 in S3, 518 in S4 and S5). Sign-off
        checks the macros as black boxes and keeps their NWell without its
@@ -440,14 +448,14 @@ of F1 has not had an independent review.
        is a fault of the sign-off command and stands in a 'tool:' row.
      - Own NWell check, the kit's NWell rules on the whole stream with the
        macro layouts
-     - 518 markers (S5, open). No marker (F9 own check), and the check fails
-       on a stream without the joints.
+     - 518 markers (S9, open). No marker (F10E3 own check), and the check
+       fails on a stream without the joints.
    * - F11
      - 32 supply pin shapes lay off the 5 nm grid (S3).
      - low
      - Tap height rounded, and off-grid pins moved in the final stage.
      - Sign-off drc
-     - pass (S5)
+     - pass (S9)
    * - F12
      - Legalization after a repair with buffers undid it (P3 with repair:
        -0.211 to -0.632 ns, G8: -0.409 to -1.938 ns), and hold repair with
@@ -456,8 +464,10 @@ of F1 has not had an independent review.
      - Sizing without new buffers after placement and in the second repair
        at global route. No hold repair with global-route parasitics.
      - Placement and global-route timing
-     - Placed -0.257 ns (P19). Global route -0.647 ns on three discriminator
-       endpoints (G11, open).
+     - F10 read -1.584 ns placed before sizing (P22), -0.440 ns after the
+       tree's repair (C10) and -0.753 ns after global route's repair, with
+       hold -0.147 ns there (G12, open). The timing ECO after routing
+       repairs what is left.
    * - F13
      - The antenna repair at global route cost 1.8 ns of setup and 1.4 ns of
        hold (G7 against G7b).
@@ -465,22 +475,23 @@ of F1 has not had an independent review.
      - Antennas are repaired only in the route ECO stage, which now runs up
        to three more rounds of repair and routing.
      - Sign-off antenna
-     - 13 nets (S5, open). The stage with its new rounds left 4 and then 1
-       (R3E), its last round not recorded.
+     - pass (S9). On F10 the stage's antenna rounds found 13, 1 and 0 nets
+       (R4), and those of the timing ECO rounds ended at 0 nets (E7, E8).
    * - F14
      - Hold is not repaired after global routing (-0.832 ns there in G10).
      - high
-     - None yet. The timing ECO stage is on trial.
+     - The timing ECO after routing repairs hold on extracted parasitics,
+       also after the useful skew of its third round.
      - Sign-off slack
-     - -0.147 ns at slow, -0.095 ns at fast on 57 endpoints, at the inputs
-       of ``u_cmc.u_hist1.u_sram`` (S5, open).
+     - Hold met in every mode and corner, the closest +0.042 ns at fast at
+       ``u_cmc.u_hist0.u_sram/A_BIST_DIN[32]`` (S9).
    * - F15
      - The route ECO stage stopped on a pin with no access point (DRT-1231)
        and did not converge on R2 (35,596 to 33,996 violations).
      - high
      - The stage unroutes that cell's nets and routes again.
      - Sign-off routing
-     - Converged in four rounds (R3). Routing 6 of 6 (S5).
+     - No marker after the stage on F10 (R4). Routing 6 of 6 (S9).
    * - F16
      - The tools fail in repair and ECO sessions: EST-0104 after cells are
        created in a session (G7 tries), RSZ-0074, DRT-1010, DPL-0036 and a
@@ -488,26 +499,31 @@ of F1 has not had an independent review.
        for memory with other runs beside it.
      - high
      - Sessions split so that each tool starts from a saved database. The
-       timing ECO stage stays out of ``make route``.
+       timing ECO clears the route guides before it repairs, repairs slew and
+       capacitance before setup, and routes globally for fresh guides after
+       legalization.
      - The stage's own trials
-     - E3 stopped in its sizing pass at -0.984 ns with RSZ-0074 (not
-       finished).
+     - The timing ECO ran all three rounds on F10 to the end (E6, E7, E8).
    * - F17
      - With buffers 100 um apart the register tree was 15 to 16 buffers deep,
        and G10's worst paths launched 4.8 to 5.2 ns after ``clk_core``.
      - high
      - Buffers 350 um apart (CT2), 6 to 7 levels.
      - Own clock-tree check
-     - Insertion 3.205 ns against 2.50 (slow), 1.634 against 1.30 (fast),
-       skew 0.826 and 0.526 ns (F9 own check, open).
+     - Insertion 3.119 ns against 2.50 (slow), 1.463 against 1.30 (fast),
+       skew 1.225 and 0.651 ns, both with the 35 registers whose clocks the
+       timing ECO delays on purpose (F10E3 own check, open).
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after
        the port.
      - high
-     - None yet.
+     - An ``sg13g2_buf_16`` just inside the core at each clock pin takes the
+       wire over once the tree is built (from F10).
      - Own clock-tree check
-     - Fails (F9 own check, open). S5's path reports show the same 0.99 ns.
+     - The pin presents 22.7 fF at slow (F10E3 hand-off), and S9's paths
+       leave the root buffer 0.20 ns after the port. The insertion target is
+       still missed (F17).
    * - F19
      - At the platform's target density of 0.65 the placer packed the CMC
        into the middle of the east band, and repairs there legalized 76 to
@@ -516,7 +532,9 @@ of F1 has not had an independent review.
      - Target density 0.60 (P19). At 0.55 two placements read -0.864 and
        -0.886 ns (P20, P21).
      - Placement and global-route timing
-     - Placed -0.257 ns (P19), global route -0.647 ns (G11).
+     - Placed -0.257 ns on F9 (P19). F10, with the fitted layer RC, read
+       -1.584 ns placed before sizing (P22) and -0.753 ns after global
+       route's repair (G12).
    * - F20
      - P14 missed the placed bound at -0.625 ns. Synthesis merged the lanes'
        one-hot selects into a binary select, and the CMC squares used the
@@ -525,35 +543,42 @@ of F1 has not had an independent review.
      - RTL change 2579e45 (a kept select copy per 12-bit field, folded
        squares) and sizing after placement.
      - Placement and sign-off timing
-     - Placed -0.257 ns (P19). Lanes -0.167 ns on one endpoint, CMC squares
-       +0.512 ns (S5). Small netlist changes moved the worst placed path by
+     - Placed -0.257 ns on F9 (P19). Lanes +0.401 ns, CMC squares
+       +0.638 ns (S9). Small netlist changes moved the worst placed path by
        up to 1 ns (P15, P16, P18), so one placement's figure is no margin.
    * - F21
      - The flow's constraints hold ``test_mode`` at 0, so the reset bypass of
        the shift mode is never timed, and placement's repair left five
        ``sg13g2_buf_1`` on the ``rst_core_n`` net, each driving 110 to 215 fF.
      - high
-     - None on F9.
+     - The flow's constraints leave ``test_mode`` free from F10 on, so
+       placement and every repair time the bypass.
      - Sign-off slack in ``shift``
-     - Recovery -2.605 ns on 603 endpoints, setup -1.489 ns from
-       ``rst_ring_n`` on 77 (S5, open).
+     - Recovery -0.072 ns from ``rst_core_n`` on 8 BIST collar registers of
+       ``u_loop.u_state_lo`` (S9, open). Setup from ``rst_ring_n`` meets
+       with +0.758 ns (S9).
    * - F22
      - No timing repair runs after routing, and weak cells drive long wires.
      - high
-     - None on F9. The timing ECO stage is on trial (E2: -5.726 to -2.599 ns
-       on F4 before its legalization).
+     - A timing ECO after routing in three rounds, each on a fresh
+       extraction (E6, E7, E8 on F10). See "MPE specification", section
+       "Timing ECO after routing".
      - Sign-off slack and electrical
-     - Setup -2.533 ns on 153 endpoints, TNS -71.37 ns, in ``func`` and
-       ``bist``. 184 slew and 103 capacitance misses at slow, 17 slew misses
-       at typ (S5, open). ``res_ready`` into ``res_data`` misses by 0.737 ns.
+     - Setup -0.129 ns on 7 endpoints, TNS -0.267 ns, in ``func`` and
+       ``bist``. Six are in CMC stages 5 and 6, and one is ``res_ready``
+       into ``u_results.res_data[10]`` at -0.026 ns. No slew miss, 11
+       capacitance misses at slow (worst 324 fF against 300 fF) and 1 at
+       typ, ``u_cmc.u_hist0.u_sram/A_DOUT[63]`` at 69.55 fF against 64 fF
+       (S9, open).
    * - F23
      - Clock pins of ``u_cmc.u_hist1.rdata`` see 310.2 ps of slew at typ
        against 150 ps.
      - medium
-     - None yet.
+     - The third timing ECO round puts a buffer beside each register clock
+       pin with over 0.170 ns of slew at slow.
      - Sign-off clocks
-     - 7 of 9,004 pins over (S5, open). Port-register skew passes (0.453 ns,
-       S5).
+     - 1 of 9,004 pins over, ``u_tap.dr_shift[9]`` at 162.7 ps (S9, open).
+       Port-register skew passes (0.338 ns, S9).
    * - F24
      - Every register behind a clock gate took its source's new value in the
        bench, because Verilator orders a clock written through a virtual
@@ -561,7 +586,7 @@ of F1 has not had an independent review.
      - high
      - The bench's clocks toggle in module processes.
      - Sign-off bench and gatesim
-     - pass (S5)
+     - pass (S9)
    * - F25
      - Mutant 13 (the BIST enable held high after a finished run until
        ``run`` is cleared) survives. It keeps ``A_BIST_EN`` high only while
@@ -572,7 +597,7 @@ of F1 has not had an independent review.
      - None.
      - No test for either. The scan shift simulation would exercise the test
        enable but runs only on the unmutated netlist.
-     - 29 of 30 and 20 of 20 in control (S5).
+     - 29 of 30 and 20 of 20 in control (S9).
    * - F26
      - In an RTL simulation that starts from random register values with the
        reset already low, a CMC channel whose clock gate stays closed keeps
@@ -582,7 +607,7 @@ of F1 has not had an independent review.
      - None. The count's reset is asynchronous, so silicon and the netlist
        models, which act on the reset's level, are not affected.
      - No test runs the RTL from random register values.
-     - Gatesim from three random starts passes (S5).
+     - Gatesim from three random starts passes (S9).
    * - F27
      - The design is about 2.6 times the requirements' size estimate (76,715
        instances before routing against about 29,000). ``LANES`` = 6
@@ -591,14 +616,15 @@ of F1 has not had an independent review.
      - None. ``LANES`` stays 4.
      - Sign-off size
      - 56,820 cells, buffers and ties aside, against the limit of 87,000
-       (S5).
+       (S9).
 
-One more weakness comes from S5's path report of F21. The report starts
-the reset at the clock's arrival at the reference register (2.976 ns),
+One more weakness comes from S9's path report of F21. The report starts
+the reset at the clock's arrival at the reference register (2.254 ns),
 because the reset's input delay refers to the mean clock arrival, while its
 7.272 ns bound ignores clock latency. The delay from the pin to the reset
-pin itself is 6.451 ns against 6.822 ns available. No test separates the two
-parts beyond the sign-off timing that reported them.
+pin itself is 4.685 ns against 6.867 ns available, so the miss of 0.072 ns
+comes from that start alone. No test separates the two parts beyond the
+sign-off timing that reported them.
 
 Findings without a covering test
 --------------------------------
@@ -608,7 +634,7 @@ Findings without a covering test
 - A BIST start during a transfer (V5).
 - The tag alias after exactly 8 epochs (V9).
 - The exact round-robin order right after a reset (V11, in part).
-- The disagreement between the parasitic estimates (F7).
+- The remaining difference between the parasitic estimates (F7).
 - The tool faults, beyond the trials that met them (F16).
 - Mutant 13 and the set-aside mutant 15 (F25).
 - The RTL started from random register values (F26).

@@ -7,18 +7,21 @@ outline. These notes give what the chip needs to place, supply, connect and
 time it. The behaviour at the ports is in "MPE interface", and the design
 behind the figures is in "MPE specification".
 
-The figures come from layout F9 (RTL 2579e45, flow 348a05f) and name the run
-that made them:
+The figures come from layout F10E3 (RTL 2579e45), which is F10 after three
+rounds of timing ECO on its routed database, and name the run that made
+them:
 
-- S5, the whole sign-off run on F9,
-- "F9 own check", the project's own checks on F9's final layout
+- S9, the whole sign-off run on F10E3,
+- "F10E3 own check", the project's own checks on F10E3's final layout
   (``make own-checks``),
-- "F9 hand-off", the views that ``make handoff`` wrote from F9's final
-  layout.
+- "F10E3 hand-off", the views that ``make handoff`` wrote from F10E3's
+  final layout.
 
-The block is not signed off. S5 ended SIGNOFF OPEN, with antenna, drc,
-slack, clocks and electrical open, and the closing run will change some of
-the figures below (see `What the closing run can change`_).
+The block is not signed off. S9 ended SIGNOFF OPEN, with drc, slack, clocks
+and electrical open. The drc check is open only on the NW.b1 markers at the
+SRAMs, which sign-off reports because it checks the macros as black boxes.
+The closing run will change some of the figures below (see
+`What the closing run can change`_).
 
 Outline
 -------
@@ -37,16 +40,16 @@ edge is 1.3 times the north edge.
      - Run
    * - die (LEF ``SIZE``), origin at the lower left corner
      - 1,757.28 x 2,283.12 um (4,012,081 um2)
-     - F9 hand-off
+     - F10E3 hand-off
    * - core
      - 1,696.80 x 2,222.64 um, 30.24 um from each die edge
-     - F9 own check
+     - F10E3 own check
    * - utilization at the floorplan
      - 52.48%
-     - F9 own check
+     - F10E3 own check
    * - macros
      - 5 x RM_IHPSG13_1P_64x64_c2_bm_bist, 8 x RM_IHPSG13_1P_256x64_c2_bm_bist
-     - F9
+     - F10E3 hand-off
 
 Layers
 ~~~~~~
@@ -70,7 +73,7 @@ none. The order below runs from north to south on the west and east edges
 and from west to east on the south edge. The pin file of the hand-off
 (``mpe_pins.txt``) gives every pin's layer and centre.
 
-.. list-table:: Pin order (F9 hand-off)
+.. list-table:: Pin order (F10E3 hand-off)
    :header-rows: 1
 
    * - Edge
@@ -128,7 +131,7 @@ vertical TopMetal1 strap of the block's grid, centred on its lane. The VSS
 tap stands 10 um east of the VDD tap, centre to centre. These are the
 block's only supply pins, and sign-off's IR analysis feeds the grid there.
 
-.. list-table:: Tap rectangles in um from the lower left corner (F9 hand-off LEF)
+.. list-table:: Tap rectangles in um from the lower left corner (F10E3 hand-off LEF)
    :header-rows: 1
 
    * - Position
@@ -165,7 +168,7 @@ The chip's TopMetal2 straps cross the block in three horizontal lanes, each
 draws no TopMetal2 inside them. Outside them it draws floating TopMetal2
 fill that brings the block to the kit's 25% TopMetal2 density (TM2.c).
 
-.. list-table:: Lanes in um from the lower edge (F9 hand-off LEF, F9 own check)
+.. list-table:: Lanes in um from the lower edge (F10E3 hand-off LEF, F10E3 own check)
    :header-rows: 1
 
    * - Lane
@@ -190,9 +193,9 @@ The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than
 chip's straps and the block's fill. The block keeps its fill outside the
 lanes, and the chip keeps its straps 5 um inside the lane edges. The kit's
 deck checks that rule only on drawn TopMetal2 and among its recommended
-rules, so the block's own check measures it on the filled GDS. On F9 it
+rules, so the block's own check measures it on the filled GDS. On F10E3 it
 found no TM2.bR gap, no fill inside the lanes and 35.7% TopMetal2 density
-(F9 own check).
+(F10E3 own check).
 
 Power and IR drop
 -----------------
@@ -202,38 +205,37 @@ Sign-off's power comes from the bench's workload run on the final netlist
 the epoch-burst power. Its static IR analysis feeds the grid at the five
 taps of each rail.
 
-.. list-table:: S5, workload run in mode ``func`` at the typical corner
+.. list-table:: S9, workload run in mode ``func`` at the typical corner
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - power on the workload
-     - 105.04 mW, of which 40.16 mW in the clock network
+     - 106.96 mW, of which 41.18 mW in the clock network
      -
    * - worst static IR drop
-     - 0.78% (9.39 mV)
-     - 0.67% (8.03 mV)
+     - 0.70% (8.46 mV)
+     - 0.67% (7.99 mV)
    * - largest current in one grid segment
-     - 11.0 mA
-     - 11.7 mA
+     - 10.8 mA
+     - 11.8 mA
 
-The specification's limit is 1.6% per rail at the workload's power (19.2 mV),
-which is the requirements' 2% at 1.25 times the burst power. It is the
-block's share from its taps down, and the chip's drop above the taps adds to
-it. Against that limit the block leaves 0.82 points (9.8 mV) on VDD and 0.93
-points (11.2 mV) on VSS. Static drop is linear in current, so at 1.25 times
-the burst power the block takes 0.98% (11.7 mV) on VDD and 0.84% (10.0 mV)
-on VSS. If the chip holds the sum from its supply to the block's cells to
-the same 2%, it keeps 1.02 points (12.3 mV) on VDD and 1.16 points
+The specification's limit is 1.6% per rail at the workload's power
+(19.2 mV), which is the requirements' 2% at 1.25 times the burst power. It
+is the block's share from its taps down, and the chip's drop above the taps
+adds to it. Against that limit the block leaves 0.90 points (10.7 mV) on VDD
+and 0.93 points (11.2 mV) on VSS. Static drop is linear in current, so at
+1.25 times the burst power the block takes 0.88% (10.6 mV) on VDD and 0.83%
+(10.0 mV) on VSS. If the chip holds the sum from its supply to the block's
+cells to the same 2%, it keeps 1.12 points (13.4 mV) on VDD and 1.17 points
 (14.0 mV) on VSS for its own grid.
 
-At S5's 105.04 mW the taps carry 87.5 mA a rail, and 109 mA at 1.25 times
-that.
-Sign-off does not report the current per tap. Shared by area, as the
+At S9's 106.96 mW the taps carry 89.1 mA a rail, and 111 mA at 1.25 times
+that. Sign-off does not report the current per tap. Shared by area, as the
 specification's IR estimate does (20.5% of the die for each outer tap, 18%
 for the centre), an outer tap carries about 18 mA and the centre tap about
-16 mA at the workload's power, and 22 and 20 mA at 1.25 times. These tap
+16 mA at the workload's power, and 23 and 20 mA at 1.25 times. These tap
 currents are estimates.
 
 Clocks
@@ -261,13 +263,25 @@ Insertion delay and skew
 
 The figures below run from the clock port to the clock pins of the
 registers, and of the macros in the own check, with spare flops left out.
-The own check and S5 both drive the port through the SDC's
-``sg13g2_buf_2``, which takes about 0.6 ns at slow to charge the 242 fF that
-``clk_core`` presents. The own check reads the flow's extraction of the
-final layout, with nominal capacitance (1,017.5 pF in all), at both corners.
-S5 extracts each corner, so the two differ most at fast. The S5 figures are
-read from its table of clock arrivals at every register clock pin, and they
-agree with the mean (2.834 ns) and skew (0.836 ns) that S5 reports at slow.
+Both runs drive the port through the SDC's ``sg13g2_buf_2``. An
+``sg13g2_buf_16`` just inside the core now takes over the wire from the
+pin, so ``clk_core`` presents 22.7 fF and the port's driver adds about
+0.06 ns at slow.
+
+S9 extracts each corner itself, and its figures are read from its table of
+clock arrivals at every register clock pin. Its reference register for the
+port budgets, the one nearest the mean, sees 2.147 ns at slow. The own check
+reads the flow's extraction of the final layout at each corner and takes
+the late arrival with the SDC's 5% derate, so its minimum and mean lie 5%
+above S9's at slow. At fast the flow's extraction holds 878.4 pF of wire
+against S9's 983.8 pF, so there the own check's minimum and mean lie only 1
+to 3% above S9's.
+
+The timing ECO delays the clock of 35 registers on purpose, with a buffer or
+a delay cell at each clock pin, by up to about 0.7 ns (useful skew, see "MPE
+specification", section "Timing ECO after routing"). These registers count
+in every skew and largest insertion below. Without them, S9's core clock
+reaches at most 2.620 ns at slow with a skew of 0.816 ns.
 
 .. list-table:: Core clock, ns
    :header-rows: 1
@@ -278,34 +292,34 @@ agree with the mean (2.834 ns) and skew (0.836 ns) that S5 reports at slow.
      - Skew
      - Spread of gated groups' means
      - Port registers, farthest from their mean
-   * - F9 own check
+   * - F10E3 own check
      - slow
-     - 2.379 / 2.834 / 3.205
-     - 0.826
-     - 0.571
-     - 0.308
-   * - F9 own check
+     - 1.894 / 2.258 / 3.119
+     - 1.225
+     - 0.587
+     - 0.093
+   * - F10E3 own check
      - fast
-     - 1.108 / 1.349 / 1.634
-     - 0.526
-     - 0.279
-     - 0.163
-   * - S5
+     - 0.812 / 1.008 / 1.463
+     - 0.651
+     - 0.277
+     - 0.078
+   * - S9
      - slow
-     - 2.381 / 2.833 / 3.217
-     - 0.836
+     - 1.804 / 2.150 / 2.727
+     - 0.924
      -
      -
-   * - S5
+   * - S9
      - typ
-     - 1.505 / 1.806 / 2.106
-     - 0.601
+     - 1.151 / 1.411 / 1.791
+     - 0.640
      -
      -
-   * - S5
+   * - S9
      - fast
-     - 1.002 / 1.219 / 1.472
-     - 0.470
+     - 0.791 / 0.989 / 1.281
+     - 0.490
      -
      -
    * - target (specification)
@@ -322,41 +336,43 @@ agree with the mean (2.834 ns) and skew (0.836 ns) that S5 reports at slow.
      - Corner
      - Insertion min / mean / max
      - Skew
-   * - F9 own check
+   * - F10E3 own check
      - slow
-     - 1.625 / 1.794 / 1.950
-     - 0.325
-   * - F9 own check
+     - 1.210 / 1.389 / 1.683
+     - 0.473
+   * - F10E3 own check
      - fast
-     - 0.750 / 0.826 / 0.955
-     - 0.205
-   * - S5
+     - 0.554 / 0.634 / 0.803
+     - 0.249
+   * - S9
      - slow
-     - 1.659 / 1.824 / 1.987
-     - 0.328
-   * - S5
+     - 1.152 / 1.323 / 1.603
+     - 0.451
+   * - S9
      - typ
-     - 1.029 / 1.134 / 1.268
-     - 0.239
-   * - S5
+     - 0.769 / 0.881 / 1.100
+     - 0.331
+   * - S9
      - fast
-     - 0.664 / 0.735 / 0.847
-     - 0.183
+     - 0.549 / 0.627 / 0.802
+     - 0.254
 
-The core clock misses its targets in every mode at both corners (F9 own
-check, open). About 1 ns of the insertion lies before the first tree
-buffer (0.99 ns on S5's worst paths at slow), where the port drives 242 fF
-of wire from its pin on the south edge to the tree's root. Sign-off's own
-bar on the port registers passes. They lie within 0.453 ns of the mean core
-arrival at slow, 0.301 ns at typ and 0.218 ns at fast, against 0.5 ns (S5).
-Clock-pin slew is over its 150 ps at typ on 7 of 9,004 pins, the
-``u_cmc.u_hist1.rdata`` flops, at 310.2 ps (S5, open).
+The core clock misses its targets for insertion, skew and the spread of the
+gated groups in every mode at both corners, and its port registers meet
+theirs (F10E3 own check, open). On S9's paths at slow the clock leaves the
+root buffer 0.20 ns after the port and reaches the register tree's root at
+0.84 ns, behind four delay buffers that balance that tree against the gated
+subtrees. Sign-off's own bar on the port registers passes. They lie within
+0.338 ns of the mean core arrival at slow, 0.253 ns at typ and 0.195 ns at
+fast, against 0.5 ns (S9). Clock-pin slew is over its 150 ps at typ on 1 of
+9,004 pins, ``u_tap.dr_shift[9]``, at 162.7 ps (S9, open).
 
 The Liberty views give the block's insertion from the pin without the
 driving cell, which is the delay that the chip's clock tree balances
-against. The chip's own clock driver must drive the pin capacitance.
+against. The largest figure covers every register clock pin, the 35 delayed
+ones included. The chip's own clock driver must drive the pin capacitance.
 
-.. list-table:: Clock pins (F9 hand-off Liberty)
+.. list-table:: Clock pins (F10E3 hand-off Liberty)
    :header-rows: 1
 
    * - Pin
@@ -365,20 +381,20 @@ against. The chip's own clock driver must drive the pin capacitance.
      - Pin capacitance (fF)
    * - ``clk_core``
      - slow
-     - 1.694 / 2.585
-     - 242.1
+     - 1.701 / 2.916
+     - 22.7
    * - ``clk_core``
      - fast
-     - 0.821 / 1.314
-     - 196.1
+     - 0.754 / 1.446
+     - 23.7
    * - ``clk_ring``
      - slow
-     - 0.842 / 1.180
-     - 305.7
+     - 1.055 / 1.505
+     - 21.8
    * - ``clk_ring``
      - fast
-     - 0.448 / 0.636
-     - 246.0
+     - 0.513 / 0.767
+     - 23.0
 
 Resets
 ------
@@ -404,12 +420,14 @@ logic acts at the first edge after it rises.
 
 The reset inputs are timed from the mean clock arrival with a zero input
 delay, bounded by one core period and not checked for hold. In ``func`` and
-``bist`` the synchronized release meets recovery with +0.155 ns at slow
-(S5). In ``shift`` the pins drive the reset trees directly through the
-bypass, and recovery misses by 2.605 ns on 603 endpoints and setup from
-``rst_ring_n`` by 1.489 ns (S5, open). On the worst path the delay from
-``rst_core_n`` to the flop's reset pin is 6.451 ns at slow, mostly in five
-``sg13g2_buf_1`` that placement's repair left on the net.
+``bist`` the synchronized release meets recovery with +1.850 ns at slow
+(S9). In ``shift`` the pins drive the reset trees directly through the
+bypass. There setup from ``rst_ring_n`` meets with +0.758 ns, and recovery
+from ``rst_core_n`` misses by 0.072 ns on 8 endpoints, the BIST collar
+registers of ``u_loop.u_state_lo`` (S9, open). The path starts at the
+reference register's clock arrival (2.254 ns), and the delay from the pin
+to the flop's reset pin is 4.685 ns at slow, of which 0.93 ns is one
+``sg13g2_buf_1`` that drives 177 fF.
 
 Ring, TAP, scan and BIST
 ------------------------
@@ -445,21 +463,22 @@ and a 1-bit bypass register.
 Setting ``run`` starts a March C- on all 13 macros in parallel at core
 speed, which takes under 3,000 core cycles. The ports close within two ring
 cycles of the Update-DR that sets ``run`` and reopen within 40 ring cycles
-of the one that clears it. The bench's BIST run passes, and with a stuck
+of the one that clears it. The bench's BIST run passes (S9). With a stuck
 read bit planted in each macro in turn it sets exactly that macro's fail bit
-(S5). On F9 the BIST address of one macro misses hold (-0.147 ns at slow,
--0.095 ns at fast at ``u_cmc.u_hist1.u_sram/A_BIST_ADDR``, S5, open), so
-BIST at speed is not yet signed off on this layout.
+(S9). Every macro's BIST inputs meet setup and hold in ``bist`` at all
+corners, the closest being hold at ``u_cmc.u_hist0.u_sram/A_BIST_DIN[32]``
+with +0.042 ns at fast (S9). The mode's setup misses are the functional
+paths of ``func`` (see `Port budgets`_).
 
 The 20 scan chains come out on ``test_si[19:0]`` and ``test_so[19:0]``.
 Chains 0 to 18 shift on ``clk_core`` and hold 446 or 447 flops, and chain
-19 shifts on ``clk_ring`` and holds the 305 ring flops (F9 own check).
+19 shifts on ``clk_ring`` and holds the 305 ring flops (F10E3 own check).
 Spare flops are outside the chains. In scan shift ``test_mode`` and
 ``test_se`` are high, every clock gate is open, and both clocks run at
 40 ns. The hand-off's chain file (``mpe_scan_chains.txt``) lists each
 chain's flops from ``test_si`` to ``test_so``. The scan shift simulation
-passes all 20 chains of F9's final netlist (F9 own check). The block has no
-constraint set for scan capture.
+passes all 20 chains of F10E3's final netlist, with 1,014 shifts (F10E3 own
+check). The block has no constraint set for scan capture.
 
 Port budgets
 ------------
@@ -470,7 +489,7 @@ from the mean clock arrival at the block's registers. The minimum delay on
 every port is 0 ns, so an input may change right at that edge and an output
 keeps its value at least until it. Each input is assumed to be driven by
 ``sg13g2_buf_2`` and each output to load 20 fF. The chip's side of each path
-must fit in the outside budget. The slack column is read from S5's table of
+must fit in the outside budget. The slack column is read from S9's table of
 the worst path at each endpoint, so it covers the endpoints whose worst path
 starts or ends at these ports.
 
@@ -480,40 +499,41 @@ starts or ends at these ports.
    * - Ports
      - Outside budget in ``func`` and ``bist``
      - In ``shift``
-     - Worst slack inside, slow / fast (S5, ``func``)
+     - Worst slack inside, slow / fast (S9, ``func``)
    * - ``dmp_valid``, ``dmp_data`` (in)
      - 4.7 ns of 7.272 ns
      - 20 ns of 40 ns
-     - setup +0.356 / +1.570 ns, hold +0.227 / +0.074 ns
+     - setup +0.469 / +1.627 ns, hold +0.622 / +0.219 ns
    * - ``dmp_ready`` (out)
      - 4.7 ns
      - 20 ns
-     - +1.189 / +1.926 ns
+     - +1.448 / +2.062 ns
    * - ``meas_valid``, ``meas_data`` (in)
      - 3.3 ns
      - 20 ns
-     - setup +1.732 / +2.821 ns, hold +0.558 / +0.206 ns
+     - setup +1.089 / +2.776 ns, hold +0.734 / +0.271 ns
    * - ``meas_ready`` (out)
      - 3.3 ns
      - 20 ns
-     - +2.623 / +3.377 ns
+     - +2.409 / +3.261 ns
    * - ``res_ready`` (in)
      - 2.9 ns
      - 20 ns
-     - setup **-0.737** / +2.413 ns (8 endpoints miss at slow)
+     - setup **-0.026** / +2.468 ns (1 endpoint, ``u_results.res_data[10]``,
+       misses at slow)
    * - ``res_valid``, ``res_data`` (out)
      - 2.9 ns
      - 20 ns
-     - +1.044 / +3.071 ns
+     - +2.534 / +3.554 ns
    * - ``ring_*``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``test_si[19]``,
        ``test_so[19]``
      - 25 ns of the 50 ns ring period
      - 20 ns
-     - setup over 18 ns
+     - setup over 17.9 ns, hold +0.252 / +0.052 ns
    * - ``test_si[18:0]``, ``test_so[18:0]``
      - 3.636 ns of the core period
      - 20 ns
-     - ``test_so[9]`` +0.031 / +2.191 ns
+     - ``test_so[14]`` +0.976 / +2.452 ns
    * - ``test_se``, ``test_mode``
      - held at 0
      - held at 1
@@ -523,14 +543,19 @@ starts or ends at these ports.
      - asynchronous
      -
 
-The Liberty views were written from F9 with ``mpe_func.sdc``, with the clock
-source latency set to 0 and without the SDC's driving cells. They carry the
-block's real timing at its pins, referred to the clock pin and including the
-block's insertion, not the budgets above. At chip level the chip's timing
-must meet these arcs. The budgets are the share of the cycle that the block
-was signed off against.
+The Liberty views were written from F10E3 with ``mpe_func.sdc``, with the
+clock source latency set to 0 and without the SDC's driving cells and
+derate. They carry the block's real timing at its pins, referred to the
+clock pin and including the block's insertion, not the budgets above. At
+chip level the chip's timing must meet these arcs. The budgets are the share
+of the cycle that the block was signed off against.
 
-.. list-table:: Timing at the pins, ns (F9 hand-off Liberty, output arcs at 20 fF)
+The clock-to-output tables are indexed by the whole capacitance on the
+output net, the pin's own included, so a timer reads them at the pin
+capacitance plus the chip's load. The figures below are read that way with
+20 fF on each output, which is the load that the SDC assumes.
+
+.. list-table:: Timing at the pins, ns (F10E3 hand-off Liberty, outputs loaded with 20 fF)
    :header-rows: 1
 
    * - Pins
@@ -539,54 +564,66 @@ was signed off against.
      - Fast
    * - ``dmp_valid``, ``dmp_data``
      - setup / hold
-     - -1.642 to -0.564 / 0.643 to 1.731
-     - -0.805 to -0.425 / 0.454 to 0.839
+     - -1.077 to -0.462 / 0.541 to 1.154
+     - -0.546 to -0.362 / 0.391 to 0.577
    * - ``meas_valid``, ``meas_data``
      - setup / hold
-     - -1.337 to -0.213 / 0.627 to 1.423
-     - -0.674 to -0.286 / 0.390 to 0.708
+     - -0.992 to 0.252 / 0.272 to 1.070
+     - -0.503 to -0.123 / 0.318 to 0.534
    * - ``res_ready``
      - setup / hold
-     - 1.481 to 1.587 / 1.341 to 1.372
-     - 0.295 to 0.325 / 0.656 to 0.670
+     - 0.833 to 0.901 / 1.108 to 1.202
+     - 0.329 to 0.350 / 0.471 to 0.498
    * - ``dmp_ready``, ``meas_ready``
      - clock to output
-     - 3.185 to 3.356
-     - 1.386 to 1.481
+     - 2.833 to 3.323
+     - 1.199 to 1.418
    * - ``res_valid``, ``res_data``
      - clock to output
-     - 2.800 to 5.135
-     - 1.288 to 2.075
+     - 2.567 to 3.586
+     - 1.121 to 1.520
    * - ``test_si[18:0]``
      - setup / hold
-     - -1.265 to -0.160 / 0.241 to 1.377
-     - -0.723 to -0.197 / 0.225 to 0.762
+     - -1.187 to -0.066 / 0.146 to 1.298
+     - -0.671 to -0.155 / 0.183 to 0.710
    * - ``test_so[18:0]``
      - clock to output
-     - 3.163 to 5.435
-     - 1.431 to 2.227
+     - 3.226 to 4.368
+     - 1.371 to 1.868
    * - ring and TAP inputs, ``test_si[19]``
      - setup / hold, to ``clk_ring``
-     - at most 5.049 / at most 0.154
-     - at most 1.688 / at most 0.137
+     - at most 5.091 / at most 0.821
+     - at most 1.796 / at most 0.435
    * - ``ring_sdo``, ``test_tdo``, ``test_so[19]``
      - clock to output, from ``clk_ring``
-     - 1.537 to 2.844
-     - 0.743 to 1.227
+     - 1.737 to 2.650
+     - 0.790 to 1.165
 
-Most pins present under 45 fF (F9 hand-off Liberty, slow). The exceptions,
-which the chip's drivers and loads must allow for, are ``res_ready``
-(268 fF), ``ring_shift`` (206 fF), ``ring_update`` (172 fF), ``ring_sdi``
-(156 fF), ``ring_sdo`` (165 fF), ``dmp_data`` (up to 91 fF), the clock pins
-above, and ``res_data``, whose output pins carry up to 401 fF of the
-block's own wire.
+Most pins present under 45 fF (F10E3 hand-off Liberty, slow). The
+exceptions, which the chip's drivers and loads must allow for, are
+``res_ready`` (329 fF), ``ring_sdi`` (263 fF), ``ring_update`` (238 fF),
+``ring_shift`` (199 fF), ``meas_data`` (up to 49 fF), ``dmp_data`` (up to
+48 fF), ``ring_sdo`` (47 fF), and the outputs ``res_valid`` and
+``res_data``, which carry 288 fF and up to 421 fF of the block's own wire.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the flow's
 final layout. The figures in these notes come from the views written from
-F9. No check reads the views yet, and no top-level trial has used them.
+F10E3. No top-level trial has used them yet.
+
+The project's hand-off check (part of ``make own-checks``) reads the views
+as the chip would. Every view must be present, and each mode's SDC must
+load on the hand-off netlist without a message. The LEF's outline and pins
+are held to the final stream, the netlist's ports and the pin order. Each
+corner's Liberty arcs are compared with the block's own timing of its
+netlist and SPEF under the same constraints, within 2 ps. On F10E3 all of
+this passes, with 3,112 arcs compared at each corner (F10E3 own check).
+On F9E the check had found the clock-to-output arcs 10 to 98 ps high at
+slow, since the model counted the SDC's 20 fF on each output twice. Each
+clock-to-output table is now shifted to give the block's arrival at the pin
+capacitance plus that load.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +651,7 @@ F9. No check reads the views yet, and no top-level trial has used them.
      - parasitics of the final layout at each corner
    * - SDC
      - ``mpe_func.sdc``, ``mpe_shift.sdc``, ``mpe_bist.sdc``
-     - the constraints of each mode as the timer read them on F9
+     - the constraints of each mode as the timer read them on F10E3
    * - pin order
      - ``mpe_pins.txt``
      - edge, pin, layer and centre of every signal pin, in the order above
@@ -625,22 +662,24 @@ F9. No check reads the views yet, and no top-level trial has used them.
 These parts of the views rest on an estimate or on a choice of ours:
 
 - The SPEF is the flow's own extraction (OpenRCX with the platform's rules
-  for the kit), with coupling and ground capacitance scaled by 1.12 at slow
-  and 0.88 at fast. Resistance is not scaled. Its total wire capacitance,
-  1,139.6 pF at slow and 895.4 pF at fast, equals what S5 reports for its
-  own extraction. Resistance was not compared.
+  for the kit and the technology LEF's via resistances), with coupling and
+  ground capacitance scaled by 1.12 at slow and 0.88 at fast. Resistance is
+  not scaled. Its total wire capacitance, 1,252.0 pF at slow and 983.8 pF
+  at fast, equals what S9 reports for its own extraction. Resistance was
+  not compared.
 - The Liberty views rest on that SPEF. They hold only arcs at the pins, so
-  the block's internal misses (S5, setup -2.533 ns) do not show in them, and
+  the block's internal misses (S9, setup -0.129 ns) do not show in them, and
   they carry no power data.
 - The fast view joins the cells' model at -40 C with the kit's SRAM model at
   -55 C, the only fast model that the kit has for the macros. The macros
   have slow, typical and fast models, so no figure rests on a typical-only
   macro model.
 - The SDC refers the port budgets to one register clock pin near the mean
-  arrival at slow (``u_cmc.macro_sample[1][10]``), chosen in the hand-off
+  arrival at slow (``u_cmc.u_hist4.u_collar.sram_bist_men`` for the core
+  clock, ``u_ring.shift_q[3]`` for the ring clock), chosen in the hand-off
   session. It serves timing of the block's own netlist and SPEF, not of the
   Liberty view.
-- The power and IR figures come from S5's workload on the final netlist at
+- The power and IR figures come from S9's workload on the final netlist at
   the typical corner, and the tap currents above are shared by area.
 
 What the closing run can change
@@ -648,9 +687,9 @@ What the closing run can change
 
 The outline, the pin order and positions, the supply taps and the TopMetal2
 lanes are set by the frozen floorplan, and the closing run is not expected
-to move them. Everything that depends on timing repair, clock-tree repair
-and antenna repair after routing can change: the netlist, the SPEF, every
-Liberty arc, the clock insertion, skew and pin capacitance (the clock-root
-wire of ``clk_core`` is an open item), the port slacks, power and IR drop.
-The scan chains keep their count and limit, but their flops and order can
-change, since F9 was stitched before the chains were grouped by clock gate.
+to move them. Everything that depends on timing repair and antenna repair
+after routing can change: the netlist, the SPEF, every Liberty arc and pin
+capacitance, the clock insertion and skew (the delays of useful skew
+included), the port slacks, power and IR drop. The scan chains are
+stitched in groups by clock gate from F10 on, and they keep their count and
+limit.

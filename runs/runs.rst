@@ -632,3 +632,113 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 15-parasitics-fit-and-timing-eco.rst
+   * - F10
+     - 2579e45, F10 with E6 as its route (6298dc5), build/flow10
+     - final stream; the final stage's extraction
+     - -3.375
+     - -28.74
+     - +0.050
+     - 4 (G12)
+     - 0 (router)
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - S7
+     - 2579e45, F10, checkout at 8de0a6b, ``-j 6``
+     - stopped after 4 min: rtl, structure, crossings and equiv ERROR (Yosys: a clock root buffer and its net share a name)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - E7
+     - 2579e45, timing ECO round 2 on F10's route (8de0a6b), 8 threads
+     - 205 chain buffers removed, sizing; 65 cells changed, 118 nets rerouted; routing 994 to 0 markers, antenna rounds 4, 0
+     - -0.335 (before legalization)
+     - -1.44
+     - +0.050
+     - 
+     - 0
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - F10E2
+     - 2579e45, F10 with E7 as its route, final stage with the netlist name fix (f03b1fd), build/flow10e
+     - final stream; the final stage's extraction
+     - -0.441
+     - -4.75
+     - +0.049
+     - 4 (G12)
+     - 0 (router)
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - S8
+     - 2579e45, F10E2, checkout at 58a2b15, ``-j 5``
+     - stopped after about 47 min, with every check but drc, lvs, ir, gatesim, rtl, mutants, faults and goals done: slack, electrical and clocks open, the rest pass; not recorded
+     - -0.441 (recovery in shift -0.067)
+     - -4.771
+     - met
+     - 
+     - 
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - E8
+     - 2579e45, timing ECO round 3 on F10E2's route (a02245b), 8 threads
+     - 4 clock-pin and 56 SRAM-input buffers, useful skew at 35 registers; 357 cells changed, 196 nets rerouted; routing to 0 markers, antenna round 0 nets
+     - +0.008 (before legalization)
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - F10E3
+     - 2579e45, F10 with E8 as its route (E6, E7 and E8 in turn), build/flow10e3
+     - final stream; the final stage's extraction
+     - -0.129
+     - -0.242
+     - +0.040
+     - 4 (G12)
+     - 0 (router)
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - S9
+     - 2579e45, F10E3, checkout at 6674ccb, ``-j 8 --record``
+     - whole sign-off, 112 min: SIGNOFF OPEN, 26 pass; drc (NW.b1 518, tool: row), slack, clocks, electrical open
+     - -0.129 (recovery in shift -0.072)
+     - -0.267
+     - +0.042
+     - 
+     - NW.b1 518 only
+     - 1,306,020 (sign-off's cell area)
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - E9
+     - 2579e45, timing ECO round 4 on F10E3's route (bc9340d), 4 threads
+     - 11 driver buffers, 5 pin buffers, useful skew at 6 registers; 100 cells changed, 63 nets rerouted; routing 541 to 0 markers, antenna round 0 nets
+     - +0.011
+     - 0.00
+     - +0.050
+     - 
+     - 0
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - F10E4
+     - 2579e45, F10 with E9 as its route (E6 to E9 in turn), build/flow10e4
+     - final stream; the final stage's extraction
+     - +0.009
+     - 0.00
+     - +0.049
+     - 4 (G12)
+     - 0 (router)
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - S10
+     - 2579e45, F10E4, checkout at bc9340d, ``--only slack,electrical,clocks -j 6``, not recorded
+     - sign-off's timing checks only: setup and hold met in every mode and corner; recovery in shift -0.072 (8 endpoints); 1 capacitance miss at slow; clocks pass every item but the stale pending row (FAIL for that reason only)
+     - met (recovery in shift -0.072)
+     - 0
+     - met
+     - 
+     - 
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst

@@ -13,12 +13,13 @@ macros.
 
 ![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Routed layout of F9E (F9's layout with the timing ECO stage, RTL 2579e45,
-build/flow9e), the routing image of the flow's final report scaled by
-`make picture-routed`: the west band with intake, lanes, loop and envelope
-logic, the macro column of seven facing pairs whose channels hold only the
-macros' capture registers and BIST collars, and the east band with the CMC
-statistics and results. `make picture` draws the placed database
+*Routed layout of F10E3 (RTL 2579e45, build/flow10e3: the flow from
+synthesis with the fitted wire parasitics and the clock root buffers, then
+three rounds of timing ECO), the routing image of the flow's final report
+scaled by `make picture-routed`: the west band with intake, lanes, loop and
+envelope logic, the macro column of seven facing pairs whose channels hold
+only the macros' capture registers and BIST collars, and the east band with
+the CMC statistics and results. `make picture` draws the placed database
 (`doc/images/mpe_placed.png`, run P19).*
 
 The specification is in `doc/`: "MPE specification" (`doc/specification.rst`,
@@ -29,41 +30,34 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The latest whole sign-off run, S6, ran on
-F9E (F9's layout with the new timing ECO stage; RTL 2579e45, build/flow9e)
-from this checkout at fae2cd2 with the lock compared: SIGNOFF FAIL with 25
-checks passing. Antenna is reported failing only because S5's antenna row
-was still in the pending list (the check found no net), and drc (NW.b1 at
-the SRAMs only, a 'tool:' row), slack, clocks and electrical are open
-(`runs/15-parasitics-fit-and-timing-eco.rst`, `runs/signoff.csv`). The
-figures below name their run (runs/) and its commit; runs/runs.rst lists
-every run. This README's figures come from the runs named in it, up to the
-commit that adds S6 to `runs/15-parasitics-fit-and-timing-eco.rst`.
+The block is **not signed off**, and release 1.0 has not been made. The
+latest whole sign-off run, S9, ran on F10E3 from this checkout at 6674ccb
+with the lock compared: SIGNOFF OPEN with 26 checks passing and drc (NW.b1
+at the SRAMs only, a 'tool:' row), slack, clocks and electrical open, each
+with its row in `signoff/pending`. A partial sign-off run, S10, of the
+timing checks alone on F10E4 (F10E3 with round 4 of the timing ECO, checkout
+at bc9340d) passes setup, hold and the clock checks in every mode and
+corner, and leaves recovery in shift and one capacitance miss. The figures
+below name their run (runs/) and its commit; runs/runs.rst lists every run.
+This README's figures come from the runs named in it, up to the commit that
+records S9 and S10 (`runs/16-buffer-chains-pin-buffers-useful-skew.rst`).
 
-What changed since S5 (`runs/15-parasitics-fit-and-timing-eco.rst`):
+What changed since S6 (`runs/16-buffer-chains-pin-buffers-useful-skew.rst`):
 
-- The flow's wire parasitics are fitted to sign-off's extraction
-  (`make layer-rc`, flow/layer_rc.tcl). The platform's values gave Metal5
-  0.086 fF/um against the 0.22 that sign-off extracts, so nets that cross
-  the macro column read half their load in the flow; S5's worst path was
-  one. The flow's own extraction (flow/extract.tcl) now uses the
-  technology LEF's via resistances and sign-off's corner factors, and on
-  F9 it read exactly S5's setup and hold.
-- The route stage now ends with a timing ECO on those parasitics
-  (flow/timing_eco.tcl): slew and capacitance, setup by sizing, hold and
-  setup with buffers, legalization with every other cell locked, then
-  routing and antenna rounds. On F9 it took setup from -2.533 to -0.106 ns
-  and hold to +0.050 ns before legalization; after routing, sign-off read
-  -0.781 ns (S6), so a second round is needed.
-- The flow's constraints leave `test_mode` free, so that the reset bypass
-  of the shift mode is timed and buffered (F10 onwards), and a root buffer
-  sits at each clock pin after the tree is built.
-- F10, the first build with all three from synthesis (build/flow10), had
-  reached its timing ECO's routing when this README was written. Its route
-  read -0.912 ns setup and -0.025 ns hold with the sign-off-like extraction
-  before the ECO (F9: -2.533 and -0.147 ns), and -0.283 ns and +0.050 ns
-  after the ECO's repair, before legalization. Its final stage and its
-  sign-off have not run, so no F10 figure stands in the table below.
+- The route stage's timing ECO runs four rounds, each on a fresh
+  extraction of the round before. Round 2 removes the chains of buffers
+  that the resizer's setup repair strings on side inputs (F10's final
+  layout had 39 in a row, -3.375 ns). Round 3 puts a buffer beside each
+  clock pin and SRAM input whose routed slew is high, and delays the clock
+  of each register that still misses setup while its own paths have time to
+  spare (useful skew, 35 registers on F10E2). Round 4 buffers drivers over
+  their capacitance limit and repeats round 3's steps. F10E3 has rounds 1
+  to 3; round 4 was added after S9 had started (run E9, below).
+- The final netlist no longer has a net named like an instance (S7 on F10
+  stopped in every netlist check on the clock root buffers' names).
+- The hand-off Liberty models no longer count the 20 fF output load twice
+  in the clock-to-output arcs, which was the cause of the hand-off check's
+  misses of up to 97.5 ps.
 
 Closed:
 
@@ -75,51 +69,67 @@ Closed:
   mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop record
   leaves 8 cycles after its dump, both at the specification's bound.
-- Antennas: none left in F9E (S6); the route ECO and timing ECO stages
-  alternate repair and routing.
-- Detailed routing of F9E with no marker, and LVS clean (S6, 11 of 11).
-- S6 passes lock, design, size, structure, bench, placement, coverage,
-  crossings, equiv, grid, parasitics, corners, power (105.12 mW on the
-  burst workload), lvs, ir (0.79% against 1.6%), constrained, exceptions,
-  sdc, routing, macros, gatesim (20 of 20), rtl, mutants, faults and goals.
-- Port-register skew passes in every mode and corner (S6).
+- Hold at every corner and mode, antennas, detailed routing with no marker,
+  and SRAM input slew (S9).
+- S9 passes lock, design, size, structure, bench, placement, antenna,
+  coverage, crossings, grid, equiv, parasitics, corners, macros, power
+  (106.96 mW on the burst workload), lvs (11 of 11), routing, gatesim (20 of
+  20), ir (0.70% against 1.6%), mutants, rtl, constrained, exceptions, sdc,
+  faults and goals.
+- Port-register skew passes in every mode and corner (S9).
 - Scan: 20 chains stitched by location after global placement, chains 0 to
   18 at 446 to 447 core flops and chain 19 at 305 ring flops; the scan shift
-  simulation of F9E's final netlist passes on every chain.
-- The project's own checks on F9E's final layout pass but for the clock tree
-  and the hand-off views: utilization, decap, spares, TopMetal2 spacing and
-  lanes, the kit's NWell rules on the whole stream (standing in for
-  sign-off's NW.b1 at the SRAMs), four-state and scan shift simulations.
-  Each check fails on a planted fault (`make own-checks-selftest`).
+  simulation of F10E3's final netlist passes on every chain.
+- The project's own checks on F10E3's final layout pass but for the clock
+  tree: utilization, decap, spares, TopMetal2 spacing and lanes, the kit's
+  NWell rules on the whole stream (standing in for sign-off's NW.b1 at the
+  SRAMs), four-state and scan shift simulations, and the hand-off views
+  against the final layout (3,112 Liberty arcs a corner within 2 ps of the
+  block's own timing). Each check fails on a planted fault
+  (`make own-checks-selftest`).
 
-Open (details in `runs/15-parasitics-fit-and-timing-eco.rst` and
+Open (details in `runs/16-buffer-chains-pin-buffers-useful-skew.rst` and
 `signoff/pending`):
 
-- Setup at sign-off (S6): -0.781 ns at slow in func and bist, 52 endpoints
-  (TNS -7.957 ns), on CMC paths that the ECO's legalization and rerouting
-  made worse (the flow's extraction read -0.106 ns before them). The ECO
-  stage runs one round; a second is the next step.
-- Hold at sign-off (S6): -0.0085 ns at fast on one SRAM data input
-  (`u_loop.u_state_hi.u_sram/A_DIN[62]`).
-- Shift mode (S6): recovery -2.485 ns from `rst_core_n` through the reset
-  bypass (935 endpoints), setup -1.488 ns from `rst_ring_n`. F9E kept F9's
-  constraints, which hold `test_mode` at 0, so its flow never timed the
-  bypass; F10's flow times it.
-- Electrical (S6): 11 slew misses at slow, at `u_cmc.u_hist1`'s data inputs
-  (1.087 ns against the macro's 0.595 ns), and 28 capacitance misses (worst
-  381 fF on `u_cmc.macro_sample[6][2]/Q`).
-- Clock-pin slew (S6): 312.2 ps at typ on 7 of 9,004 pins, the
-  `u_cmc.u_hist1.rdata` flops.
-- Clock tree (own check on F9E with the final stage's extraction): the core
-  clock reaches its registers 2.50 to 3.38 ns after the port at slow (target
-  at most 2.50 ns), skew 0.883 ns (0.60), gated groups' means spread by
-  0.586 ns (0.40); at fast 1.48 ns (1.30). F9E has no root buffer.
-- Hand-off views (own check on F9E's views): files, SDCs and the LEF against
-  the stream pass, and every input arc of the Liberty models matches the
-  block's own timing within 2 ps; the clock-to-output arcs of all 89 outputs read 9.5
-  to 97.5 ps (slow) and 3.9 to 39.8 ps (fast) above it, cause not found. No top-level trial has used the views.
-- Global routing leaves one overflow on Metal3 (G11, F9E's global route);
-  F10's first global route left 4.
+- Setup at sign-off (S9, F10E3): -0.129 ns at slow in func and bist on 7
+  endpoints (TNS -0.267 ns): five in CMC stage 5, one in stage 6 and
+  `res_ready` into `u_results.res_data[10]` (-0.026 ns). The flow's
+  extraction had read +0.008 ns before round 3's legalization and routing.
+  Round 4 (E9) closes it: the final stage's extraction of F10E4 reads
+  +0.009 ns (hold +0.049 ns), and S10's timing checks on F10E4 pass setup
+  and hold in every mode and corner. F10E4 has not had a whole sign-off run.
+- Recovery in shift (S9 and S10): -0.072 ns from `rst_core_n` through the
+  reset bypass to 8 BIST collar registers of `u_loop.u_state_lo` (S6:
+  -2.485 ns). The flow reads +0.020 ns (F10E3) and +0.052 ns (F10E4) on the
+  same path: its input reference for `rst_core_n` (the mean clock arrival)
+  is earlier than sign-off's, and one `sg13g2_buf_1` in the reset tree
+  drives 177 fF (0.93 ns, slew 1.1 ns) on a net that repair judged from
+  placement. No ECO step targets it yet.
+- Capacitance: S9 (F10E3) has 11 pins over at slow (worst 324 fF against
+  300 on `place12227/X`) and one SRAM output at typ
+  (`u_cmc.u_hist0.u_sram/A_DOUT[63]`, 69.55 fF against 64). Round 4 buffers
+  them; S10 (F10E4) leaves one pin, `u_cmc.u_hist6.u_sram/A_DOUT[63]` at
+  64.17 fF against 64 at slow, which the flow's own extraction reads below
+  the limit.
+- Clock-pin slew is closed on F10E4 only: S9 (F10E3) read 162.7 ps at typ
+  on `u_tap.dr_shift[9]` (1 of 9,004 pins; S6: 312.2 ps on 7), and S10's
+  clocks check on F10E4, after round 4 buffered that pin, passes every item
+  but the pending row, which is now removed.
+- Clock tree (own check on F10E3 with the final stage's extraction): the
+  core clock reaches its registers at 2.258 ns on average at slow, 3.119 ns
+  at most (target 2.50 ns), skew 1.225 ns (0.60), gated groups' means
+  spread by 0.587 ns (0.40); at fast 1.463 ns at most (1.30). The largest
+  insertion and the skew include the 35 registers that the timing ECO
+  delays on purpose (useful skew, up to about 0.7 ns); the check counts
+  them as any other sink.
+- The flow's fast-corner extraction of F10E3 holds 878.4 pF of wire where
+  sign-off's holds 983.8 pF (the ratio of the corner factors, 0.88/1.12);
+  the cause was not traced. The timing ECO's fast-corner figures and the
+  clock-tree check's fast figures rest on it. The clock-tree check's
+  largest insertion at slow (3.119 ns) is also above S9's own (2.727 ns)
+  by more than the derate explains.
+- Global routing leaves overflow: 4 after F10's first route (G12; Metal3
+  3, Metal5 1), which detailed routing cleared.
 - The design is about 2.6 times the requirements' size estimate: 76,715
   instances before routing (G11) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound holds.
@@ -131,57 +141,57 @@ Open (details in `runs/15-parasitics-fit-and-timing-eco.rst` and
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
-- The shift-mode recovery bound from `rst_core_n` starts at the reference
-  register's clock arrival while its one-period bound ignores clock latency,
-  which costs that path about 3 ns against a plain recovery check; the
-  constraint is kept as it is (pessimistic) and noted here.
-- `make signoff` from a clean checkout has not been run; S6 ran on a build
-  made stage by stage.
+- `make signoff` from a clean checkout has not been run, and release 1.0
+  has not been made; S9 ran on a build made stage by stage (F10's synthesis
+  to routing, then the ECO rounds and the final stage in folders of their
+  own), and the whole rebuild with sign-off takes about 6 to 7 hours here.
+- CI takes about 28 minutes at four threads (CI6), above the 20-minute aim;
+  synthesis and placement are most of it.
 
 The landing check (`bash .ci/run`, run CI6 in runs/) passes in a fresh clone
-of 6a05c64 with an empty HOME in 27 minutes 32 seconds at four threads, on a
-machine that was running F10's flow at the same time.
+of 6a05c64 with an empty HOME in 27 minutes 32 seconds at four threads.
 
 ## Targets and measured results
 
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
-| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S6, 2579e45 | met |
-| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S6, 2579e45 | met |
-| testbench | every run passes | 10 of 10 runs (14 of 14 items), the BIST run with a fault planted in each macro | S6, 2579e45 | met |
-| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S6, 2579e45 | met, 1 survivor listed |
-| coverage | 90% of lines and branches | 3 of 3 items | S6, 2579e45 | met |
+| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S9, 2579e45 | met |
+| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S9, 2579e45 | met |
+| testbench | every run passes | 10 of 10 runs (14 of 14 items), the BIST run with a fault planted in each macro | S9, 2579e45 | met |
+| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S9, 2579e45 | met, 1 survivor listed |
+| coverage | 90% of lines and branches | 3 of 3 items | S9, 2579e45 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 52.48% in the fixed core | F9 own check, 2579e45 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan | F9, 2579e45 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 1 on Metal3 (G11, F9 and F9E); 4 after F10's first route (G12) | G11, G12, 2579e45 | **missed** |
+| global-route overflow | none | 4 after F10's first route (G12; Metal3 3, Metal5 1), kept by F10E3 | G12, 2579e45 | **missed** |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
-| detailed routing | no marker | 0 after R3 and after the timing ECO's routing of F9E | E5, 2579e45 | met |
-| sign-off setup, slow corner | 0 | -0.781 ns, 52 endpoints, TNS -7.957 ns (func and bist; S5: -2.533 ns); shift -1.488 ns (`rst_ring_n`) | S6, 2579e45 | **missed** |
-| sign-off hold | 0 at every corner | -0.0085 ns at fast on one SRAM data input; met at slow (S5: -0.147 ns) | S6, 2579e45 | **missed** |
-| sign-off recovery in shift | 0 | -2.485 ns, 935 endpoints, `rst_core_n` through the reset bypass (F9E's flow did not time it) | S6, 2579e45 | **missed** |
-| port-register skew | within 500 ps of the mean | passes in every mode and corner | S6, 2579e45 | met |
-| clock-pin slew | at most 150 ps at typ | 312.2 ps on 7 of 9,004 pins (`u_cmc.u_hist1.rdata` flops) | S6, 2579e45 | **missed** |
-| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns | 3.384 ns and 1.476 ns, skew 0.883 and 0.471 ns, with the final stage's extraction (no root buffer in F9E) | F9E own check, 2579e45 | **missed** |
-| slew, capacitance | Liberty's and the SDC's limits | 11 slew misses (SRAM data inputs of `u_cmc.u_hist1`) and 28 capacitance misses at slow (S5: 184 and 103) | S6, 2579e45 | **missed** |
-| IR drop | at most 1.6% | 0.79% (9.42 mV) at 105.12 mW | S6, 2579e45 | met |
-| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S6, 2579e45 | met |
-| RTL against the final netlist | every register, output and macro input | 7 of 7 items | S6, 2579e45 | met |
+| detailed routing | no marker | 0 after every ECO round of F10E3 (E6, E7, E8) | S9 routing, 2579e45 | met |
+| sign-off setup, slow corner | 0 | -0.129 ns, 7 endpoints, TNS -0.267 ns (func and bist; S6: -0.781 ns); met in shift | S9, 2579e45 | **missed** |
+| sign-off hold | 0 at every corner | met in every mode and corner (S6: -0.0085 ns) | S9, 2579e45 | met |
+| sign-off setup and hold after round 4 | 0 | met in every mode and corner on F10E4 (sign-off's timing checks only) | S10, 2579e45 | met on F10E4, no whole run |
+| sign-off recovery in shift | 0 | -0.072 ns, 8 endpoints, `rst_core_n` through the reset bypass (S6: -2.485 ns, 935 endpoints) | S9, 2579e45 | **missed** |
+| port-register skew | within 500 ps of the mean | passes in every mode and corner | S9, 2579e45 | met |
+| clock-pin slew | at most 150 ps at typ | 162.7 ps on 1 of 9,004 pins (`u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S9, 2579e45 | **missed** |
+| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns | 3.119 ns and 1.463 ns, skew 1.225 and 0.651 ns (mean 2.258 ns at slow), with the final stage's extraction; the largest insertion and the skew include 35 registers delayed on purpose (useful skew) | F10E3 own check, 2579e45 | **missed** |
+| slew, capacitance | Liberty's and the SDC's limits | no slew miss; 11 capacitance misses at slow (worst 324 fF against 300) and 1 at typ (`u_cmc.u_hist0.u_sram/A_DOUT[63]`, 69.55 fF against 64) | S9, 2579e45 | **missed** |
+| IR drop | at most 1.6% | 0.70% (8.46 mV) on VDD, 0.67% on VSS | S9, 2579e45 | met |
+| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S9, 2579e45 | met |
+| RTL against the final netlist | every register, output and macro input | 7 of 7 items | S9, 2579e45 | met |
 | scan chains | 20 chains of at most 450 flops | 447 at most, chain 19 at 305 ring flops | F9, 2579e45 | met |
-| scan shift simulation | every chain | 20 of 20 chains, final netlist | F9E own check, 2579e45 | met |
-| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F9E own check, 2579e45 | met |
-| spares | at least 1% of instances, every flop within 150 um | passes | F9E own check, 2579e45 | met |
-| decap | at least 4% of the row area | 31.82% | F9E own check, 2579e45 | met |
-| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F9E own check, 2579e45 | met |
-| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | files, SDCs, LEF and every input arc pass; 178 clock-to-output arcs a corner read 9.5 to 97.5 ps (slow) and 3.9 to 39.8 ps (fast) above the block's timing | F9E own check, 2579e45 | **missed** |
-| NWell on the whole stream | the kit's NWell rules, no marker | none | F9E own check, 2579e45 | met (stands in for NW.b1) |
+| scan shift simulation | every chain | 20 of 20 chains, final netlist | F10E3 own check, 2579e45 | met |
+| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F10E3 own check, 2579e45 | met |
+| spares | at least 1% of instances, every flop within 150 um | 1,672 cells in 209 groups, 2.15% of 77,761 instances | F10E3 own check, 2579e45 | met |
+| decap | at least 4% of the row area | 31.49% | F10E3 own check, 2579e45 | met |
+| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F10E3 own check, 2579e45 | met |
+| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | pass at both corners, 3,112 arcs each, clock-to-output within 0.2 ps (F9E's views read up to 97.5 ps high before the load fix) | F10E3 own check, 2579e45 | met |
+| NWell on the whole stream | the kit's NWell rules, no marker | none | F10E3 own check, 2579e45 | met (stands in for NW.b1) |
 | size | about 29,000 instances as placed (estimate) | 76,715 before routing | G11, 2579e45 | over the estimate |
-| antenna | none | 0 nets (the check reads failing only because S5's pending row was still listed) | S6, 2579e45 | met |
-| LVS | clean | 11 of 11 items | S6, 2579e45 | met |
-| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S6, 2579e45 | open, tool: row |
+| antenna | none | 0 nets | S9, 2579e45 | met |
+| LVS | clean | 11 of 11 items | S9, 2579e45 | met |
+| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S9, 2579e45 | open, tool: row |
 
 ## Building and checking
 
