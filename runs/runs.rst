@@ -742,3 +742,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - CI7
+     - b159a29, fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4
+     - lock (N/A), design, bench, coverage, mutants, faults, early, floorplan and scan check: all pass in 28 min 42 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16-buffer-chains-pin-buffers-useful-skew.rst

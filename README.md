@@ -145,11 +145,11 @@ Open (details in `runs/16-buffer-chains-pin-buffers-useful-skew.rst` and
   has not been made; S9 ran on a build made stage by stage (F10's synthesis
   to routing, then the ECO rounds and the final stage in folders of their
   own), and the whole rebuild with sign-off takes about 6 to 7 hours here.
-- CI takes about 28 minutes at four threads (CI6), above the 20-minute aim;
+- CI takes about 29 minutes at four threads (CI7), above the 20-minute aim;
   synthesis and placement are most of it.
 
-The landing check (`bash .ci/run`, run CI6 in runs/) passes in a fresh clone
-of 6a05c64 with an empty HOME in 27 minutes 32 seconds at four threads.
+The landing check (`bash .ci/run`, run CI7 in runs/) passes in a fresh clone
+of b159a29 with an empty HOME in 28 minutes 42 seconds at four threads.
 
 ## Targets and measured results
 
