@@ -219,12 +219,7 @@ proc pin_buffer {pin cell} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    lassign [pin_location $iterm] x y
     # Outside a macro, on the side of its edge that the pin is on.
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
