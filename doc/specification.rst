@@ -899,7 +899,7 @@ against the same parasitics that sign-off reads.
 Timing ECO after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The route stage ends with three rounds of repair on the routed database,
+The route stage ends with five rounds of repair on the routed database,
 each on a fresh extraction of the round before (flow/timing_eco.tcl). Every
 round legalizes only the cells that it added or resized, with every other
 cell locked, takes the wires off the nets that changed, routes globally for
@@ -920,6 +920,16 @@ fresh guides and finishes with the detailed router and the antenna rounds.
   ``sd3`` that gives it 50 ps of setup and keeps hold and its own paths.
   On F10 every setup miss after round 2 was of this kind (35 registers in
   the CMC, 2.6 ns or more to spare after them).
+- Round 4 puts a buffer after each driver over its capacitance limit on the
+  routed wire (beside the pin of an SRAM output, halfway to the loads of a
+  cell) and repeats round 3's steps. A delay cell may then leave hold up to
+  150 ps short, which the hold repair that follows mends.
+- Round 5 reads the constraints again after the extracted parasitics, so
+  that each port budget counts from the register that sign-off picks as
+  nearest the mean clock arrival on the routed layout. The global route's
+  constraints keep the register picked on that stage's estimates, which for
+  ``rst_core_n`` arrived 0.12 ns earlier. It buffers every driver within
+  5% of its capacitance limit, then repeats round 4's steps.
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~

@@ -78,13 +78,15 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
-# Detailed routing, the route ECO (leftover markers and antennas), then four
+# Detailed routing, the route ECO (leftover markers and antennas), then five
 # rounds of timing ECO on the parasitics that sign-off extracts
 # (flow/extract.tcl): repair with sizing and buffers; removal of the
 # resizer's buffer chains and repair by sizing; buffers at clock and macro
 # pins whose routed slew is high, and a delayed clock at each register that
 # still misses setup while its own paths have time to spare; buffers after
-# drivers over their capacitance limit, then round 3's steps again.
+# drivers over their capacitance limit, then round 3's steps again; round 5
+# reads the port references on the extracted parasitics, as sign-off does,
+# and buffers drivers within 5% of their capacitance limit.
 route: $(GRT_ODB)
 	$(call start_stage,route,grt,5_1_grt)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
@@ -108,6 +110,11 @@ route: $(GRT_ODB)
 	    EXTRACT_ODB=5_2_route_eco3.odb EXTRACT_SDC=5_1_grt.sdc
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco4 \
 	    ECO_ROUND=4
+	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco4.odb
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco4 \
+	    EXTRACT_ODB=5_2_route_eco4.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco5 \
+	    ECO_ROUND=5
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):

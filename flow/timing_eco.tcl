@@ -1,10 +1,28 @@
 # Round 1 reads the route ECO's database (5_2_route_eco), each later round the
 # result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_in.odb 5_1_grt.sdc
+# PORT REFERENCES (round 5)
+# The port budgets count from the register whose clock arrival is nearest
+# the mean (at_mean_arrival in the SDC), chosen when the SDC is read. The
+# global route's SDC keeps the register chosen on that stage's estimates:
+# for rst_core_n on F10E4 it arrived 0.12 ns earlier than the one that
+# sign-off chooses on the final layout, so the flow read +0.052 ns where
+# sign-off read -0.072 ns (recovery in shift). From round 5 the session
+# starts with no constraints and reads the flow's SDC after the extracted
+# parasitics, as sign-off does; an input delay with a reference pin can't
+# be replaced once set.
+if {$eco_round >= 5} {
+    set start_sdc 5_2_timing_eco_start.sdc
+    set file [open $::env(RESULTS_DIR)/$start_sdc w]
+    puts $file "# Written by flow/timing_eco.tcl: no constraints until the extracted parasitics are read."
+    close $file
+    load_design $eco_in.odb $start_sdc
+} else {
+    load_design $eco_in.odb 5_1_grt.sdc
+}
 source [file join [file dirname [info script]] slack.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -56,6 +74,13 @@ grt::clear_route_guides
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${eco_in}_$corner.spef
+}
+if {$eco_round >= 5} {
+    set ::clock_tree_built 1
+    read_sdc $::env(MPE_FLOW_SDC)
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        puts "Port reference: $name"
+    }
 }
 report_parasitic_annotation
 print_slack "Slack with extracted parasitics before the timing ECO"
@@ -134,7 +159,7 @@ if {$eco_round == 2} {
     }
 }
 
-# DRIVER BUFFERS (round 4)
+# DRIVER BUFFERS (rounds 4 and 5)
 # Capacitance over the limit on the routed wire stays for the same reason
 # (F10E3: up to 324 fF against 300 at slow, and SRAM outputs up to 77 fF
 # against 64). A macro output gets a buffer beside its pin, and a cell's
@@ -149,19 +174,50 @@ proc pin_location {iterm} {
     }
     return [list $x $y]
 }
-if {$eco_round == 4} {
+# Round 5 takes every driver within 5% of its limit: on F10E4 sign-off read
+# 64.17 fF against 64 on an SRAM output that round 4, on the round before's
+# wires, had seen under the limit, and report_check_types -violators left
+# out that pin's miss of 0.17 fF, which the full listing shows.
+set capacitance_margin 0.05
+proc capacitance_drivers {round margin} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -digits 3
+    if {$round == 4} {
+        report_check_types -max_capacitance -violators -digits 3
+    } else {
+        report_check_types -max_capacitance -max_count 100000 -no_line_splits -digits 5
+    }
     set report [sta::redirect_string_end]
-    set driver_pins {}
+    set pins {}
+    set rows 0
     foreach line [split $report "\n"] {
-        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
-            lappend driver_pins $name
+        if {$round == 4} {
+            if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
+                lappend pins $name
+            }
+        } elseif {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)$} [string trim $line] match name limit load]} {
+            incr rows
+            if {$load > (1.0 - $margin) * $limit} {
+                lappend pins $name
+            }
+        } elseif {[regexp {\((VIOLATED|MET)\)} $line]} {
+            error "capacitance report line not read: $line"
         }
     }
+    if {$round != 4 && $rows == 0} {
+        error "capacitance report has no pin"
+    }
+    return $pins
+}
+if {$eco_round in {4 5}} {
+    set driver_pins [capacitance_drivers $eco_round $capacitance_margin]
+    puts "Capacitance drivers to buffer: [llength [lsort -unique $driver_pins]]"
     set dbu [$block getDbUnitsPerMicron]
     set buffered 0
     foreach name [lsort -unique $driver_pins] {
+        if {[string first / $name] < 0} {
+            puts "Driver buffer: port $name left to the driver that the SDC gives it"
+            continue
+        }
         set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
         if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
             error "driver pin $name of the capacitance report not found"
