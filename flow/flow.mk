@@ -161,6 +161,6 @@ signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) run signoff/mpe.toml --out build/signoff/mpe || status=1; \
+	$(SIGNOFF) run signoff/mpe.toml --record --out build/signoff/mpe || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
