@@ -13,15 +13,16 @@ table. Each row gives the failing case, its severity, the fix now
 in "MPE interface", "MPE specification" or the flow, the test or run that
 covers it, and its result on the latest design.
 
-The latest design is layout F10E3 (RTL 2579e45), which is F10 after three
-rounds of timing ECO on its routed database (E6, E7 and E8). Its whole
-sign-off run is S9, which ended SIGNOFF OPEN with 26 checks passing and
-drc, slack, clocks and electrical open. In S9 every one of the ten bench
-runs passed on the RTL, and gatesim passed each of them on the synthesized
-and on the final netlist from three random starts and from all ones. A row
-whose test is a bench run (``test=NAME``) therefore reads "pass (S9)". The
-project's own checks on F10E3's final layout (``make own-checks``) are named
-"F10E3 own check". Timing figures are at the slow corner unless a corner is
+The latest design is layout F10E5 (RTL 2579e45), which is F10 after five
+rounds of timing ECO on its routed database (E6 to E10). Its whole sign-off
+run is S12, which ended SIGNOFF OPEN with 29 checks passing and only drc
+open, on the NW.b1 markers of row F10. The project's own clock-tree check
+still misses its targets (F17). In S12 every one of the ten bench runs
+passed on the RTL, and gatesim passed each of them on the synthesized and
+on the final netlist from three random starts and from all ones. A row
+whose test is a bench run (``test=NAME``) therefore reads "pass (S12)". The
+project's own checks on F10E5's final layout (``make own-checks``) are named
+"F10E5 own check". Timing figures are at the slow corner unless a corner is
 named. A few results still come from an earlier layout or run, which the
 row names. Where no test covers a finding, the row says so.
 
@@ -37,7 +38,7 @@ Review of the plan
      - Severity
      - Fix
      - Covered by
-     - Result on F10E3 (run)
+     - Result on F10E5 (run)
    * - R1
      - The die, not the core, was sized at 53%. With flops counted as scan
        flops, 0.65 mm2 of cells and 0.998 mm2 of macros need a 3.1 mm2 core,
@@ -46,7 +47,7 @@ Review of the plan
      - Core sized at 53% with flops counted as scan flops, die = core plus
        30 um on each side. The outline is frozen as numbers.
      - Own utilization check at the floorplan, CI floorplan check (53 +- 1%)
-     - 52.48% in the fixed core (F10E3 own check). CI6 passes.
+     - 52.48% in the fixed core (F10E5 own check). CI7 passes.
    * - R2
      - One channel per macro gave about 50 um each and about 150 usable
        horizontal tracks, while a state or envelope macro alone needs about
@@ -58,7 +59,7 @@ Review of the plan
        channel, and records cross over the macros on Metal5.
      - Global-route trial, then global and detailed routing, sign-off routing
      - 4 overflows after F10's first global route, 3 on Metal3 and 1 on
-       Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S9).
+       Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S12).
    * - R3
      - With nothing drawn on TopMetal2 the block fails the kit's minimum
        TopMetal2 density (TM2.c, 25%), so the density rules cannot pass.
@@ -66,7 +67,7 @@ Review of the plan
      - Floating TopMetal2 fill outside three 30 um keep-out lanes at the
        chip's strap heights, with the lanes given to the chip.
      - Sign-off drc with density on the filled GDS, own TopMetal2 check
-     - Density passes (S9). No TM2.bR gap, lanes clear, 35.7% (F10E3 own
+     - Density passes (S12). No TM2.bR gap, lanes clear, 35.7% (F10E5 own
        check).
    * - R4
      - Dumps accepted at edges 0, 3 and 7 put one channel's state write and
@@ -77,7 +78,7 @@ Review of the plan
        12/``LANES`` cycles, with fixed read and write phases per macro that
        never meet.
      - ``test=gaps`` (0 to 8 idle cycles between dumps)
-     - pass (S9)
+     - pass (S12)
    * - R5
      - With dumps of channel 5 at edges 0 and 6, the second reads the state
        at edge 7, before the first writes it at edge 8. Nothing is in flight
@@ -87,7 +88,7 @@ Review of the plan
      - Forwarding from every computed but unwritten result, write-launch
        registers included, in the loop and the envelope (widened by S1).
      - ``test=near`` (one channel back to back and one to three slots apart)
-     - pass (S9)
+     - pass (S12)
    * - R6
      - The envelope addressed by (epoch parity, channel) with add-into-read
        makes epoch 2 add onto the totals of epoch 0.
@@ -95,7 +96,7 @@ Review of the plan
      - A last tag per channel. A new tag starts from the last epoch's entry,
        and the same tag adds to this epoch's (widened by S4).
      - ``test=near`` (tags over several epochs, two dumps of one tag)
-     - pass (S9)
+     - pass (S12)
    * - R7
      - All 32 channels change flags in one epoch. 32 CMC records and 10 or 11
        loop records compete for 32 port cycles with no queue, and about 11
@@ -105,7 +106,7 @@ Review of the plan
        round-robin whenever the port is free of loop records.
      - ``test=cmc`` (all windows fill together, thresholds change under
        traffic), ``test=backpressure``
-     - pass (S9)
+     - pass (S12)
    * - R8
      - A stall decided from the channel in ``meas_data`` makes ``meas_ready``
        combinational, with 7.272 - 3.3 - 3.3 - 0.22 = 0.45 ns for about
@@ -114,8 +115,8 @@ Review of the plan
      - ``meas_ready`` from a flop, with a holding register behind the port.
      - Sign-off timing of the port, ``test=cmc`` (same-macro measurements
        back to back on every history macro)
-     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.409 ns of
-       output setup slack (S9). ``test=cmc`` pass (S9).
+     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.398 ns of
+       output setup slack (S12). ``test=cmc`` pass (S12).
    * - R9
      - A ring update loaded at edge 2 of a dump makes the combine take bins 3
        and 6 for lanes ordered for bins 4 and 7, and a gain change between
@@ -125,7 +126,7 @@ Review of the plan
        applies from the next accepted dump.
      - ``test=ring`` (updates until each offset 1 to 8 of a dump in flight
        is hit twice)
-     - pass (S9)
+     - pass (S12)
    * - R10
      - With a toggle handshake a core reset alone after an even number of
        updates leaves the core on defaults while the ring holds programmed
@@ -136,7 +137,7 @@ Review of the plan
      - ``test=core_reset``, ``test=ring_reset`` (each reset alone in traffic
        at 8 ring cycles, both together released in either order, each reset
        at 12 offsets of a transfer), gatesim from random starts
-     - pass (S9)
+     - pass (S12)
    * - R11
      - BIST under traffic leaves the CMC sums at twice the true value (mean
        2,000 for a steady 1,000) and lets ``A_MEN`` overlap an ``A_BIST_EN``
@@ -146,7 +147,7 @@ Review of the plan
        memory enables low for a cycle around an ``A_BIST_EN`` change.
      - ``test=bist`` (run started with measurements in flight, then checked
        against the model). The enable rule has no test.
-     - ``test=bist`` pass (S9). No test observes the enables at the macro
+     - ``test=bist`` pass (S12). No test observes the enables at the macro
        pins, because the bench sees only the ports and the kit's model does
        not check the rule (see F25).
    * - R12
@@ -156,7 +157,7 @@ Review of the plan
      - Per-channel valid bits in flops stand in for a clearing sweep, and the
        window keeps a sample count per channel.
      - Sign-off gatesim from random and all-ones starts
-     - 20 of 20 (S9)
+     - 20 of 20 (S12)
    * - R13
      - 16 chains of 450 hold 7,200 flops. ``LANES`` = 6 adds 150 to 250 and
        overflows them, and adding chains later changes the pin list.
@@ -164,8 +165,8 @@ Review of the plan
      - 20 chains (``test_si[19:0]``, ``test_so[19:0]``) of at most 450 flops,
        chain 19 for the ring domain.
      - Own scan shift simulation of the final netlist, CI floorplan check
-     - 20 of 20 chains, 1,014 shifts (F10E3 own check). Chains of 446 and 447
-       core flops and 305 ring flops. CI6 passes.
+     - 20 of 20 chains, 1,014 shifts (F10E5 own check). Chains of 446 and 447
+       core flops and 305 ring flops. CI7 passes.
    * - R14
      - The cycle ending at edge 8 carried the accumulate, the merge and a 1.1
        to 1.3 mm crossing, about 5.5 of 7.05 ns, with no spare cycle for the
@@ -175,9 +176,9 @@ Review of the plan
        ``A+3``, so the accumulate lands at ``A+6`` and the crossing has a
        cycle of its own, with the macro phases unchanged.
      - Goal ``bench_max_disc_latency``, placement and sign-off timing
-     - Latency 8 cycles (S9). Placed -0.257 ns on F9 (P19, bound met). At
+     - Latency 8 cycles (S12). Placed -0.257 ns on F9 (P19, bound met). At
        sign-off the accumulate meets with +0.534 ns and the combine with
-       +0.365 ns (S9).
+       +0.362 ns (S12).
    * - S1
      - With two dumps of one channel one slot apart, the later one reads at
        its ``A+2``, before the earlier one writes at its ``A+7``. By the later
@@ -188,14 +189,14 @@ Review of the plan
        read, newest first, matched on the macro address and held until the
        dump's own update, in the loop and the envelope.
      - ``test=near``
-     - pass (S9)
+     - pass (S12)
    * - S2
      - One channel cannot be restarted without resetting all 32.
      - medium
      - A per-channel restart command (``restart``, one bit a channel) in the
        ring update register.
      - ``test=ring``, ``test=cmc``, ``test=transfer_records``
-     - pass (S9)
+     - pass (S12)
    * - S3
      - Nothing stops dump intake while results are stalled, so loop records
        can be lost.
@@ -205,7 +206,7 @@ Review of the plan
        ``LANES`` is in "MPE interface", section "Slots".
      - ``test=backpressure`` (fails if ``dmp_ready`` never closes on the
        credit)
-     - pass (S9)
+     - pass (S12)
    * - S4
      - Envelope entries addressed by epoch parity are wrong after a skipped
        epoch, when the other entry holds an epoch two or more back.
@@ -214,7 +215,7 @@ Review of the plan
        with a tag one less, otherwise the dump starts from zero and the last
        epoch reads as empty.
      - ``test=near`` (skipped epochs), ``test=cmc`` (tag of a cleared entry)
-     - pass (S9)
+     - pass (S12)
    * - S5
      - A ring reset can change the configuration data while the core captures
        it.
@@ -223,7 +224,7 @@ Review of the plan
        synchronously after the ring reset while the request is low, then sent
        by the normal transfer.
      - ``test=ring_reset`` (ring reset at 12 offsets of a transfer)
-     - pass (S9)
+     - pass (S12)
 
 Review of the interface specification
 -------------------------------------
@@ -241,7 +242,7 @@ below was fixed in the specification before the testbench was written.
      - Severity
      - Fix
      - Covered by
-     - Result on F10E3 (run)
+     - Result on F10E5 (run)
    * - V1
      - At ``LANES`` = 6 the credit "fewer than four, counting the new dump"
        accepts three dumps in ten cycles, so a burst takes 104 cycles.
@@ -249,7 +250,7 @@ below was fixed in the specification before the testbench was written.
      - Credit of 4 at ``LANES`` = 4 and 5 at ``LANES`` = 6, counted just
        before the phase-0 cycle.
      - ``test=workload`` (``bench_burst_cycles``) at ``LANES`` = 4
-     - 96 cycles (S9). The credit of 5 at ``LANES`` = 6 was not run, since
+     - 96 cycles (S12). The credit of 5 at ``LANES`` = 6 was not run, since
        the block is built at 4.
    * - V2
      - At ``LANES`` = 4 the credit reached 96 cycles only with ``res_ready``
@@ -257,15 +258,15 @@ below was fixed in the specification before the testbench was written.
      - low
      - The count is taken from registers only.
      - Sign-off timing of ``dmp_ready``
-     - ``dmp_ready`` leaves its flop with +1.448 ns of output setup slack,
-       and the flop's input keeps +3.616 ns (S9).
+     - ``dmp_ready`` leaves its flop with +1.445 ns of output setup slack,
+       and the flop's input keeps +3.615 ns (S12).
    * - V3
      - The moment of the envelope entry choice was not given, so a second
        dump of one epoch could start from zero and lose the first.
      - medium
      - Entry choice, tag and valid bit decided at acceptance, in order.
      - ``test=near``
-     - pass (S9)
+     - pass (S12)
    * - V4
      - A second ring update could reach the core while an envelope request
        was still being applied.
@@ -274,7 +275,7 @@ below was fixed in the specification before the testbench was written.
        it.
      - ``test=ring`` (update while busy, a capture in each ring cycle of a
        transfer, restart and envelope request in one word)
-     - pass (S9)
+     - pass (S12)
    * - V5
      - A core reset or BIST start during a transfer repeated or dropped its
        commands, depending on timing.
@@ -282,7 +283,7 @@ below was fixed in the specification before the testbench was written.
      - A reload after a core reset or BIST applies configuration fields only.
      - ``test=core_reset`` (core reset at 12 offsets of a transfer, some with
        an envelope request). A BIST start during a transfer has no test.
-     - Pass for a core reset (S9). Not run for a BIST start.
+     - Pass for a core reset (S12). Not run for a BIST start.
    * - V6
      - A ring reset during a capture: the outcome of the cut transfer was not
        given.
@@ -290,7 +291,7 @@ below was fixed in the specification before the testbench was written.
      - The update register has no reset, a cut transfer applies completely or
        not at all, and the defaults follow.
      - ``test=ring_reset``
-     - pass (S9)
+     - pass (S12)
    * - V7
      - The first ring access after a ring reset had no defined outcome.
      - medium
@@ -298,13 +299,13 @@ below was fixed in the specification before the testbench was written.
        commands count from the next edge.
      - ``test=ring_reset`` (commands held high through the reset and its
        three ending edges, then a shift and a capture)
-     - pass (S9)
+     - pass (S12)
    * - V8
      - A core reset during BIST left ``done`` low for ever.
      - medium
      - With ``run`` still set, BIST starts again when the reset ends.
      - ``test=bist``
-     - pass (S9)
+     - pass (S12)
    * - V9
      - The envelope text contradicted its pseudo-code, and the 3-bit tag
        aliases after a gap of exactly 8 epochs.
@@ -321,7 +322,7 @@ below was fixed in the specification before the testbench was written.
      - The rule is stated with that exception.
      - ``test=bist`` runs the cases (core reset with ``run`` set, ring reset
        during a run). No test observes the enables at the macro pins.
-     - ``test=bist`` pass (S9). Not run for the rule itself.
+     - ``test=bist`` pass (S12). Not run for the rule itself.
    * - V11
      - The round-robin start after a reset was undefined.
      - low
@@ -330,7 +331,7 @@ below was fixed in the specification before the testbench was written.
        record that skips a channel pending for over 100 cycles, counts from
        channel 0. The exact order is checked only after a transfer
        (``test=transfer_records``).
-     - pass (S9)
+     - pass (S12)
 
 Findings from the flow runs and sign-off
 ----------------------------------------
@@ -348,7 +349,7 @@ of F1 has not had an independent review.
      - Severity
      - Fix
      - Covered by
-     - Result on F10E3 (run)
+     - Result on F10E5 (run)
    * - F1
      - The macros block Metal2 and Metal4 across the column's full width, so
        a net with pins in two channels has no vertical route inside the
@@ -369,15 +370,15 @@ of F1 has not had an independent review.
      - Each macro has its own decoded lane select and picks its lane at its
        channel mouth, so only an OR of four pair lanes crosses the band.
      - Timing of the old-sample path
-     - +1.267 ns into ``u_cmc.old_signed`` (S9).
+     - +1.375 ns into ``u_cmc.old_signed`` (S12).
    * - F3
      - The binary stage-5 channel number selected all 84 bits of the CMC's
        32:1 channel read through a 3.5 ns buffer tree (P2, -1.18 ns).
      - high
      - One-hot select registered at stage 5 and an AND-OR read.
      - Placement and sign-off timing
-     - The stage-5 select into stage 6 misses by 0.013 ns on 1 endpoint,
-       ``u_cmc.stage6_square_carry[10]`` (S9, open under the slack row).
+     - The stage-5 select into stage 6 meets with +0.133 ns at
+       ``u_cmc.stage6_sum_base[11]`` (S12).
    * - F4
      - The area-oriented mapping turned every 64-bit sum into a carry chain
        of about 40 gates, which filled the loop's select cycle (P3, P6).
@@ -386,7 +387,7 @@ of F1 has not had an independent review.
        and ``N + R`` in cycles of their own (P7).
      - Placement and sign-off timing
      - Placed -0.257 ns on F9 (P19). The accumulate meets with +0.534 ns
-       (S9). On F9 it had missed by 2.533 ns (S5), with 6.5 ns of the path in
+       (S12). On F9 it had missed by 2.533 ns (S5), with 6.5 ns of the path in
        three cells driving 300 to 331 fF, not in the adder.
    * - F5
      - The RTL of e427691 had 9,091 flops, over 20 chains of 450.
@@ -395,7 +396,7 @@ of F1 has not had an independent review.
        36 flops.
      - CI floorplan check, own scan shift simulation
      - Chains of 446 and 447 core flops and 305 ring flops, 20 of 20 shift
-       (F10E3 own check). Only 3 or 4 places are left in each core chain.
+       (F10E5 own check). Only 3 or 4 places are left in each core chain.
    * - F6
      - With the fences, shared tie nets and cells on nets between channels
        overflowed the bands (966 in G3, 4,058 in G5), and the channel exits
@@ -418,7 +419,7 @@ of F1 has not had an independent review.
      - No test
      - Narrowed. Global route reads -0.753 ns after its repair (G12), the
        extraction of the routed layout -0.912 ns (R4). The final stage's
-       extraction of F10E3 reads -0.129 ns, as S9 does.
+       extraction of F10E5 reads +0.018 ns, as S12 does.
    * - F8
      - The final netlist named bits of unpacked arrays beyond their width, so
        sign-off's rtl check paired the wrong registers (210 registers and 136
@@ -427,7 +428,7 @@ of F1 has not had an independent review.
      - Synthesis maps these memories itself, without widening (flow
        74034c7).
      - Sign-off rtl
-     - 7 of 7 (S9). One of 30,533 compare points
+     - 7 of 7 (S12). One of 30,533 compare points
        (``u_cmc.stage8_cross[23]``) rests on 20,000 random cycles, not on a
        proof.
    * - F9
@@ -438,7 +439,7 @@ of F1 has not had an independent review.
      - Fill cut in the stream by ``flow/fill_gds.py``, with every piece under
        the filler width or space dropped (580 on F9).
      - Sign-off drc
-     - Density and fill rules pass (S9).
+     - Density and fill rules pass (S12).
    * - F10
      - NW.b1 markers at the SRAMs (3,114 in S3, 518 in S4 and S5). Sign-off
        checks the macros as black boxes and keeps their NWell without its
@@ -448,14 +449,14 @@ of F1 has not had an independent review.
        is a fault of the sign-off command and stands in a 'tool:' row.
      - Own NWell check, the kit's NWell rules on the whole stream with the
        macro layouts
-     - 518 markers (S9, open). No marker (F10E3 own check), and the check
+     - 518 markers (S12, open). No marker (F10E5 own check), and the check
        fails on a stream without the joints.
    * - F11
      - 32 supply pin shapes lay off the 5 nm grid (S3).
      - low
      - Tap height rounded, and off-grid pins moved in the final stage.
      - Sign-off drc
-     - pass (S9)
+     - pass (S12)
    * - F12
      - Legalization after a repair with buffers undid it (P3 with repair:
        -0.211 to -0.632 ns, G8: -0.409 to -1.938 ns), and hold repair with
@@ -475,23 +476,23 @@ of F1 has not had an independent review.
      - Antennas are repaired only in the route ECO stage, which now runs up
        to three more rounds of repair and routing.
      - Sign-off antenna
-     - pass (S9). On F10 the stage's antenna rounds found 13, 1 and 0 nets
-       (R4), and those of the timing ECO rounds ended at 0 nets (E7, E8).
+     - pass (S12). On F10 the stage's antenna rounds found 13, 1 and 0 nets
+       (R4), and those of the timing ECO rounds ended at 0 nets (E7 to E10).
    * - F14
      - Hold is not repaired after global routing (-0.832 ns there in G10).
      - high
      - The timing ECO after routing repairs hold on extracted parasitics,
        also after the useful skew of its third round.
      - Sign-off slack
-     - Hold met in every mode and corner, the closest +0.042 ns at fast at
-       ``u_cmc.u_hist0.u_sram/A_BIST_DIN[32]`` (S9).
+     - Hold met in every mode and corner, the closest +0.047 ns at fast at
+       ``u_cmc.u_hist2.u_sram/A_BIST_DIN[33]`` (S12).
    * - F15
      - The route ECO stage stopped on a pin with no access point (DRT-1231)
        and did not converge on R2 (35,596 to 33,996 violations).
      - high
      - The stage unroutes that cell's nets and routes again.
      - Sign-off routing
-     - No marker after the stage on F10 (R4). Routing 6 of 6 (S9).
+     - No marker after the stage on F10 (R4). Routing 6 of 6 (S12).
    * - F16
      - The tools fail in repair and ECO sessions: EST-0104 after cells are
        created in a session (G7 tries), RSZ-0074, DRT-1010, DPL-0036 and a
@@ -503,16 +504,16 @@ of F1 has not had an independent review.
        capacitance before setup, and routes globally for fresh guides after
        legalization.
      - The stage's own trials
-     - The timing ECO ran all three rounds on F10 to the end (E6, E7, E8).
+     - The timing ECO ran all five rounds on F10 to the end (E6 to E10).
    * - F17
      - With buffers 100 um apart the register tree was 15 to 16 buffers deep,
        and G10's worst paths launched 4.8 to 5.2 ns after ``clk_core``.
      - high
      - Buffers 350 um apart (CT2), 6 to 7 levels.
      - Own clock-tree check
-     - Insertion 3.119 ns against 2.50 (slow), 1.463 against 1.30 (fast),
-       skew 1.225 and 0.651 ns, both with the 35 registers whose clocks the
-       timing ECO delays on purpose (F10E3 own check, open).
+     - Insertion 3.115 ns against 2.50 (slow), 1.529 against 1.30 (fast),
+       skew 1.221 and 0.698 ns, both with the 45 registers whose clocks the
+       timing ECO delays on purpose (F10E5 own check, open).
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after
@@ -521,7 +522,7 @@ of F1 has not had an independent review.
      - An ``sg13g2_buf_16`` just inside the core at each clock pin takes the
        wire over once the tree is built (from F10).
      - Own clock-tree check
-     - The pin presents 22.7 fF at slow (F10E3 hand-off), and S9's paths
+     - The pin presents 22.7 fF at slow (F10E5 hand-off), and S12's paths
        leave the root buffer 0.20 ns after the port. The insertion target is
        still missed (F17).
    * - F19
@@ -543,8 +544,8 @@ of F1 has not had an independent review.
      - RTL change 2579e45 (a kept select copy per 12-bit field, folded
        squares) and sizing after placement.
      - Placement and sign-off timing
-     - Placed -0.257 ns on F9 (P19). Lanes +0.401 ns, CMC squares
-       +0.638 ns (S9). Small netlist changes moved the worst placed path by
+     - Placed -0.257 ns on F9 (P19). Lanes +0.396 ns, CMC squares
+       +0.639 ns (S12). Small netlist changes moved the worst placed path by
        up to 1 ns (P15, P16, P18), so one placement's figure is no margin.
    * - F21
      - The flow's constraints hold ``test_mode`` at 0, so the reset bypass of
@@ -554,22 +555,23 @@ of F1 has not had an independent review.
      - The flow's constraints leave ``test_mode`` free from F10 on, so
        placement and every repair time the bypass.
      - Sign-off slack in ``shift``
-     - Recovery -0.072 ns from ``rst_core_n`` on 8 BIST collar registers of
-       ``u_loop.u_state_lo`` (S9, open). Setup from ``rst_ring_n`` meets
-       with +0.758 ns (S9).
+     - Recovery from ``rst_core_n`` meets with +0.054 ns at
+       ``u_env.entry_current[30]`` (S12), after round 5 of the timing ECO
+       (E10) read the constraints after the extracted parasitics. Setup from
+       ``rst_ring_n`` meets with +0.760 ns (S12).
    * - F22
      - No timing repair runs after routing, and weak cells drive long wires.
      - high
-     - A timing ECO after routing in three rounds, each on a fresh
-       extraction (E6, E7, E8 on F10). See "MPE specification", section
+     - A timing ECO after routing in five rounds, each on a fresh
+       extraction (E6 to E10 on F10). See "MPE specification", section
        "Timing ECO after routing".
      - Sign-off slack and electrical
-     - Setup -0.129 ns on 7 endpoints, TNS -0.267 ns, in ``func`` and
-       ``bist``. Six are in CMC stages 5 and 6, and one is ``res_ready``
-       into ``u_results.res_data[10]`` at -0.026 ns. No slew miss, 11
-       capacitance misses at slow (worst 324 fF against 300 fF) and 1 at
-       typ, ``u_cmc.u_hist0.u_sram/A_DOUT[63]`` at 69.55 fF against 64 fF
-       (S9, open).
+     - Setup met in every mode and corner, the closest +0.018 ns at
+       ``u_cmc.u_hist6.rdata[61]`` from its SRAM output in ``func`` and
+       ``bist``. ``res_ready`` into ``u_results.res_data[10]`` meets with
+       +0.163 ns. No slew, capacitance or fanout miss, the largest
+       capacitance 60.17 fF against 64 fF at
+       ``u_cmc.u_hist4.u_sram/A_DOUT[8]`` (S12).
    * - F23
      - Clock pins of ``u_cmc.u_hist1.rdata`` see 310.2 ps of slew at typ
        against 150 ps.
@@ -577,8 +579,8 @@ of F1 has not had an independent review.
      - The third timing ECO round puts a buffer beside each register clock
        pin with over 0.170 ns of slew at slow.
      - Sign-off clocks
-     - 1 of 9,004 pins over, ``u_tap.dr_shift[9]`` at 162.7 ps (S9, open).
-       Port-register skew passes (0.338 ns, S9).
+     - No pin over, the highest 119.9 ps at ``u_cmc.u_hist6.rdata[42]``
+       (S12). Port-register skew passes (0.337 ns, S12).
    * - F24
      - Every register behind a clock gate took its source's new value in the
        bench, because Verilator orders a clock written through a virtual
@@ -586,7 +588,7 @@ of F1 has not had an independent review.
      - high
      - The bench's clocks toggle in module processes.
      - Sign-off bench and gatesim
-     - pass (S9)
+     - pass (S12)
    * - F25
      - Mutant 13 (the BIST enable held high after a finished run until
        ``run`` is cleared) survives. It keeps ``A_BIST_EN`` high only while
@@ -597,7 +599,7 @@ of F1 has not had an independent review.
      - None.
      - No test for either. The scan shift simulation would exercise the test
        enable but runs only on the unmutated netlist.
-     - 29 of 30 and 20 of 20 in control (S9).
+     - 29 of 30 and 20 of 20 in control (S12).
    * - F26
      - In an RTL simulation that starts from random register values with the
        reset already low, a CMC channel whose clock gate stays closed keeps
@@ -607,7 +609,7 @@ of F1 has not had an independent review.
      - None. The count's reset is asynchronous, so silicon and the netlist
        models, which act on the reset's level, are not affected.
      - No test runs the RTL from random register values.
-     - Gatesim from three random starts passes (S9).
+     - Gatesim from three random starts passes (S12).
    * - F27
      - The design is about 2.6 times the requirements' size estimate (76,715
        instances before routing against about 29,000). ``LANES`` = 6
@@ -616,15 +618,19 @@ of F1 has not had an independent review.
      - None. ``LANES`` stays 4.
      - Sign-off size
      - 56,820 cells, buffers and ties aside, against the limit of 87,000
-       (S9).
+       (S12).
 
-One more weakness comes from S9's path report of F21. The report starts
-the reset at the clock's arrival at the reference register (2.254 ns),
+One more weakness comes from S12's path report of F21. The report starts
+the reset at the clock's arrival at the reference register (2.255 ns),
 because the reset's input delay refers to the mean clock arrival, while its
 7.272 ns bound ignores clock latency. The delay from the pin to the reset
-pin itself is 4.685 ns against 6.867 ns available, so the miss of 0.072 ns
-comes from that start alone. No test separates the two parts beyond the
-sign-off timing that reported them.
+pin itself is 4.636 ns against 6.945 ns available, so the margin of
+0.054 ns is set by that start. In S9 and S11 the same start left the path
+0.072 ns short. The flow did not see that miss, because it had kept the
+global route's reference register, whose clock arrives 0.12 ns earlier.
+Round 5 of the timing ECO (E10) now reads the constraints after the
+extracted parasitics, as sign-off does. No test separates the two parts
+beyond the sign-off timing that reported them.
 
 Findings without a covering test
 --------------------------------

@@ -1057,16 +1057,20 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- The clock tree misses its targets on F9E's final layout with the final
-  stage's extraction (3.384 ns insertion at slow against 2.50 ns, skew
-  0.883 ns against 0.60 ns). F9E has no root buffer; F10 is the first
-  build with one.
-- The reset bypass of the shift mode is timed by the flow from F10 on;
-  F9E, built with F9's constraints, still misses recovery there at
-  sign-off (S6: -2.485 ns).
-- The timing ECO after routing runs one round. Its legalization and
-  rerouting cost 0.675 ns on F9E (-0.106 ns before them, -0.781 ns at
-  sign-off), so a second round, or repair with tighter legalization, is
-  the next step.
+- The clock tree misses its targets on F10E5's final layout with the final
+  stage's extraction (F10E5 own check). Insertion reaches 3.115 ns at slow
+  against 2.50 ns and 1.529 ns at fast against 1.30 ns, and the skew is
+  1.221 ns against 0.60 ns and 0.698 ns against 0.35 ns. Both figures
+  include the 45 registers whose clocks the timing ECO delays on purpose.
+  The gated groups' mean arrivals spread over 0.583 ns against 0.40 ns at
+  slow and 0.292 ns against 0.25 ns at fast.
+- The reset bypass of the shift mode is timed by the flow from F10 on. On
+  F10E5 recovery from ``rst_core_n`` meets there at sign-off with only
+  +0.054 ns (S12).
+- The timing ECO after routing runs five rounds, and F10E5 meets setup
+  (+0.018 ns) and hold (+0.047 ns) at sign-off (S12). F10E5's route stage
+  ran before the fix to the fast-corner extraction (cf8364d), so a rebuild
+  will differ from it from the route stage on. That rebuild has not been
+  run.
 - Power and IR drop are taken from sign-off's workload on the final netlist
-  with extracted parasitics (S5: 105.04 mW, 0.78%).
+  with extracted parasitics (S12: 107.00 mW, 0.70%).

@@ -752,3 +752,63 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 16-buffer-chains-pin-buffers-useful-skew.rst
+   * - S11
+     - 2579e45, F10E4, checkout at 7b34c7e, ``-j 8 --record``
+     - whole sign-off, 99 min: SIGNOFF OPEN, 27 pass; drc (NW.b1 518, tool: row), slack (recovery in shift -0.072, 8 endpoints), electrical (1 capacitance miss, 64.17 fF against 64) open
+     - met (recovery in shift -0.072)
+     - 
+     - +0.044
+     - 
+     - NW.b1 518 only
+     - 1,306,380 (sign-off's cell area)
+     - 17-port-reference-and-fast-extraction.rst
+   * - E10
+     - 2579e45, timing ECO round 5 on F10E4's route (c088901), 4 threads
+     - SDC read after the SPEF (reference for rst_core_n 2.225 ns), 13 driver buffers within 5% of their capacitance limit, useful skew at 8 registers, 2 cells sized up; 60 cells changed, 47 nets rerouted; routing 329 to 0 markers, antenna round 0 nets
+     - +0.011
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - 
+     - 17-port-reference-and-fast-extraction.rst
+   * - F10E5
+     - 2579e45, F10 with E10 as its route (E6 to E10 in turn), build/flow10e5; final extraction run again with cf8364d's fix
+     - final stream; the final stage's extraction
+     - +0.018
+     - 0.00
+     - +0.047
+     - 4 (G12)
+     - 0 (router)
+     - 
+     - 17-port-reference-and-fast-extraction.rst
+   * - S12a
+     - 2579e45, F10E5, checkout at cf8364d, ``--only slack,electrical,clocks -j 8``, not recorded
+     - sign-off's timing checks only: every item met; slack and electrical FAIL only on their pending rows, which had nothing left to cover (removed)
+     - +0.018 (recovery in shift +0.054)
+     - 0
+     - +0.047
+     - 
+     - 
+     - 
+     - 17-port-reference-and-fast-extraction.rst
+   * - S12
+     - 2579e45, F10E5, checkout at 71dd69b, ``-j 8 --record``
+     - whole sign-off, 97 min: SIGNOFF OPEN, 29 pass; only drc open (NW.b1 518 at the SRAMs, tool: row); slack, electrical and clocks pass every item
+     - +0.018 (recovery in shift +0.054)
+     - 0
+     - +0.047
+     - 
+     - NW.b1 518 only
+     - 1,306,710 (sign-off's cell area)
+     - 17-port-reference-and-fast-extraction.rst
+   * - F10E5 own checks
+     - 2579e45, F10E5 with its final extraction run again at cf8364d, ``make handoff`` then ``make own-checks``
+     - utilization, decap, spares, TopMetal2, NWell, four-state, scan shift and hand-off pass; clock tree misses (insertion 3.115 ns at slow, skew 1.221 ns); ``make own-checks-selftest`` on the same outputs: 17 of 17 planted faults caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17-port-reference-and-fast-extraction.rst
