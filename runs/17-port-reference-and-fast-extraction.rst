@@ -168,5 +168,7 @@ Open and unchecked
   (about 100 minutes) and the own checks (about 40), the run does not fit
   in one working session here. A
   clean clone of 71dd69b was started at eight threads (build/clean-s17) to
-  time the stages; it reproduced CI7's placed databases and F10's global
-  route figures, and it was stopped by the end of the session.
+  time the stages. It reproduced CI7's placed databases and F10's global
+  route figures (overflow 4, -4.649 ns before repair), routed with no
+  marker in 65 minutes at eight threads while S12 ran beside it, and was
+  stopped during the route ECO to free the cores for CI.

@@ -812,3 +812,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 17-port-reference-and-fast-extraction.rst
+   * - CI8
+     - 14354b2, fresh clone, empty HOME, ``bash .ci/run`` with JOBS=4 and FLOW_CORES=4
+     - lock (N/A), design, bench, coverage, mutants, faults, early, floorplan and scan check: all pass in 24 min 17 s, with the machine otherwise idle for most of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17-port-reference-and-fast-extraction.rst

@@ -130,8 +130,9 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   synthesis to the end of round 5, so with the final stage, sign-off (about
   100 minutes) and the own checks (about 40) the whole rebuild does not fit
   in one working session here. A clean clone of 71dd69b was started at
-  eight threads to time it; it reproduced CI7's placed databases and F10's
-  global-route figures before the session ended.
+  eight threads to time it. It reproduced CI7's placed databases and F10's
+  global-route figures and routed with no marker, and it was stopped
+  during the route ECO.
 - Weaknesses found and left: the useful-skew step also delayed the clocks of
   eight collar registers whose recovery missed, where the check ignores the
   capture clock's latency, so those cells gain nothing; rounds 1 to 4 still
@@ -139,11 +140,11 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   names, so the flow's SPEF reader drops their inner nodes (STA-1652) and
   its clock arrives about 30 ps early at the port reference (newer
   databases name the buffer apart).
-- CI takes about 29 minutes at four threads (CI7), above the 20-minute aim.
-  Placement is most of it (detailed placement alone about 9 minutes).
+- CI takes 24 to 29 minutes at four threads (CI8, CI7), above the 20-minute
+  aim. Placement is most of it (detailed placement alone 8 to 9 minutes).
 
-The landing check (`bash .ci/run`, run CI7 in runs/) passes in a fresh clone
-of b159a29 with an empty HOME in 28 minutes 42 seconds at four threads.
+The landing check (`bash .ci/run`, run CI8 in runs/) passes in a fresh clone
+of 14354b2 with an empty HOME in 24 minutes 17 seconds at four threads.
 
 ## Targets and measured results
 
