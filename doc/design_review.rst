@@ -619,6 +619,28 @@ of F1 has not had an independent review.
      - Sign-off size
      - 56,820 cells, buffers and ties aside, against the limit of 87,000
        (S12).
+   * - F28
+     - The flow's extraction wrote the fast corner at 0.88/1.12 of nominal
+       capacitance, because ``adjust_rc`` scales by the new factor over the
+       last one that it applied, also across a second extraction in the
+       same session. The timing ECO's hold repair and the clock-tree check
+       read that SPEF.
+     - medium
+     - flow/extract.tcl extracts once and scales each corner (cf8364d).
+     - F10E4's SPEFs compared net by net with sign-off's, equal within
+       0.001 fF at both corners after the fix. No project check compares
+       them on every run.
+     - F10E5's final extraction was run again with the fix. Its route stage
+       ran before it, so a rebuild differs from the route stage on.
+   * - F29
+     - ``report_check_types -max_capacitance -violators`` left out a
+       capacitance miss of 0.17 fF on an SRAM output that the full listing
+       shows, so round 4 of the timing ECO did not buffer it (S11).
+     - low
+     - Round 5 reads the full listing and buffers every driver above 95% of
+       its limit.
+     - Sign-off electrical
+     - 28 of 28, the largest capacitance 60.17 fF of 64 (S12).
 
 One more weakness comes from S12's path report of F21. The report starts
 the reset at the clock's arrival at the reference register (2.255 ns),
