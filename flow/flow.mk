@@ -78,6 +78,16 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
+# A later round: the round before's database is kept under its own name,
+# extracted, and repaired.
+define timing_eco_round
+mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco$(1).odb
+$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco$(1) \
+    EXTRACT_ODB=5_2_route_eco$(1).odb EXTRACT_SDC=5_1_grt.sdc
+$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco$(2) \
+    ECO_ROUND=$(2)
+endef
+
 # Detailed routing, the route ECO (leftover markers and antennas), then five
 # rounds of timing ECO on the parasitics that sign-off extracts
 # (flow/extract.tcl): repair with sizing and buffers; removal of the
@@ -95,26 +105,10 @@ route: $(GRT_ODB)
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
 	    EXTRACT_ODB=5_2_route_eco.odb EXTRACT_SDC=5_1_grt.sdc
 	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
-	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco1.odb
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco1 \
-	    EXTRACT_ODB=5_2_route_eco1.odb EXTRACT_SDC=5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco2 \
-	    ECO_ROUND=2
-	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco2.odb
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco2 \
-	    EXTRACT_ODB=5_2_route_eco2.odb EXTRACT_SDC=5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco3 \
-	    ECO_ROUND=3
-	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco3.odb
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco3 \
-	    EXTRACT_ODB=5_2_route_eco3.odb EXTRACT_SDC=5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco4 \
-	    ECO_ROUND=4
-	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco4.odb
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco4 \
-	    EXTRACT_ODB=5_2_route_eco4.odb EXTRACT_SDC=5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco5 \
-	    ECO_ROUND=5
+	$(call timing_eco_round,1,2)
+	$(call timing_eco_round,2,3)
+	$(call timing_eco_round,3,4)
+	$(call timing_eco_round,4,5)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_ODB):
