@@ -47,7 +47,7 @@ Review of the plan
      - Core sized at 53% with flops counted as scan flops, die = core plus
        30 um on each side. The outline is frozen as numbers.
      - Own utilization check at the floorplan, CI floorplan check (53 +- 1%)
-     - 52.48% in the fixed core (F10E5 own check). CI7 passes.
+     - 52.48% in the fixed core (F10E5 own check). CI8 passes.
    * - R2
      - One channel per macro gave about 50 um each and about 150 usable
        horizontal tracks, while a state or envelope macro alone needs about
@@ -166,7 +166,7 @@ Review of the plan
        chain 19 for the ring domain.
      - Own scan shift simulation of the final netlist, CI floorplan check
      - 20 of 20 chains, 1,014 shifts (F10E5 own check). Chains of 446 and 447
-       core flops and 305 ring flops. CI7 passes.
+       core flops and 305 ring flops. CI8 passes.
    * - R14
      - The cycle ending at edge 8 carried the accumulate, the merge and a 1.1
        to 1.3 mm crossing, about 5.5 of 7.05 ns, with no spare cycle for the
