@@ -78,41 +78,69 @@ grt: $(CTS_ODB)
 $(GRT_ODB):
 	$(MAKE) grt
 
-# A later round: the round before's database is kept under its own name,
-# extracted, and repaired.
+# The route stage is a chain of saved databases, so that a run that stops
+# resumes from the last one saved: detailed routing (5_2_route_drt), the
+# route ECO of leftover markers and antennas (5_2_route_eco), then five rounds
+# of timing ECO on the parasitics that sign-off extracts (flow/extract.tcl),
+# each keeping its result under its own name (5_2_route_eco1 to 4; round 5
+# writes 5_2_route). The rounds: repair with sizing and buffers; removal of
+# the resizer's buffer chains and repair by sizing; buffers at clock and
+# macro pins whose routed slew is high, and a delayed clock at each register
+# that still misses setup while its own paths have time to spare; buffers
+# after drivers over their capacitance limit, then round 3's steps again;
+# round 5 reads the port references on the extracted parasitics, as
+# sign-off does, and buffers drivers within 5% of their capacitance limit.
+ROUTE_RESULTS := $(call stage_results,route)
+ROUTE_DRT_ODB := $(ROUTE_RESULTS)/5_2_route_drt.odb
+ROUTE_ECO_ODB := $(ROUTE_RESULTS)/5_2_route_eco.odb
+ROUTE_ROUND5_ODB := $(ROUTE_RESULTS)/5_2_route.odb
+eco_round_odb = $(ROUTE_RESULTS)/5_2_route_eco$(1).odb
+ROUTE_RUN = $(ORFS) WORK_HOME=$(call stage_work,route) run
+
+# A fresh route stage from the global route.
+route: $(GRT_ODB)
+	rm -rf $(FLOW_BUILD)/route
+	$(MAKE) $(ROUTE_ODB)
+
+$(ROUTE_DRT_ODB): $(GRT_ODB)
+	$(call start_stage,route,grt,5_1_grt)
+	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
+
+$(ROUTE_ECO_ODB): $(ROUTE_DRT_ODB)
+	$(ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
+$(call eco_round_odb,1): $(ROUTE_ECO_ODB)
+	$(ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+	    EXTRACT_ODB=5_2_route_eco.odb EXTRACT_SDC=5_1_grt.sdc
+	$(ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
+
+# Round $(2) from the database of round $(1).
 define timing_eco_round
-mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_eco$(1).odb
-$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco$(1) \
+$(ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_eco$(1) \
     EXTRACT_ODB=5_2_route_eco$(1).odb EXTRACT_SDC=5_1_grt.sdc
-$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco$(2) \
+$(ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco$(2) \
     ECO_ROUND=$(2)
 endef
 
-# Detailed routing, the route ECO (leftover markers and antennas), then five
-# rounds of timing ECO on the parasitics that sign-off extracts
-# (flow/extract.tcl): repair with sizing and buffers; removal of the
-# resizer's buffer chains and repair by sizing; buffers at clock and macro
-# pins whose routed slew is high, and a delayed clock at each register that
-# still misses setup while its own paths have time to spare; buffers after
-# drivers over their capacitance limit, then round 3's steps again; round 5
-# reads the port references on the extracted parasitics, as sign-off does,
-# and buffers drivers within 5% of their capacitance limit.
-route: $(GRT_ODB)
-	$(call start_stage,route,grt,5_1_grt)
-	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_2_route
-	mv $(call stage_results,route)/5_2_route.odb $(call stage_results,route)/5_2_route_drt.odb
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
-	    EXTRACT_ODB=5_2_route_eco.odb EXTRACT_SDC=5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(call stage_work,route) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
+$(call eco_round_odb,2): $(call eco_round_odb,1)
 	$(call timing_eco_round,1,2)
-	$(call timing_eco_round,2,3)
-	$(call timing_eco_round,3,4)
-	$(call timing_eco_round,4,5)
-	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
 
-$(ROUTE_ODB):
-	$(MAKE) route
+$(call eco_round_odb,3): $(call eco_round_odb,2)
+	$(call timing_eco_round,2,3)
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
+
+$(call eco_round_odb,4): $(call eco_round_odb,3)
+	$(call timing_eco_round,3,4)
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
+
+$(ROUTE_ROUND5_ODB): $(call eco_round_odb,4)
+	$(call timing_eco_round,4,5)
+
+$(ROUTE_ODB): $(ROUTE_ROUND5_ODB)
+	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The database gets the TopMetal1 fill and its supply pins on the 5 nm grid.
 # The stream that ORFS merges gets the rest: Activ in the die margin, Metal1 to
@@ -148,13 +176,30 @@ handoff: $(FINAL_ODB)
 	cp $(FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/mpe_scan_chains.txt
 
 # SIGN-OFF
-# The whole flow from an empty build folder, sign-off, then the project's own
-# checks. Every step runs to the end, and the target fails if any of them failed.
+# The whole flow, sign-off, then the project's own checks. Every step runs to
+# the end, and the target fails if any of them failed. The flow build holds a
+# stamp of the commit, of the uncommitted changes to tracked files other than
+# the run records (runs/), and of the thread count (results repeat exactly
+# only at one count) that it was built from: with another stamp it is
+# emptied first, and with the same one a stopped run resumes from the last
+# database that it saved (the flow alone takes longer than one working
+# session here). Sign-off and the own checks read the same outputs and run
+# side by side.
+SIGNOFF_STAMP = $(FLOW_BUILD)/signoff.stamp
+
 signoff:
-	rm -rf $(FLOW_BUILD)
-	$(MAKE) final
+	stamp="$$(git rev-parse HEAD) $$(git diff HEAD -- . ':(exclude)runs' | sha1sum | cut -d' ' -f1) cores=$(FLOW_CORES)"; \
+	if [ "$$(cat $(SIGNOFF_STAMP) 2>/dev/null)" != "$$stamp" ]; then \
+	    rm -rf $(FLOW_BUILD) && mkdir -p $(FLOW_BUILD) && echo "$$stamp" > $(SIGNOFF_STAMP); \
+	else \
+	    echo "make signoff: resuming the flow build of $$stamp"; \
+	fi
+	$(MAKE) $(FINAL_ODB)
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) run signoff/mpe.toml --record --out build/signoff/mpe || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j 2 --output-sync=target signoff-run own-checks || status=1; \
 	exit $$status
+
+.PHONY: signoff-run
+signoff-run:
+	$(SIGNOFF) run signoff/mpe.toml --record -j $(JOBS) -D flow=$(FLOW_BUILD) --out build/signoff/mpe

@@ -204,7 +204,7 @@ repository.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each restarting from the database the stage before saved |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing with the route ECO and timing ECO stages, and the filled GDS with its extraction per corner, each from the stage before |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC by mode and pin order into `build/handoff/` |
-| `make signoff` | the whole flow from an empty build folder to the GDS, the hand-off views, `signoff run signoff/mpe.toml --record` and the project's own checks |
+| `make signoff` | the whole flow to the GDS, the hand-off views, then `signoff run signoff/mpe.toml --record` beside the project's own checks. The flow build is emptied first unless it was built from the same commit, the same uncommitted changes and the same `FLOW_CORES`; then a stopped run resumes from the last database that it saved (the route stage saves one after detailed routing, the route ECO and each timing ECO round) |
 | `make own-checks` | the project's own checks on the final outputs: utilization, decap share, spares, TopMetal2 spacing and lanes, the kit's NWell rules on the whole stream, clock insertion and skew in every mode and corner, four-state simulation, scan shift simulation, and the hand-off views against the final layout (`make own-checks-selftest` plants a fault for each) |
 | `make layer-rc` | fits the flow's wire parasitics per layer and corner (flow/layer_rc.tcl) to a sign-off run's SPEF of a routed layout |
 | `make gr-trial` | a global-route trial of the placed design, for the macro channels |
