@@ -512,8 +512,9 @@ of F1 has not had an independent review.
      - Buffers 350 um apart (CT2), 6 to 7 levels.
      - Own clock-tree check
      - Insertion 3.115 ns against 2.50 (slow), 1.529 against 1.30 (fast),
-       skew 1.221 and 0.698 ns, both with the 45 registers whose clocks the
-       timing ECO delays on purpose (F10E5 own check, open).
+       skew 1.221 and 0.698 ns (F10E5 own check, open). The latest sink is
+       the clock pin of ``u_cmc.u_hist6.u_sram``, which the channel exits
+       moved behind ten delay buffers sized for its leaf's old place.
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after

@@ -288,9 +288,12 @@ fix, and its fast SPEF holds the same 982.6 pF as S12's.
 
 The timing ECO delays the clock of 45 registers on purpose, with a buffer or
 a delay cell at each clock pin, by up to about 0.7 ns (useful skew, see "MPE
-specification", section "Timing ECO after routing"). These registers count
-in every skew and largest insertion below. Without them, S12's core clock
-reaches at most 2.616 ns at slow with a skew of 0.812 ns.
+specification", section "Timing ECO after routing"). These registers and
+the 13 SRAM clock pins count in every skew and largest insertion below. The
+latest sink on F10E5 is the clock pin of ``u_cmc.u_hist6.u_sram`` (3.115
+ns at slow), so leaving the 45 registers out changes neither figure. The
+registers alone, without those 45 and the SRAMs, span 1.894 to 2.747 ns at
+slow (skew 0.853 ns).
 
 .. list-table:: Core clock, ns
    :header-rows: 1
@@ -378,8 +381,8 @@ fast, against 0.5 ns (S12). Clock-pin slew meets its 150 ps at typ on all
 
 The Liberty views give the block's insertion from the pin without the
 driving cell, which is the delay that the chip's clock tree balances
-against. The largest figure covers every register clock pin, the 45 delayed
-ones included. The chip's own clock driver must drive the pin capacitance.
+against. The largest figure covers every register and SRAM clock pin, the
+45 delayed registers included. The chip's own clock driver must drive the pin capacitance.
 
 .. list-table:: Clock pins (F10E5 hand-off Liberty)
    :header-rows: 1

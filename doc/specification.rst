@@ -1060,8 +1060,11 @@ Open points
 - The clock tree misses its targets on F10E5's final layout with the final
   stage's extraction (F10E5 own check). Insertion reaches 3.115 ns at slow
   against 2.50 ns and 1.529 ns at fast against 1.30 ns, and the skew is
-  1.221 ns against 0.60 ns and 0.698 ns against 0.35 ns. Both figures
-  include the 45 registers whose clocks the timing ECO delays on purpose.
+  1.221 ns against 0.60 ns and 0.698 ns against 0.35 ns. The latest sink
+  is the clock pin of ``u_cmc.u_hist6.u_sram``: the global-route stage's
+  channel exits moved its macro-tree leaf 400 um after the tree had been
+  balanced. The 45 registers whose clocks the timing ECO delays on purpose
+  do not set either figure.
   The gated groups' mean arrivals spread over 0.583 ns against 0.40 ns at
   slow and 0.292 ns against 0.25 ns at fast.
 - The reset bypass of the shift mode is timed by the flow from F10 on. On

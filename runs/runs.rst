@@ -822,3 +822,43 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 17-port-reference-and-fast-extraction.rst
+   * - CT-T1
+     - 2579e45, F10's placement, tree stage at 3 threads, macro clusters of at most 100 um
+     - tree; clock check (placement estimates) slow 2.156 / 2.450 / 2.700 ns, skew 0.544 ns (F10: 2.937, 0.690); after the channel exits 3.155 ns, skew 1.069 ns (F10: 3.687, 1.774)
+     - -0.404
+     - -2.716
+     - +0.047
+     - 
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-T2
+     - as CT-T1, with each gate's and SRAM's mean arrival moved towards the ungated registers'
+     - tree; slow max 2.637 ns, skew 0.480 ns, spread 0.163 ns; after the exits as CT-T1
+     - -0.428
+     - -2.943
+     - +0.047
+     - 
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-T3
+     - as CT-T2, with the macro channels closed to the tree builder
+     - tree; slow max 3.514 ns, skew 1.213 ns; hold under the flow's margin
+     - -0.466
+     - -2.352
+     - +0.028
+     - 
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - F11
+     - 2579e45, fresh clone of 31ed2fc, ``make signoff FLOW_CORES=12 JOBS=8``
+     - in progress when recorded: placement, tree and global route equal F10's (same placed checksum, -0.440 ns at the tree, -4.649 ns before global-route repair and -0.753 ns after)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst

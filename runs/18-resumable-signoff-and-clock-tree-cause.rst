@@ -1,0 +1,138 @@
+Resumable sign-off build, the release rebuild F11 and the clock tree's cause
+===========================================================================
+
+make signoff across working sessions
+------------------------------------
+
+F10's stages took about nine hours of run time from synthesis to the end of
+timing ECO round 5, and sign-off (about 100 minutes) and the own checks
+(about 45) come on top. A working session here ends after eight hours and
+stops every run, so ``make signoff`` as it stood (empty the flow build, then
+one route target that runs detailed routing, the route ECO and all five
+rounds) could not finish.
+
+From 31ed2fc the route stage is a chain of saved databases: detailed
+routing (``5_2_route_drt``), the route ECO (``5_2_route_eco``), rounds 1 to
+4 (``5_2_route_eco1`` to ``5_2_route_eco4``) and round 5 (``5_2_route``).
+``make -n route`` prints the same commands in the same order as before. The
+flow build holds a stamp of the commit, the uncommitted changes to tracked
+files outside runs/ and ``FLOW_CORES``. ``make signoff`` empties the build
+only when the stamp differs, so the same command on the same clone resumes
+from the last database saved. Sign-off now runs with ``-j`` and ``-D flow``,
+beside ``make own-checks``.
+
+The sign-off run moved to a target of its own (``signoff-run``) whose
+recipe holds no ``$(MAKE)``, so ``make -n signoff`` now only prints it. A
+dry run with ``SIGNOFF`` set to ``echo`` printed the sign-off line and left
+runs/signoff.csv unchanged (the hazard listed in runs/17).
+
+F11: the release rebuild
+------------------------
+
+A fresh clone of 31ed2fc (``/var/cache/mpe-release``) runs
+``make signoff FLOW_CORES=12 JOBS=8``, started at 15:13 with nothing else
+on the machine but one three-thread helper. Up to global routing it
+repeats F10::
+
+    stage        F11 (12 threads)                        F10
+    placement    3_place.odb md5 3592988e...              same checksum
+    tree         -0.440 ns (TNS -2.118), hold +0.049      same
+    global route -4.649 ns before repair, -0.753 after    same
+    detailed     34,976 violations after iteration 0     same
+
+From detailed routing on it differs from F10E5, since F10E5's route stage
+ran before the extraction fix of cf8364d. The route stage had not finished
+when this record was written; its figures, the sign-off run and the own
+checks go into this record once the run ends.
+
+The clock tree's cause
+----------------------
+
+The own clock-tree check reads 3.115 ns of largest insertion at slow on
+F10E5, against 2.50 ns. runs/17 and the documents said that the largest
+insertion and the skew include the 45 registers whose clocks the timing
+ECO delays on purpose, and a figure of 2.616 ns without them. Walking each
+sink's clock path on F10E5's final database and SPEF (one corner per
+session, the check's own arrival property, 8,503 sinks, figures equal to
+the check's) shows otherwise. The latest sink is the clock pin of the SRAM
+``u_cmc.u_hist6.u_sram``. Leaving the 45 out changes neither figure. The
+registers alone, without those 45 and the 13 SRAMs, span 1.894 to 2.747 ns
+(skew 0.853 ns) at slow and 0.830 to 1.343 ns (0.513 ns) at fast. The 2.616
+ns figure was wrong and is gone from the documents.
+
+Arrival split at slow, ns::
+
+    sink                                arrival  port+root  delay bufs  tree bufs  gate   wire
+    u_loop.phase_rate_q[42] (earliest)  1.894    0.203      0.462 (4)   1.073 (7)  -      0.155
+    u_cmc.macro_write[3] (median)       2.213    0.203      0.462 (4)   1.285 (8)  -      0.262
+    CMC channel 31 (latest register)    2.747    0.203      0.442       1.365      0.282  0.454
+    u_cmc.u_hist6.u_sram (latest)       3.115    0.203      1.323 (10)  0.907 (4)  -      0.681
+
+Causes, largest first:
+
+- The global-route stage's channel exits move tree buffers after the tree
+  has been balanced. On F10's own global-route database the tree reads
+  3.692 ns of largest insertion and 1.778 ns of skew, against 2.937 and
+  0.690 ns at the tree stage (placement estimates). flow/channel_exits.tcl
+  alone on the tree's database gives the same within 5 ps and moves 145
+  clock drivers. The tree builder had hung the clock pins of
+  ``u_hist5``, ``u_hist6`` and ``u_hist7`` (two channels) on one leaf, and
+  the exits moved that leaf 400 um to the column's edge, behind ten delay
+  buffers sized for its old place.
+- The tree builder clusters macro clock pins and clock gates up to 1,569 um
+  across. The 33 CMC clock gates stand within about 100 x 110 um but hang
+  on ten leaves whose arrivals lie 0.46 ns apart, which sets the gated
+  groups' spread (0.583 ns).
+- Each CMC channel's 84 sum flops span about 300 x 1,500 um, so its gated
+  subtree takes 0.75 ns and the gate 0.23 ns, and the builder pads the
+  register trunk with four delay buffers (0.46 ns) to match.
+
+Three trials at the tree stage
+------------------------------
+
+Each starts from F10's placed database and runs ORFS's tree stage at three
+threads, each on top of the one before; the check runs in func at both
+corners with placement estimates. T1 limits macro clusters to 100 um
+(``CTS_ARGS`` with ``-macro_clustering_max_diameter 100``). T2 adds a step
+after the tree that moves each gate's and SRAM's mean arrival towards the
+ungated registers'. T3 also keeps the tree builder out of the macro
+channels (two earlier forms failed in the tool: CTS-0105 with buffers at
+the channel mouths, DPL-0036 with blockages)::
+
+    run  slow min/mean/max    skew   spread  fast max  skew   setup (TNS)      hold    after exits: max / skew
+    F10  2.247/2.557/2.937    0.690  0.495   1.689     0.456  -0.440 (-2.118)  +0.049  3.687 / 1.774
+    T1   2.156/2.450/2.700    0.544  0.303   1.630     0.391  -0.404 (-2.716)  +0.047  3.155 / 1.069
+    T2   2.156/2.420/2.637    0.480  0.163   1.633     0.395  -0.428 (-2.943)  +0.047  3.156 / 1.069
+    T3   2.301/2.796/3.514    1.213  0.252   2.269     1.005  -0.466 (-2.352)  +0.028  3.374 / 1.089
+
+"After exits" runs flow/channel_exits.tcl unchanged on the tree's database,
+then legalization and the check; on F10 that matches the global-route
+stage within 5 ps. T1 improves every clock figure at both corners and
+still leads after the exits (0.53 ns less largest insertion, 0.71 ns less
+skew), but misses the targets there. T2's gain does not survive the exits
+and costs 24 ps of setup. T3 keeps the exits from moving the tree (21
+drivers moved instead of 141) but strings leaves across the column, and
+leaves hold at +0.028 ns.
+
+T1 is the next change to the tree, with the exits treating tree buffers
+apart (leave them in place and clone per channel, or run the exits for
+clock nets before the tree is balanced). Neither is in 31ed2fc, whose
+rebuild had started before the trials ended: a flow change means another
+rebuild of about nine hours.
+
+Not run or not measured: no trial went past the tree stage (no routed
+figure exists for T1); the check ran in func only; T1's 0.6 ns worse TNS at
+the tree stage was not traced; cloning the CMC clock gates was not tried.
+
+Round 5's report reader on a bad input
+--------------------------------------
+
+Round 5 of the timing ECO stops on a capacitance report line that it can't
+read (flow/timing_eco.tcl). A probe loaded the procedure into OpenROAD with
+a stand-in for ``report_check_types`` and fed it three listings::
+
+    good: pins {u_a/Y}
+    bad: ERROR capacitance report line not read: u_c/Y 64.0 6x.0 -1.0 (VIOLATED)
+    empty: ERROR capacitance report has no pin
+
+The probe is not kept in the repository.

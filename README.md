@@ -63,8 +63,9 @@ What changed since S9 (`runs/17-port-reference-and-fast-extraction.rst`):
   It now extracts once and scales each corner (cf8364d), and its SPEFs equal
   sign-off's within 0.001 fF a net. F10E5's route stage ran before this
   fix, so a rebuild from this commit differs from F10E5 from the route
-  stage on. That rebuild has not been run.
-- `make signoff` records its sign-off run.
+  stage on. That rebuild (F11) is running.
+- `make signoff` records its sign-off run, resumes a stopped flow build of
+  the same commit, and runs sign-off beside the own checks.
 
 Closed:
 
@@ -108,10 +109,14 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
 - Clock tree (own check on F10E5): the core clock reaches its registers at
   2.258 ns on average at slow and 3.115 ns at most (target 2.50 ns), skew
   1.221 ns (0.60), gated groups' means spread by 0.583 ns (0.40); at fast
-  1.529 ns at most (1.30) and skew 0.698 ns (0.35). The largest insertion
-  and the skew include the 45 registers whose clocks the timing ECO delays
-  on purpose (useful skew, up to about 0.7 ns), which the check counts as
-  any other sink.
+  1.529 ns at most (1.30) and skew 0.698 ns (0.35). The latest sink is the
+  clock pin of the SRAM `u_cmc.u_hist6.u_sram`, not one of the 45 registers
+  whose clocks the timing ECO delays on purpose, so the figures stand
+  without those. The global-route stage's channel exits move tree buffers
+  after the tree has been balanced, and the tree builder clusters macro
+  clock pins and clock gates up to 1.6 mm apart. A tree-stage trial with
+  macro clusters of at most 100 um (T1) improved every clock figure but
+  is not in the flow (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - Global routing leaves overflow: 4 after F10's first route (G12; Metal3
   3, Metal5 1), which detailed routing cleared.
 - The design is about 2.6 times the requirements' size estimate: 76,715
@@ -125,14 +130,14 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
-- `make signoff` from a clean checkout has not been run, and release 1.0
-  has not been made. F10's stages took about nine hours of run time from
-  synthesis to the end of round 5, so with the final stage, sign-off (about
-  100 minutes) and the own checks (about 40) the whole rebuild does not fit
-  in one working session here. A clean clone of 71dd69b was started at
-  eight threads to time it. It reproduced CI7's placed databases and F10's
-  global-route figures and routed with no marker, and it was stopped
-  during the route ECO.
+- `make signoff` from a clean checkout has not finished, and release 1.0
+  has not been made. The flow alone takes longer than one working session
+  here, so from 31ed2fc the route stage saves a database after each step
+  and `make signoff` resumes a stopped run of the same commit and thread
+  count. F11, a fresh clone of 31ed2fc running `make signoff FLOW_CORES=12`,
+  repeated F10's placement, tree and global-route figures exactly and was
+  in detailed routing when this README was written
+  (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - Weaknesses found and left: the useful-skew step also delayed the clocks of
   eight collar registers whose recovery missed, where the check ignores the
   capture clock's latency, so those cells gain nothing; rounds 1 to 4 still
@@ -169,7 +174,7 @@ of 14354b2 with an empty HOME in 24 minutes 17 seconds at four threads.
 | sign-off recovery in shift | 0 | +0.054 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S12, 2579e45 | met |
 | port-register skew | within 500 ps of the mean | passes in every mode and corner | S12, 2579e45 | met |
 | clock-pin slew | at most 150 ps at typ | no pin over (S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S12, 2579e45 | met |
-| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns | 3.115 ns and 1.529 ns, skew 1.221 and 0.698 ns (mean 2.258 ns at slow), with the final stage's extraction; the largest insertion and the skew include 45 registers delayed on purpose (useful skew) | F10E5 own check, 2579e45 | **missed** |
+| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns | 3.115 ns and 1.529 ns, skew 1.221 and 0.698 ns (mean 2.258 ns at slow), with the final stage's extraction; the latest sink is the clock pin of `u_cmc.u_hist6.u_sram` | F10E5 own check, 2579e45 | **missed** |
 | slew, capacitance | Liberty's and the SDC's limits | no miss; the largest capacitance 60.17 fF of 64 on an SRAM output (S9: 12 misses) | S12, 2579e45 | met |
 | IR drop | at most 1.6% | 0.70% (8.45 mV) on VDD, 0.67% on VSS | S12, 2579e45 | met |
 | gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S12, 2579e45 | met |
