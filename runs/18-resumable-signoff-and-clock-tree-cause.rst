@@ -114,15 +114,56 @@ and costs 24 ps of setup. T3 keeps the exits from moving the tree (21
 drivers moved instead of 141) but strings leaves across the column, and
 leaves hold at +0.028 ns.
 
-T1 is the next change to the tree, with the exits treating tree buffers
-apart (leave them in place and clone per channel, or run the exits for
-clock nets before the tree is balanced). Neither is in 31ed2fc, whose
-rebuild had started before the trials ended: a flow change means another
-rebuild of about nine hours.
+None of these is in 31ed2fc, whose rebuild had started before the trials
+ended: a flow change means another rebuild of about nine hours.
 
 Not run or not measured: no trial went past the tree stage (no routed
 figure exists for T1); the check ran in func only; T1's 0.6 ns worse TNS at
 the tree stage was not traced; cloning the CMC clock gates was not tried.
+
+Channel exits and the tree at global route
+------------------------------------------
+
+On T1's tree, 32 of the 130 nets that join two channels are clock nets.
+The register tree splits along the column's centre line first, and every
+branch point over a macro is legalized into the nearest channel, so the
+tree's first levels and the delay chains of both trees stand in channels.
+The tree builder balanced wires that run straight through the macros,
+which no route can take, and the exits then move 141 clock drivers to the
+band mouths.
+
+Cloning the tree buffer per channel (A2, keeping the root buffer) was taken
+through the global-route stage at three threads, beside T1 alone. Keeping
+the buffers in place and splitting their nets, and moving each driver to
+its loads' channel mouth, were judged only on T1's tree with placement
+estimates and were worse. Buffers at the channel mouths before the tree
+made the builder skip the clock (CTS-0105). Figures at the end of the
+global-route stage, func mode; (p) placement estimates, as the check reads
+a global-route database, (g) a SPEF from a fresh global route of the
+stage's database::
+
+                                         F10              T1               T1 + A2
+    overflow                             4                1                3
+    setup before / after repair (ns)     -4.649 / -0.753  -4.781 / -1.220  -4.545 / -0.860
+    setup TNS after repair (ns)          -31.24           -14.82           -28.35
+    hold at the stage's end (ns)         -0.147           -0.083           -0.649
+    slow (p) max / skew / spread (ns)    3.692/1.778/0.685  3.155/1.069/0.579  3.023/0.730/0.407
+    slow (g) max / skew / spread (ns)    3.319/1.423/0.722  3.035/0.905/0.583  3.586/1.378/0.742
+    fast (g) max / skew / spread (ns)    1.694/0.865/0.420  1.622/0.625/0.383  1.938/0.937/0.485
+    clock drivers moved by the exits     145              141              14, 20 added
+
+The placement estimate ranks A2 first and global-route parasitics last: its
+in-channel buffers route out of their channels, which the estimate does not
+see, and it costs hold at ``u_hist2``'s and ``u_hist3``'s BIST address
+inputs (-0.632 ns) and breaks the fanout limit on five tree nets. Clock
+changes are to be judged with global-route parasitics from now on. T1
+alone keeps its lead on every clock figure and cuts the overflow to 1, but
+its worst setup path after the stage's repair is 0.47 ns worse than F10's
+(``u_cmc.stage4_select`` to ``stage5_step``, not traced), so it is not yet
+a clear gain. No run meets the clock-tree targets. A tree built for the
+channels (an own trunk in the bands down to a buffer at each channel mouth,
+then the tree builder on those nets only, with the gated groups balanced
+apart) is the next trial; it was not run.
 
 Round 5's report reader on a bad input
 --------------------------------------

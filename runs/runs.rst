@@ -862,3 +862,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-G1
+     - 2579e45, CT-T1's tree through the global-route stage, 3 threads
+     - global route; overflow 1; clock check with global-route parasitics slow max 3.035 ns, skew 0.905 ns (F10: 3.319, 1.423)
+     - -1.220 (-4.781 before repair)
+     - -14.82
+     - -0.083
+     - 1
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-G2
+     - as CT-G1, with the channel exits cloning each tree buffer per channel
+     - global route; overflow 3; slow max 3.586 ns, skew 1.378 ns with global-route parasitics; five tree nets over the fanout limit
+     - -0.860 (-4.545 before repair)
+     - -28.35
+     - -0.649
+     - 3
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst

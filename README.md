@@ -115,8 +115,10 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   without those. The global-route stage's channel exits move tree buffers
   after the tree has been balanced, and the tree builder clusters macro
   clock pins and clock gates up to 1.6 mm apart. A tree-stage trial with
-  macro clusters of at most 100 um (T1) improved every clock figure but
-  is not in the flow (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
+  macro clusters of at most 100 um (T1) improved every clock figure, also
+  through the global-route stage, but lost 0.47 ns of setup there, and
+  cloning tree buffers per channel lost hold; no trial meets the targets
+  and none is in the flow (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - Global routing leaves overflow: 4 after F10's first route (G12; Metal3
   3, Metal5 1), which detailed routing cleared.
 - The design is about 2.6 times the requirements' size estimate: 76,715
