@@ -147,8 +147,10 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   names, so the flow's SPEF reader drops their inner nodes (STA-1652) and
   its clock arrives about 30 ps early at the port reference (newer
   databases name the buffer apart).
-- CI takes 24 to 29 minutes at four threads (CI8, CI7), above the 20-minute
-  aim. Placement is most of it (detailed placement alone 8 to 9 minutes).
+- CI runs near its 20-minute aim: the landing check of 713529b passed in
+  19 minutes 38 seconds on the landing machine, while CI8 and CI7 took 24
+  and 29 minutes here with JOBS=4 and FLOW_CORES=4.
+  Placement is most of it (detailed placement alone 8 to 9 minutes).
 
 The landing check (`bash .ci/run`, run CI8 in runs/) passes in a fresh clone
 of 14354b2 with an empty HOME in 24 minutes 17 seconds at four threads.
