@@ -40,10 +40,25 @@ repeats F10::
     global route -4.649 ns before repair, -0.753 after    same
     detailed     34,976 violations after iteration 0     same
 
-From detailed routing on it differs from F10E5, since F10E5's route stage
-ran before the extraction fix of cf8364d. The route stage had not finished
-when this record was written; its figures, the sign-off run and the own
-checks go into this record once the run ends.
+The route ECO repeated F10's marker counts. From round 1 on the figures
+part from F10's, since F10's route stage ran before the extraction fix of
+cf8364d (the fast corner's hold at the start of round 1 reads -0.029 ns
+against -0.025 ns). Each round's result as the next extraction reads it
+(flow's SDC of the global route, both corners loaded)::
+
+    saved database       F11 setup / hold / TNS (ns)   F10 (rounds 1 to 4 of F10E4)
+    5_2_route_eco        -0.912 / -0.029 / -8.881      -0.912 / -0.025 / -8.837
+    5_2_route_eco1       -3.307 / +0.049 / -31.737     -3.375 / +0.050 / -28.738
+    5_2_route_eco2       -0.427 / +0.049 / -5.755      -0.441 / +0.051 / -4.696
+
+Round 1 ends near -3.3 ns in both. On F10 that came from chains of
+``rebuffer*`` cells strung by the repair (runs/16), which round 2 removes;
+F11's worst path after round 1 was not read. Round 3 read +0.015 ns (TNS 0) before its routing
+at 20:33. Stage times at twelve threads: synthesis to global route 64
+minutes, detailed routing 45, route ECO 55, round 1 77, round 2 44. Rounds
+3 to 5, the final stage, sign-off and the own checks had not run when this
+record was written; the session's end stops the run, and the same command
+on the same clone resumes it from the last saved round.
 
 The clock tree's cause
 ----------------------

@@ -137,8 +137,10 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   here, so from 31ed2fc the route stage saves a database after each step
   and `make signoff` resumes a stopped run of the same commit and thread
   count. F11, a fresh clone of 31ed2fc running `make signoff FLOW_CORES=12`,
-  repeated F10's placement, tree and global-route figures exactly and was
-  in detailed routing when this README was written
+  repeated F10's figures exactly through the route ECO and tracks F10
+  closely in the timing ECO (round 2: -0.427 ns setup against F10's
+  -0.441 ns). It was in round 3 when this README was written and will be
+  resumed
   (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - Weaknesses found and left: the useful-skew step also delayed the clocks of
   eight collar registers whose recovery missed, where the check ignores the
