@@ -21,6 +21,11 @@ only when the stamp differs, so the same command on the same clone resumes
 from the last database saved. Sign-off now runs with ``-j`` and ``-D flow``,
 beside ``make own-checks``.
 
+The stamp does not cover untracked files, tool versions or the PDK, and a
+resumed run trusts the databases that the stopped one saved; a database
+cut short by a stop during its write (a few seconds a stage) would be taken
+as done. Neither was seen.
+
 The sign-off run moved to a target of its own (``signoff-run``) whose
 recipe holds no ``$(MAKE)``, so ``make -n signoff`` now only prints it. A
 dry run with ``SIGNOFF`` set to ``echo`` printed the sign-off line and left

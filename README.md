@@ -142,6 +142,9 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   -0.441 ns). It was in round 3 when this README was written and will be
   resumed
   (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
+- `make signoff`'s resume stamp covers the commit, the tracked changes and
+  `FLOW_CORES`, not untracked files, tool versions or the PDK, and a
+  database cut short by a stop during its write would be taken as done.
 - Weaknesses found and left: the useful-skew step also delayed the clocks of
   eight collar registers whose recovery missed, where the check ignores the
   capture clock's latency, so those cells gain nothing; rounds 1 to 4 still
