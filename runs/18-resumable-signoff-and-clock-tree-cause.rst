@@ -55,14 +55,14 @@ against -0.025 ns). Each round's result as the next extraction reads it
     5_2_route_eco        -0.912 / -0.029 / -8.881      -0.912 / -0.025 / -8.837
     5_2_route_eco1       -3.307 / +0.049 / -31.737     -3.375 / +0.050 / -28.738
     5_2_route_eco2       -0.427 / +0.049 / -5.755      -0.441 / +0.051 / -4.696
+    5_2_route_eco3       -0.047 / +0.037 / -0.071      -0.129 / +0.041 / -0.242
 
 Round 1 ends near -3.3 ns in both. On F10 that came from chains of
 ``rebuffer*`` cells strung by the repair (runs/16), which round 2 removes;
-F11's worst path after round 1 was not read. Round 3 read +0.015 ns (TNS 0) before its routing
-at 20:33. Stage times at twelve threads: synthesis to global route 64
-minutes, detailed routing 45, route ECO 55, round 1 77, round 2 44. Rounds
-3 to 5, the final stage, sign-off and the own checks had not run when this
-record was written; the session's end stops the run, and the same command
+F11's worst path after round 1 was not read. Stage times at twelve threads: synthesis to global
+route 64 minutes, detailed routing 45, route ECO 55, round 1 77, round 2
+44, round 3 47. Rounds 4 and 5, the final stage, sign-off and the own
+checks had not run when this record was written; the session's end stops the run, and the same command
 on the same clone resumes it from the last saved round.
 
 The clock tree's cause

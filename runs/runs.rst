@@ -854,7 +854,7 @@ antenna cells. A dash is a figure that the run did not produce.
      - 18-resumable-signoff-and-clock-tree-cause.rst
    * - F11
      - 2579e45, fresh clone of 31ed2fc, ``make signoff FLOW_CORES=12 JOBS=8``
-     - in progress when recorded (round 3 of the timing ECO): placement, tree, global route, detailed routing and route ECO equal F10's (same placed checksum, -0.440 ns at the tree, -4.649 ns before global-route repair and -0.753 ns after, 34,976 to 0 markers); round 2's database reads -0.427 ns setup, +0.049 ns hold (F10: -0.441, +0.051)
+     - in progress when recorded (round 4 of the timing ECO): placement, tree, global route, detailed routing and route ECO equal F10's (same placed checksum, -0.440 ns at the tree, -4.649 ns before global-route repair and -0.753 ns after, 34,976 to 0 markers); round 3's database reads -0.047 ns setup, +0.037 ns hold (F10: -0.129, +0.041)
      - 
      - 
      - 

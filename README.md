@@ -138,8 +138,8 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   and `make signoff` resumes a stopped run of the same commit and thread
   count. F11, a fresh clone of 31ed2fc running `make signoff FLOW_CORES=12`,
   repeated F10's figures exactly through the route ECO and tracks F10
-  closely in the timing ECO (round 2: -0.427 ns setup against F10's
-  -0.441 ns). It was in round 3 when this README was written and will be
+  closely in the timing ECO (round 3: -0.047 ns setup against F10's
+  -0.129 ns). It was in round 4 when this README was written and will be
   resumed
   (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - `make signoff`'s resume stamp covers the commit, the tracked changes and
