@@ -882,3 +882,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-t4
+     - 2579e45, T1's settings with an own trunk to 32 taps (channel mouths, band rows, gates), the tree builder on the tap and gated nets, group pads; global-route stage, 3 threads
+     - global route; overflow 0; slow max 3.914 ns, skew 1.592 ns with global-route parasitics: the builder moved the mouth taps into the channels and the exits moved their pads
+     - -1.106 (-4.418 before repair)
+     - -21.62
+     - -0.567
+     - 0
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-t5
+     - as CT-t4, gates moved to other taps, pads sized at both corners
+     - tree; slow max 2.717 ns, skew 0.503 ns (placement estimates); its global route was stopped (t4's tap fault)
+     - -0.509
+     - -2.661
+     - +0.050
+     - 
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - CT-t6
+     - as CT-t5, taps put back at their planned places before padding (patch runs/18-channel-trunk-t6.diff)
+     - global route; overflow 1; slow max 2.888 ns, skew 0.753 ns, fast 1.444, 0.483 ns with global-route parasitics; no core-clock driver moved by the exits
+     - -0.556 (-4.192 before repair)
+     - -9.42
+     - -0.194
+     - 1
+     - 
+     - 
+     - 18-resumable-signoff-and-clock-tree-cause.rst
