@@ -13,18 +13,23 @@ table. Each row gives the failing case, its severity, the fix now
 in "MPE interface", "MPE specification" or the flow, the test or run that
 covers it, and its result on the latest design.
 
-The latest design is layout F10E5 (RTL 2579e45), which is F10 after five
-rounds of timing ECO on its routed database (E6 to E10). Its whole sign-off
-run is S12, which ended SIGNOFF OPEN with 29 checks passing and only drc
-open, on the NW.b1 markers of row F10. The project's own clock-tree check
-still misses its targets (F17). In S12 every one of the ten bench runs
-passed on the RTL, and gatesim passed each of them on the synthesized and
-on the final netlist from three random starts and from all ones. A row
-whose test is a bench run (``test=NAME``) therefore reads "pass (S12)". The
-project's own checks on F10E5's final layout (``make own-checks``) are named
-"F10E5 own check". Timing figures are at the slow corner unless a corner is
-named. A few results still come from an earlier layout or run, which the
-row names. Where no test covers a finding, the row says so.
+The latest design is layout F11 (RTL 2579e45), which one ``make signoff``
+built from a clean checkout of commit 31ed2fc. It repeats F10 up to the
+timing ECO and then runs the five rounds of timing ECO on its routed
+database. Its whole sign-off run is S13, which ended SIGNOFF OPEN with 28
+checks passing and only drc open, on the NW.b1 markers of row F10. S13 did
+not compare the lock (not applicable), because the checkout that it ran in
+had no lock beside it. The release run R1 on the same layout compared the
+lock and passed it, and ended SIGNOFF FAIL on the same markers, because a
+release run leaves nothing open. The project's own clock-tree check still
+misses its targets (F17). In S13 every one of the ten bench runs passed on the RTL,
+and gatesim passed each of them on the synthesized and on the final
+netlist from three random starts and from all ones. A row whose test is a
+bench run (``test=NAME``) therefore reads "pass (S13)". The project's own
+checks on F11's final layout (``make own-checks``) are named "F11 own
+check". Timing figures are at the slow corner unless a corner is named. A
+few results still come from an earlier layout or run, which the row names.
+Where no test covers a finding, the row says so.
 
 Review of the plan
 ------------------
@@ -38,7 +43,7 @@ Review of the plan
      - Severity
      - Fix
      - Covered by
-     - Result on F10E5 (run)
+     - Result on F11 (run)
    * - R1
      - The die, not the core, was sized at 53%. With flops counted as scan
        flops, 0.65 mm2 of cells and 0.998 mm2 of macros need a 3.1 mm2 core,
@@ -47,7 +52,7 @@ Review of the plan
      - Core sized at 53% with flops counted as scan flops, die = core plus
        30 um on each side. The outline is frozen as numbers.
      - Own utilization check at the floorplan, CI floorplan check (53 +- 1%)
-     - 52.48% in the fixed core (F10E5 own check). CI8 passes.
+     - 52.48% in the fixed core (F11 own check). CI8 passes.
    * - R2
      - One channel per macro gave about 50 um each and about 150 usable
        horizontal tracks, while a state or envelope macro alone needs about
@@ -59,7 +64,7 @@ Review of the plan
        channel, and records cross over the macros on Metal5.
      - Global-route trial, then global and detailed routing, sign-off routing
      - 4 overflows after F10's first global route, 3 on Metal3 and 1 on
-       Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S12).
+       Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S13).
    * - R3
      - With nothing drawn on TopMetal2 the block fails the kit's minimum
        TopMetal2 density (TM2.c, 25%), so the density rules cannot pass.
@@ -67,7 +72,7 @@ Review of the plan
      - Floating TopMetal2 fill outside three 30 um keep-out lanes at the
        chip's strap heights, with the lanes given to the chip.
      - Sign-off drc with density on the filled GDS, own TopMetal2 check
-     - Density passes (S12). No TM2.bR gap, lanes clear, 35.7% (F10E5 own
+     - Density passes (S13). No TM2.bR gap, lanes clear, 35.7% (F11 own
        check).
    * - R4
      - Dumps accepted at edges 0, 3 and 7 put one channel's state write and
@@ -78,7 +83,7 @@ Review of the plan
        12/``LANES`` cycles, with fixed read and write phases per macro that
        never meet.
      - ``test=gaps`` (0 to 8 idle cycles between dumps)
-     - pass (S12)
+     - pass (S13)
    * - R5
      - With dumps of channel 5 at edges 0 and 6, the second reads the state
        at edge 7, before the first writes it at edge 8. Nothing is in flight
@@ -88,7 +93,7 @@ Review of the plan
      - Forwarding from every computed but unwritten result, write-launch
        registers included, in the loop and the envelope (widened by S1).
      - ``test=near`` (one channel back to back and one to three slots apart)
-     - pass (S12)
+     - pass (S13)
    * - R6
      - The envelope addressed by (epoch parity, channel) with add-into-read
        makes epoch 2 add onto the totals of epoch 0.
@@ -96,7 +101,7 @@ Review of the plan
      - A last tag per channel. A new tag starts from the last epoch's entry,
        and the same tag adds to this epoch's (widened by S4).
      - ``test=near`` (tags over several epochs, two dumps of one tag)
-     - pass (S12)
+     - pass (S13)
    * - R7
      - All 32 channels change flags in one epoch. 32 CMC records and 10 or 11
        loop records compete for 32 port cycles with no queue, and about 11
@@ -106,7 +111,7 @@ Review of the plan
        round-robin whenever the port is free of loop records.
      - ``test=cmc`` (all windows fill together, thresholds change under
        traffic), ``test=backpressure``
-     - pass (S12)
+     - pass (S13)
    * - R8
      - A stall decided from the channel in ``meas_data`` makes ``meas_ready``
        combinational, with 7.272 - 3.3 - 3.3 - 0.22 = 0.45 ns for about
@@ -115,8 +120,8 @@ Review of the plan
      - ``meas_ready`` from a flop, with a holding register behind the port.
      - Sign-off timing of the port, ``test=cmc`` (same-macro measurements
        back to back on every history macro)
-     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.398 ns of
-       output setup slack (S12). ``test=cmc`` pass (S12).
+     - ``meas_ready`` leaves the flop ``u_cmc.meas_ready`` with +2.436 ns of
+       output setup slack (S13). ``test=cmc`` pass (S13).
    * - R9
      - A ring update loaded at edge 2 of a dump makes the combine take bins 3
        and 6 for lanes ordered for bins 4 and 7, and a gain change between
@@ -126,7 +131,7 @@ Review of the plan
        applies from the next accepted dump.
      - ``test=ring`` (updates until each offset 1 to 8 of a dump in flight
        is hit twice)
-     - pass (S12)
+     - pass (S13)
    * - R10
      - With a toggle handshake a core reset alone after an even number of
        updates leaves the core on defaults while the ring holds programmed
@@ -137,7 +142,7 @@ Review of the plan
      - ``test=core_reset``, ``test=ring_reset`` (each reset alone in traffic
        at 8 ring cycles, both together released in either order, each reset
        at 12 offsets of a transfer), gatesim from random starts
-     - pass (S12)
+     - pass (S13)
    * - R11
      - BIST under traffic leaves the CMC sums at twice the true value (mean
        2,000 for a steady 1,000) and lets ``A_MEN`` overlap an ``A_BIST_EN``
@@ -147,7 +152,7 @@ Review of the plan
        memory enables low for a cycle around an ``A_BIST_EN`` change.
      - ``test=bist`` (run started with measurements in flight, then checked
        against the model). The enable rule has no test.
-     - ``test=bist`` pass (S12). No test observes the enables at the macro
+     - ``test=bist`` pass (S13). No test observes the enables at the macro
        pins, because the bench sees only the ports and the kit's model does
        not check the rule (see F25).
    * - R12
@@ -157,7 +162,7 @@ Review of the plan
      - Per-channel valid bits in flops stand in for a clearing sweep, and the
        window keeps a sample count per channel.
      - Sign-off gatesim from random and all-ones starts
-     - 20 of 20 (S12)
+     - 20 of 20 (S13)
    * - R13
      - 16 chains of 450 hold 7,200 flops. ``LANES`` = 6 adds 150 to 250 and
        overflows them, and adding chains later changes the pin list.
@@ -165,7 +170,7 @@ Review of the plan
      - 20 chains (``test_si[19:0]``, ``test_so[19:0]``) of at most 450 flops,
        chain 19 for the ring domain.
      - Own scan shift simulation of the final netlist, CI floorplan check
-     - 20 of 20 chains, 1,014 shifts (F10E5 own check). Chains of 446 and 447
+     - 20 of 20 chains, 1,014 shifts (F11 own check). Chains of 446 and 447
        core flops and 305 ring flops. CI8 passes.
    * - R14
      - The cycle ending at edge 8 carried the accumulate, the merge and a 1.1
@@ -176,9 +181,9 @@ Review of the plan
        ``A+3``, so the accumulate lands at ``A+6`` and the crossing has a
        cycle of its own, with the macro phases unchanged.
      - Goal ``bench_max_disc_latency``, placement and sign-off timing
-     - Latency 8 cycles (S12). Placed -0.257 ns on F9 (P19, bound met). At
-       sign-off the accumulate meets with +0.534 ns and the combine with
-       +0.362 ns (S12).
+     - Latency 8 cycles (S13). Placed -0.257 ns on F9 (P19, bound met). At
+       sign-off the accumulate meets with +0.539 ns and the combine with
+       +0.363 ns (S13).
    * - S1
      - With two dumps of one channel one slot apart, the later one reads at
        its ``A+2``, before the earlier one writes at its ``A+7``. By the later
@@ -189,14 +194,14 @@ Review of the plan
        read, newest first, matched on the macro address and held until the
        dump's own update, in the loop and the envelope.
      - ``test=near``
-     - pass (S12)
+     - pass (S13)
    * - S2
      - One channel cannot be restarted without resetting all 32.
      - medium
      - A per-channel restart command (``restart``, one bit a channel) in the
        ring update register.
      - ``test=ring``, ``test=cmc``, ``test=transfer_records``
-     - pass (S12)
+     - pass (S13)
    * - S3
      - Nothing stops dump intake while results are stalled, so loop records
        can be lost.
@@ -206,7 +211,7 @@ Review of the plan
        ``LANES`` is in "MPE interface", section "Slots".
      - ``test=backpressure`` (fails if ``dmp_ready`` never closes on the
        credit)
-     - pass (S12)
+     - pass (S13)
    * - S4
      - Envelope entries addressed by epoch parity are wrong after a skipped
        epoch, when the other entry holds an epoch two or more back.
@@ -215,7 +220,7 @@ Review of the plan
        with a tag one less, otherwise the dump starts from zero and the last
        epoch reads as empty.
      - ``test=near`` (skipped epochs), ``test=cmc`` (tag of a cleared entry)
-     - pass (S12)
+     - pass (S13)
    * - S5
      - A ring reset can change the configuration data while the core captures
        it.
@@ -224,7 +229,7 @@ Review of the plan
        synchronously after the ring reset while the request is low, then sent
        by the normal transfer.
      - ``test=ring_reset`` (ring reset at 12 offsets of a transfer)
-     - pass (S12)
+     - pass (S13)
 
 Review of the interface specification
 -------------------------------------
@@ -242,7 +247,7 @@ below was fixed in the specification before the testbench was written.
      - Severity
      - Fix
      - Covered by
-     - Result on F10E5 (run)
+     - Result on F11 (run)
    * - V1
      - At ``LANES`` = 6 the credit "fewer than four, counting the new dump"
        accepts three dumps in ten cycles, so a burst takes 104 cycles.
@@ -250,7 +255,7 @@ below was fixed in the specification before the testbench was written.
      - Credit of 4 at ``LANES`` = 4 and 5 at ``LANES`` = 6, counted just
        before the phase-0 cycle.
      - ``test=workload`` (``bench_burst_cycles``) at ``LANES`` = 4
-     - 96 cycles (S12). The credit of 5 at ``LANES`` = 6 was not run, since
+     - 96 cycles (S13). The credit of 5 at ``LANES`` = 6 was not run, since
        the block is built at 4.
    * - V2
      - At ``LANES`` = 4 the credit reached 96 cycles only with ``res_ready``
@@ -258,15 +263,15 @@ below was fixed in the specification before the testbench was written.
      - low
      - The count is taken from registers only.
      - Sign-off timing of ``dmp_ready``
-     - ``dmp_ready`` leaves its flop with +1.445 ns of output setup slack,
-       and the flop's input keeps +3.615 ns (S12).
+     - ``dmp_ready`` leaves its flop with +1.448 ns of output setup slack,
+       and the flop's input keeps +3.615 ns (S13).
    * - V3
      - The moment of the envelope entry choice was not given, so a second
        dump of one epoch could start from zero and lose the first.
      - medium
      - Entry choice, tag and valid bit decided at acceptance, in order.
      - ``test=near``
-     - pass (S12)
+     - pass (S13)
    * - V4
      - A second ring update could reach the core while an envelope request
        was still being applied.
@@ -275,7 +280,7 @@ below was fixed in the specification before the testbench was written.
        it.
      - ``test=ring`` (update while busy, a capture in each ring cycle of a
        transfer, restart and envelope request in one word)
-     - pass (S12)
+     - pass (S13)
    * - V5
      - A core reset or BIST start during a transfer repeated or dropped its
        commands, depending on timing.
@@ -283,7 +288,7 @@ below was fixed in the specification before the testbench was written.
      - A reload after a core reset or BIST applies configuration fields only.
      - ``test=core_reset`` (core reset at 12 offsets of a transfer, some with
        an envelope request). A BIST start during a transfer has no test.
-     - Pass for a core reset (S12). Not run for a BIST start.
+     - Pass for a core reset (S13). Not run for a BIST start.
    * - V6
      - A ring reset during a capture: the outcome of the cut transfer was not
        given.
@@ -291,7 +296,7 @@ below was fixed in the specification before the testbench was written.
      - The update register has no reset, a cut transfer applies completely or
        not at all, and the defaults follow.
      - ``test=ring_reset``
-     - pass (S12)
+     - pass (S13)
    * - V7
      - The first ring access after a ring reset had no defined outcome.
      - medium
@@ -299,13 +304,13 @@ below was fixed in the specification before the testbench was written.
        commands count from the next edge.
      - ``test=ring_reset`` (commands held high through the reset and its
        three ending edges, then a shift and a capture)
-     - pass (S12)
+     - pass (S13)
    * - V8
      - A core reset during BIST left ``done`` low for ever.
      - medium
      - With ``run`` still set, BIST starts again when the reset ends.
      - ``test=bist``
-     - pass (S12)
+     - pass (S13)
    * - V9
      - The envelope text contradicted its pseudo-code, and the 3-bit tag
        aliases after a gap of exactly 8 epochs.
@@ -322,7 +327,7 @@ below was fixed in the specification before the testbench was written.
      - The rule is stated with that exception.
      - ``test=bist`` runs the cases (core reset with ``run`` set, ring reset
        during a run). No test observes the enables at the macro pins.
-     - ``test=bist`` pass (S12). Not run for the rule itself.
+     - ``test=bist`` pass (S13). Not run for the rule itself.
    * - V11
      - The round-robin start after a reset was undefined.
      - low
@@ -331,7 +336,7 @@ below was fixed in the specification before the testbench was written.
        record that skips a channel pending for over 100 cycles, counts from
        channel 0. The exact order is checked only after a transfer
        (``test=transfer_records``).
-     - pass (S12)
+     - pass (S13)
 
 Findings from the flow runs and sign-off
 ----------------------------------------
@@ -349,7 +354,7 @@ of F1 has not had an independent review.
      - Severity
      - Fix
      - Covered by
-     - Result on F10E5 (run)
+     - Result on F11 (run)
    * - F1
      - The macros block Metal2 and Metal4 across the column's full width, so
        a net with pins in two channels has no vertical route inside the
@@ -370,15 +375,15 @@ of F1 has not had an independent review.
      - Each macro has its own decoded lane select and picks its lane at its
        channel mouth, so only an OR of four pair lanes crosses the band.
      - Timing of the old-sample path
-     - +1.375 ns into ``u_cmc.old_signed`` (S12).
+     - +1.402 ns into ``u_cmc.old_signed`` (S13).
    * - F3
      - The binary stage-5 channel number selected all 84 bits of the CMC's
        32:1 channel read through a 3.5 ns buffer tree (P2, -1.18 ns).
      - high
      - One-hot select registered at stage 5 and an AND-OR read.
      - Placement and sign-off timing
-     - The stage-5 select into stage 6 meets with +0.133 ns at
-       ``u_cmc.stage6_sum_base[11]`` (S12).
+     - The stage-5 select into stage 6 meets with +0.088 ns at
+       ``u_cmc.stage6_square_carry[31]`` (S13).
    * - F4
      - The area-oriented mapping turned every 64-bit sum into a carry chain
        of about 40 gates, which filled the loop's select cycle (P3, P6).
@@ -386,8 +391,8 @@ of F1 has not had an independent review.
      - Kept Kogge-Stone adders (``mpe_prefix_add``), and the loop's select
        and ``N + R`` in cycles of their own (P7).
      - Placement and sign-off timing
-     - Placed -0.257 ns on F9 (P19). The accumulate meets with +0.534 ns
-       (S12). On F9 it had missed by 2.533 ns (S5), with 6.5 ns of the path in
+     - Placed -0.257 ns on F9 (P19). The accumulate meets with +0.539 ns
+       (S13). On F9 it had missed by 2.533 ns (S5), with 6.5 ns of the path in
        three cells driving 300 to 331 fF, not in the adder.
    * - F5
      - The RTL of e427691 had 9,091 flops, over 20 chains of 450.
@@ -396,7 +401,7 @@ of F1 has not had an independent review.
        36 flops.
      - CI floorplan check, own scan shift simulation
      - Chains of 446 and 447 core flops and 305 ring flops, 20 of 20 shift
-       (F10E5 own check). Only 3 or 4 places are left in each core chain.
+       (F11 own check). Only 3 or 4 places are left in each core chain.
    * - F6
      - With the fences, shared tie nets and cells on nets between channels
        overflowed the bands (966 in G3, 4,058 in G5), and the channel exits
@@ -419,7 +424,7 @@ of F1 has not had an independent review.
      - No test
      - Narrowed. Global route reads -0.753 ns after its repair (G12), the
        extraction of the routed layout -0.912 ns (R4). The final stage's
-       extraction of F10E5 reads +0.018 ns, as S12 does.
+       extraction of F11 reads +0.029 ns, as S13 does.
    * - F8
      - The final netlist named bits of unpacked arrays beyond their width, so
        sign-off's rtl check paired the wrong registers (210 registers and 136
@@ -428,7 +433,7 @@ of F1 has not had an independent review.
      - Synthesis maps these memories itself, without widening (flow
        74034c7).
      - Sign-off rtl
-     - 7 of 7 (S12). One of 30,533 compare points
+     - 7 of 7 (S13). One of 30,533 compare points
        (``u_cmc.stage8_cross[23]``) rests on 20,000 random cycles, not on a
        proof.
    * - F9
@@ -439,7 +444,7 @@ of F1 has not had an independent review.
      - Fill cut in the stream by ``flow/fill_gds.py``, with every piece under
        the filler width or space dropped (580 on F9).
      - Sign-off drc
-     - Density and fill rules pass (S12).
+     - Density and fill rules pass (S13).
    * - F10
      - NW.b1 markers at the SRAMs (3,114 in S3, 518 in S4 and S5). Sign-off
        checks the macros as black boxes and keeps their NWell without its
@@ -449,14 +454,14 @@ of F1 has not had an independent review.
        is a fault of the sign-off command and stands in a 'tool:' row.
      - Own NWell check, the kit's NWell rules on the whole stream with the
        macro layouts
-     - 518 markers (S12, open). No marker (F10E5 own check), and the check
+     - 518 markers (S13, open). No marker (F11 own check), and the check
        fails on a stream without the joints.
    * - F11
      - 32 supply pin shapes lay off the 5 nm grid (S3).
      - low
      - Tap height rounded, and off-grid pins moved in the final stage.
      - Sign-off drc
-     - pass (S12)
+     - pass (S13)
    * - F12
      - Legalization after a repair with buffers undid it (P3 with repair:
        -0.211 to -0.632 ns, G8: -0.409 to -1.938 ns), and hold repair with
@@ -476,7 +481,7 @@ of F1 has not had an independent review.
      - Antennas are repaired only in the route ECO stage, which now runs up
        to three more rounds of repair and routing.
      - Sign-off antenna
-     - pass (S12). On F10 the stage's antenna rounds found 13, 1 and 0 nets
+     - pass (S13). On F10 the stage's antenna rounds found 13, 1 and 0 nets
        (R4), and those of the timing ECO rounds ended at 0 nets (E7 to E10).
    * - F14
      - Hold is not repaired after global routing (-0.832 ns there in G10).
@@ -484,15 +489,15 @@ of F1 has not had an independent review.
      - The timing ECO after routing repairs hold on extracted parasitics,
        also after the useful skew of its third round.
      - Sign-off slack
-     - Hold met in every mode and corner, the closest +0.047 ns at fast at
-       ``u_cmc.u_hist2.u_sram/A_BIST_DIN[33]`` (S12).
+     - Hold met in every mode and corner, the closest +0.053 ns at fast on
+       the scan input of ``u_cmc.gen_channel[10].epoch[0]`` (S13).
    * - F15
      - The route ECO stage stopped on a pin with no access point (DRT-1231)
        and did not converge on R2 (35,596 to 33,996 violations).
      - high
      - The stage unroutes that cell's nets and routes again.
      - Sign-off routing
-     - No marker after the stage on F10 (R4). Routing 6 of 6 (S12).
+     - No marker after the stage on F10 (R4). Routing 6 of 6 (S13).
    * - F16
      - The tools fail in repair and ECO sessions: EST-0104 after cells are
        created in a session (G7 tries), RSZ-0074, DRT-1010, DPL-0036 and a
@@ -504,17 +509,20 @@ of F1 has not had an independent review.
        capacitance before setup, and routes globally for fresh guides after
        legalization.
      - The stage's own trials
-     - The timing ECO ran all five rounds on F10 to the end (E6 to E10).
+     - The timing ECO ran all five rounds to the end on F10 (E6 to E10) and
+       on F11.
    * - F17
      - With buffers 100 um apart the register tree was 15 to 16 buffers deep,
        and G10's worst paths launched 4.8 to 5.2 ns after ``clk_core``.
      - high
      - Buffers 350 um apart (CT2), 6 to 7 levels.
      - Own clock-tree check
-     - Insertion 3.115 ns against 2.50 (slow), 1.529 against 1.30 (fast),
-       skew 1.221 and 0.698 ns (F10E5 own check, open). The latest sink is
-       the clock pin of ``u_cmc.u_hist6.u_sram``, which the channel exits
-       moved behind ten delay buffers sized for its leaf's old place.
+     - Insertion 3.106 ns against 2.50 (slow), 1.525 against 1.30 (fast),
+       skew 1.209 and 0.694 ns (F11 own check, open). The latest sink is
+       the clock pin of ``u_cmc.u_hist6.u_sram`` (read on F11's final
+       database), which the channel exits moved behind ten delay buffers
+       sized for its leaf's old place (traced on F10E5, whose tree F11
+       repeats).
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after
@@ -523,7 +531,7 @@ of F1 has not had an independent review.
      - An ``sg13g2_buf_16`` just inside the core at each clock pin takes the
        wire over once the tree is built (from F10).
      - Own clock-tree check
-     - The pin presents 22.7 fF at slow (F10E5 hand-off), and S12's paths
+     - The pin presents 22.7 fF at slow (F11 hand-off), and S13's paths
        leave the root buffer 0.20 ns after the port. The insertion target is
        still missed (F17).
    * - F19
@@ -545,8 +553,8 @@ of F1 has not had an independent review.
      - RTL change 2579e45 (a kept select copy per 12-bit field, folded
        squares) and sizing after placement.
      - Placement and sign-off timing
-     - Placed -0.257 ns on F9 (P19). Lanes +0.396 ns, CMC squares
-       +0.639 ns (S12). Small netlist changes moved the worst placed path by
+     - Placed -0.257 ns on F9 (P19). Lanes +0.402 ns, CMC squares
+       +0.636 ns (S13). Small netlist changes moved the worst placed path by
        up to 1 ns (P15, P16, P18), so one placement's figure is no margin.
    * - F21
      - The flow's constraints hold ``test_mode`` at 0, so the reset bypass of
@@ -556,10 +564,10 @@ of F1 has not had an independent review.
      - The flow's constraints leave ``test_mode`` free from F10 on, so
        placement and every repair time the bypass.
      - Sign-off slack in ``shift``
-     - Recovery from ``rst_core_n`` meets with +0.054 ns at
-       ``u_env.entry_current[30]`` (S12), after round 5 of the timing ECO
-       (E10) read the constraints after the extracted parasitics. Setup from
-       ``rst_ring_n`` meets with +0.760 ns (S12).
+     - Recovery from ``rst_core_n`` meets with +0.053 ns at
+       ``u_env.entry_current[30]`` (S13), since round 5 of the timing ECO
+       reads the constraints after the extracted parasitics (from E10 on
+       F10). Setup from ``rst_ring_n`` meets with +0.754 ns (S13).
    * - F22
      - No timing repair runs after routing, and weak cells drive long wires.
      - high
@@ -567,12 +575,12 @@ of F1 has not had an independent review.
        extraction (E6 to E10 on F10). See "MPE specification", section
        "Timing ECO after routing".
      - Sign-off slack and electrical
-     - Setup met in every mode and corner, the closest +0.018 ns at
+     - Setup met in every mode and corner, the closest +0.029 ns at
        ``u_cmc.u_hist6.rdata[61]`` from its SRAM output in ``func`` and
        ``bist``. ``res_ready`` into ``u_results.res_data[10]`` meets with
-       +0.163 ns. No slew, capacitance or fanout miss, the largest
-       capacitance 60.17 fF against 64 fF at
-       ``u_cmc.u_hist4.u_sram/A_DOUT[8]`` (S12).
+       +0.152 ns. No slew, capacitance or fanout miss, the largest
+       capacitance 59.79 fF against 64 fF at
+       ``u_cmc.u_hist5.u_sram/A_DOUT[60]`` (S13).
    * - F23
      - Clock pins of ``u_cmc.u_hist1.rdata`` see 310.2 ps of slew at typ
        against 150 ps.
@@ -580,8 +588,8 @@ of F1 has not had an independent review.
      - The third timing ECO round puts a buffer beside each register clock
        pin with over 0.170 ns of slew at slow.
      - Sign-off clocks
-     - No pin over, the highest 119.9 ps at ``u_cmc.u_hist6.rdata[42]``
-       (S12). Port-register skew passes (0.337 ns, S12).
+     - No pin over, the highest 114.7 ps at ``u_cmc.u_hist3.rdata[29]``
+       (S13). Port-register skew passes (0.344 ns, S13).
    * - F24
      - Every register behind a clock gate took its source's new value in the
        bench, because Verilator orders a clock written through a virtual
@@ -589,7 +597,7 @@ of F1 has not had an independent review.
      - high
      - The bench's clocks toggle in module processes.
      - Sign-off bench and gatesim
-     - pass (S12)
+     - pass (S13)
    * - F25
      - Mutant 13 (the BIST enable held high after a finished run until
        ``run`` is cleared) survives. It keeps ``A_BIST_EN`` high only while
@@ -600,7 +608,7 @@ of F1 has not had an independent review.
      - None.
      - No test for either. The scan shift simulation would exercise the test
        enable but runs only on the unmutated netlist.
-     - 29 of 30 and 20 of 20 in control (S12).
+     - 29 of 30 and 20 of 20 in control (S13).
    * - F26
      - In an RTL simulation that starts from random register values with the
        reset already low, a CMC channel whose clock gate stays closed keeps
@@ -610,7 +618,7 @@ of F1 has not had an independent review.
      - None. The count's reset is asynchronous, so silicon and the netlist
        models, which act on the reset's level, are not affected.
      - No test runs the RTL from random register values.
-     - Gatesim from three random starts passes (S12).
+     - Gatesim from three random starts passes (S13).
    * - F27
      - The design is about 2.6 times the requirements' size estimate (76,715
        instances before routing against about 29,000). ``LANES`` = 6
@@ -619,7 +627,7 @@ of F1 has not had an independent review.
      - None. ``LANES`` stays 4.
      - Sign-off size
      - 56,820 cells, buffers and ties aside, against the limit of 87,000
-       (S12).
+       (S13).
    * - F28
      - The flow's extraction wrote the fast corner at 0.88/1.12 of nominal
        capacitance, because ``adjust_rc`` scales by the new factor over the
@@ -631,8 +639,9 @@ of F1 has not had an independent review.
      - F10E4's SPEFs compared net by net with sign-off's, equal within
        0.001 fF at both corners after the fix. No project check compares
        them on every run.
-     - F10E5's final extraction was run again with the fix. Its route stage
-       ran before it, so a rebuild differs from the route stage on.
+     - F11 was rebuilt from a clean checkout with the fix, so its timing ECO
+       read the corrected fast parasitics. Its SPEFs hold the same total
+       capacitance (982.2 pF at fast) and resistance as S13's extraction.
    * - F29
      - ``report_check_types -max_capacitance -violators`` left out a
        capacitance miss of 0.17 fF on an SRAM output that the full listing
@@ -641,18 +650,18 @@ of F1 has not had an independent review.
      - Round 5 reads the full listing and buffers every driver above 95% of
        its limit.
      - Sign-off electrical
-     - 28 of 28, the largest capacitance 60.17 fF of 64 (S12).
+     - 28 of 28, the largest capacitance 59.79 fF of 64 (S13).
 
-One more weakness comes from S12's path report of F21. The report starts
-the reset at the clock's arrival at the reference register (2.255 ns),
-because the reset's input delay refers to the mean clock arrival, while its
-7.272 ns bound ignores clock latency. The delay from the pin to the reset
-pin itself is 4.636 ns against 6.945 ns available, so the margin of
-0.054 ns is set by that start. In S9 and S11 the same start left the path
-0.072 ns short. The flow did not see that miss, because it had kept the
-global route's reference register, whose clock arrives 0.12 ns earlier.
-Round 5 of the timing ECO (E10) now reads the constraints after the
-extracted parasitics, as sign-off does. No test separates the two parts
+One more weakness shows in sign-off's path report of F21. S13's report
+starts the reset at the clock's arrival at the reference register
+(2.259 ns), because the reset's input delay refers to the mean clock
+arrival, while its 7.272 ns bound ignores clock latency. The delay from the
+pin to the reset pin itself is 4.633 ns against 6.945 ns available, so the
+margin of 0.053 ns is set by that start. In S9 and S11 the same start left
+the path 0.072 ns short. The flow did not see that miss, because it had
+kept the global route's reference register, whose clock arrives 0.12 ns
+earlier. Round 5 of the timing ECO (E10) now reads the constraints after
+the extracted parasitics, as sign-off does. No test separates the two parts
 beyond the sign-off timing that reported them.
 
 Findings without a covering test

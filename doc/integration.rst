@@ -7,22 +7,27 @@ outline. These notes give what the chip needs to place, supply, connect and
 time it. The behaviour at the ports is in "MPE interface", and the design
 behind the figures is in "MPE specification".
 
-The figures come from layout F10E5 (RTL 2579e45), which is F10 after five
-rounds of timing ECO on its routed database, and name the run that made
-them:
+The figures come from layout F11 (RTL 2579e45), which one ``make signoff``
+built from a clean checkout of commit 31ed2fc. It repeats F10 up to the
+timing ECO and then runs the five rounds of timing ECO on its routed
+database. Each figure names the run that made it:
 
-- S12, the whole sign-off run on F10E5,
-- "F10E5 own check", the project's own checks on F10E5's final layout
+- S13, the whole sign-off run on F11,
+- "F11 own check", the project's own checks on F11's final layout
   (``make own-checks``),
-- "F10E5 hand-off", the views that ``make handoff`` wrote from F10E5's
-  final layout.
+- "F11 hand-off", the views that ``make handoff`` wrote from F11's final
+  layout.
 
-The block is not signed off. S12 ended SIGNOFF OPEN with 29 checks passing
+The block is not signed off. S13 ended SIGNOFF OPEN with 28 checks passing
 and only drc open, on the NW.b1 markers at the SRAMs, which sign-off reports
-because it checks the macros as black boxes. The project's own clock-tree
-check misses its targets (see `Insertion delay and skew`_). The closing run
-will change some of the figures below (see
-`What the closing run can change`_).
+because it checks the macros as black boxes. S13 did not compare the lock
+(its lock check reads not applicable), because the checkout that it ran in
+had no lock beside it. The release run R1 on the same layout compared the
+lock and passed it, and ended SIGNOFF FAIL on the same NW.b1 markers,
+because a release run leaves nothing open. The project's own clock-tree
+check misses its targets (see `Insertion delay and skew`_). These are the
+figures of release 1.0 (commit 31ed2fc). A later closing run will change
+some of them (see `What a closing run can change`_).
 
 Outline
 -------
@@ -41,16 +46,16 @@ edge is 1.3 times the north edge.
      - Run
    * - die (LEF ``SIZE``), origin at the lower left corner
      - 1,757.28 x 2,283.12 um (4,012,081 um2)
-     - F10E5 hand-off
+     - F11 hand-off
    * - core
      - 1,696.80 x 2,222.64 um, 30.24 um from each die edge
-     - F10E5 own check
+     - F11 own check
    * - utilization at the floorplan
      - 52.48%
-     - F10E5 own check
+     - F11 own check
    * - macros
      - 5 x RM_IHPSG13_1P_64x64_c2_bm_bist, 8 x RM_IHPSG13_1P_256x64_c2_bm_bist
-     - F10E5 hand-off
+     - F11 hand-off
 
 Layers
 ~~~~~~
@@ -74,7 +79,7 @@ none. The order below runs from north to south on the west and east edges
 and from west to east on the south edge. The pin file of the hand-off
 (``mpe_pins.txt``) gives every pin's layer and centre.
 
-.. list-table:: Pin order (F10E5 hand-off)
+.. list-table:: Pin order (F11 hand-off)
    :header-rows: 1
 
    * - Edge
@@ -132,7 +137,7 @@ vertical TopMetal1 strap of the block's grid, centred on its lane. The VSS
 tap stands 10 um east of the VDD tap, centre to centre. These are the
 block's only supply pins, and sign-off's IR analysis feeds the grid there.
 
-.. list-table:: Tap rectangles in um from the lower left corner (F10E5 hand-off LEF)
+.. list-table:: Tap rectangles in um from the lower left corner (F11 hand-off LEF)
    :header-rows: 1
 
    * - Position
@@ -169,7 +174,7 @@ The chip's TopMetal2 straps cross the block in three horizontal lanes, each
 draws no TopMetal2 inside them. Outside them it draws floating TopMetal2
 fill that brings the block to the kit's 25% TopMetal2 density (TM2.c).
 
-.. list-table:: Lanes in um from the lower edge (F10E5 hand-off LEF, F10E5 own check)
+.. list-table:: Lanes in um from the lower edge (F11 hand-off LEF, F11 own check)
    :header-rows: 1
 
    * - Lane
@@ -194,9 +199,9 @@ The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than
 chip's straps and the block's fill. The block keeps its fill outside the
 lanes, and the chip keeps its straps 5 um inside the lane edges. The kit's
 deck checks that rule only on drawn TopMetal2 and among its recommended
-rules, so the block's own check measures it on the filled GDS. On F10E5 it
+rules, so the block's own check measures it on the filled GDS. On F11 it
 found no TM2.bR gap, no fill inside the lanes and 35.7% TopMetal2 density
-(F10E5 own check).
+(F11 own check).
 
 Power and IR drop
 -----------------
@@ -206,17 +211,17 @@ Sign-off's power comes from the bench's workload run on the final netlist
 the epoch-burst power. Its static IR analysis feeds the grid at the five
 taps of each rail.
 
-.. list-table:: S12, workload run in mode ``func`` at the typical corner
+.. list-table:: S13, workload run in mode ``func`` at the typical corner
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - power on the workload
-     - 107.00 mW, of which 41.22 mW in the clock network
+     - 106.98 mW, of which 41.21 mW in the clock network
      -
    * - worst static IR drop
-     - 0.70% (8.45 mV)
+     - 0.70% (8.46 mV)
      - 0.67% (7.99 mV)
    * - largest current in one grid segment
      - 10.9 mA
@@ -232,7 +237,7 @@ and 0.93 points (11.2 mV) on VSS. Static drop is linear in current, so at
 cells to the same 2%, it keeps 1.12 points (13.4 mV) on VDD and 1.17 points
 (14.0 mV) on VSS for its own grid.
 
-At S12's 107.00 mW the taps carry 89.2 mA a rail, and 111 mA at 1.25 times
+At S13's 106.98 mW the taps carry 89.2 mA a rail, and 111 mA at 1.25 times
 that. Sign-off does not report the current per tap. Shared by area, as the
 specification's IR estimate does (20.5% of the die for each outer tap, 18%
 for the centre), an outer tap carries about 18 mA and the centre tap about
@@ -269,12 +274,12 @@ Both runs drive the port through the SDC's ``sg13g2_buf_2``. An
 pin, so ``clk_core`` presents 22.7 fF and the port's driver adds about
 0.06 ns at slow.
 
-S12 extracts each corner itself, and its figures are read from its table of
+S13 extracts each corner itself, and its figures are read from its table of
 clock arrivals at every register clock pin. Its reference register for the
-port budgets, the one nearest the mean, sees 2.147 ns at slow. The own check
+port budgets, the one nearest the mean, sees 2.151 ns at slow. The own check
 reads the flow's extraction of the final layout at each corner and takes
 the late arrival with the SDC's 5% derate, so its minimum and mean lie 5%
-above S12's at both corners.
+above S13's at both corners.
 
 Until cf8364d the flow's fast extraction held only 0.88/1.12 of the nominal
 capacitance (878.4 pF of wire on F10E3 against sign-off's 983.8 pF), and the
@@ -283,17 +288,19 @@ flow/extract.tcl. It extracted the layout once for each corner in one
 session and scaled each extraction with ``adjust_rc``, which scales by the
 new factor over the last one it applied. The slow corner ran first, so the
 fast one came out at 0.88/1.12 of nominal. The script now extracts once and
-scales for each corner. F10E5's final stage was extracted again with the
-fix, and its fast SPEF holds the same 982.6 pF as S12's.
+scales for each corner. F11 was built with the fix from the start, and its
+fast SPEF holds the same 982.2 pF as S13's.
 
-The timing ECO delays the clock of 45 registers on purpose, with a buffer or
-a delay cell at each clock pin, by up to about 0.7 ns (useful skew, see "MPE
-specification", section "Timing ECO after routing"). These registers and
-the 13 SRAM clock pins count in every skew and largest insertion below. The
-latest sink on F10E5 is the clock pin of ``u_cmc.u_hist6.u_sram`` (3.115
-ns at slow), so leaving the 45 registers out changes neither figure. The
-registers alone, without those 45 and the SRAMs, span 1.894 to 2.747 ns at
-slow (skew 0.853 ns).
+The timing ECO delays the clock of 42 registers on purpose, with a buffer or
+a delay cell at each clock pin, by up to about 0.6 ns at slow (useful skew,
+see "MPE specification", section "Timing ECO after routing"). These
+registers and the 13 SRAM clock pins count in every skew and largest
+insertion below. The latest sink on F11 is the clock pin of
+``u_cmc.u_hist6.u_sram`` (3.106 ns at slow), so leaving the 42 registers out
+changes neither figure. The registers alone, without those 42 and the SRAMs,
+span 1.897 to 2.749 ns at slow (skew 0.851 ns). These sink figures were
+read on F11's final database and slow SPEF with the own check's arrivals in
+``func``, because the check does not name its sinks.
 
 .. list-table:: Core clock, ns
    :header-rows: 1
@@ -304,34 +311,34 @@ slow (skew 0.853 ns).
      - Skew
      - Spread of gated groups' means
      - Port registers, farthest from their mean
-   * - F10E5 own check
+   * - F11 own check
      - slow
-     - 1.894 / 2.258 / 3.115
-     - 1.221
-     - 0.583
-     - 0.088
-   * - F10E5 own check
+     - 1.897 / 2.263 / 3.106
+     - 1.209
+     - 0.575
+     - 0.094
+   * - F11 own check
      - fast
-     - 0.830 / 1.038 / 1.529
-     - 0.698
-     - 0.292
-     - 0.084
-   * - S12
+     - 0.831 / 1.042 / 1.525
+     - 0.694
+     - 0.296
+     - 0.090
+   * - S13
      - slow
-     - 1.804 / 2.150 / 2.727
-     - 0.924
+     - 1.807 / 2.154 / 2.729
+     - 0.923
      -
      -
-   * - S12
+   * - S13
      - typ
-     - 1.151 / 1.411 / 1.791
-     - 0.640
+     - 1.153 / 1.416 / 1.792
+     - 0.639
      -
      -
-   * - S12
+   * - S13
      - fast
-     - 0.791 / 0.989 / 1.279
-     - 0.488
+     - 0.792 / 0.992 / 1.286
+     - 0.494
      -
      -
    * - target (specification)
@@ -348,43 +355,43 @@ slow (skew 0.853 ns).
      - Corner
      - Insertion min / mean / max
      - Skew
-   * - F10E5 own check
+   * - F11 own check
      - slow
-     - 1.210 / 1.387 / 1.624
-     - 0.413
-   * - F10E5 own check
+     - 1.216 / 1.393 / 1.769
+     - 0.552
+   * - F11 own check
      - fast
-     - 0.576 / 0.657 / 0.777
-     - 0.200
-   * - S12
+     - 0.578 / 0.660 / 0.882
+     - 0.304
+   * - S13
      - slow
-     - 1.153 / 1.321 / 1.546
-     - 0.394
-   * - S12
+     - 1.159 / 1.326 / 1.684
+     - 0.526
+   * - S13
      - typ
-     - 0.770 / 0.880 / 1.038
-     - 0.268
-   * - S12
+     - 0.774 / 0.883 / 1.152
+     - 0.378
+   * - S13
      - fast
-     - 0.549 / 0.626 / 0.740
-     - 0.191
+     - 0.551 / 0.629 / 0.840
+     - 0.289
 
 The core clock misses its targets for insertion, skew and the spread of the
 gated groups in every mode at both corners, and its port registers meet
-theirs (F10E5 own check, open). On S12's paths at slow the clock leaves the
+theirs (F11 own check, open). On S13's paths at slow the clock leaves the
 root buffer 0.20 ns after the port and reaches the register tree's root at
-0.84 ns, behind four delay buffers that balance that tree against the gated
+0.85 ns, behind four delay buffers that balance that tree against the gated
 subtrees. Sign-off's own bar on the port registers passes. They lie within
-0.337 ns of the mean core arrival at slow, 0.252 ns at typ and 0.195 ns at
-fast, against 0.5 ns (S12). Clock-pin slew meets its 150 ps at typ on all
-9,004 pins, the highest being 119.9 ps at ``u_cmc.u_hist6.rdata[42]`` (S12).
+0.344 ns of the mean core arrival at slow, 0.259 ns at typ and 0.199 ns at
+fast, against 0.5 ns (S13). Clock-pin slew meets its 150 ps at typ on all
+9,004 pins, the highest being 114.7 ps at ``u_cmc.u_hist3.rdata[29]`` (S13).
 
 The Liberty views give the block's insertion from the pin without the
 driving cell, which is the delay that the chip's clock tree balances
 against. The largest figure covers every register and SRAM clock pin, the
-45 delayed registers included. The chip's own clock driver must drive the pin capacitance.
+42 delayed registers included. The chip's own clock driver must drive the pin capacitance.
 
-.. list-table:: Clock pins (F10E5 hand-off Liberty)
+.. list-table:: Clock pins (F11 hand-off Liberty)
    :header-rows: 1
 
    * - Pin
@@ -393,19 +400,19 @@ against. The largest figure covers every register and SRAM clock pin, the
      - Pin capacitance (fF)
    * - ``clk_core``
      - slow
-     - 1.701 / 2.912
+     - 1.704 / 2.899
      - 22.7
    * - ``clk_core``
      - fast
-     - 0.754 / 1.444
+     - 0.755 / 1.441
      - 23.7
    * - ``clk_ring``
      - slow
-     - 1.055 / 1.449
+     - 1.061 / 1.587
      - 21.8
    * - ``clk_ring``
      - fast
-     - 0.513 / 0.711
+     - 0.515 / 0.806
      - 23.0
 
 Resets
@@ -432,14 +439,14 @@ logic acts at the first edge after it rises.
 
 The reset inputs are timed from the mean clock arrival with a zero input
 delay, bounded by one core period and not checked for hold. In ``func`` and
-``bist`` the synchronized release meets recovery with at least +1.961 ns at
-slow (S12). In ``shift`` the pins drive the reset trees directly through the
-bypass. There setup from ``rst_ring_n`` meets with +0.760 ns, and recovery
-from ``rst_core_n`` meets with +0.054 ns at ``u_env.entry_current[30]``
-(S12). The path starts at the reference register's clock arrival
-(2.255 ns). The delay from the pin to the flop's reset pin is 4.636 ns at
+``bist`` the synchronized release meets recovery with at least +1.965 ns at
+slow (S13). In ``shift`` the pins drive the reset trees directly through the
+bypass. There setup from ``rst_ring_n`` meets with +0.754 ns, and recovery
+from ``rst_core_n`` meets with +0.053 ns at ``u_env.entry_current[30]``
+(S13). The path starts at the reference register's clock arrival
+(2.259 ns). The delay from the pin to the flop's reset pin is 4.633 ns at
 slow, and the 7.272 ns bound less that start and the flop's recovery time
-(0.327 ns) leaves 4.690 ns for it.
+(0.327 ns) leaves 4.686 ns for it.
 
 Ring, TAP, scan and BIST
 ------------------------
@@ -475,22 +482,22 @@ and a 1-bit bypass register.
 Setting ``run`` starts a March C- on all 13 macros in parallel at core
 speed, which takes under 3,000 core cycles. The ports close within two ring
 cycles of the Update-DR that sets ``run`` and reopen within 40 ring cycles
-of the one that clears it. The bench's BIST run passes (S12). With a stuck
+of the one that clears it. The bench's BIST run passes (S13). With a stuck
 read bit planted in each macro in turn it sets exactly that macro's fail bit
-(S12). Every macro's BIST inputs meet setup and hold in ``bist`` at all
-corners, the closest being hold at ``u_cmc.u_hist2.u_sram/A_BIST_DIN[33]``
-with +0.047 ns at fast (S12). Setup in ``bist`` meets everywhere, the
-closest being the functional SRAM read of ``func`` with +0.018 ns at slow
-(S12).
+(S13). Every macro's BIST inputs meet setup and hold in ``bist`` at all
+corners, the closest being hold at ``u_cmc.u_hist3.u_sram/A_BIST_DIN[32]``
+with +0.054 ns at fast (S13). Setup in ``bist`` meets everywhere, the
+closest being the functional SRAM read of ``func`` with +0.029 ns at slow
+(S13).
 
 The 20 scan chains come out on ``test_si[19:0]`` and ``test_so[19:0]``.
 Chains 0 to 18 shift on ``clk_core`` and hold 446 or 447 flops, and chain
-19 shifts on ``clk_ring`` and holds the 305 ring flops (F10E5 own check).
+19 shifts on ``clk_ring`` and holds the 305 ring flops (F11 own check).
 Spare flops are outside the chains. In scan shift ``test_mode`` and
 ``test_se`` are high, every clock gate is open, and both clocks run at
 40 ns. The hand-off's chain file (``mpe_scan_chains.txt``) lists each
 chain's flops from ``test_si`` to ``test_so``. The scan shift simulation
-passes all 20 chains of F10E5's final netlist, with 1,014 shifts (F10E5 own
+passes all 20 chains of F11's final netlist, with 1,014 shifts (F11 own
 check). The block has no constraint set for scan capture.
 
 Port budgets
@@ -502,7 +509,7 @@ from the mean clock arrival at the block's registers. The minimum delay on
 every port is 0 ns, so an input may change right at that edge and an output
 keeps its value at least until it. Each input is assumed to be driven by
 ``sg13g2_buf_2`` and each output to load 20 fF. The chip's side of each path
-must fit in the outside budget. The slack column is read from S12's table of
+must fit in the outside budget. The slack column is read from S13's table of
 the worst path at each endpoint, so it covers the endpoints whose worst path
 starts or ends at these ports.
 
@@ -512,40 +519,40 @@ starts or ends at these ports.
    * - Ports
      - Outside budget in ``func`` and ``bist``
      - In ``shift``
-     - Worst slack inside, slow / fast (S12, ``func``)
+     - Worst slack inside, slow / fast (S13, ``func``)
    * - ``dmp_valid``, ``dmp_data`` (in)
      - 4.7 ns of 7.272 ns
      - 20 ns of 40 ns
-     - setup +0.465 / +1.625 ns, hold +0.627 / +0.221 ns
+     - setup +0.469 / +1.628 ns, hold +0.623 / +0.218 ns
    * - ``dmp_ready`` (out)
      - 4.7 ns
      - 20 ns
-     - +1.445 / +2.060 ns
+     - +1.448 / +2.064 ns
    * - ``meas_valid``, ``meas_data`` (in)
      - 3.3 ns
      - 20 ns
-     - setup +1.089 / +2.776 ns, hold +0.734 / +0.271 ns
+     - setup +1.091 / +2.774 ns, hold +0.732 / +0.268 ns
    * - ``meas_ready`` (out)
      - 3.3 ns
      - 20 ns
-     - +2.398 / +3.257 ns
+     - +2.436 / +3.272 ns
    * - ``res_ready`` (in)
      - 2.9 ns
      - 20 ns
-     - setup +0.163 / +2.553 ns
+     - setup +0.152 / +2.549 ns
    * - ``res_valid``, ``res_data`` (out)
      - 2.9 ns
      - 20 ns
-     - +2.532 / +3.552 ns
+     - +2.535 / +3.556 ns
    * - ``ring_*``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``test_si[19]``,
        ``test_so[19]``
      - 25 ns of the 50 ns ring period
      - 20 ns
-     - setup over 17.9 ns, hold +0.250 / +0.051 ns
+     - setup over 18.0 ns, hold +0.413 / +0.116 ns
    * - ``test_si[18:0]``, ``test_so[18:0]``
      - 3.636 ns of the core period
      - 20 ns
-     - ``test_so[14]`` +0.974 / +2.451 ns
+     - ``test_so[14]`` +0.990 / +2.454 ns
    * - ``test_se``, ``test_mode``
      - held at 0
      - held at 1
@@ -555,7 +562,7 @@ starts or ends at these ports.
      - asynchronous
      -
 
-The Liberty views were written from F10E5 with ``mpe_func.sdc``, with the
+The Liberty views were written from F11 with ``mpe_func.sdc``, with the
 clock source latency set to 0 and without the SDC's driving cells and
 derate. They carry the block's real timing at its pins, referred to the
 clock pin and including the block's insertion, not the budgets above. At
@@ -567,7 +574,7 @@ output net, the pin's own included, so a timer reads them at the pin
 capacitance plus the chip's load. The figures below are read that way with
 20 fF on each output, which is the load that the SDC assumes.
 
-.. list-table:: Timing at the pins, ns (F10E5 hand-off Liberty, outputs loaded with 20 fF)
+.. list-table:: Timing at the pins, ns (F11 hand-off Liberty, outputs loaded with 20 fF)
    :header-rows: 1
 
    * - Pins
@@ -576,62 +583,62 @@ capacitance plus the chip's load. The figures below are read that way with
      - Fast
    * - ``dmp_valid``, ``dmp_data``
      - setup / hold
-     - -1.073 to -0.458 / 0.537 to 1.150
-     - -0.544 to -0.360 / 0.388 to 0.575
+     - -1.080 to -0.465 / 0.545 to 1.158
+     - -0.551 to -0.367 / 0.395 to 0.582
    * - ``meas_valid``, ``meas_data``
      - setup / hold
-     - -0.993 to 0.252 / 0.273 to 1.070
-     - -0.503 to -0.123 / 0.318 to 0.533
+     - -0.998 to 0.246 / 0.277 to 1.076
+     - -0.509 to -0.125 / 0.319 to 0.539
    * - ``res_ready``
      - setup / hold
-     - 0.720 to 0.807 / 1.110 to 1.205
+     - 0.726 to 0.805 / 1.111 to 1.206
      - 0.270 to 0.299 / 0.473 to 0.499
    * - ``dmp_ready``, ``meas_ready``
      - clock to output
-     - 2.836 to 3.335
-     - 1.201 to 1.421
+     - 2.836 to 3.302
+     - 1.201 to 1.411
    * - ``res_valid``, ``res_data``
      - clock to output
-     - 2.575 to 3.588
-     - 1.125 to 1.521
+     - 2.574 to 3.588
+     - 1.124 to 1.521
    * - ``test_si[18:0]``
      - setup / hold
-     - -1.195 to -0.066 / 0.146 to 1.306
-     - -0.675 to -0.155 / 0.183 to 0.714
+     - -1.193 to -0.069 / 0.148 to 1.305
+     - -0.674 to -0.156 / 0.184 to 0.714
    * - ``test_so[18:0]``
      - clock to output
-     - 3.222 to 4.371
-     - 1.369 to 1.869
+     - 3.229 to 4.359
+     - 1.376 to 1.870
    * - ring and TAP inputs, ``test_si[19]``
      - setup / hold, to ``clk_ring``
-     - at most 5.090 / at most 0.821
-     - at most 1.796 / at most 0.435
+     - at most 5.052 / at most 0.672
+     - at most 1.772 / at most 0.375
    * - ``ring_sdo``, ``test_tdo``, ``test_so[19]``
      - clock to output, from ``clk_ring``
-     - 1.737 to 2.650
-     - 0.790 to 1.165
+     - 1.741 to 2.784
+     - 0.792 to 1.263
 
-Most pins present under 45 fF (F10E5 hand-off Liberty, slow). The
+Most pins present under 45 fF (F11 hand-off Liberty, slow). The
 exceptions, which the chip's drivers and loads must allow for, are
 ``res_ready`` (329 fF), ``ring_sdi`` (263 fF), ``ring_update`` (238 fF),
-``ring_shift`` (199 fF), ``meas_data`` (up to 49 fF), ``dmp_data`` (up to
-48 fF), ``ring_sdo`` (47 fF), and the outputs ``res_valid`` and
-``res_data``, which carry 284 fF and up to 419 fF of the block's own wire.
+``ring_shift`` (199 fF), ``dmp_data`` (up to 48 fF), ``ring_sdo`` (47 fF),
+``meas_data`` (up to 47 fF), and the outputs ``res_valid`` and
+``res_data``, which carry 284 fF and up to 420 fF of the block's own wire.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the flow's
 final layout. The figures in these notes come from the views written from
-F10E5. No top-level trial has used them yet.
+F11. No top-level trial has used them yet.
 
 The project's hand-off check (part of ``make own-checks``) reads the views
 as the chip would. Every view must be present, and each mode's SDC must
 load on the hand-off netlist without a message. The LEF's outline and pins
 are held to the final stream, the netlist's ports and the pin order. Each
 corner's Liberty arcs are compared with the block's own timing of its
-netlist and SPEF under the same constraints, within 2 ps. On F10E5 all of
-this passes, with 3,112 arcs compared at each corner (F10E5 own check).
+netlist and SPEF under the same constraints, within 2 ps. On F11 all of
+this passes, with 3,112 arcs compared at each corner (F11 own check).
 On F9E the check had found the clock-to-output arcs 10 to 98 ps high at
 slow, since the model counted the SDC's 20 fF on each output twice. Each
 clock-to-output table is now shifted to give the block's arrival at the pin
@@ -663,7 +670,7 @@ capacitance plus that load.
      - parasitics of the final layout at each corner
    * - SDC
      - ``mpe_func.sdc``, ``mpe_shift.sdc``, ``mpe_bist.sdc``
-     - the constraints of each mode as the timer read them on F10E5
+     - the constraints of each mode as the timer read them on F11
    * - pin order
      - ``mpe_pins.txt``
      - edge, pin, layer and centre of every signal pin, in the order above
@@ -676,28 +683,28 @@ These parts of the views rest on an estimate or on a choice of ours:
 - The SPEF is the flow's own extraction (OpenRCX with the platform's rules
   for the kit and the technology LEF's via resistances), with coupling and
   ground capacitance scaled by 1.12 at slow and 0.88 at fast. Resistance is
-  not scaled. Its total wire capacitance, 1,250.5 pF at slow and 982.6 pF
-  at fast, and its total resistance equal those of S12's own extraction.
+  not scaled. Its total wire capacitance, 1,250.1 pF at slow and 982.2 pF
+  at fast, and its total resistance equal those of S13's own extraction.
 - The Liberty views rest on that SPEF. They hold only arcs at the pins, so
   the block's internal paths do not show in them (the closest, an SRAM read,
-  meets setup with +0.018 ns in S12), and they carry no power data.
+  meets setup with +0.029 ns in S13), and they carry no power data.
 - The fast view joins the cells' model at -40 C with the kit's SRAM model at
   -55 C, the only fast model that the kit has for the macros. The macros
   have slow, typical and fast models, so no figure rests on a typical-only
   macro model.
 - The SDC refers the port budgets to one register clock pin near the mean
-  arrival at slow (``u_loop.u_state_hi.rdata[58]`` for the core clock,
-  ``u_tap.instruction[3]`` for the ring clock), chosen in the hand-off
-  session. S12 picks the same two registers. It serves timing of the
+  arrival at slow (``u_cmc.difference_channel[2]`` for the core clock,
+  ``u_ring.held_data[17]`` for the ring clock), chosen in the hand-off
+  session. S13 picks the same two registers. It serves timing of the
   block's own netlist and SPEF, not of the Liberty view.
-- The power and IR figures come from S12's workload on the final netlist at
+- The power and IR figures come from S13's workload on the final netlist at
   the typical corner, and the tap currents above are shared by area.
 
-What the closing run can change
--------------------------------
+What a closing run can change
+-----------------------------
 
 The outline, the pin order and positions, the supply taps and the TopMetal2
-lanes are set by the frozen floorplan, and the closing run is not expected
+lanes are set by the frozen floorplan, and a closing run is not expected
 to move them. Everything that depends on timing repair and antenna repair
 after routing can change: the netlist, the SPEF, every Liberty arc and pin
 capacitance, the clock insertion and skew (the delays of useful skew
@@ -705,7 +712,7 @@ included), the port slacks, power and IR drop. The scan chains are
 stitched in groups by clock gate from F10 on, and they keep their count and
 limit.
 
-F10E5's route stage ran before the fix to the flow's fast extraction
-(cf8364d), so its hold repair read fast parasitics at 0.88/1.12 of nominal.
-A rebuild from a clean checkout will therefore differ from F10E5 from the
-route stage on. That rebuild has not been run.
+F11 is the rebuild from a clean checkout that followed the fix to the
+flow's fast extraction (cf8364d). Its placement, clock tree, global routing,
+detailed routing and route ECO repeat F10's, and its timing ECO read the
+corrected fast parasitics.

@@ -8,11 +8,14 @@ at about 29,000 instances as placed. What is seen at its ports, in the ring
 registers and in its records is specified in "MPE interface". This document
 describes how the block is built to meet it.
 
-The figures here are derived from the kit's LEF and Liberty files and from our
-first size estimate, and all of them are estimates. No synthesis,
-placement or routing figure is quoted yet. The outline is fixed at RTL freeze
-from the synthesized netlist, and the runs that confirm or replace these
-figures are recorded under runs/.
+The sizes and budgets below were first derived from the kit's LEF and
+Liberty files and from our first size estimate. Where a run has since
+measured a figure, the text gives the measured one and names the run. The
+built layout is F11 (RTL 2579e45), its whole sign-off run is S13, and the
+project's own checks on it are named "F11 own check". F11 meets setup and
+hold in every mode and corner at sign-off, but the block is not signed off
+(see `Open points`_). The outline was fixed at RTL freeze from the
+synthesized netlist, and the runs are recorded under runs/.
 
 Design overview
 ---------------
@@ -170,7 +173,8 @@ discriminator therefore use ``mpe_prefix_add``, a Kogge-Stone adder whose
 levels are kept as nets of their own so that the mapping cannot fold them.
 Placement P3 read -0.51 ns with the select and ``N + R`` in one cycle. P7,
 with the changes above, reads -0.01 ns at the slow corner, and its worst
-path is the CMC sample square at stage 5.
+path is the CMC sample square at stage 5. On F11 the combine meets with
++0.363 ns and the accumulate with +0.539 ns at sign-off (S13).
 
 Throughput
 ~~~~~~~~~~
@@ -496,7 +500,8 @@ back to review. The synthesized netlist of placement P7 has 8,709 flops,
 8,404 in the core domain and 305 in the ring domain. That leaves 146 core
 places free (the 19 chains are 98.3% full) and fills chain 19 to 68%. The
 history read of placement P12 adds 56 flops to ``u_cmc``, which leaves 8,460
-in the core domain and 90 places free. We count
+in the core domain and 90 places free. On F11 chains 0 to 18 hold 446 or
+447 flops and chain 19 holds 305 (F11 own check). We count
 the flops of the netlist by the net on their clock pin, ``clk_ring`` for the
 ring domain and the core clock or a clock gate's output for the core. The
 counts per unit below are approximate, because synthesis merges equal flops
@@ -598,17 +603,20 @@ On the site and row grid (0.48 and 3.78 um, with the margin rounded to
 For the frozen RTL (79c0285) the same derivation from the synthesized netlist
 gives a core of 1,696.80 by 2,222.64 um (588 rows) and a die of 1,757.28 by
 2,283.12 um (4,012,081 um2) at 53.04%, with the core margin of 30.24 um. The
-estimate above counted 7,000 flops where the routed netlist has 8,764. This
+estimate above counted 7,000 flops where F11's routed netlist has 8,795 in
+its scan chains and 209 spare flops (F11 own check). This
 outline is fixed: the floorplan step sets these numbers and no longer derives
 them, so that a netlist change does not move the die (goal ``die_area_um2``,
 at most 4,012,082 um2). It prints the utilization that the netlist gives in
-the fixed core (52.47% for the netlist of 2579e45, whose CMC squares are
-smaller), and the floorplan check holds the die, the core, the 1.3 aspect and
-53 +- 1% utilization.
+the fixed core (52.48% for the netlist of 2579e45, whose CMC squares are
+smaller, F11 own check), and the floorplan check holds the die, the core,
+the 1.3 aspect and 53 +- 1% utilization.
 
 Clock tree and repair add about 15 to 20% to the cell area, decap 4% of the
 row area and spares about 0.01 mm2. All of them fit in the same outline, which
-ends near 60% of the core and about 41% of the row area.
+ends near 60% of the core and about 41% of the row area. On F11 the macros
+and the standard cells other than decap fill 60.53% of the core (F11 own
+check).
 
 Placement density
 ~~~~~~~~~~~~~~~~~
@@ -942,7 +950,10 @@ realistic clock slew, and 5.46 ns with the 5% derate. The read then leaves
    = 1.08 ns.
 
 ``A_DOUT`` therefore goes into a register in the channel with no logic in
-front of it.
+front of it. On F11 the closest read, ``u_cmc.u_hist6`` into
+``rdata[61]``, meets with +0.029 ns at slow (S13). It is the block's worst
+setup path, and that macro's clock pin is the latest core-clock sink (see
+`Open points`_).
 
 Writes have setup to spare (the ``A_DIN`` setup is negative at slow), but
 ``A_DIN`` and ``A_BM`` need 1.05 ns of hold at slow and 0.41 ns at fast, and
@@ -1007,12 +1018,18 @@ about 1.8 times the estimate, for the uneven load and for a workload above
 90 mW. Under the kit's limit of 15 mA per um a 5 um TopMetal1 strap may carry
 75 mA, the whole rail, against about 15 mA from a tap.
 
+On F11 sign-off's workload on the final netlist with extracted parasitics
+draws 106.98 mW, above the estimate, and the worst static drop is 0.70%
+(8.46 mV) on VDD and 0.67% (7.99 mV) on VSS (S13). The limit is about 2.3
+times the larger drop.
+
 Decap, spares and fill
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Decap fills at least 4% of the row area. The rows cover about the core less
 the macros, 3.109 - 0.998 = 2.11 mm2, and decap takes about 0.084 mm2, some
-6,600 ``sg13g2_decap_8``. It goes in before detailed routing.
+6,600 ``sg13g2_decap_8``. It goes in before detailed routing. On F11 decap
+covers 31.49% of the row area (70,648 cells, F11 own check).
 
 A spare group is two NAND2, two NOR2, an inverter, a MUX2, an AOI and a scan
 flop (125 um2), with inputs tied and kept out of the scan chains. The count
@@ -1029,6 +1046,13 @@ global placement on this grid:
 That is 78 groups (624 cells, 2.2% of the instances, 0.01 mm2), with at least
 22 um left for legalization against the 150 um rule. The placement check
 measures the distance from every flop.
+
+The flow (flow/spares.tcl) places the groups on a square grid instead, with
+a pitch of 135 um that keeps every point within 135 um of a group measured
+along x plus y, and adds a group at any flop beside the macros that the grid
+leaves out of reach. On F11 that gives 209 groups (1,672 cells, 2.15% of
+77,806 placed instances), and the farthest flop lies 96.1 um from a group
+(F11 own check).
 
 Active and metal fill are drawn into the final GDS after routing. TopMetal1
 straps cover 12.5% of the die, and TopMetal1 fill makes up the kit's 25%
@@ -1057,23 +1081,23 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- The clock tree misses its targets on F10E5's final layout with the final
-  stage's extraction (F10E5 own check). Insertion reaches 3.115 ns at slow
-  against 2.50 ns and 1.529 ns at fast against 1.30 ns, and the skew is
-  1.221 ns against 0.60 ns and 0.698 ns against 0.35 ns. The latest sink
-  is the clock pin of ``u_cmc.u_hist6.u_sram``: the global-route stage's
-  channel exits moved its macro-tree leaf 400 um after the tree had been
-  balanced. The 45 registers whose clocks the timing ECO delays on purpose
-  do not set either figure.
-  The gated groups' mean arrivals spread over 0.583 ns against 0.40 ns at
-  slow and 0.292 ns against 0.25 ns at fast.
+- The clock tree misses its targets on F11's final layout with the final
+  stage's extraction (F11 own check). Insertion reaches 3.106 ns at slow
+  against 2.50 ns and 1.525 ns at fast against 1.30 ns, and the skew is
+  1.209 ns against 0.60 ns and 0.694 ns against 0.35 ns. The latest sink
+  is the clock pin of ``u_cmc.u_hist6.u_sram`` (read on F11's final
+  database): the global-route stage's channel exits moved its macro-tree
+  leaf 400 um after the tree had been balanced. The 42 registers whose
+  clocks the timing ECO delays on purpose do not set either figure.
+  The gated groups' mean arrivals spread over 0.575 ns against 0.40 ns at
+  slow and 0.296 ns against 0.25 ns at fast.
 - The reset bypass of the shift mode is timed by the flow from F10 on. On
-  F10E5 recovery from ``rst_core_n`` meets there at sign-off with only
-  +0.054 ns (S12).
-- The timing ECO after routing runs five rounds, and F10E5 meets setup
-  (+0.018 ns) and hold (+0.047 ns) at sign-off (S12). F10E5's route stage
-  ran before the fix to the fast-corner extraction (cf8364d), so a rebuild
-  will differ from it from the route stage on. That rebuild has not been
-  run.
-- Power and IR drop are taken from sign-off's workload on the final netlist
-  with extracted parasitics (S12: 107.00 mW, 0.70%).
+  F11 recovery from ``rst_core_n`` meets there at sign-off with only
+  +0.053 ns (S13).
+- The timing ECO after routing runs five rounds, and F11 meets setup
+  (+0.029 ns) and hold (+0.053 ns) at sign-off (S13). F11 was built from a
+  clean checkout after the fix to the fast-corner extraction (cf8364d), so
+  its timing ECO read the corrected fast parasitics.
+- Sign-off's drc check keeps 518 NW.b1 markers at the SRAMs (S13), because
+  it checks the macros as black boxes. The kit's NWell rules on the whole
+  stream with the macro layouts find no marker (F11 own check).

@@ -853,13 +853,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 18-resumable-signoff-and-clock-tree-cause.rst
    * - F11
-     - 2579e45, fresh clone of 31ed2fc, ``make signoff FLOW_CORES=12 JOBS=8``
-     - in progress when recorded (round 4 of the timing ECO): placement, tree, global route, detailed routing and route ECO equal F10's (same placed checksum, -0.440 ns at the tree, -4.649 ns before global-route repair and -0.753 ns after, 34,976 to 0 markers); round 3's database reads -0.047 ns setup, +0.037 ns hold (F10: -0.129, +0.041)
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 2579e45, fresh clone of 31ed2fc, ``make signoff FLOW_CORES=12 JOBS=8`` (stopped once by a session's end during sign-off and resumed by the same command)
+     - final stream; the final stage's extraction. Placement, tree, global route, detailed routing and route ECO equal F10's (same placed checksum, -0.440 ns at the tree, -4.649 ns before global-route repair and -0.753 ns after, 34,976 to 0 markers); rounds 1 to 5 end at -3.307, -0.427, -0.047, -0.062 and +0.029 ns
+     - +0.029
+     - 0.00
+     - +0.053
+     - 4
+     - 0 (router)
      - 
      - 18-resumable-signoff-and-clock-tree-cause.rst
    * - CT-G1
@@ -912,3 +912,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 18-resumable-signoff-and-clock-tree-cause.rst
+   * - S13
+     - 2579e45, F11, in ``make signoff`` of 31ed2fc, ``-j 8 --record``
+     - whole sign-off, 98 min: SIGNOFF OPEN, 28 pass; only drc open (NW.b1 518 at the SRAMs, tool: row); lock N/A (no lock beside the clone)
+     - +0.029 (recovery in shift +0.053)
+     - 0
+     - +0.053
+     - 
+     - NW.b1 518 only
+     - 1,306,842 (sign-off's cell area)
+     - 19-release-1.0.rst
+   * - F11 own checks
+     - 2579e45, F11, ``make own-checks`` in ``make signoff`` of 31ed2fc
+     - utilization, decap, spares, TopMetal2, NWell, four-state, scan shift and hand-off pass; clock tree misses (insertion 3.106 ns at slow, skew 1.209 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19-release-1.0.rst

@@ -13,13 +13,12 @@ macros.
 
 ![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Routed layout of F10E5 (RTL 2579e45, build/flow10e5: the flow from
-synthesis with the fitted wire parasitics and the clock root buffers, then
-five rounds of timing ECO), the routing image of the flow's final report
-scaled by `make picture-routed`: the west band with intake, lanes, loop and
-envelope logic, the macro column of seven facing pairs whose channels hold
-only the macros' capture registers and BIST collars, and the east band with
-the CMC statistics and results. `make picture` draws the placed database
+*Routed layout of F11, the release rebuild of 31ed2fc (RTL 2579e45): the
+routing image of the flow's final report, scaled by `make picture-routed`.
+The west band holds intake, lanes, loop and envelope logic, the macro
+column of seven facing pairs holds in its channels only the macros' capture
+registers and BIST collars, and the east band holds the CMC statistics and
+results. `make picture` draws the placed database
 (`doc/images/mpe_placed.png`, run P19).*
 
 The specification is in `doc/`: "MPE specification" (`doc/specification.rst`,
@@ -30,97 +29,100 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-latest whole sign-off run, S12, ran on layout F10E5 from this checkout at
-71dd69b with the lock compared and was recorded: SIGNOFF OPEN with 29
-checks passing. Only drc is open, on 518 NW.b1 markers at the SRAMs, which
-stand under a 'tool:' row in `signoff/pending` (sign-off reads the macros as
-black boxes). Setup, hold, recovery, slew, capacitance, fanout and every
-clock check meet in every mode and corner. The project's own checks on
-F10E5 pass but for the clock-tree targets. F10E5 was built stage by stage
-(F10's synthesis to routing, then five rounds of the route stage's timing
-ECO, each in a folder of its own), not by one `make signoff` from a clean
-checkout, and that run has not been made. The figures below name their run
-(runs/) and its commit, and runs/runs.rst lists every run. This README's
-figures come from the runs named in it, up to the commit that records S12
-(`runs/17-port-reference-and-fast-extraction.rst`).
+Release 1.0 is commit 31ed2fc, and the block is **not signed off**. A fresh
+clone of 31ed2fc built everything from an empty build folder with one
+`make signoff FLOW_CORES=12 JOBS=8` (run F11; stopped once by the end of a
+working session and resumed by the same command from its saved databases),
+which ran the recorded sign-off run S13 and the project's own checks. Then
+`signoff run signoff/mpe.toml --release` ran on the same clone (run R1).
+Both record what follows (`runs/19-release-1.0.rst`):
 
-What changed since S9 (`runs/17-port-reference-and-fast-extraction.rst`):
+- S13 ends `SIGNOFF OPEN mpe (not signed off): 28 passed; open: drc`. The
+  only miss is NW.b1 (518 markers at the SRAMs), which stands under a
+  'tool:' row in `signoff/pending`, since sign-off reads the macros as
+  black boxes whose wells lose their contacts. Setup (+0.029 ns at slow),
+  hold (+0.053 ns at fast), recovery and removal, slew, capacitance,
+  fanout, port-register skew and clock-pin slew meet in every mode and
+  corner. The lock was not compared in S13, because that clone has no lock
+  beside it; R1 compares it and passes.
+- R1 ends `SIGNOFF FAIL mpe (not signed off): 30 passed; failed: drc`.
+  A release run leaves nothing open, so the NW.b1 row fails there; lock
+  and record pass, and every figure equals S13's.
+- The project's own checks on F11 pass but for the clock tree (insertion
+  3.106 ns at slow against 2.50 ns, skew 1.209 ns against 0.60 ns). Each
+  own check was seen to fail on a planted fault in F11's outputs
+  (`make own-checks-selftest`, 17 of 17 expected failures).
+- Global routing leaves overflow 4 (Metal3 3, Metal5 1), which detailed
+  routing clears.
 
-- Round 4 of the timing ECO buffers drivers over their capacitance limit on
-  the routed wire and repeats round 3's pin buffers and useful skew. It
-  closed S9's setup miss (-0.129 ns) and the clock-pin slew (F10E4, S11).
-- Round 5 reads the constraints after the extracted parasitics, so that the
-  port budgets count from the register that sign-off picks as nearest the
-  mean clock arrival on the routed layout. The global route's SDC had kept
-  a register that arrives 0.12 ns earlier for `rst_core_n`, which hid the
-  recovery miss in shift from the flow (-0.072 ns in S9 to S11, +0.054 ns
-  in S12). It also buffers every driver within 5% of its capacitance limit,
-  since `report_check_types -violators` had left out S11's one miss of
-  0.17 fF (F10E5).
-- The flow's extraction scaled the fast corner by 0.88/1.12 of nominal
-  instead of 0.88 (`adjust_rc` keeps the last factor across extractions).
-  It now extracts once and scales each corner (cf8364d), and its SPEFs equal
-  sign-off's within 0.001 fF a net. F10E5's route stage ran before this
-  fix, so a rebuild from this commit differs from F10E5 from the route
-  stage on. That rebuild (F11) is running.
-- `make signoff` records its sign-off run, resumes a stopped flow build of
-  the same commit, and runs sign-off beside the own checks.
+To repeat the release: in a clean checkout of 31ed2fc run
+`make signoff FLOW_CORES=12 JOBS=8` (about eight hours here), then
+`signoff run signoff/mpe.toml --release --out build/signoff-release`. The
+figures in this README come from S13, R1 and F11's own checks, all on the
+layout that this command built from 31ed2fc. Later commits change only
+the documents, the run records, the pending list and the kept trial patch
+of the channel-built tree, none of which the flow reads.
 
 Closed:
 
-- Full RTL of every unit of the plan at `LANES` = 4 (four lanes, 13 macros),
-  and a self-checking testbench written from "MPE interface", which checks
-  every record against a reference model over ten runs. Its BIST run also
-  plants a stuck read bit in each of the 13 macros in turn and expects
-  exactly that macro's fail bit. Sign-off's lock, design, bench, coverage,
-  mutants and faults checks pass and run in CI.
-- Throughput and latency: a 32-dump burst takes 96 cycles and a loop record
-  leaves 8 cycles after its dump, both at the specification's bound.
-- Timing at sign-off (S12): setup +0.018 ns at slow, hold +0.047 ns,
-  recovery in shift +0.054 ns, no slew, capacitance or fanout miss (the
-  largest capacitance is 60.17 fF of 64 on an SRAM output), clock-pin slew
-  and port-register skew within their bounds in every mode and corner.
-- S12 passes lock, design, size, structure, bench, placement, antenna,
-  coverage, crossings, grid, equiv, parasitics, electrical, slack, corners,
-  macros, clocks, power (107.00 mW on the burst workload), lvs (11 of 11),
-  routing, gatesim (20 of 20), ir, mutants, rtl, constrained, exceptions,
-  sdc, faults and goals.
+- Full RTL of every unit of the plan at `LANES` = 4 (four lanes, 13
+  macros), and a self-checking testbench written from "MPE interface",
+  which checks every record against a reference model over ten runs. Its
+  BIST run also plants a stuck read bit in each of the 13 macros in turn
+  and expects exactly that macro's fail bit. Sign-off's lock, design,
+  bench, coverage, mutants and faults checks pass and run in CI.
+- Throughput and latency: a 32-dump burst takes 96 cycles and a loop
+  record leaves 8 cycles after its dump, both at the specification's bound.
+- Timing at sign-off (S13): setup +0.029 ns at slow, hold +0.053 ns at
+  fast, recovery in shift +0.053 ns, no slew, capacitance or fanout miss
+  (the largest capacitance is 59.79 fF of 64 on an SRAM output),
+  clock-pin slew at most 114.7 ps at typ and port-register skew at most
+  0.344 ns, within their bounds in every mode and corner.
+- S13 passes design, size, structure, bench, placement, antenna, coverage,
+  crossings, grid, equiv, parasitics, electrical, slack, corners, macros,
+  clocks, power (106.98 mW on the burst workload), lvs (11 of 11), routing,
+  gatesim (20 of 20), ir (0.70% on VDD), mutants, rtl, constrained,
+  exceptions, sdc, faults and goals.
+- The flow is one make command from a clean checkout to the filled GDS,
+  the hand-off views, sign-off and the own checks, and F11 repeated the
+  stage-by-stage build F10 exactly up to the route ECO.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
-  18 at 446 to 447 core flops and chain 19 at 305 ring flops; the scan shift
-  simulation of F10E5's final netlist passes on every chain.
-- The project's own checks on F10E5's final layout pass but for the clock
-  tree: utilization, decap, spares, TopMetal2 spacing and lanes, the kit's
-  NWell rules on the whole stream (standing in for sign-off's NW.b1 at the
+  18 at 446 to 447 core flops and chain 19 at 305 ring flops; the scan
+  shift simulation of F11's final netlist passes on every chain.
+- The project's own checks on F11 pass but for the clock tree:
+  utilization, decap, spares, TopMetal2 spacing and lanes, the kit's NWell
+  rules on the whole stream (standing in for sign-off's NW.b1 at the
   SRAMs), four-state and scan shift simulations, and the hand-off views
   against the final layout (3,112 Liberty arcs a corner within 2 ps of the
-  block's own timing). Each check was seen to fail on a planted fault
-  in F10E5's outputs (`make own-checks-selftest`, 17 of 17 expected
-  failures).
+  block's own timing).
+- CI runs near its 20-minute aim: the landing check of 713529b passed in
+  19 minutes 38 seconds on the landing machine (CI8 here took 24 minutes
+  17 seconds at four threads with the machine otherwise idle for most of
+  it). Placement is most of it (detailed placement alone 8 to 9 minutes).
 
-Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
-`signoff/pending`):
+Open (details in `runs/19-release-1.0.rst`, `runs/18-resumable-signoff-and-clock-tree-cause.rst`
+and `signoff/pending`):
 
-- NW.b1 (S12, 518 markers, a 'tool:' row): every marker examined in S4 to
+- NW.b1 (S13, 518 markers, a 'tool:' row): every marker examined in S4 to
   S6 lay inside an SRAM or within 1 um of its edge, and sign-off reads the
   macros as black boxes whose wells lose their contacts. `make check-nwell`,
   the kit's NWell rules on the whole stream with the SRAMs' layout, stands
-  in and finds no marker on F10E5.
-- Clock tree (own check on F10E5): the core clock reaches its registers at
-  2.258 ns on average at slow and 3.115 ns at most (target 2.50 ns), skew
-  1.221 ns (0.60), gated groups' means spread by 0.583 ns (0.40); at fast
-  1.529 ns at most (1.30) and skew 0.698 ns (0.35). The latest sink is the
-  clock pin of the SRAM `u_cmc.u_hist6.u_sram`, not one of the 45 registers
-  whose clocks the timing ECO delays on purpose, so the figures stand
-  without those. The global-route stage's channel exits move tree buffers
-  after the tree has been balanced, and the tree builder clusters macro
-  clock pins and clock gates up to 1.6 mm apart. A tree-stage trial with
-  macro clusters of at most 100 um (T1) improved every clock figure, also
-  through the global-route stage, but lost 0.47 ns of setup there, and
-  cloning tree buffers per channel lost hold; no trial meets the targets
-  and none is in the flow (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
-- Global routing leaves overflow: 4 after F10's first route (G12; Metal3
-  3, Metal5 1), which detailed routing cleared.
+  in and finds no marker on F11.
+- Clock tree (own check on F11): the core clock reaches its registers at
+  2.263 ns on average at slow and 3.106 ns at most (target 2.50 ns), skew
+  1.209 ns (0.60), gated groups' means spread by 0.575 ns (0.40); at fast
+  1.525 ns at most (1.30), skew 0.694 ns (0.35), spread 0.296 ns (0.25).
+  On F11, as on F10E5, the latest sink is the clock pin of the SRAM
+  `u_cmc.u_hist6.u_sram`. The global-route stage's channel
+  exits move tree buffers after the tree has been balanced, and the tree
+  builder clusters macro clock pins and clock gates up to 1.6 mm apart.
+  Seven trials are recorded, none in the flow. The best at the global-route
+  stage is t6, an own trunk in the bands down to a tap at each channel
+  mouth with the tree builder below the taps (slow 2.888 ns, skew 0.753 ns;
+  fast 1.444, 0.483 ns), which still misses every insertion and skew
+  target; its patch is `runs/18-channel-trunk-t6.diff`.
+- Global routing leaves overflow: 4 after the first route of F10 and F11
+  (Metal3 3, Metal5 1), which detailed routing cleared.
 - The design is about 2.6 times the requirements' size estimate: 76,715
   instances before routing (G11) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound holds.
@@ -132,74 +134,61 @@ Open (details in `runs/17-port-reference-and-fast-extraction.rst` and
   channel whose clock gate stays closed through reset keeps its random
   count, because the reset makes no edge there; silicon and sign-off's
   netlist models are not affected.
-- `make signoff` from a clean checkout has not finished, and release 1.0
-  has not been made. The flow alone takes longer than one working session
-  here, so from 31ed2fc the route stage saves a database after each step
-  and `make signoff` resumes a stopped run of the same commit and thread
-  count. F11, a fresh clone of 31ed2fc running `make signoff FLOW_CORES=12`,
-  repeated F10's figures exactly through the route ECO and tracks F10
-  closely in the timing ECO (round 3: -0.047 ns setup against F10's
-  -0.129 ns). It was in round 4 when this README was written and will be
-  resumed
-  (`runs/18-resumable-signoff-and-clock-tree-cause.rst`).
 - `make signoff`'s resume stamp covers the commit, the tracked changes and
   `FLOW_CORES`, not untracked files, tool versions or the PDK, and a
   database cut short by a stop during its write would be taken as done.
-- Weaknesses found and left: the useful-skew step also delayed the clocks of
-  eight collar registers whose recovery missed, where the check ignores the
-  capture clock's latency, so those cells gain nothing; rounds 1 to 4 still
+- Weaknesses found and left: the useful-skew step also delayed the clocks
+  of eight collar registers whose recovery missed, where the check ignores
+  the capture clock's latency, so those cells gain nothing; rounds 1 to 4
   read the global route's SDC; F10's clock root nets share their buffers'
-  names, so the flow's SPEF reader drops their inner nodes (STA-1652) and
-  its clock arrives about 30 ps early at the port reference (newer
-  databases name the buffer apart).
-- CI runs near its 20-minute aim: the landing check of 713529b passed in
-  19 minutes 38 seconds on the landing machine, while CI8 and CI7 took 24
-  and 29 minutes here with JOBS=4 and FLOW_CORES=4.
-  Placement is most of it (detailed placement alone 8 to 9 minutes).
-
-The landing check (`bash .ci/run`, run CI8 in runs/) passes in a fresh clone
-of 14354b2 with an empty HOME in 24 minutes 17 seconds at four threads.
+  names, so the flow's SPEF reader drops their inner nodes (STA-1652); the
+  route ECO and every timing ECO round rerun a full detailed-routing pass
+  for each antenna round, which is most of the route stage's time.
 
 ## Targets and measured results
 
+The sign-off figures come from S13 and the own checks' from F11, both made
+by `make signoff` in a fresh clone of 31ed2fc; the RTL is that of 2579e45
+in every run. Earlier stages name their run.
+
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
-| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S12, 2579e45 | met |
-| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S12, 2579e45 | met |
-| testbench | every run passes | 10 of 10 runs (14 of 14 items), the BIST run with a fault planted in each macro | S12, 2579e45 | met |
-| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S12, 2579e45 | met, 1 survivor listed |
-| coverage | 90% of lines and branches | 3 of 3 items | S12, 2579e45 | met |
+| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S13, 2579e45 | met |
+| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S13, 2579e45 | met |
+| testbench | every run passes | 10 of 10 runs (14 of 14 items), the BIST run with a fault planted in each macro | S13, 2579e45 | met |
+| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S13, 2579e45 | met, 1 survivor listed |
+| coverage | 90% of lines and branches | 3 of 3 items | S13, 2579e45 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | utilization at the floorplan | 53% | 52.48% in the fixed core | F9 own check, 2579e45 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan | F9, 2579e45 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after F10's first route (G12; Metal3 3, Metal5 1), kept by F10E5 | G12, 2579e45 | **missed** |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11 | F11, 2579e45 | **missed** |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
-| detailed routing | no marker | 0 after every ECO round of F10E5 (E6 to E10) | S12 routing, 2579e45 | met |
-| sign-off setup, slow corner | 0 | +0.018 ns at worst, met in every mode (S9 on F10E3: -0.129 ns on 7 endpoints) | S12, 2579e45 | met |
-| sign-off hold | 0 at every corner | +0.047 ns, met in every mode and corner (S6: -0.0085 ns) | S12, 2579e45 | met |
-| sign-off recovery in shift | 0 | +0.054 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S12, 2579e45 | met |
-| port-register skew | within 500 ps of the mean | passes in every mode and corner | S12, 2579e45 | met |
-| clock-pin slew | at most 150 ps at typ | no pin over (S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S12, 2579e45 | met |
-| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns | 3.115 ns and 1.529 ns, skew 1.221 and 0.698 ns (mean 2.258 ns at slow), with the final stage's extraction; the latest sink is the clock pin of `u_cmc.u_hist6.u_sram` | F10E5 own check, 2579e45 | **missed** |
-| slew, capacitance | Liberty's and the SDC's limits | no miss; the largest capacitance 60.17 fF of 64 on an SRAM output (S9: 12 misses) | S12, 2579e45 | met |
-| IR drop | at most 1.6% | 0.70% (8.45 mV) on VDD, 0.67% on VSS | S12, 2579e45 | met |
-| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S12, 2579e45 | met |
-| RTL against the final netlist | every register, output and macro input | 7 of 7 items | S12, 2579e45 | met |
+| detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
+| sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
+| sign-off hold | 0 at every corner | +0.053 ns, met in every mode and corner (S6: -0.0085 ns) | S13, 2579e45 | met |
+| sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
+| port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
+| clock-pin slew | at most 150 ps at typ | 114.7 ps at most, none of 9,004 pins over (S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S13, 2579e45 | met |
+| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns, gated groups' means within 0.40 and 0.25 ns | 3.106 ns and 1.525 ns, skew 1.209 and 0.694 ns, spread 0.575 and 0.296 ns (mean 2.263 ns at slow), with the final stage's extraction | F11 own check, 2579e45 | **missed** |
+| slew, capacitance | Liberty's and the SDC's limits | no miss; the largest capacitance 59.79 fF of 64 on an SRAM output (S9: 12 misses) | S13, 2579e45 | met |
+| IR drop | at most 1.6% | 0.70% (8.46 mV) on VDD, 0.67% on VSS | S13, 2579e45 | met |
+| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S13, 2579e45 | met |
+| RTL against the final netlist | every register, output and macro input | 7 of 7 items | S13, 2579e45 | met |
 | scan chains | 20 chains of at most 450 flops | 447 at most, chain 19 at 305 ring flops | F9, 2579e45 | met |
-| scan shift simulation | every chain | 20 of 20 chains, final netlist | F10E5 own check, 2579e45 | met |
-| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F10E5 own check, 2579e45 | met |
-| spares | at least 1% of instances, every flop within 150 um | 1,672 cells in 209 groups, 2.15% of 77,802 instances | F10E5 own check, 2579e45 | met |
-| decap | at least 4% of the row area | 31.49% | F10E5 own check, 2579e45 | met |
-| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F10E5 own check, 2579e45 | met |
-| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | pass at both corners, 3,112 arcs each, clock-to-output within 0.2 ps (F9E's views read up to 97.5 ps high before the load fix) | F10E5 own check, 2579e45 | met |
-| NWell on the whole stream | the kit's NWell rules, no marker | none | F10E5 own check, 2579e45 | met (stands in for NW.b1) |
+| scan shift simulation | every chain | 20 of 20 chains, final netlist | F11 own check, 2579e45 | met |
+| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F11 own check, 2579e45 | met |
+| spares | at least 1% of instances, every flop within 150 um | 1,672 cells in 209 groups, 2.15% of 77,806 instances, every flop within 96.1 um | F11 own check, 2579e45 | met |
+| decap | at least 4% of the row area | 31.49% | F11 own check, 2579e45 | met |
+| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F11 own check, 2579e45 | met |
+| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | pass at both corners, 3,112 arcs each, clock-to-output within 0.1 ps (F9E's views read up to 97.5 ps high before the load fix) | F11 own check, 2579e45 | met |
+| NWell on the whole stream | the kit's NWell rules, no marker | none | F11 own check, 2579e45 | met (stands in for NW.b1) |
 | size | about 29,000 instances as placed (estimate) | 76,715 before routing | G11, 2579e45 | over the estimate |
-| antenna | none | 0 nets | S12, 2579e45 | met |
-| LVS | clean | 11 of 11 items | S12, 2579e45 | met |
-| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S12, 2579e45 | open, tool: row |
+| antenna | none | 0 nets | S13, 2579e45 | met |
+| LVS | clean | 11 of 11 items | S13, 2579e45 | met |
+| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S13, 2579e45 | open, tool: row |
 
 ## Building and checking
 
