@@ -130,5 +130,12 @@ to 1.769 ns against F10E5 (``u_tap.dr_shift[10]``, behind
 ``pin_buffer22129``, a buffer of the timing ECO), within the ring's
 targets; why the rounds differ there was not traced.
 
-Not run or not read: S13's and R1's DRC markers were not placed one by
-one (S4 to S6's were).
+Where the NW.b1 markers lie: S13's marker database of the well rules
+holds 1,036 NW.b1 polygons (sign-off's item counts 518), and R1's the
+same number. A short reading placed each against the 13 SRAM outlines of
+F11's final DEF and the macros' LEF sizes: every polygon lies inside an
+SRAM outline or touches it (largest distance 0 um). With the outlines
+shifted 200 um east the same reading finds 286 polygons away from them,
+up to 199.6 um. The reading is not kept in the repository.
+``make check-nwell``, the kit's NWell rules on the whole stream with the
+SRAMs' own layout, finds no marker on F11.

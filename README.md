@@ -103,9 +103,10 @@ Closed:
 Open (details in `runs/19-release-1.0.rst`, `runs/18-resumable-signoff-and-clock-tree-cause.rst`
 and `signoff/pending`):
 
-- NW.b1 (S13, 518 markers, a 'tool:' row): every marker examined in S4 to
-  S6 lay inside an SRAM or within 1 um of its edge, and sign-off reads the
-  macros as black boxes whose wells lose their contacts. `make check-nwell`,
+- NW.b1 (S13, 518 markers, a 'tool:' row): every NW.b1 polygon of S13's
+  marker database lies inside or on the outline of an SRAM (S4 to S6's lay
+  inside or within 1 um), and sign-off reads the macros as black boxes
+  whose wells lose their contacts. `make check-nwell`,
   the kit's NWell rules on the whole stream with the SRAMs' layout, stands
   in and finds no marker on F11.
 - Clock tree (own check on F11): the core clock reaches its registers at
