@@ -61,16 +61,16 @@ against -0.025 ns). Each round's result as the next extraction reads it
 
 Round 1 ends near -3.3 ns in both. On F10 that came from chains of
 ``rebuffer*`` cells strung by the repair (runs/16), which round 2 removes;
-F11's worst path after round 1 was not read. Stage times at twelve threads: synthesis to global
-route 64 minutes, detailed routing 45, route ECO 55, round 1 77, round 2
-44, round 3 47, round 4 24, round 5 23, the final stage (fill, stream,
-extraction at both corners) 22, hand-off 7. Round 4 ended 15 ps worse
-than round 3 as the next extraction reads it; round 5 closed setup. The
-last line (``6_final``) is the final stage's own extraction with the
-final SDC (F10E5 in the right column; F10's round 4 was read only that
-way, as F10E4's +0.009 ns, so its row has a dash). Sign-off and the own checks had
-started (22:02) when the session's end stopped them; the same command on
-the same clone resumed at the hand-off (next section).
+F11's worst path after round 1 was not read. Stage times at twelve threads:
+synthesis to global route 64 minutes, detailed routing 45, route ECO 55,
+round 1 77, round 2 44, round 3 47, round 4 24, round 5 23, the final stage
+(fill, stream, extraction at both corners) 22, hand-off 7. Round 4 ended 15
+ps worse than round 3 as the next extraction reads it; round 5 closed
+setup. The last line (``6_final``) is the final stage's own extraction with
+the final SDC (F10E5 in the right column; F10's round 4 was read only that
+way, as F10E4's +0.009 ns, so its row has a dash). Sign-off and the own
+checks had started (22:02) when the session's end stopped them; the same
+command on the same clone resumed at the hand-off (next section).
 
 The clock tree's cause
 ----------------------

@@ -26,9 +26,10 @@ extraction (F10E5: +0.018, +0.047).
 
 The release run R1 (``signoff run signoff/mpe.toml --release -j 6 -D
 flow=build/flow --out build/signoff-release``) ran on the same clone,
-started while S13's DRC was still running. S13 did not compare the lock, because the clone stands
-where no lock is beside it (its lock check reads N/A). For R1 a link
-beside the clone made the lock visible there, and R1 compares it.
+started while S13's DRC was still running. S13 did not compare the lock,
+because the clone stands where no lock is beside it (its lock check reads
+N/A). For R1 a link beside the clone made the lock visible there, and R1
+compares it.
 
 S13, the recorded sign-off run
 ------------------------------

@@ -100,7 +100,8 @@ Closed:
   17 seconds at four threads with the machine otherwise idle for most of
   it). Placement is most of it (detailed placement alone 8 to 9 minutes).
 
-Open (details in `runs/19-release-1.0.rst`, `runs/18-resumable-signoff-and-clock-tree-cause.rst`
+Open (details in `runs/19-release-1.0.rst`,
+`runs/18-resumable-signoff-and-clock-tree-cause.rst`
 and `signoff/pending`):
 
 - NW.b1 (S13, 518 markers, a 'tool:' row): every NW.b1 polygon of S13's
