@@ -95,10 +95,11 @@ Closed:
   SRAMs), four-state and scan shift simulations, and the hand-off views
   against the final layout (3,112 Liberty arcs a corner within 2 ps of the
   block's own timing).
-- CI runs near its 20-minute aim: the landing check of 713529b passed in
-  19 minutes 38 seconds on the landing machine (CI8 here took 24 minutes
-  17 seconds at four threads with the machine otherwise idle for most of
-  it). Placement is most of it (detailed placement alone 8 to 9 minutes).
+- CI runs near its 20-minute aim: the landing checks of 713529b and
+  96773c2 passed in 19 minutes 38 seconds and 22 minutes 19 seconds on
+  the landing machine (CI8 here took 24 minutes 17 seconds at four threads
+  with the machine otherwise idle for most of it). Placement is most of it
+  (detailed placement alone 8 to 9 minutes).
 
 Open (details in `runs/19-release-1.0.rst`,
 `runs/18-resumable-signoff-and-clock-tree-cause.rst`
