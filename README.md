@@ -144,7 +144,8 @@ and `signoff/pending`):
   of eight collar registers whose recovery missed, where the check ignores
   the capture clock's latency, so those cells gain nothing; rounds 1 to 4
   read the global route's SDC; F10's clock root nets share their buffers'
-  names, so the flow's SPEF reader drops their inner nodes (STA-1652); the
+  names, so the flow's SPEF reader drops their inner nodes (STA-1652; no
+  flow or sign-off log of F11 holds that message); the
   route ECO and every timing ECO round rerun a full detailed-routing pass
   for each antenna round, which is most of the route stage's time.
 
