@@ -932,3 +932,43 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 19-release-1.0.rst
+   * - CT-t7
+     - as CT-t6, balance measured on a fresh global route after each pass, 4 threads
+     - tree; diverged (slow max with global-route parasitics 2.766, 2.965, 3.004, 3.146 ns; hold -0.782 ns); stopped
+     - 
+     - 
+     - -0.782
+     - 
+     - 
+     - 
+     - 20-channel-trunk-routed-delay.rst
+   * - CT-t9
+     - as CT-t6, the 33 east clock gates on five buf_16 instead of two builder levels, 4 threads
+     - global route; slow max 3.053 ns, skew 0.892 ns with global-route parasitics; a pad moved 620 um by the channel exits
+     - -1.312
+     - -15.21
+     - -0.139
+     - 
+     - 
+     - 
+     - 20-channel-trunk-routed-delay.rst
+   * - CT-t11
+     - as CT-t9, the east trunk at the column's edge, 4 threads
+     - tree; slow max 2.990 ns, skew 0.874 ns with global-route parasitics (t6: 3.063, 0.837)
+     - -0.402
+     - -1.985
+     - +0.049
+     - 
+     - 
+     - 
+     - 20-channel-trunk-routed-delay.rst
+   * - F12 (CT-t6 rebuild)
+     - 2579e45, branch ct-t6 (f439c4f with the t6 patch), clone, ``make signoff FLOW_CORES=4 JOBS=4``
+     - in progress when recorded (route ECO): tree and global route repeat CT-t6; detailed routing 33,421 to 0 violations
+     - -0.556 (global route)
+     - -9.42
+     - -0.194
+     - 1
+     - 
+     - 
+     - 20-channel-trunk-routed-delay.rst

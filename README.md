@@ -119,11 +119,15 @@ and `signoff/pending`):
   `u_cmc.u_hist6.u_sram`. The global-route stage's channel
   exits move tree buffers after the tree has been balanced, and the tree
   builder clusters macro clock pins and clock gates up to 1.6 mm apart.
-  Seven trials are recorded, none in the flow. The best at the global-route
+  Ten trials are recorded, none in the flow. The best at the global-route
   stage is t6, an own trunk in the bands down to a tap at each channel
   mouth with the tree builder below the taps (slow 2.888 ns, skew 0.753 ns;
   fast 1.444, 0.483 ns), which still misses every insertion and skew
-  target; its patch is `runs/18-channel-trunk-t6.diff`.
+  target; its patch is `runs/18-channel-trunk-t6.diff`. Its routed trunk
+  is late because the east band's Metal4 has no free track and the trunk
+  detours, and three more trunk trials did not help
+  (`runs/20-channel-trunk-routed-delay.rst`). A rebuild with t6 (F12) was
+  in its route ECO when this README was written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared.
 - The design is about 2.6 times the requirements' size estimate: 76,715
