@@ -1081,6 +1081,16 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
+- As built, the core mesh's Metal5 straps (pairs every 37.8 um) also cross
+  the macro channels, against `Grid`_, where the channels carry none. With
+  the TopMetal1 straps' via stacks they take the channel tracks where the
+  first global route overflows (4 gcells; run record "Where the global
+  route's last overflow comes from"). The flow's ``Metal3``
+  adjustment of 0.5 counts half the layer as this document does.
+- As built, the results register ``u_results.res_data[23]`` stands in the
+  west band and drives its east-edge pin across the die, against the
+  floorplan, which puts the results unit in the east band. Output timing
+  meets (S13).
 - The clock tree misses its targets on F11's final layout with the final
   stage's extraction (F11 own check). Insertion reaches 3.106 ns at slow
   against 2.50 ns and 1.525 ns at fast against 1.30 ns, and the skew is

@@ -972,3 +972,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 20-channel-trunk-routed-delay.rst
+   * - GR-A
+     - 2579e45, F11's prepared database, global-route stage with the Metal3 adjustment at 0.3 (0.5 in the flow), 3 threads
+     - global route; overflow 0, no congestion warning in the stage's later routes; wire length 7,609,636 um
+     - -0.925 (-2.430 before repair)
+     - -18.31
+     - -0.022
+     - 0
+     - 
+     - 
+     - 21-global-route-overflow-cause.rst
+   * - GR-B1
+     - as GR-A with 0.5, the mesh's Metal5 straps cut in the channels, their vias kept
+     - global route, first route only; overflow 3 (Metal5) at the kept vias; repair stopped
+     - -4.459 before repair
+     - -481.57
+     - -0.056 (before repair)
+     - 3
+     - 
+     - 
+     - 21-global-route-overflow-cause.rst
+   * - GR-B2
+     - as GR-B1, the straps and their TopVia1 arrays taken out of the channels
+     - global route, first route only; overflow 0; repair stopped
+     - -3.382 before repair
+     - -389.93
+     - -0.053 (before repair)
+     - 0
+     - 
+     - 
+     - 21-global-route-overflow-cause.rst

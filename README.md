@@ -129,7 +129,18 @@ and `signoff/pending`):
   (`runs/20-channel-trunk-routed-delay.rst`). A rebuild with t6 (F12) was
   in its route ECO when this README was written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
-  (Metal3 3, Metal5 1), which detailed routing cleared.
+  (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
+  gcell lies in a full macro channel under a TopMetal1 strap. The core
+  mesh's Metal5 straps cross the channels, against the specification's
+  grid plan, and their vias add to the strap's via stacks. A Metal3
+  adjustment of 0.3 removes the overflow but loses 0.172 ns of setup at
+  the global-route stage; straps taken out of the channels remove it
+  before repair (repair not run). Neither is in the flow
+  (`runs/21-global-route-overflow-cause.rst`).
+- As built, the results register `u_results.res_data[23]` stands in the
+  west band and drives its east-edge pin across the die, though the plan
+  puts the results unit in the east band; output timing meets (S13), and
+  how many bits stand there was not counted.
 - The design is about 2.6 times the requirements' size estimate: 76,715
   instances before routing (G11) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound holds.
