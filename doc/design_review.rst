@@ -651,6 +651,26 @@ of F1 has not had an independent review.
        its limit.
      - Sign-off electrical
      - 28 of 28, the largest capacitance 59.79 fF of 64 (S13).
+   * - F30
+     - The first global route overflows in 4 gcells (F10, F11). Each lies in
+       a full macro channel under a TopMetal1 strap, and the core mesh's
+       Metal5 straps cross the channels although the grid plan keeps them
+       out.
+     - medium
+     - None in the flow. A Metal3 adjustment of 0.3 and straps taken out of
+       the channels were tried at the global-route stage.
+     - Global route of F11, trials GR-A, GR-B1, GR-B2
+     - Open: overflow 4 (F11); GR-A 0 with 0.172 ns worse setup, GR-B2 0
+       before repair.
+   * - F31
+     - The results register ``u_results.res_data[23]`` stands in the west
+       band and drives its east-edge pin across the die, against the
+       floorplan.
+     - low
+     - None.
+     - Sign-off slack (output budgets)
+     - Open: output timing meets (S13); how many bits stand there was not
+       counted.
 
 One more weakness shows in sign-off's path report of F21. S13's report
 starts the reset at the clock's arrival at the reference register
