@@ -8,7 +8,7 @@ off: sign-off's drc check keeps 518 NW.b1 markers at the SRAMs under a
 How it was built
 ----------------
 
-A fresh clone of 31ed2fc (``/var/cache/mpe-release``, build folder empty)
+A fresh clone of 31ed2fc, with its build folder empty,
 ran ``make signoff FLOW_CORES=12 JOBS=8`` (run F11). The flow, the
 hand-off views, the recorded sign-off run S13 and the own checks all come
 from that one command. The end of a working session stopped it once,
