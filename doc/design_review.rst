@@ -22,11 +22,11 @@ not compare the lock (not applicable), because the checkout that it ran in
 had no lock beside it. The release run R1 on the same layout compared the
 lock and passed it, and ended SIGNOFF FAIL on the same markers, because a
 release run leaves nothing open. The project's own clock-tree check still
-misses its targets (F17). In S13 every one of the ten bench runs passed on the RTL,
-and gatesim passed each of them on the synthesized and on the final
-netlist from three random starts and from all ones. A row whose test is a
-bench run (``test=NAME``) therefore reads "pass (S13)". The project's own
-checks on F11's final layout (``make own-checks``) are named "F11 own
+misses its targets (F17). In S13 every one of the ten bench runs passed on
+the RTL, and gatesim passed each of them on the synthesized and on the
+final netlist from three random starts and from all ones. A row whose test
+is a bench run (``test=NAME``) therefore reads "pass (S13)". The project's
+own checks on F11's final layout (``make own-checks``) are named "F11 own
 check". Timing figures are at the slow corner unless a corner is named. A
 few results still come from an earlier layout or run, which the row names.
 Where no test covers a finding, the row says so.

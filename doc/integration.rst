@@ -389,7 +389,8 @@ fast, against 0.5 ns (S13). Clock-pin slew meets its 150 ps at typ on all
 The Liberty views give the block's insertion from the pin without the
 driving cell, which is the delay that the chip's clock tree balances
 against. The largest figure covers every register and SRAM clock pin, the
-42 delayed registers included. The chip's own clock driver must drive the pin capacitance.
+42 delayed registers included. The chip's own clock driver must drive the
+pin capacitance.
 
 .. list-table:: Clock pins (F11 hand-off Liberty)
    :header-rows: 1
