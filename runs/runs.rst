@@ -932,6 +932,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 19-release-1.0.rst
+   * - F11 own-check self-test
+     - 2579e45, F11, ``make own-checks-selftest`` in the clone of 31ed2fc
+     - a planted fault in a copy of F11's outputs for each own check: 17 of 17 expected failures seen
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19-release-1.0.rst
+   * - R1
+     - 2579e45, F11, clone of 31ed2fc, ``signoff run signoff/mpe.toml --release -j 6``, 55 min
+     - release sign-off: SIGNOFF FAIL, 30 pass, drc fails on NW.b1 518 (no row may stay open in a release run); lock and record pass; every figure equals S13's
+     - +0.029
+     - 0
+     - +0.053
+     - 
+     - NW.b1 518 only
+     - 1,306,842 (sign-off's cell area)
+     - 19-release-1.0.rst
    * - CT-t7
      - as CT-t6, balance measured on a fresh global route after each pass, 4 threads
      - tree; diverged (slow max with global-route parasitics 2.766, 2.965, 3.004, 3.146 ns; hold -0.782 ns); stopped
