@@ -14,25 +14,14 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # COLUMN AND CHANNELS
-set column_left {}
-set column_right {}
-set spans {}
+source [file join [file dirname [info script]] macro_column.tcl]
+lassign [macro_column $block] column_left column_right spans
 set wrapper_prefixes {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+    if {[[$inst getMaster] isBlock]} {
+        lappend wrapper_prefixes [string range [$inst getName] 0 end-[string length u_sram]]
     }
-    set box [$inst getBBox]
-    if {$column_left eq {} || [$box xMin] < $column_left} {
-        set column_left [$box xMin]
-    }
-    if {$column_right eq {} || [$box xMax] > $column_right} {
-        set column_right [$box xMax]
-    }
-    lappend spans [list [$box yMin] [$box yMax]]
-    lappend wrapper_prefixes [string range [$inst getName] 0 end-[string length u_sram]]
 }
-set spans [lsort -integer -index 0 $spans]
 
 # Channel k lies below macro k, the last one above the top macro. A macro
 # pin sits on the macro edge, so each channel reaches a micron into its macros.

@@ -57,7 +57,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # PLACEMENT
 # Target density of global placement, derived in the specification

@@ -341,6 +341,62 @@ if {$misses == $tap_misses} {
     note "five TopMetal1 taps per rail at the planned places"
 }
 
+# CHANNEL STRAPS
+# The specification's grid plan keeps Metal5 supply straps out of the
+# channels between the macros (flow/channel_straps.tcl cuts the core mesh's).
+source [file join [file dirname [info script]] .. flow macro_column.tcl]
+lassign [macro_column $block] column_left column_right spans
+set channel_straps 0
+set example ""
+set previous {}
+foreach span $spans {
+    if {$previous ne {} && [lindex $span 0] > [lindex $previous 1]} {
+        set low [lindex $previous 1]
+        set high [lindex $span 0]
+        foreach name {VDD VSS} {
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach box [$swire getWires] {
+                    # A strap is a Metal5 stripe; its via arrays to TopMetal1
+                    # are as high as the strap (2 um), the rails' stacks less.
+                    if {[$box isVia]} {
+                        set via [$box getBlockVia]
+                        if {$via eq "NULL"} {
+                            set via [$box getTechVia]
+                        }
+                        set strap [expr {[[$via getTopLayer] getName] eq "TopMetal1" && [$box getDY] == round(2.0 * $dbu)}]
+                    } else {
+                        set strap [expr {[[$box getTechLayer] getName] eq "Metal5" && [$box getWireShapeType] eq "STRIPE"}]
+                    }
+                    # A strap may end in its band's last via array, which
+                    # reaches over the column's edge.
+                    if {[$box isVia]} {
+                        set x_middle [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set inside [expr {$x_middle > $column_left && $x_middle < $column_right}]
+                    } else {
+                        set inside [expr {[$box xMax] > $column_left && [$box xMin] < $column_right}]
+                    }
+                    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                    if {$strap && $inside && $middle > $low && $middle < $high} {
+                        if {$example eq ""} {
+                            set example [format "%s %s at y = %.2f um in the channel from %.2f to %.2f um" $name \
+                                [expr {[$box isVia] ? "via array to TopMetal1" : "Metal5 strap"}] [um $middle] [um $low] [um $high]]
+                        }
+                        incr channel_straps
+                    }
+                }
+            }
+        }
+    }
+    if {$previous eq {} || [lindex $span 1] > [lindex $previous 1]} {
+        set previous $span
+    }
+}
+if {$channel_straps} {
+    miss "$channel_straps Metal5 strap shapes and strap via arrays in the macro channels, such as the $example"
+} else {
+    note "no Metal5 strap or strap via array in the channels between the macros"
+}
+
 # SUPPLY CONNECTIONS
 set floating {}
 foreach inst [$block getInsts] {
