@@ -65,6 +65,9 @@ Review of the plan
      - Global-route trial, then global and detailed routing, sign-off routing
      - 4 overflows after F10's first global route, 3 on Metal3 and 1 on
        Metal5 (G12, open). No router marker (R4). Routing 6 of 6 (S13).
+       The global router gives no Metal5 track over the macros when Metal5
+       is its top layer, so records leave through the channels' mouths
+       (trial GR-C, not in the flow).
    * - R3
      - With nothing drawn on TopMetal2 the block fails the kit's minimum
        TopMetal2 density (TM2.c, 25%), so the density rules cannot pass.
@@ -657,20 +660,23 @@ of F1 has not had an independent review.
        Metal5 straps cross the channels although the grid plan keeps them
        out.
      - medium
-     - None in the flow. A Metal3 adjustment of 0.3 and straps taken out of
-       the channels were tried at the global-route stage.
-     - Global route of F11, trials GR-A, GR-B1, GR-B2
-     - Open: overflow 4 (F11); GR-A 0 with 0.172 ns worse setup, GR-B2 0
-       before repair.
+     - The flow cuts the mesh's Metal5 straps and their TopVia1 arrays out
+       of the channels (fd0375a), and the CI floorplan check holds it. A
+       Metal3 adjustment of 0.3 was tried and is not in the flow.
+     - Global route of F11, trials GR-A, GR-B1, GR-B2; rebuild F13
+     - Open: overflow 4 (F11). From F11's prepared database GR-B2 has none
+       and ends the stage at -0.816 ns (F11 -0.753); F13, the first layout
+       with the cut, was not routed when this was written.
    * - F31
-     - The results register ``u_results.res_data[23]`` stands in the west
-       band and drives its east-edge pin across the die, against the
-       floorplan.
+     - 319 of the 331 flip-flops of ``u_results``, 52 of the 64
+       ``res_data`` bits among them, stand in the west band and drive their
+       east-edge pins across the die, against the floorplan (F11).
      - low
      - None.
      - Sign-off slack (output budgets)
-     - Open: output timing meets (S13); how many bits stand there was not
-       counted.
+     - Open: output timing meets (S13); counted on F11's final database
+       (run record "Channel straps in the flow, and Metal5 over the
+       macros").
 
 One more weakness shows in sign-off's path report of F21. S13's report
 starts the reset at the clock's arrival at the reference register

@@ -1081,16 +1081,29 @@ The lanes and the chip's side of this rule are in "MPE integration notes".
 Open points
 -----------
 
-- As built, the core mesh's Metal5 straps (pairs every 37.8 um) also cross
+- In F11, the core mesh's Metal5 straps (pairs every 37.8 um) also cross
   the macro channels, against `Grid`_, where the channels carry none. With
   the TopMetal1 straps' via stacks they take the channel tracks where the
   first global route overflows (4 gcells; run record "Where the global
-  route's last overflow comes from"). The flow's ``Metal3``
-  adjustment of 0.5 counts half the layer as this document does.
-- As built, the results register ``u_results.res_data[23]`` stands in the
-  west band and drives its east-edge pin across the die, against the
-  floorplan, which puts the results unit in the east band. Output timing
-  meets (S13).
+  route's last overflow comes from"). The flow cuts them out of the
+  channels from commit fd0375a on; from F11's prepared database the first
+  route then has no overflow and the stage ends at -0.816 ns (F11:
+  -0.753 ns) with a smaller TNS (trial GR-B2). No layout built with the
+  cut has been routed or signed off yet (run record "Channel straps in the
+  flow, and Metal5 over the macros"). The flow's ``Metal3`` adjustment of
+  0.5 counts half the layer as this document does.
+- The global router, with Metal5 as its top layer, gives no Metal5 track
+  over any macro, so records cannot cross the column over the macros as
+  planned (`Design overview`_) and leave through the channels' mouths
+  instead. Given TopMetal1 as its top layer with no capacity, it opens
+  Metal5 over the macros, but that trial (GR-C) ended 0.611 ns worse in
+  setup than F11 at the global-route stage and is not in the flow (same
+  run record).
+- As built (F11), 319 of the 331 flip-flops of ``u_results``, among them 52
+  of the 64 ``res_data`` bits, stand in the west band, and their output
+  wires cross the die to the east pins, though the floorplan puts the
+  results unit in the east band. The record thus crosses the column after
+  the output register, not before it. Output timing meets (S13).
 - The clock tree misses its targets on F11's final layout with the final
   stage's extraction (F11 own check). Insertion reaches 3.106 ns at slow
   against 2.50 ns and 1.525 ns at fast against 1.30 ns, and the skew is

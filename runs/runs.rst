@@ -1022,3 +1022,43 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 21-global-route-overflow-cause.rst
+   * - GR-B2 (full)
+     - GR-B2's database again, the stage run through its repair, 4 threads
+     - global route; overflow 0 in the first route; wire length 7,699,939 um; into the flow as fd0375a
+     - -0.816 (-3.382 before repair)
+     - -19.10
+     - -0.052
+     - 0
+     - 
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
+   * - GR-C
+     - 2579e45, F11's prepared database, TopMetal1 as the global router's top layer with adjustment 1.0, 3 threads
+     - global route; Metal5 resources 820,261 (F11 716,353); wire length 7,751,440 um; worst path launched at 3.320 ns
+     - -1.364 (-4.164 before repair)
+     - -28.53
+     - -0.068
+     - 2
+     - 
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
+   * - GR-BC
+     - GR-B2's database with GR-C's router layers, 4 threads
+     - global route; two Metal4 gcells of capacity 0 at macro pin edges; wire length 7,719,631 um
+     - -0.912 (-3.408 before repair)
+     - -19.56
+     - -0.230
+     - 2
+     - 
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
+   * - F13
+     - 2579e45, fd0375a (channel straps), clone, ``make signoff FLOW_CORES=8 JOBS=8``
+     - in progress when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst

@@ -1,0 +1,116 @@
+Channel straps in the flow, and Metal5 over the macros
+======================================================
+
+This record continues "Where the global route's last overflow comes from".
+Every trial here starts from a copy of F11's prepared database
+(``5_0_grt_prepared.odb``, release 1.0) and runs the flow's own
+``flow/global_route.tcl`` in an ORFS session, so the figures compare with
+F11's stage line for line::
+
+                                  F11               GR-B2             GR-C              GR-BC
+    threads                       12                4                 3                 4
+    first route overflow          4 (M3 3, M5 1)    0                 2 (M3 1, M4 1)    2 (M4 2)
+    Metal5 resources              716,353           (as F11)          820,261           842,001
+    wire length (um)              7,823,268         7,699,939         7,751,440         7,719,631
+    setup before repair (TNS)     -4.649 (-461.30)  -3.382 (-389.93)  -4.164 (-383.06)  -3.408 (-393.56)
+    after slew and capacitance    -1.697 (-303.36)  -1.793 (-279.03)  -1.895 (-270.46)  -1.838 (-254.32)
+    after both setup repairs      -0.753 (-31.24)   -0.816 (-19.10)   -1.364 (-28.53)   -0.912 (-19.56)
+    hold at the stage's end       -0.147            -0.052            -0.068            -0.230
+
+GR-B2 takes the core mesh's Metal5 straps and their TopVia1 arrays out of
+the channels (the specification's grid plan); its repair had been stopped
+before and ran in full here. GR-C leaves the straps and gives the global
+router TopMetal1 as its top layer with no capacity on it. GR-BC is both.
+
+Channel straps: into the flow
+-----------------------------
+
+GR-B2 is the only trial with no overflow, and it ends the stage 0.063 ns
+worse in worst setup than F11 but 12.1 ns better in TNS and 0.095 ns better
+in hold. It is now the flow's (commit fd0375a): ``flow/channel_straps.tcl``
+runs after pdngen, before the supply pins, and cuts every Metal5 strap whose
+centre line lies in a channel back to the macro column's edges, with its
+via arrays to TopMetal1 inside the column. On F11's floorplan it gives::
+
+    Channel straps: 12 channels, 47 Metal5 straps cut back to the macro column, 399 TopVia1 arrays removed
+
+and the same straps and via arrays, shape for shape, as GR-B2's database.
+A strap that ends at the column's west edge keeps its last via array under
+the TopMetal1 strap at x = 524.68 to 529.68 um, which reaches 1.68 um over
+the edge; the via's own Metal5 encloses it. No DRC or IR-drop run has read
+the cut yet: the rebuild F13 (below) is the first.
+
+``make check-floorplan`` now holds the plan: it counts Metal5 strap
+segments and strap-high (2 um) via arrays to TopMetal1 whose centre line
+lies in a channel inside the column. On F11's placed database::
+
+    MISS: 446 Metal5 strap shapes and strap via arrays in the macro channels, such as the VDD Metal5 strap at y = 260.82 um in the channel from 170.10 to 287.28 um
+
+and on the cut floorplan::
+
+    ok: no Metal5 strap or strap via array in the channels between the macros
+
+Its first form also counted via arrays that only reach over the column's
+edge (24 on the cut floorplan); it now judges a via array by its centre,
+as the cut does.
+
+Metal5 over the macros
+----------------------
+
+The design review's answer to the channel risk is that records cross the
+macro column on Metal5, over the macros. The global router as the flow
+sets it up gives no Metal5 track over any macro. Its gcell grid, read
+after a route (``getCapacity``/``getUsage``) in the row at y = 1,584 um
+over ``u_hist3``, between x = 576 and 1,296 um::
+
+    Metal5 as the router's top layer, F11's database               17/17 in every gcell
+    the same, every supply shape inside the column removed         17/17
+    the same, u_hist3 removed from the database                    7/17
+    TopMetal1 as the router's top layer (adjustment 1.0)           7/17 or 15/17
+    the same, every supply shape inside the column removed         3/17 or 11/17
+
+The SRAM LEF obstructs Metal1 to Metal4 only and the database holds no
+routing obstruction, so the router itself blocks the layer over a macro
+when Metal5 is its top layer. Why, was not found: the router's source is
+not on this machine. With TopMetal1 as its top layer, the supply shapes
+(the SRAM grid's Metal5 straps, a pair every 15 um, and their vias) take 4
+of the 17 tracks a gcell and the adjustment 3; in about half the gcells
+sampled 8 more are taken with no supply shape there, for a reason not
+found.
+
+GR-C gives Metal5 104,000 more resources and a shorter route than F11, but
+after repair its worst path is 0.611 ns worse than F11's: the launch clock
+of ``u_cmc.gen_channel[18].count[1]`` arrives at 3.320 ns and the path into
+``u_cmc.stage5_step[9]`` fails by 1.364 ns with 6.520 ns in cells, so the
+clock nets' own routes moved the balance. Its two overflows are one Metal3
+gcell in the ``u_hist2``/``u_hist3`` channel under the TopMetal1 strap at
+x = 1,224 um (as in F11) and one Metal4 gcell of capacity 0 at
+``u_env1``'s collar. GR-BC clears the first but keeps two Metal4 gcells of
+capacity 0 where a net comes down from Metal5 to a macro's pin edge
+(``u_loop.read_rate[61]`` at (1,281.6, 1,454.4) um and
+``u_env.read_data[121]`` at (1,202.4, 1,029.6) um), and ends 0.096 ns worse
+than GR-B2 in setup and 0.178 ns worse in hold. Neither goes into the flow.
+The detailed router takes its layers from the same setting, so a flow with
+GR-C would also have to set Metal5 as the top layer again before every
+detailed route; that was written for the trial's reading only and is not
+kept.
+
+Results register
+----------------
+
+The last record found one ``res_data`` register in the west band. Counted
+here on F11's final database (an OpenROAD reading of every ``u_results``
+flip-flop's origin against the column's west edge, x = 528 um): 319 of the
+331 flip-flops of ``u_results`` stand in the west band, among them 52 of
+the 64 ``res_data`` bits; the 12 in the east band are ``res_data[0]`` and
+``res_data[4]`` to ``res_data[14]``. So the record crosses the column as
+the output register's wires to the east pins, not between the record
+register and the output register as the specification's pipeline plans.
+Output timing meets in S13. Nothing in the flow changes this.
+
+Not run
+-------
+
+No trial here went past the global-route stage, and none was extracted or
+signed off. The router's rule for Metal5 over macros was read from its grid
+only.

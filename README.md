@@ -59,9 +59,13 @@ To repeat the release: in a clean checkout of 31ed2fc run
 `make signoff FLOW_CORES=12 JOBS=8` (about eight hours here), then
 `signoff run signoff/mpe.toml --release --out build/signoff-release`. The
 figures in this README come from S13, R1 and F11's own checks, all on the
-layout that this command built from 31ed2fc. Later commits change only
-the documents, the run records, the pending list and the kept trial patch
-of the channel-built tree, none of which the flow reads.
+layout that this command built from 31ed2fc. Up to 81ed5f1 the commits
+after it change only documents, run records, the pending list and a kept
+trial patch. Commit fd0375a changes the flow: the core mesh's Metal5
+straps leave the macro channels, as the specification's grid plan says,
+and the CI floorplan check holds that. Its first full rebuild (F13,
+`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of fd0375a) was
+running when this README was written; no figure here comes from it.
 
 Closed:
 
@@ -130,17 +134,22 @@ and `signoff/pending`):
   in its route ECO when this README was written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
-  gcell lies in a full macro channel under a TopMetal1 strap. The core
-  mesh's Metal5 straps cross the channels, against the specification's
-  grid plan, and their vias add to the strap's via stacks. A Metal3
-  adjustment of 0.3 removes the overflow but loses 0.172 ns of setup at
-  the global-route stage; straps taken out of the channels remove it
-  before repair (repair not run). Neither is in the flow
-  (`runs/21-global-route-overflow-cause.rst`).
-- As built, the results register `u_results.res_data[23]` stands in the
-  west band and drives its east-edge pin across the die, though the plan
-  puts the results unit in the east band; output timing meets (S13), and
-  how many bits stand there was not counted.
+  gcell lies in a full macro channel under a TopMetal1 strap, where the
+  core mesh's Metal5 straps and their vias crossed the channels against
+  the specification's grid plan (`runs/21-global-route-overflow-cause.rst`).
+  From F11's prepared database, the straps taken out of the channels leave
+  no overflow and end the global-route stage at -0.816 ns (F11: -0.753 ns,
+  TNS -19.1 against -31.2 ns). That cut is in the flow from fd0375a, and
+  F13 is its first layout (`runs/22-channel-straps-and-metal5-over-macros.rst`).
+- The global router gives no Metal5 track over the macros while Metal5 is
+  its top layer, so the records that the plan sends over the macros leave
+  through the channels' mouths. With TopMetal1 as the router's top layer
+  and no capacity on it, Metal5 opens over the macros, but that trial
+  ended the global-route stage 0.611 ns worse and is not in the flow.
+- As built (F11), 319 of the 331 flip-flops of `u_results`, 52 of the 64
+  `res_data` bits among them, stand in the west band and drive their
+  east-edge pins across the die, though the plan puts the results unit in
+  the east band; output timing meets (S13).
 - The design is about 2.6 times the requirements' size estimate: 76,715
   instances before routing (G11) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound holds.
