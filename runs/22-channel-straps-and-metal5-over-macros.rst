@@ -108,6 +108,19 @@ the output register's wires to the east pins, not between the record
 register and the output register as the specification's pipeline plans.
 Output timing meets in S13. Nothing in the flow changes this.
 
+Sign-off's NW.b1 row tried again
+--------------------------------
+
+The tool notes ask that every 'tool:' row be tried again. D1 ran
+``signoff run signoff/mpe.toml --only drc -j 4`` (signoff 1.6d) on F11's
+clone, with its own output folder::
+
+    OPEN  drc          3 of 4 items passed, 5319 s
+            fail rule/NW.b1: 518 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1116.98, 1880.55) in mpe, (1215.33, 1880.55) in mpe, (1291.20, 1880.55) in mpe and 515 more
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
+Its wells marker database is byte for byte S13's. The row stays.
+
 Not run
 -------
 

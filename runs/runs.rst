@@ -1052,6 +1052,16 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 22-channel-straps-and-metal5-over-macros.rst
+   * - D1
+     - 2579e45, F11's clone (31ed2fc), ``signoff run --only drc -j 4``
+     - sign-off drc only: NW.b1 518 again ('tool:' row tried again), the other three items pass; 5,319 s
+     - 
+     - 
+     - 
+     - 
+     - 518
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
    * - F13
      - 2579e45, fd0375a (channel straps), clone, ``make signoff FLOW_CORES=8 JOBS=8``
      - in progress when recorded
