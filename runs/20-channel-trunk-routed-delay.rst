@@ -100,9 +100,52 @@ runs ``make signoff FLOW_CORES=4 JOBS=4`` in a clone of its own. Its tree
 stage (-0.528 ns, TNS -2.373) and global-route stage (-4.192 ns before
 repair, -0.556 ns after, TNS -9.419, hold -0.194 ns, overflow 1) repeat t6.
 Detailed routing went from 33,421 violations after iteration 0 to 0 after
-the fourth optimization iteration, and the route ECO was running when this
-record was written; no routed timing, sign-off or own-check figure of it
-exists yet.
+the fourth optimization iteration (``5_2_route_drt.odb``).
+
+Its route ECO did not converge, and F12 was stopped there. Repairing 327
+antenna nets inserted 668 diodes; the ECO's detailed route then stopped in
+its first pass on a pin of a macro that no repair had touched::
+
+    [ERROR DRT-1231] Pin u_cmc.u_hist0.u_sram/A_ADDR[7] does not have access point
+
+The flow's retry (``flow/eco_routing.tcl``) unrouted every signal net of
+``u_cmc.u_hist0.u_sram`` and routed again in the same session, and that
+route stayed at 5,203 violations from its fourth to its tenth iteration
+(4,829 shorts between two signal nets, 364 spacing, 10 cut shorts, spread
+over the whole die, not at the macro), and again in the antenna round after
+it. The same happened in the first attempt, before the stop that ended the
+last working session (10,585 violations at 70% of iteration 0). A separate
+session on a copy of the routed database, with and without the same
+antenna repair, ran the router's pin access alone and found access for
+every pin (``PIN ACCESS OK``, no DRT-1231), so the error comes from the
+detailed route's own set-up in the ECO, and the retry in the same session
+is what spreads the shorts. F11's route ECO never needed the retry. Not
+found: why that pin loses its access point, and whether a retry in a fresh
+session would route clean.
+
+The routed clock tree was read without the ECO: ``flow/extract.tcl`` on a
+copy of ``5_2_route_drt.odb`` of F12 and of F11 (two threads each), then
+``scripts/check_clock_tree.tcl`` in the func mode at each corner with that
+extraction. Routed, before any ECO::
+
+                          F11 (release)          F12 (t6)
+    setup (TNS), hold     -0.904 (-8.78), -0.022  -0.624 (-5.05), -0.083
+    slow max / skew       3.076 / 1.176 ns       2.742 / 0.703 ns   (2.50 / 0.60)
+    slow group spread     0.579 ns               0.265 ns           (0.40)
+    slow port registers   0.097 ns               0.258 ns           (0.40)
+    fast max / skew       1.507 / 0.674 ns       1.364 / 0.424 ns   (1.30 / 0.35)
+    fast group spread     0.296 ns               0.233 ns           (0.25)
+    fast port registers   0.089 ns               0.252 ns           (0.25)
+    ring skew slow / fast 0.666 / 0.385 ns       0.375 / 0.185 ns   (0.60 / 0.35)
+    misses                slow 4, fast 4         slow 2, fast 3
+
+On the routed layout t6 cuts the core skew by 0.47 ns at slow and 0.25 ns
+at fast and meets the group spread at both corners, but still misses
+insertion and skew at both, and its port registers spread 2 ps past the
+fast target. F11's own figures on its final layout (after five ECO rounds)
+are within 0.04 ns of its routed ones above. A rebuild with t6 on the
+channel-strap flow (F14, branch ``ct-t6-b2``: main at 361e609 with
+the t6 patch, not on main) was started to carry t6 through the ECO.
 
 Not run or not measured: shift and bist modes; T1's (g)-(p) gap was not
 measured again; t10.

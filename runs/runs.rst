@@ -984,12 +984,32 @@ antenna cells. A dash is a figure that the run did not produce.
      - 20-channel-trunk-routed-delay.rst
    * - F12 (CT-t6 rebuild)
      - 2579e45, branch ct-t6 (f439c4f with the t6 patch), clone, ``make signoff FLOW_CORES=4 JOBS=4``
-     - in progress when recorded (route ECO): tree and global route repeat CT-t6; detailed routing 33,421 to 0 violations
+     - route ECO, stopped: DRT-1231 on a u_hist0 pin, the retry's route stuck at 5,203 violations; tree and global route repeat CT-t6; detailed routing 33,421 to 0 violations
      - -0.556 (global route)
      - -9.42
      - -0.194
      - 1
+     - 5,203 (route ECO)
      - 
+     - 20-channel-trunk-routed-delay.rst
+   * - F12 routed
+     - F12's ``5_2_route_drt.odb`` (0 violations), extracted by flow/extract.tcl, clock tree check in the func mode
+     - detailed route, before the ECO; slow max 2.742 ns, skew 0.703 ns, group spread 0.265 ns; fast 1.364, 0.424, 0.233 ns
+     - -0.624
+     - -5.05
+     - -0.083
+     - 
+     - 0
+     - 
+     - 20-channel-trunk-routed-delay.rst
+   * - F11 routed
+     - F11's ``5_2_route_drt.odb``, read as F12 routed
+     - detailed route, before the ECO; slow max 3.076 ns, skew 1.176 ns, group spread 0.579 ns; fast 1.507, 0.674, 0.296 ns
+     - -0.904
+     - -8.78
+     - -0.022
+     - 
+     - 0
      - 
      - 20-channel-trunk-routed-delay.rst
    * - GR-A
@@ -1064,6 +1084,16 @@ antenna cells. A dash is a figure that the run did not produce.
      - 22-channel-straps-and-metal5-over-macros.rst
    * - F13
      - 2579e45, fd0375a (channel straps), clone, ``make signoff FLOW_CORES=8 JOBS=8``
+     - in progress when recorded; placement passes check-floorplan with the cut; global route repeats GR-B2 (overflow 0 in the first route, wire length 7,699,939 um; 2 gcells of overflow 1 at macro pin edges after the stage's last incremental route, F11 7)
+     - -0.816 (global route)
+     - -19.10
+     - -0.052
+     - 0
+     - 
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
+   * - F14
+     - 2579e45, branch ct-t6-b2 (361e609 with the t6 patch, not on main), clone, ``make signoff FLOW_CORES=4 JOBS=4``
      - in progress when recorded
      - 
      - 
@@ -1071,4 +1101,4 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 
-     - 22-channel-straps-and-metal5-over-macros.rst
+     - 20-channel-trunk-routed-delay.rst

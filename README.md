@@ -130,8 +130,15 @@ and `signoff/pending`):
   target; its patch is `runs/18-channel-trunk-t6.diff`. Its routed trunk
   is late because the east band's Metal4 has no free track and the trunk
   detours, and three more trunk trials did not help
-  (`runs/20-channel-trunk-routed-delay.rst`). A rebuild with t6 (F12) was
-  in its route ECO when this README was written.
+  (`runs/20-channel-trunk-routed-delay.rst`). The rebuild with t6 (F12)
+  routed clean, and read there before any ECO it gives slow 2.742 ns,
+  skew 0.703 ns, group spread 0.265 ns (met), fast 1.364, 0.424, 0.233 ns
+  (met), against F11's 3.076, 1.176, 0.579 and 1.507, 0.674, 0.296 ns at
+  the same point. Its route ECO stopped on a pin without access point at
+  `u_hist0` (DRT-1231), and the flow's retry in the same session left
+  5,203 violations, so F12 was stopped. F14, t6 on the channel-strap flow
+  (branch `ct-t6-b2`, not on main), was running when this README was
+  written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
   gcell lies in a full macro channel under a TopMetal1 strap, where the
