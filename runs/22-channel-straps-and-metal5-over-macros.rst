@@ -54,6 +54,47 @@ Its first form also counted via arrays that only reach over the column's
 edge (24 on the cut floorplan); it now judges a via array by its centre,
 as the cut does.
 
+An early reading of the drop: OpenROAD's ``analyze_power_grid`` at the
+slow corner on the tree-stage databases (``4_cts.odb``) of F11 and of F13,
+whose placement is F11's (below), with OpenSTA's default activity, fed
+from the five taps of each rail::
+
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design 4_cts.odb 4_cts.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach net {VDD VSS} { analyze_power_grid -net $net -corner slow }
+
+                           F11 (straps in the channels)   F13 (cut)
+    total power            0.391 W                        0.391 W
+    VDD average / worst    36.1 mV / 10.42%               36.9 mV / 10.47%
+    VSS average / worst    35.6 mV / 14.81%               37.8 mV / 15.15%
+
+Every shape of both nets is connected in both (PSM-0040). The activity is
+3.7 times sign-off's burst workload (106.98 mW in S13) and this reading
+leaves out the flow's via resistances, so only the difference counts: the
+cut raises the worst drop by 0.05 and 0.34 points of these figures. Sign-off's
+ir check on F13's final layout is the judgement.
+
+F13, the first rebuild with the cut
+-----------------------------------
+
+F13 is ``make signoff FLOW_CORES=8 JOBS=8`` in a fresh clone of fd0375a.
+The cut leaves placement and the tree alone: every instance of F13's
+``4_cts.odb`` has the master and location that it has in F11's (74,507
+instances, compared line by line). ``make check-floorplan`` on F13's
+placed database passes, with ``ok: no Metal5 strap or strap via array in
+the channels between the macros``. Its global-route stage repeats GR-B2
+exactly (first route without overflow, wire length 7,699,939 um; -0.816 ns
+and TNS -19.10 after the repairs, hold -0.052 ns); the stage's last
+incremental route leaves two gcells of capacity 4 at macro pin edges one
+track over (F11 left seven)::
+
+    capacity:4 usage:5 overflow:1   bbox = (1303.2000, 1454.4000) - (1310.4000, 1461.6000)
+    capacity:4 usage:5 overflow:1   bbox = (1224.0000, 1756.8000) - (1231.2000, 1764.0000)
+
+F13 was in detailed routing when this record was written.
+
 Metal5 over the macros
 ----------------------
 
