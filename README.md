@@ -65,7 +65,9 @@ trial patch. Commit fd0375a changes the flow: the core mesh's Metal5
 straps leave the macro channels, as the specification's grid plan says,
 and the CI floorplan check holds that. Its first full rebuild (F13,
 `make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of fd0375a) was
-running when this README was written; no figure here comes from it.
+running when this README was written; only the overflow row of the
+table below quotes it (its first global route), and the clock-tree row
+quotes F12's routed database, a trial.
 
 Closed:
 
@@ -199,7 +201,7 @@ in every run. Earlier stages name their run.
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11 | F11, 2579e45 | **missed** |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 with the channel-strap cut (fd0375a), whose layout is not finished | F11, F13, 2579e45 | **missed** (F11); F13 open |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
 | detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
@@ -207,7 +209,7 @@ in every run. Earlier stages name their run.
 | sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
 | port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
 | clock-pin slew | at most 150 ps at typ | 114.7 ps at most, none of 9,004 pins over (S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S13, 2579e45 | met |
-| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns, gated groups' means within 0.40 and 0.25 ns | 3.106 ns and 1.525 ns, skew 1.209 and 0.694 ns, spread 0.575 and 0.296 ns (mean 2.263 ns at slow), with the final stage's extraction | F11 own check, 2579e45 | **missed** |
+| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns, gated groups' means within 0.40 and 0.25 ns | 3.106 ns and 1.525 ns, skew 1.209 and 0.694 ns, spread 0.575 and 0.296 ns (mean 2.263 ns at slow), with the final stage's extraction; the t6 trial tree routed in F12, before any ECO: 2.742 and 1.364 ns, skew 0.703 and 0.424 ns, spread 0.265 and 0.233 ns | F11 own check, F12 routed, 2579e45 | **missed** |
 | slew, capacitance | Liberty's and the SDC's limits | no miss; the largest capacitance 59.79 fF of 64 on an SRAM output (S9: 12 misses) | S13, 2579e45 | met |
 | IR drop | at most 1.6% | 0.70% (8.46 mV) on VDD, 0.67% on VSS | S13, 2579e45 | met |
 | gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S13, 2579e45 | met |
