@@ -93,7 +93,22 @@ track over (F11 left seven)::
     capacity:4 usage:5 overflow:1   bbox = (1303.2000, 1454.4000) - (1310.4000, 1461.6000)
     capacity:4 usage:5 overflow:1   bbox = (1224.0000, 1756.8000) - (1231.2000, 1764.0000)
 
-F13 was in detailed routing when this record was written.
+Detailed routing went from 35,655 violations after iteration 0 to 0 in
+the last of ten (``5_2_route_drt.odb``). It was read as F11's and F12's
+routed databases were (``flow/extract.tcl`` on a copy, then the clock-tree
+check in the func mode; run record "Why the channel-built clock tree is
+late once routed"), before any ECO::
+
+                          F11               F13 (cut)
+    setup (TNS), hold     -0.904 (-8.78), -0.022    -0.610 (-8.49), 0.000
+    slow max / skew       3.076 / 1.176 ns  2.934 / 1.053 ns
+    slow group spread     0.579 ns          0.550 ns
+    fast max / skew       1.507 / 0.674 ns  1.437 / 0.609 ns
+    fast group spread     0.296 ns          0.311 ns
+    ring skew slow / fast 0.666 / 0.385 ns  0.442 / 0.228 ns
+
+The tree is F11's; only the routes differ. F13's route ECO was running
+when this record was written.
 
 Metal5 over the macros
 ----------------------

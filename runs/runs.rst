@@ -1092,6 +1092,16 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 22-channel-straps-and-metal5-over-macros.rst
+   * - F13 routed
+     - F13's ``5_2_route_drt.odb`` (0 violations), read as F12 routed
+     - detailed route, before the ECO; slow max 2.934 ns, skew 1.053 ns, group spread 0.550 ns; fast 1.437, 0.609, 0.311 ns
+     - -0.610
+     - -8.49
+     - 0.000
+     - 
+     - 0
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
    * - F14
      - 2579e45, branch ct-t6-b2 (361e609 with the t6 patch, not on main), clone, ``make signoff FLOW_CORES=4 JOBS=4``
      - in progress when recorded
