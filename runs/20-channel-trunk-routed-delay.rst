@@ -147,5 +147,43 @@ are within 0.04 ns of its routed ones above. A rebuild with t6 on the
 channel-strap flow (F14, branch ``ct-t6-b2``: main at 361e609 with
 the t6 patch, not on main) was started to carry t6 through the ECO.
 
+A retry in a fresh session
+--------------------------
+
+To see whether the retry or the database is at fault, a copy of F12's
+``5_2_route_drt.odb`` went through the route ECO's antenna repair (327
+nets again), every signal net of ``u_cmc.u_hist0.u_sram`` was unrouted (174
+nets) and the database written; a second, fresh session loaded it and ran
+the ECO's ``detailed_route`` (three threads). It passed pin access with no
+DRT-1231 and went from 10,812 violations after iteration 0 to 803 after
+iteration 1, where F12's same-session retry had 16,015 and 6,006 and then
+stayed at 5,203. It was stopped there to free threads. So a retry in a
+fresh session converges where the same-session retry did not.
+
+A flow form is kept as ``runs/20-eco-retry-fresh-session.diff`` (not in the
+flow): on DRT-1231 the ECO session unroutes the cell's nets, writes
+``eco_retry.odb`` and ends; ``flow/flow.mk`` then runs
+``flow/eco_retry.tcl`` in a new session to finish the stage, up to four
+times. Its retry path has not run: the route ECO of F12's database with
+main's flow, run to see it, met no DRT-1231 at three threads nor at four
+(each stopped in its first routing pass), so the pin's lost access point
+does not repeat from the same database. Its normal path was not run to the
+end either.
+
+F14, t6 on the channel-strap flow
+---------------------------------
+
+F14 runs ``make signoff FLOW_CORES=4 JOBS=4`` in a clone of branch
+``ct-t6-b2``. Its global-route stage::
+
+                                  F12 (t6)          F13 (cut)         F14 (t6 and cut)
+    first route overflow          1                 0                 0
+    wire length (um)              7,654,363         7,699,939         7,513,833
+    setup before repair (TNS)     -4.192            -3.382 (-389.93)  -2.402 (-331.21)
+    after both setup repairs      -0.556 (-9.42)    -0.816 (-19.10)   -0.504 (-8.14)
+    hold                          -0.194            -0.052            -0.177
+
+F14 was in detailed routing when this record was written.
+
 Not run or not measured: shift and bist modes; T1's (g)-(p) gap was not
 measured again; t10.

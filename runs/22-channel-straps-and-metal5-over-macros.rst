@@ -107,8 +107,13 @@ late once routed"), before any ECO::
     fast group spread     0.296 ns          0.311 ns
     ring skew slow / fast 0.666 / 0.385 ns  0.442 / 0.228 ns
 
-The tree is F11's; only the routes differ. F13's route ECO was running
-when this record was written.
+The tree is F11's; only the routes differ. F13's route ECO repaired the
+antennas and routed to 0 violations in three antenna rounds, with no
+DRT-1231; extracted by its first timing round it reads -0.580 ns (TNS
+-10.22) and hold +0.001 ns, where F11 read -0.912 ns (TNS -8.88) and hold
+-0.029 ns at the same point. F13 was in its first timing ECO round when
+this record was written; ``make signoff FLOW_CORES=8 JOBS=8`` in its clone
+resumes it.
 
 Metal5 over the macros
 ----------------------

@@ -1102,13 +1102,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 0
      - 
      - 22-channel-straps-and-metal5-over-macros.rst
+   * - F13 route ECO
+     - F13's ``5_2_route_eco.odb``, extracted by its first timing round
+     - route ECO; 0 violations, no antenna net left (F11 at the same point: -0.912 ns, TNS -8.88, hold -0.029)
+     - -0.580
+     - -10.22
+     - +0.001
+     - 
+     - 0
+     - 
+     - 22-channel-straps-and-metal5-over-macros.rst
+   * - F12 fresh retry
+     - F12's ``5_2_route_drt.odb``, antenna repair, u_hist0's 174 nets unrouted, ECO detailed route in a new session, 3 threads
+     - detailed route iteration 1, stopped: 10,812 then 803 violations (the same-session retry stayed at 5,203)
+     - 
+     - 
+     - 
+     - 
+     - 803
+     - 
+     - 20-channel-trunk-routed-delay.rst
    * - F14
      - 2579e45, branch ct-t6-b2 (361e609 with the t6 patch, not on main), clone, ``make signoff FLOW_CORES=4 JOBS=4``
-     - in progress when recorded
-     - 
-     - 
-     - 
-     - 
+     - in progress when recorded; global route: overflow 0 in the first route, wire length 7,513,833 um
+     - -0.504 (global route)
+     - -8.14
+     - -0.177
+     - 0
      - 
      - 
      - 20-channel-trunk-routed-delay.rst

@@ -138,9 +138,13 @@ and `signoff/pending`):
   (met), against F11's 3.076, 1.176, 0.579 and 1.507, 0.674, 0.296 ns at
   the same point. Its route ECO stopped on a pin without access point at
   `u_hist0` (DRT-1231), and the flow's retry in the same session left
-  5,203 violations, so F12 was stopped. F14, t6 on the channel-strap flow
-  (branch `ct-t6-b2`, not on main), was running when this README was
-  written.
+  5,203 violations, so F12 was stopped; the same database routed in a
+  fresh session converged (10,812 to 803 violations in two iterations),
+  and a flow form of that retry is kept as
+  `runs/20-eco-retry-fresh-session.diff`, not in the flow, since its retry
+  path has not run. F14, t6 on the channel-strap flow (branch `ct-t6-b2`,
+  not on main), ended its global-route stage at -0.504 ns with no overflow
+  and was in detailed routing when this README was written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
   gcell lies in a full macro channel under a TopMetal1 strap, where the
@@ -149,7 +153,10 @@ and `signoff/pending`):
   From F11's prepared database, the straps taken out of the channels leave
   no overflow and end the global-route stage at -0.816 ns (F11: -0.753 ns,
   TNS -19.1 against -31.2 ns). That cut is in the flow from fd0375a, and
-  F13 is its first layout (`runs/22-channel-straps-and-metal5-over-macros.rst`).
+  F13 is its first layout: no overflow in its first route, 0 violations
+  after its route ECO at -0.580 ns (F11 -0.912 ns at the same point); it
+  was in its first timing ECO round when this README was written
+  (`runs/22-channel-straps-and-metal5-over-macros.rst`).
 - The global router gives no Metal5 track over the macros while Metal5 is
   its top layer, so the records that the plan sends over the macros leave
   through the channels' mouths. With TopMetal1 as the router's top layer
