@@ -65,9 +65,10 @@ trial patch. Commit fd0375a changes the flow: the core mesh's Metal5
 straps leave the macro channels, as the specification's grid plan says,
 and the CI floorplan check holds that. Its first full rebuild (F13,
 `make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of fd0375a) was
-running when this README was written; only the overflow row of the
-table below quotes it (its first global route), and the clock-tree row
-quotes F12's routed database, a trial.
+running when this README was written; the open items and the overflow
+row of the table below quote its stages so far, and the clock-tree row
+quotes F12's routed database, a trial. No sign-off figure comes from
+either.
 
 Closed:
 
