@@ -163,8 +163,11 @@ fresh session converges where the same-session retry did not.
 A flow form is kept as ``runs/20-eco-retry-fresh-session.diff`` (not in the
 flow): on DRT-1231 the ECO session unroutes the cell's nets, writes
 ``eco_retry.odb`` and ends; ``flow/flow.mk`` then runs
-``flow/eco_retry.tcl`` in a new session to finish the stage, up to four
-times. Its retry path has not run: the route ECO of F12's database with
+``flow/eco_retry.tcl`` in a new session to finish the stage, for as long
+as a session leaves that database (the Tcl side stops after three cells).
+Its make loop was run only with stand-in commands in a shell (two retries
+then success; a failure without the database fails). Its retry path has
+not run in the flow: the route ECO of F12's database with
 main's flow, run to see it, met no DRT-1231 at three threads nor at four
 (each stopped in its first routing pass), so the pin's lost access point
 does not repeat from the same database. Its normal path was not run to the
