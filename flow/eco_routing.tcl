@@ -50,12 +50,40 @@ proc antenna_rounds {tag rounds} {
     }
 }
 
-# Routing, antenna rounds and the checks that close an ECO stage.
+# The markers in a marker report of detailed_route (one "violation type:"
+# line each; the router writes an empty file when it leaves none).
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "no marker report $report"
+    }
+    set markers 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^violation type:} $line]} {
+            incr markers
+        }
+    }
+    close $stream
+    return $markers
+}
+
+# Routing, antenna rounds and the checks that close an ECO stage. A stage
+# whose last routing leaves markers fails without saving its database, so
+# that the build stops there instead of carrying them through the later
+# stages (F12's route ECO went on with 5,203); a new make signoff then runs
+# the stage again from its input in a fresh session, which converged where
+# the same session's retry did not (F12).
 proc finish_eco_routing {tag} {
     eco_route $tag
     antenna_rounds $tag 3
     check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
     if {![design_is_routed]} {
         error "Design has unrouted nets after the $tag routing."
+    }
+    set report $::env(REPORTS_DIR)/5_route_${tag}_drc.rpt
+    set markers [route_markers $report]
+    puts "Markers after the $tag routing: $markers"
+    if {$markers > 0} {
+        error "$markers routing markers left after the $tag routing ($report)"
     }
 }
