@@ -36,7 +36,13 @@ proc eco_route {tag} {
 
 # Rerouting repaired nets can break the rule again elsewhere (F9's first
 # round took 280 antenna nets to 13), so repair and routing alternate for up
-# to the given number of rounds.
+# to the given number of rounds. The repair's global reroute allows
+# congestion, as the stage's own global route does (GLOBAL_ROUTE_ARGS):
+# without it the repair marks the guides congested and the detailed router
+# refuses them (DRT-0352 in F13's first timing ECO round, whose global route
+# on the routed block left 16 overflow at the east edge that its detailed
+# route had already cleared). Markers left by the routing still fail the
+# stage (finish_eco_routing).
 proc antenna_rounds {tag rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set nets [check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas_$round.log]
@@ -44,7 +50,7 @@ proc antenna_rounds {tag rounds} {
         if {!$nets} {
             return
         }
-        repair_antennas -ratio_margin 10
+        repair_antennas -ratio_margin 10 -allow_congestion
         global_connect
         eco_route $tag
     }
