@@ -1132,3 +1132,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 20-channel-trunk-routed-delay.rst
+   * - F13 timing ECO 1
+     - F13's ``5_2_route_eco.odb`` (fd0375a), resumed in a new session
+     - timing ECO round 1, stopped after its detailed route had reached 0 violations: the antenna repair's reroute marked the guides congested (DRT-0352); the stage's global route had left overflow 16 at the east edge; resumed with the fix of 7ac573e
+     - -0.349 (routed estimate, after the round's repair)
+     - -5.06
+     - +0.053
+     - 16 (ECO global route)
+     - 
+     - 
+     - 23-clock-routing-layers-and-eco-antenna-congestion.rst
+   * - TC
+     - F14's ``5_0_grt_prepared.odb`` (2579e45, branch ct-t6-b2), one fresh global route, clock nets allowed on TopMetal1 (outside the requirements' signal layers), before any repair
+     - global route; clock check slow 2.604 ns, skew 0.510 ns; fast 1.276, 0.351 ns (the same route on Metal2 to Metal5: 2.930, 0.742; 1.491, 0.487)
+     - -1.761 (routed estimate)
+     - -167.75
+     - +0.004
+     - 0
+     - 
+     - 
+     - 23-clock-routing-layers-and-eco-antenna-congestion.rst
+   * - CF, M45, M35
+     - as TC, clock nets routed first (CF), on Metal4 and Metal5 (M45), on Metal3 to Metal5 (M35)
+     - global route; clock check slow 2.983, 2.898, 2.963 ns; skew 0.802, 0.700, 0.780 ns
+     - -2.163, -2.716, -2.722 (routed estimate)
+     - -314.37, -272.11, -345.17
+     - -0.132, -0.120, -0.119
+     - 0
+     - 
+     - 
+     - 23-clock-routing-layers-and-eco-antenna-congestion.rst
