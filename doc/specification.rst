@@ -910,8 +910,11 @@ Timing ECO after routing
 The route stage ends with five rounds of repair on the routed database,
 each on a fresh extraction of the round before (flow/timing_eco.tcl). Every
 round legalizes only the cells that it added or resized, with every other
-cell locked, takes the wires off the nets that changed, routes globally for
-fresh guides and finishes with the detailed router and the antenna rounds.
+cell locked, into room made by taking out decap cells around them (in 10 um
+bins, up to 30 um away, twice the changed cells' area; decap stays far above
+its 4% of the row area), takes the wires off the nets that changed, routes
+globally for fresh guides and finishes with the detailed router and the
+antenna rounds.
 
 - Round 1 repairs slew and capacitance, then setup by sizing, hold, and
   setup with buffers.

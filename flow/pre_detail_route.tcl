@@ -34,16 +34,5 @@ foreach inst [$block getInsts] {
 }
 puts "Supply pins joined outside global_connect: $joined"
 
-set decap_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match sg13g2_decap_* [$master getName]]} {
-        set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-puts [format "Decap: %.1f%% of the row area" [expr {100.0 * $decap_area / $row_area}]]
+source [file join [file dirname [info script]] decap.tcl]
+puts [format "Decap: %.1f%% of the row area" [decap_share $block]]

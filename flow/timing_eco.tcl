@@ -443,6 +443,80 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# ROOM FOR THE CHANGED CELLS
+# Where the repair works the bands are nearly full: on F11's layout the east
+# band at y = 1,300 to 1,760 um fills 85 to 100% of its sites in 40 um bins,
+# decap included, and the resizer's buffering stacks its new buffers on one
+# point (18 at (1714.6, 1597.1) um in F13's first round), so the legalizer
+# spread them up to 90 um and pushed decap cells up to 84 um (largest move
+# 98.8 um). Decap covers about 31% of the row area, against the 4% that the
+# specification asks, so decap cells make the room: the changed cells are
+# counted in 10 um bins, and around each bin the decap cells in a square of
+# growing half-width (5 um steps, up to 30 um) come out until they free
+# twice the changed cells' area there.
+source [file join [file dirname [info script]] decap.tcl]
+set dbu [$block getDbUnitsPerMicron]
+set row_y0 {}
+foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$row_y0 eq "" || $y < $row_y0} {
+        set row_y0 $y
+    }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decap_rows {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend decap_rows [expr {([$box yMin] - $row_y0) / $row_height}] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+set bin [expr {10 * $dbu}]
+set need {}
+foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+    dict set need $key [expr {([dict exists $need $key] ? [dict get $need $key] : 0.0) + double([$box getDX]) * [$box getDY]}]
+}
+set room_removed 0
+set room_short 0
+dict for {key area} $need {
+    lassign $key bin_x bin_y
+    set center_x [expr {$bin_x * $bin + $bin / 2}]
+    set center_y [expr {$bin_y * $bin + $bin / 2}]
+    set freed 0.0
+    for {set half [expr {5 * $dbu}]} {$freed < 2.0 * $area && $half <= 30 * $dbu} {incr half [expr {5 * $dbu}]} {
+        set first [expr {max(0, ($center_y - $half - $row_y0) / $row_height)}]
+        set last [expr {($center_y + $half - $row_y0) / $row_height}]
+        for {set index $first} {$index <= $last} {incr index} {
+            if {![dict exists $decap_rows $index]} {
+                continue
+            }
+            set kept {}
+            foreach entry [dict get $decap_rows $index] {
+                lassign $entry low high decap
+                if {$high > $center_x - $half && $low < $center_x + $half} {
+                    set freed [expr {$freed + double($high - $low) * $row_height}]
+                    odb::dbInst_destroy $decap
+                    incr room_removed
+                } else {
+                    lappend kept $entry
+                }
+            }
+            dict set decap_rows $index $kept
+        }
+    }
+    if {$freed < 2.0 * $area} {
+        incr room_short
+    }
+}
+puts "Timing ECO: [dict size $need] bins of changed cells, $room_short of them with less decap than twice their area within 30 um"
+set share [decap_share $block]
+puts [format "Timing ECO: %d decap cells taken out for room, decap %.2f%% of the row area" $room_removed $share]
+if {$share < 4.0} {
+    error [format "decap %.2f%% of the row area, under the 4%% that the specification asks" $share]
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -108,3 +108,61 @@ database, collects the nets by ``sta::sta_to_db_net`` and ``getSigType``
 and calls ``set_nets_to_route`` and ``global_route`` twice (a first form
 that passed ODB net names lost the 814 clock nets whose names hold
 escaped brackets, STA-0361, and was discarded).
+
+Room for the timing ECO's cells
+-------------------------------
+
+The issue asks that a repair legalize with moves of a few um. F13's first
+round (above) moved up to 98.8 um, and F11's five rounds moved up to 65.3,
+43.4, 39.7, 83.9 and 39.3 um. To see which cells move and why, the round was
+run again from F13's route-ECO database and its extraction (one thread,
+main's ``flow/timing_eco.tcl`` stopped after legalization, with each changed
+cell's place written before and after ``detailed_placement``; scratch
+copies, not kept). The repair repeats F13's exactly (735 cells added,
+resized or moved, 356 moved). By where the changed cell stands (west band
+x < 528 um, east band x > 1,312 um, the column between) and how far it
+moves::
+
+                        <= 2    <= 5   <= 20   <= 50   > 50 um
+    west band              7      13      20       1       0
+    macro column           4       3      17       3       2
+    east band             33      17      66      73     146
+
+The far moves are in the east band next to its edge, at y = 1,420 to
+1,690 um, where F11's layout fills 85 to 100% of the sites in 40 um bins
+(decap counted), and the resizer's buffering stacks its new buffers on one
+point: 43 at (1709.3, 1457.2) um, 40 at (1719.9, 1589.8), 40 at
+(1714.3, 1597.3), and the chain ``rebuffer21851`` to ``rebuffer21868``
+stood at one point and spread up to 98.8 um. The legalizer also pushed 330
+decap cells, up to 84 um.
+
+Decap covers about 31% of the row area, far above the 4% that the
+specification asks, so the round now makes room with it before legalizing:
+the changed cells are counted in 10 um bins, and around each bin the decap
+cells in a square of growing half-width (5 um steps, up to 30 um) come out
+until they free twice the changed cells' area there; the stage fails if
+decap falls under 4% (``flow/timing_eco.tcl``, with the share computed by
+``flow/decap.tcl``, which the decap stage now shares; a probe read 31.52% with it on F13's
+route-ECO database and 0.00% with every decap cell taken out, under the
+bound; the stage's own error path has not run). The same round with
+it::
+
+    Timing ECO: 188 bins of changed cells, 10 of them with less decap than twice their area within 30 um
+    Timing ECO: 1309 decap cells taken out for room, decap 30.97% of the row area
+
+                        <= 2    <= 5   <= 20   <= 50   > 50 um
+    west band             11      12      17       1       0
+    macro column           4       4      16       3       2
+    east band             35      28      94     177       1
+
+    legalizer total / largest move:   17,718.1 / 98.8 um  ->  7,588.5 / 95.7 um
+    existing cells moved:             356 (330 decap)     ->  50
+
+In the east band the moves over 50 um fall from 146 to 1, but the stacks
+still spread 40 to 50 um, since a stack of 40 buffers needs more room than
+the decap within 30 um gives; the largest move is now a long-wire buffer
+that the repair put over a macro, which can only legalize into a channel
+(``wire21758``, 95.7 um). So the repair still does not legalize within a
+few um; the stacks are the resizer's buffer chains, which the second round
+removes. This was judged at legalization only: no round with the change
+has been routed, and its timing after routing is not known.
