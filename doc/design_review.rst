@@ -518,14 +518,21 @@ of F1 has not had an independent review.
      - With buffers 100 um apart the register tree was 15 to 16 buffers deep,
        and G10's worst paths launched 4.8 to 5.2 ns after ``clk_core``.
      - high
-     - Buffers 350 um apart (CT2), 6 to 7 levels.
+     - Buffers 350 um apart (CT2), 6 to 7 levels. The flow now builds the
+       core clock's top levels as an own trunk in the bands
+       with a tap at each channel mouth, and the tap groups are balanced
+       after the tree (trial t6, flow/clock_trunk.tcl and
+       flow/clock_balance.tcl).
      - Own clock-tree check
      - Insertion 3.106 ns against 2.50 (slow), 1.525 against 1.30 (fast),
        skew 1.209 and 0.694 ns (F11 own check, open). The latest sink is
        the clock pin of ``u_cmc.u_hist6.u_sram`` (read on F11's final
        database), which the channel exits moved behind ten delay buffers
        sized for its leaf's old place (traced on F10E5, whose tree F11
-       repeats).
+       repeats). With the trunk, routed before any ECO (F12): 2.742 and
+       1.364 ns, skew 0.703 and 0.424 ns, still open; the east band's full
+       vertical Metal4 makes the trunk detour. No layout built by main with
+       the trunk has been finished.
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after

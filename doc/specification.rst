@@ -423,6 +423,30 @@ parasitics, in a session for each corner, and fails over them:
      - 0.25 ns
      - the port-register bar of 3% of the period or 500 ps, less 0.1 ns for what routing adds
 
+Core trunk in the bands. Built whole, the tree builder's trunk ran straight
+through the macro column, where no route can take it, and the global-route
+stage's channel exits then moved its drivers to the band mouths (141 on
+F10), so that the latest sink, an SRAM clock pin, was clocked 3.115 ns
+after the port. The core clock's top levels are therefore built in the bands
+only (flow/clock_trunk.tcl, before the tree builder): a spine from the root
+buffer up the column's west edge, one crossing over the macro nearest the
+core's middle to the east band, a root and two half nodes in each band, a
+tap for each band row, a tap at each channel mouth serving that half of the
+channel, and a tap for each band's clock gates, all ``sg13g2_buf_16``. The
+tree builder then runs on the tap nets, the gated nets and the ring clock
+alone, with the macro leaves (SRAM clock pins and clock gates) clustered at
+most 100 um across (it had clustered them up to 1,569 um apart). Since
+nothing then balances the taps against each other, flow/clock_balance.tcl
+groups the ungated sinks of each tap and the sinks behind each gate and
+puts a chain of ``sg13g2_buf_2`` in front of each early group's tap or gate,
+sized to the smaller miss at slow and fast against the group-spread
+targets below. This tree (trial t6 of the run records) reads, routed before
+any ECO (F12), 2.742 ns largest insertion and 0.703 ns skew at slow, against
+3.076 and 1.176 ns for the builder's whole tree (F11); it still misses the
+insertion and skew targets, because the east band's vertical Metal4 is full
+and the trunk detours (with TopMetal1 open to clock nets, which this
+specification does not allow, one global route read 2.604 and 0.510 ns).
+
 Scan order. Inside each chain the flops of one clock gate follow each other,
 so that only the few steps between groups see the skew between two gated
 branches (flow/scan_chains.tcl).

@@ -79,6 +79,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the trunk.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 350
+# The macro tree's leaves (SRAM clock pins and clock gates) span at most
+# 100 um. Left to itself the builder clustered them up to 1,569 um across:
+# one leaf drove SRAMs in two channels, which the channel exits then moved
+# to the column's edge (u_cmc.u_hist6 clocked 3.115 ns after the port on
+# F10E5), and CMC gates standing side by side were fed from leaves 0.46 ns
+# apart. CTS_ARGS replaces the two settings above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_size 4 -macro_clustering_max_diameter 100
+# The core clock's top levels, down to a tap at each channel mouth and a tap
+# for each band row, are built in the bands by clock_trunk.tcl, and the tree
+# builder runs only on the tap nets, the gated nets and the ring clock. Built
+# whole, its trunk ran straight through the macro column, and the channel
+# exits then moved 141 of its drivers to the band mouths.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MPE_FLOW_SDC = $(SDC_FILE)

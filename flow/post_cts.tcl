@@ -14,6 +14,11 @@ print_slack "Slack with the tree, before repair"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
+print_slack "Slack with the tree balanced, before repair"
+
 # HOLD, THEN SETUP
 # Hold comes first, at both corners. Its 3,000 buffers, most at the SRAM
 # inputs, move cells when legalized, and setup repaired before that lost
