@@ -15,6 +15,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # COLUMN AND CHANNELS
 source [file join [file dirname [info script]] macro_column.tcl]
+source [file join [file dirname [info script]] buffer_pins.tcl]
 lassign [macro_column $block] column_left column_right spans
 set wrapper_prefixes {}
 foreach inst [$block getInsts] {
@@ -257,21 +258,10 @@ foreach net [crossing_nets $column $block] {
         set inst [odb::dbInst_create $block $master "channel_exit_$added"]
         set exit_net [odb::dbNet_create $block "channel_exit_net_$added"]
         $exit_net setSigType [$net getSigType]
-        set output {}
-        foreach iterm [$inst getITerms] {
-            switch -- [[$iterm getMTerm] getSigType] {
-                POWER { $iterm connect [$block findNet VDD] }
-                GROUND { $iterm connect [$block findNet VSS] }
-                default {
-                    if {[$iterm isOutputSignal]} {
-                        $iterm connect $exit_net
-                    } elseif {$input_net ne {} && $input_net ne "NULL"} {
-                        $iterm connect $input_net
-                    } else {
-                        $iterm connect $net
-                    }
-                }
-            }
+        if {$input_net ne {} && $input_net ne "NULL"} {
+            connect_buffer $block $inst $input_net $exit_net
+        } else {
+            connect_buffer $block $inst $net $exit_net
         }
         foreach load $loads {
             $load disconnect

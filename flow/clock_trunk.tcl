@@ -19,23 +19,10 @@ set buffer_master [$db findMaster sg13g2_buf_16]
 set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
 
 # COLUMN AND CHANNELS
-set column_left {}
-set column_right {}
-set spans {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {$column_left eq {} || [$box xMin] < $column_left} {
-        set column_left [$box xMin]
-    }
-    if {$column_right eq {} || [$box xMax] > $column_right} {
-        set column_right [$box xMax]
-    }
-    lappend spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-set spans [lsort -real -index 0 $spans]
+source [file join [file dirname [info script]] macro_column.tcl]
+source [file join [file dirname [info script]] buffer_pins.tcl]
+lassign [macro_column $block] column_left column_right spans
+set spans [lmap span $spans {list [expr {[lindex $span 0] / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]}]
 set column_left [expr {$column_left / double($dbu)}]
 set column_right [expr {$column_right / double($dbu)}]
 set column_middle [expr {($column_left + $column_right) / 2}]
@@ -85,19 +72,7 @@ proc clock_buffer {name x y input_net} {
     set inst [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-        switch -- [[$iterm getMTerm] getSigType] {
-            POWER { $iterm connect [$block findNet VDD] }
-            GROUND { $iterm connect [$block findNet VSS] }
-            default {
-                if {[$iterm isOutputSignal]} {
-                    $iterm connect $net
-                } else {
-                    $iterm connect $input_net
-                }
-            }
-        }
-    }
+    connect_buffer $block $inst $input_net $net
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     return $net
