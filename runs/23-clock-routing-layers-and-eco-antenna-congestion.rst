@@ -166,3 +166,23 @@ that the repair put over a macro, which can only legalize into a channel
 few um; the stacks are the resizer's buffer chains, which the second round
 removes. This was judged at legalization only: no round with the change
 has been routed, and its timing after routing is not known.
+
+F13's first round to the end, and the rebuild F15
+-------------------------------------------------
+
+Resumed with 7ac573e's ``flow/eco_routing.tcl`` (the clone's build kept by
+running the flow's make targets, not ``make signoff``), F13's first timing
+ECO round ran to the end: antenna rounds of 28, 2 and 0 nets, then::
+
+    Markers after the timing_eco routing: 0
+
+and its extraction read -8.092 ns, TNS -87.686 ns, hold +0.043 ns, where
+F11's first round had read -3.307 ns before its second round removed the
+resizer's buffer chains (-0.427 ns). F13 was stopped in its second round
+to free threads for F15.
+
+F15 is the first full rebuild of main's flow, ``make signoff FLOW_CORES=8
+JOBS=8`` in a fresh clone of 3a9fd3b: the channel straps (fd0375a), the
+ECO stages' marker check (63239b1), antenna reroute (7ac573e) and room
+for changed cells (5cb7a66), and the t6 clock tree (392d177). It was in
+synthesis when this was written.

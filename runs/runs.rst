@@ -1134,7 +1134,7 @@ antenna cells. A dash is a figure that the run did not produce.
      - 20-channel-trunk-routed-delay.rst
    * - F13 timing ECO 1
      - F13's ``5_2_route_eco.odb`` (fd0375a), resumed in a new session
-     - timing ECO round 1, stopped after its detailed route had reached 0 violations: the antenna repair's reroute marked the guides congested (DRT-0352); the stage's global route had left overflow 16 at the east edge; resumed with the fix of 7ac573e
+     - timing ECO round 1, stopped after its detailed route had reached 0 violations: the antenna repair's reroute marked the guides congested (DRT-0352); the stage's global route had left overflow 16 at the east edge; resumed with the fix of 7ac573e, the round ran to the end (antenna rounds 28, 2, 0 nets; 0 markers) and read -8.092 ns, TNS -87.69 with its extraction (F11 after round 1: -3.307); stopped in round 2 to free threads
      - -0.349 (routed estimate, after the round's repair)
      - -5.06
      - +0.053
@@ -1159,6 +1159,26 @@ antenna cells. A dash is a figure that the run did not produce.
      - -314.37, -272.11, -345.17
      - -0.132, -0.120, -0.119
      - 0
+     - 
+     - 
+     - 23-clock-routing-layers-and-eco-antenna-congestion.rst
+   * - F13L
+     - F13's ``5_2_route_eco.odb`` and extraction, round 1 of ``flow/timing_eco.tcl`` stopped after legalization, one thread, before and with 5cb7a66
+     - legalization only: east-band moves over 50 um 146 -> 1, legalizer total 17,718 -> 7,589 um, largest 98.8 -> 95.7 um (a long-wire buffer over a macro)
+     - -0.349 (routed estimate, before legalization)
+     - -5.06
+     - +0.053
+     - 
+     - 
+     - 
+     - 23-clock-routing-layers-and-eco-antenna-congestion.rst
+   * - F15
+     - 2579e45, 3a9fd3b (channel straps, t6 tree, ECO antenna and room fixes), clone, ``make signoff FLOW_CORES=8 JOBS=8``
+     - in progress when recorded (synthesis)
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - 23-clock-routing-layers-and-eco-antenna-congestion.rst

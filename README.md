@@ -59,16 +59,28 @@ To repeat the release: in a clean checkout of 31ed2fc run
 `make signoff FLOW_CORES=12 JOBS=8` (about eight hours here), then
 `signoff run signoff/mpe.toml --release --out build/signoff-release`. The
 figures in this README come from S13, R1 and F11's own checks, all on the
-layout that this command built from 31ed2fc. Up to 81ed5f1 the commits
-after it change only documents, run records, the pending list and a kept
-trial patch. Commit fd0375a changes the flow: the core mesh's Metal5
-straps leave the macro channels, as the specification's grid plan says,
-and the CI floorplan check holds that. Its first full rebuild (F13,
-`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of fd0375a) was
-running when this README was written; the open items and the overflow
-row of the table below quote its stages so far, and the clock-tree row
-quotes F12's routed database, a trial. No sign-off figure comes from
-either.
+layout that this command built from 31ed2fc, unless a row names another
+run. The flow has changed since, and no layout built by main's present
+flow has been finished:
+
+- fd0375a takes the core mesh's Metal5 straps out of the macro channels,
+  as the specification's grid plan says;
+- 63239b1 makes an ECO stage fail without saving its database when its
+  last detailed route leaves markers (F12's route ECO had gone on with
+  5,203);
+- 7ac573e lets the ECO stages' antenna reroute allow congestion, as their
+  global route does (F13's first timing ECO round had stopped on DRT-0352);
+- 5cb7a66 makes room for each timing ECO round's new cells by taking out
+  decap cells around them before legalizing;
+- 392d177 builds the core clock's top levels as a trunk in the bands
+  (trial t6), and 3a9fd3b shares two procedures without changing a cell.
+
+F13 (fd0375a, resumed with 7ac573e's file) finished its first timing ECO
+round and was stopped in its second to free threads. F14 (t6 on fd0375a,
+branch `ct-t6-b2`, resumed the same way) was in its route ECO. F15, the
+first full rebuild of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a
+fresh clone of 3a9fd3b), was in synthesis when this README was written. No
+sign-off figure comes from any of them.
 
 Closed:
 
@@ -126,14 +138,21 @@ and `signoff/pending`):
   `u_cmc.u_hist6.u_sram`. The global-route stage's channel
   exits move tree buffers after the tree has been balanced, and the tree
   builder clusters macro clock pins and clock gates up to 1.6 mm apart.
-  Ten trials are recorded, none in the flow. The best at the global-route
+  Fourteen trials are recorded. The best at the global-route
   stage is t6, an own trunk in the bands down to a tap at each channel
   mouth with the tree builder below the taps (slow 2.888 ns, skew 0.753 ns;
   fast 1.444, 0.483 ns), which still misses every insertion and skew
-  target; its patch is `runs/18-channel-trunk-t6.diff`. Its routed trunk
+  target; it is in the flow from 392d177 (its patch was
+  `runs/18-channel-trunk-t6.diff`). Its routed trunk
   is late because the east band's Metal4 has no free track and the trunk
   detours, and three more trunk trials did not help
-  (`runs/20-channel-trunk-routed-delay.rst`). The rebuild with t6 (F12)
+  (`runs/20-channel-trunk-routed-delay.rst`). One global route with clock
+  nets allowed on TopMetal1 read 2.604 ns and skew 0.510 ns at slow and
+  1.276, 0.351 ns at fast against 2.930, 0.742 and 1.491, 0.487 ns on
+  Metal2 to Metal5, which confirms the cause; the requirements route
+  signals on Metal1 to Metal5 only, so it is not in the flow, and routing
+  the clocks first or on the upper metals only did not help
+  (`runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`). The rebuild with t6 (F12)
   routed clean, and read there before any ECO it gives slow 2.742 ns,
   skew 0.703 ns, group spread 0.265 ns (met), fast 1.364, 0.424, 0.233 ns
   (met), against F11's 3.076, 1.176, 0.579 and 1.507, 0.674, 0.296 ns at
@@ -143,9 +162,9 @@ and `signoff/pending`):
   fresh session converged (10,812 to 803 violations in two iterations),
   and a flow form of that retry is kept as
   `runs/20-eco-retry-fresh-session.diff`, not in the flow, since its retry
-  path has not run. F14, t6 on the channel-strap flow (branch `ct-t6-b2`,
-  not on main), ended its global-route stage at -0.504 ns with no overflow
-  and was in detailed routing when this README was written.
+  path has not run. F14, t6 on the channel-strap flow (branch `ct-t6-b2`),
+  ended its global-route stage at -0.504 ns with no overflow, routed clean
+  and was in its route ECO when this README was written.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
   gcell lies in a full macro channel under a TopMetal1 strap, where the
@@ -155,9 +174,14 @@ and `signoff/pending`):
   no overflow and end the global-route stage at -0.816 ns (F11: -0.753 ns,
   TNS -19.1 against -31.2 ns). That cut is in the flow from fd0375a, and
   F13 is its first layout: no overflow in its first route, 0 violations
-  after its route ECO at -0.580 ns (F11 -0.912 ns at the same point); it
-  was in its first timing ECO round when this README was written
-  (`runs/22-channel-straps-and-metal5-over-macros.rst`).
+  after its route ECO at -0.580 ns (F11 -0.912 ns at the same point). Its
+  first timing ECO round stopped on DRT-0352 after the antenna reroute,
+  ran to the end with 7ac573e's fix (0 markers) and read -8.092 ns after
+  it, as F11's first round read -3.307 ns before its second round removed
+  the resizer's buffer chains; F13 was then stopped, and F15 rebuilds
+  the layout with main's flow
+  (`runs/22-channel-straps-and-metal5-over-macros.rst`,
+  `runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
 - The global router gives no Metal5 track over the macros while Metal5 is
   its top layer, so the records that the plan sends over the macros leave
   through the channels' mouths. With TopMetal1 as the router's top layer
@@ -189,6 +213,15 @@ and `signoff/pending`):
   flow or sign-off log of F11 holds that message); the
   route ECO and every timing ECO round rerun a full detailed-routing pass
   for each antenna round, which is most of the route stage's time.
+- A timing ECO repair does not yet legalize within a few um, as the
+  closure issue asks. The first round's setup buffering stacks up to 43
+  buffers on one point where the east band is 85 to 100% full; on F13's
+  first round the legalizer moved 146 east-band cells over 50 um (largest
+  98.8 um). With the decap taken out for room (5cb7a66) one moves over
+  50 um, but the stacks still spread 40 to 50 um and a long-wire buffer
+  over a macro legalizes 95.7 um into a channel. Judged at legalization
+  only; no routed round has used it. The stacks are the buffer chains
+  that round 2 removes.
 
 ## Targets and measured results
 
@@ -209,7 +242,7 @@ in every run. Earlier stages name their run.
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 with the channel-strap cut (fd0375a), whose layout is not finished | F11, F13, 2579e45 | **missed** (F11); F13 open |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45 | **missed** (F11); F15 open |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
 | detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
