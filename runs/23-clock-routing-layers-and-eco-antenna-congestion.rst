@@ -181,6 +181,22 @@ F11's first round had read -3.307 ns before its second round removed the
 resizer's buffer chains (-0.427 ns). F13 was stopped in its second round
 to free threads for F15.
 
+Round 1's last step, setup repair with buffers, gains little even by its
+own estimate and loses after routing, in both layouts that ran it (the
+round's log, then the extraction of its routed result)::
+
+                                   F11 (release)        F13
+    before the buffered step       -0.399 (TNS -3.088)  -0.342 (TNS -3.804)
+    after it, estimated            -0.285 (TNS -3.525)  -0.349 (TNS -5.057)
+    buffers it inserted            190                  234
+    extracted after routing        -3.307 (TNS -31.737) -8.092 (TNS -87.686)
+    after round 2's chain removal  -0.427 (TNS -5.755)  (not run)
+
+The step's buffers are the stacks above: the resizer's estimate sees no
+wire between buffers on one point, and the legalizer then spreads them.
+Whether round 1 should skip the step has not been tried; it needs the five
+rounds routed, and F11's rounds, with the step, ended at +0.029 ns (S13).
+
 F15 is the first full rebuild of main's flow, ``make signoff FLOW_CORES=8
 JOBS=8`` in a fresh clone of 3a9fd3b: the channel straps (fd0375a), the
 ECO stages' marker check (63239b1), antenna reroute (7ac573e) and room
