@@ -200,5 +200,9 @@ rounds routed, and F11's rounds, with the step, ended at +0.029 ns (S13).
 F15 is the first full rebuild of main's flow, ``make signoff FLOW_CORES=8
 JOBS=8`` in a fresh clone of 3a9fd3b: the channel straps (fd0375a), the
 ECO stages' marker check (63239b1), antenna reroute (7ac573e) and room
-for changed cells (5cb7a66), and the t6 clock tree (392d177). It was in
-synthesis when this was written.
+for changed cells (5cb7a66), and the t6 clock tree (392d177). Through the
+global-route stage its log repeats F14's figures (four threads there, eight
+here): the tree's balance lines, -2.183 ns before the tree's repair,
+overflow 0, -0.504 ns, TNS -8.135 ns and hold -0.177 ns after the stage's
+repairs, decap 32.2% of the row area. It was in detailed routing when this
+was written.

@@ -1174,11 +1174,11 @@ antenna cells. A dash is a figure that the run did not produce.
      - 23-clock-routing-layers-and-eco-antenna-congestion.rst
    * - F15
      - 2579e45, 3a9fd3b (channel straps, t6 tree, ECO antenna and room fixes), clone, ``make signoff FLOW_CORES=8 JOBS=8``
-     - in progress when recorded (synthesis)
-     - 
-     - 
-     - 
-     - 
+     - in progress when recorded (detailed routing); through the global-route stage equal to F14's figures (overflow 0, -0.504 ns, TNS -8.135, hold -0.177, decap 32.2%)
+     - -0.504 (global route)
+     - -8.14
+     - -0.177
+     - 0
      - 
      - 
      - 23-clock-routing-layers-and-eco-antenna-congestion.rst

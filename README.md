@@ -77,10 +77,12 @@ flow has been finished:
 
 F13 (fd0375a, resumed with 7ac573e's file) finished its first timing ECO
 round and was stopped in its second to free threads. F14 (t6 on fd0375a,
-branch `ct-t6-b2`, resumed the same way) was in its route ECO. F15, the
-first full rebuild of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a
-fresh clone of 3a9fd3b), was in synthesis when this README was written. No
-sign-off figure comes from any of them.
+branch `ct-t6-b2`, resumed the same way) ended its route ECO with 0
+markers and was in its first timing ECO round. F15, the first full rebuild
+of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of
+3a9fd3b), equals F14 through the global-route stage (overflow 0, -0.504 ns,
+TNS -8.135 ns) and was in detailed routing when this README was written.
+No sign-off figure comes from any of them.
 
 Closed:
 
@@ -163,8 +165,9 @@ and `signoff/pending`):
   and a flow form of that retry is kept as
   `runs/20-eco-retry-fresh-session.diff`, not in the flow, since its retry
   path has not run. F14, t6 on the channel-strap flow (branch `ct-t6-b2`),
-  ended its global-route stage at -0.504 ns with no overflow, routed clean
-  and was in its route ECO when this README was written.
+  ended its global-route stage at -0.504 ns with no overflow, routed clean,
+  ended its route ECO with 0 markers and was in its first timing ECO round
+  when this README was written; F15 rebuilds it with main's flow.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
   gcell lies in a full macro channel under a TopMetal1 strap, where the
