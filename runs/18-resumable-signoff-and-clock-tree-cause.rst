@@ -34,7 +34,7 @@ runs/signoff.csv unchanged (the hazard listed in runs/17).
 F11: the release rebuild
 ------------------------
 
-A fresh clone of 31ed2fc (``/var/cache/mpe-release``) runs
+A fresh clone of 31ed2fc, outside the working checkout, runs
 ``make signoff FLOW_CORES=12 JOBS=8``, started at 15:13 with nothing else
 on the machine but one three-thread helper. Up to global routing it
 repeats F10::
