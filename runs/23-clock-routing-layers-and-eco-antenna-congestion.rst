@@ -194,8 +194,21 @@ round's log, then the extraction of its routed result)::
 
 The step's buffers are the stacks above: the resizer's estimate sees no
 wire between buffers on one point, and the legalizer then spreads them.
-Whether round 1 should skip the step has not been tried; it needs the five
-rounds routed, and F11's rounds, with the step, ended at +0.029 ns (S13).
+Whether round 1 should skip the step needs the five rounds routed, and
+F11's rounds, with the step, ended at +0.029 ns (S13). A first trial
+(r1nobuf, scratch, not in the flow) ran round 1 from F13's route-ECO
+database with main's flow and the step replaced by the sizing-and-cloning
+step of the later rounds, three threads::
+
+                                   with the step        without (r1nobuf)
+    estimate after the round       -0.349 (TNS -5.057)  -0.315 (TNS -3.469)
+    cells added, resized or moved  735                  201
+    legalizer total / largest      17,718 / 98.8 um     1,644 / 95.7 um
+
+(the largest move in both is a long-wire buffer over a macro). Its
+detailed route reached 0 violations in its fourth iteration (4,148, 487,
+340, 0), and its antenna rounds and extraction were still running when
+this was written, so its routed slack is not known.
 
 F15 is the first full rebuild of main's flow, ``make signoff FLOW_CORES=8
 JOBS=8`` in a fresh clone of 3a9fd3b: the channel straps (fd0375a), the

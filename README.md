@@ -224,7 +224,10 @@ and `signoff/pending`):
   50 um, but the stacks still spread 40 to 50 um and a long-wire buffer
   over a macro legalizes 95.7 um into a channel. Judged at legalization
   only; no routed round has used it. The stacks are the buffer chains
-  that round 2 removes.
+  that round 2 removes. Round 1 without its buffered setup step (a trial,
+  not in the flow) changes 201 cells instead of 735 and legalizes them
+  with 1,644 um in all; its routed slack was not yet read
+  (`runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
 
 ## Targets and measured results
 
