@@ -26,6 +26,7 @@ if {$eco_round >= 5} {
 source [file join [file dirname [info script]] slack.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The parasitics come from flow/extract.tcl, run on the same database in a
 # session of its own, one SPEF for each corner.
@@ -211,7 +212,6 @@ proc capacitance_drivers {round margin} {
 if {$eco_round in {4 5}} {
     set driver_pins [capacitance_drivers $eco_round $capacitance_margin]
     puts "Capacitance drivers to buffer: [llength [lsort -unique $driver_pins]]"
-    set dbu [$block getDbUnitsPerMicron]
     set buffered 0
     foreach name [lsort -unique $driver_pins] {
         if {[string first / $name] < 0} {
@@ -371,7 +371,6 @@ if {$eco_round >= 3} {
             set best [list $master [tcl::mathfunc::min $setup $hold $launch]]
         } else {
             lassign [$db_inst getLocation] x y
-            set dbu [$block getDbUnitsPerMicron]
             set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_buffer]
             set buffer [get_cells [get_full_name $buffer]]
@@ -448,15 +447,13 @@ foreach inst [$block getInsts] {
 # Where the repair works the bands are nearly full: on F11's layout the east
 # band at y = 1,300 to 1,760 um fills 85 to 100% of its sites in 40 um bins,
 # decap included, and the resizer's buffering stacks its new buffers on one
-# point (18 at (1714.6, 1597.1) um in F13's first round), so the legalizer
-# spread them up to 90 um and pushed decap cells up to 84 um (largest move
-# 98.8 um). Decap covers about 31% of the row area, against the 4% that the
-# specification asks, so decap cells make the room: the changed cells are
-# counted in 10 um bins, and around each bin the decap cells in a square of
-# growing half-width (5 um steps, up to 30 um) come out until they free
-# twice the changed cells' area there.
+# point (up to 43 in F13's first round), so the legalizer spread them up to
+# 98.8 um and pushed decap cells up to 84 um. Decap covers about 31% of the
+# row area, against the 4% that the specification asks, so decap cells make
+# the room: the changed cells are counted in 10 um bins, and around each bin
+# the decap cells in a square of growing half-width (5 um steps, up to
+# 30 um) come out until they free twice the changed cells' area there.
 source [file join [file dirname [info script]] decap.tcl]
-set dbu [$block getDbUnitsPerMicron]
 set row_y0 {}
 foreach row [$block getRows] {
     set y [[$row getBBox] yMin]
