@@ -82,7 +82,10 @@ markers and was in its first timing ECO round. F15, the first full rebuild
 of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of
 3a9fd3b), equals F14 through the global-route stage (overflow 0, -0.504 ns,
 TNS -8.135 ns) and was in detailed routing when this README was written.
-No sign-off figure comes from any of them.
+No sign-off figure comes from any of them. After 3a9fd3b the commits change
+documents and run records, and ee6c156 reads the database unit once in
+flow/timing_eco.tcl and corrects a comment there; round 1 gives the same
+cells and places with it, and rounds 3 to 5 were not rerun.
 
 Closed:
 
