@@ -38,7 +38,7 @@
     "data": ["tests/cases/mpe_dumps.hex", "tests/cases/mpe_measurements.hex"],
     "seconds": 15,
     "plusargs": ["+test=workload", "+test=gaps", "+test=near", "+test=backpressure", "+test=cmc", "+test=transfer_records",
-                 "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=bist"]
+                 "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=bist", "+test=bist_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mpe_model_pkg.sv",

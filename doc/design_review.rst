@@ -697,6 +697,32 @@ earlier. Round 5 of the timing ECO (E10) now reads the constraints after
 the extracted parasitics, as sign-off does. No test separates the two parts
 beyond the sign-off timing that reported them.
 
+Findings in the RTL after the layout
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 22 17 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - A core reset asserted up to two ring cycles before the Capture-DR
+       edge of a ``BIST_STATUS`` read cleared the fail bits while the TAP's
+       synchronized ``done`` still read 1, so a failing run read as passing,
+       and the capture could see the fail bits change in its setup window.
+     - high
+     - The fail bits have no reset. A run clears them 46 core cycles after
+       ``done`` falls.
+     - ``test=bist_reset`` (core reset 3 to 97 ns before the capture, after
+       a run with one faulty macro), fault ``collar_fail_reset``
+     - Bench pass. Before the fix the test failed at all eight offsets. No
+       layout with the fix has been finished.
+
 Findings without a covering test
 --------------------------------
 

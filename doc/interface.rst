@@ -653,8 +653,8 @@ ports, with all-zero and all-one data:
 Addresses run over 0 to 255; the 64-word macros take part for addresses 0 to
 63 only. A macro's fail bit is set by any read that differs from the
 expected word, and stays set. ``done`` is set when the last element ends. The
-run takes less than 3,000 core cycles. ``done`` and the fail bits hold until
-the next run starts or a core reset. The fail bits cross to the ring clock
+run takes less than 3,000 core cycles. ``done`` holds until the next run starts
+or a core reset, and the fail bits until the next run starts. The fail bits cross to the ring clock
 as held data, so ``BIST_STATUS`` reads them as 0 while ``done`` reads 0, and
 for about three ring cycles after ``run`` is set the register can still show
 the previous run. Test-Logic-Reset does not change ``run``: only an

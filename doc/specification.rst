@@ -504,6 +504,11 @@ defaults at least 10 ring cycles (68 core cycles) after it asserts, while the
 apply step follows capture within about 20 core cycles: the drain waits for
 the dump and measurement pipelines only, never for the results port.
 
+The BIST fail bits have no reset either. A core reset clears ``done`` at once,
+but the TAP's synchronized copy reads 1 for up to two more ring edges, and a
+capture then must still see the fail bits of the finished run. A run clears
+them 46 core cycles (more than three ring cycles) after ``done`` falls.
+
 Test
 ----
 

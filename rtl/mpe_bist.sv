@@ -30,7 +30,8 @@ module mpe_bist (
 
   // The TAP reads the fail bits as held data while its synchronized done is
   // high. After done falls, the fail bits are kept for 48 core cycles (more
-  // than three ring cycles) before they are cleared.
+  // than three ring cycles) before they are cleared. A core reset clears done
+  // but not the fail bits, which have no reset.
   localparam logic [5:0] START_WAIT = 6'd48;
 
   // The last read sets its collar's sticky fail bit four edges after it leaves

@@ -81,15 +81,19 @@ module mpe_bist_collar #(
     if (!rst_n) begin
       check_q <= 2'b00;
       expect_q <= 3'b000;
-      fail_q <= 1'b0;
     end else begin
       check_q <= {check_q[0], men_q & ren_q & ~wen_q};
       expect_q <= {expect_q[1:0], bist_expect};
-      if (bist_clear) begin
-        fail_q <= 1'b0;
-      end else if (check_q[1] && (rdata != {64{expect_q[2]}})) begin
-        fail_q <= 1'b1;
-      end
+    end
+  end
+
+  // The fail bit has no reset, because the TAP can still read it for two ring
+  // edges after a core reset clears done. A run clears it long after done falls.
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      fail_q <= 1'b0;
+    end else if (check_q[1] && (rdata != {64{expect_q[2]}})) begin
+      fail_q <= 1'b1;
     end
   end
 

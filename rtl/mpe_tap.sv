@@ -109,7 +109,8 @@ module mpe_tap (
 
   // DATA REGISTERS
   // The fail bits are held data: they are read only while the synchronized
-  // done is high, and they do not change then.
+  // done is high. No reset clears them, and a run clears them only after done
+  // has been low for more than three ring cycles, so they do not change then.
   mpe_sync u_done_sync (
     .clk   (clk),
     .rst_n (rst_n),

@@ -41,6 +41,11 @@ sdc = ["constraints/mpe_bist.sdc"]
 patch = "tests/faults/env1_stuck_read_bit.patch"
 fails = "bench:run/test=bist"
 
+# A fail bit that the core reset clears must fail the capture test.
+[[fault]]
+patch = "tests/faults/collar_fail_reset.patch"
+fails = "bench:run/test=bist_reset"
+
 [[inserted]]
 ports = ["test_si*", "test_so*"]
 hold = { test_se = 0, test_mode = 0 }
@@ -75,4 +80,4 @@ reason = "the ring holds the update register from the rise of req until ack retu
 scheme = "qualified"
 from = ["u_loop.u_state_*.u_collar.bist_fail", "u_env.u_env*.u_collar.bist_fail", "u_cmc.u_hist*.u_collar.bist_fail"]
 to = ["u_tap.*"]
-reason = "fail bits stay fixed once the BIST has finished; the TAP captures them only while the synchronised bist_done is high"
+reason = "the TAP captures the fail bits only while the synchronised bist_done is high; they have no reset, so a core reset clears done and leaves them, and a run clears them 46 core cycles (more than three ring cycles) after done falls"

@@ -2491,6 +2491,64 @@ package mpe_bench_pkg;
       end
     endtask
 
+    // A core reset just before the Capture-DR edge of a BIST_STATUS read,
+    // after a run that failed on one macro. The capture may show the finished
+    // run or a cleared status, never done with other fail bits.
+    task test_bist_reset();
+      localparam real OFFSETS[8] = '{3.1, 16.7, 33.3, 48.9, 51.3, 67.9, 84.1, 97.3};
+      logic [31:0] captured;
+      logic [14:0] status;
+      logic [14:0] finished_status;
+      real update_time;
+      real capture_edge;
+      real reset_time;
+      int macro;
+      bring_up();
+      ring_write(random_config(), 1'b1);
+      tap_reset();
+      for (int k = 0; k < $size(OFFSETS); k++) begin
+        macro = (k == 0) ? 8 : $urandom_range(0, MACROS - 1);
+        mpe_sram_fault_pkg::plant(MACRO_NAMES[macro], $urandom_range(0, 63), 1'($urandom));
+        bist_set_run(1'b1, update_time);
+        tap_instruction(4'b1001);
+        bist_poll_done(finished_status);
+        if (finished_status != {2'b11, 13'(1) << macro})
+          fail($sformatf("BIST_STATUS with %s faulty: %015b", MACRO_NAMES[macro], finished_status));
+        bist_set_run(1'b0, update_time);
+        mpe_sram_fault_pkg::remove();
+        wait_running($sformatf("after the run with %s faulty", MACRO_NAMES[macro]));
+        tap_instruction(4'b1001);
+
+        // The scan leaves Run-Test/Idle at the next ring edge and captures at
+        // the third.
+        capture_edge = $realtime - RING_DRIVE + 3 * RING_PERIOD;
+        reset_time = capture_edge - OFFSETS[k];
+        while (near_edge(core_start, core_period, reset_time))
+          reset_time -= 0.37;
+        fork
+          tap_scan(1'b0, 15, '0, captured, update_time);
+          begin
+            #(reset_time - $realtime);
+            bus.rst_core_n = 1'b0;
+            core_reset_begin();
+          end
+        join
+        status = captured[14:0];
+        if (status[13] ? (status != {1'b0, finished_status[13:0]}) : (status != '0))
+          fail($sformatf("BIST_STATUS captured %0.1f ns after a core reset asserted (run with %s faulty): %015b",
+                         OFFSETS[k], MACRO_NAMES[macro], status));
+        #((RESET_RING_CYCLES - 4) * RING_PERIOD);
+        while (near_edge(core_start, core_period, $realtime) || near_edge(ring_start, RING_PERIOD, $realtime))
+          #0.37;
+        bus.rst_core_n = 1'b1;
+        core_reset_end();
+        wait_running("core reset at a BIST_STATUS capture");
+        bist_status(status);
+        if (status != '0)
+          fail($sformatf("BIST_STATUS after the core reset: %015b", status));
+      end
+    endtask
+
     // MAIN
     task run();
       bus.rst_core_n = 1'b0;
@@ -2610,6 +2668,7 @@ package mpe_bench_pkg;
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "bist": test_bist();
+        "bist_reset": test_bist_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       end_run();
