@@ -58,9 +58,10 @@ for a clearing sweep, so no macro word written before the reset can reach a
 record.
 
 After the reset ends, the core asks the ring for its configuration and
-applies it as described under `Configuration transfer`_. This reload applies
-the configuration fields only and ignores the command fields (``restart``,
-``env_request``), and a command whose transfer was cut by the reset is lost.
+applies it as described under `Configuration transfer`_. The reload may
+complete a transfer that the reset cut or follow it. Either applies the
+configuration last written and no command (``restart``, ``env_request``), so
+a command whose transfer was cut by the reset is lost.
 The ports open only after the reload: ``meas_ready`` rises and ``dmp_ready``
 can rise in the next phase-0 cycle. The time from the end of the reset (or
 of a ring reset, whichever ends later) to open ports is at most 40
@@ -176,7 +177,7 @@ Slots
 The core counts a free-running slot of ``12/LANES`` cycles (3 cycles at
 ``LANES`` = 4). The first cycle of each slot is phase 0. The counter starts at
 phase 0 in the first cycle after the core reset, or a BIST run, ends.
-``dmp_ready`` is high only in phase-0 cycles, and only when all of these
+``dmp_ready`` is high exactly in the phase-0 cycles in which all of these
 hold:
 
 - the core is out of reset and not running BIST,
@@ -305,7 +306,10 @@ configuration transfer is applied. Otherwise it drops only to pace
 measurements to the history macros and to form CMC records: the port takes
 one measurement a cycle while consecutive measurements go to different
 history macros (channel mod 8 differs), and one every two cycles otherwise,
-and each CMC record that is formed takes one cycle from the port.
+and each CMC record that is formed takes one cycle from the port. Four
+places behind ``meas_ready`` let the port take up to four measurements ahead
+of this pace, so from an idle port it takes up to five in consecutive cycles
+whatever their macros.
 
 For a measurement of channel c at epoch E the sample is
 
@@ -338,6 +342,9 @@ formed from the new sums:
    var_high  = ready and V > thr_var
    flags     = {var_high, mean_high, ready}           flags[0] is ready
 
+``thr_mean`` is unsigned 16 and ``thr_var`` unsigned 24. ``|M|`` is formed
+at 17 bits, so M = -32768 gives 32768.
+
 A channel's flags and statistics are all zero after a core reset, after BIST
 and after a channel restart, and when its window restarts the flags are
 formed again from the new sums. When a configuration transfer changes the
@@ -365,8 +372,9 @@ Results port
 
 A record is transferred at a rising edge where ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, with
-``res_data`` unchanged, until the transfer. ``res_valid`` is low while the
-core is in reset or runs BIST. Bits ``[63:62]`` give the record type.
+``res_data`` unchanged, until the transfer, unless a core reset or the start
+of a BIST run discards the record. ``res_valid`` is low while the core is in
+reset or runs BIST. Bits ``[63:62]`` give the record type.
 
 .. list-table:: Loop record (type 01), one for every accepted dump
    :header-rows: 1
@@ -431,8 +439,9 @@ core is in reset or runs BIST. Bits ``[63:62]`` give the record type.
 Loop records
 ~~~~~~~~~~~~
 
-Loop records leave in the order of their dumps. With ``res_ready`` high, a
-dump's loop record is transferred at edge ``A+8`` at the latest. The flags in
+Loop records leave in the order of their dumps. With ``res_ready`` high at
+every edge from ``A+1`` to ``A+8``, a dump's loop record is transferred at
+edge ``A+8`` at the latest. The flags in
 a loop record include every measurement accepted 24 or more core cycles
 before the dump and no measurement accepted at or after edge ``A``. For a
 measurement in between, either is allowed.
@@ -443,23 +452,26 @@ CMC records
 When a channel's flags, after a measurement, a window restart, a channel
 restart or a threshold change, differ from the flags last reported in a CMC
 record for that channel (zero after reset), the channel's bit is set in a
-32-bit pending vector. In any cycle in which the port is free of loop
-records, the next pending channel in round-robin order after the last one
-sent is chosen (the search starts at channel 0 after a reset), its bit is cleared, and a CMC record is formed from that
-channel's current flags, ``M``, ``V`` and last epoch. Its flags become the
-channel's last reported flags. Several changes of one channel before its
-record leaves merge into one record, and none is lost. If the flags return
-to the last reported value before the record is formed, the record is still
-sent and repeats those flags. While records are pending and no loop record
-is waiting, a CMC record is formed at least once every 16 core cycles. Once
-the flags stop changing, the last record of every channel carries its final
-flags.
+32-bit pending vector. A record is formed from the next pending channel
+whether or not a loop record holds the port, with at most two formed records
+waiting to be offered. Channels are taken in round-robin order after the
+last one chosen (the search starts at channel 0 after a reset). The chosen
+channel's bit is cleared, and the record carries its current flags, ``M``,
+``V`` and last epoch. Its flags become the channel's last reported flags.
+Changes of one channel merge until its record is formed, and none is lost.
+If the flags return to the last reported value before the record is formed,
+the record is still sent and repeats those flags. While records are pending
+and no loop record is waiting, a CMC record is formed at least once every 16
+core cycles. None is formed from the core's capture of a configuration
+transfer until the end of its step 4. Once the flags stop changing, the last
+record of every channel carries its final flags.
 
 Priority
 ~~~~~~~~
 
 A waiting loop record goes first, then a CMC record, then an envelope
-record. A record that has been offered on the port is never replaced.
+record. A loop record is waiting from edge ``A+6`` of its dump until it is
+offered. A record that has been offered on the port is never replaced.
 
 Register ring
 -------------
@@ -551,14 +563,20 @@ next bit to leave, after every edge.
 A capture loads bits ``[123:0]`` from the update register, bit 124 with
 ``busy`` and bit 125 with ``core_open``. ``busy`` is high from an accepted
 update until the core has taken the update register's contents and the
-handshake has returned to idle. ``core_open`` is high while the core's ports
-are open (the core is out of reset, not in BIST, loaded and not applying a
-transfer), as seen through a synchronizer. An update loads bits ``[123:0]``
-into the update register and starts a configuration transfer. An update while ``busy`` is high is ignored,
+handshake has returned to idle. With ``res_ready`` high, ``busy`` falls
+within 40 ``clk_ring`` cycles of an accepted update. ``core_open`` is high
+while the core's ports are open (the core is out of reset, not in BIST,
+loaded and not applying a transfer), as seen through a two-flop
+synchronizer, so a capture shows a change up to three ``clk_ring`` cycles
+late. An update loads bits ``[123:0]`` into the update register and starts
+a configuration transfer. An update while ``busy`` is high is ignored,
 and it still wins over a capture or shift at that edge, so nothing happens
 there. While the core is in reset or runs BIST, its request for a reload
-keeps ``busy`` high, so updates are ignored until the core has taken the
-reload. After each completed transfer the
+keeps ``busy`` high until the core has taken the reload. ``busy`` is high
+from at most six ``clk_ring`` cycles after a core reset asserts or after the
+rising edge that enters the Update-DR setting ``run``. An update accepted in
+between is applied by the reload, configuration fields only. After each
+completed transfer the
 command fields (``restart``, ``env_request``, ``env_channel``) of the update
 register are cleared, so that a later reload repeats no command. A transfer
 is complete when ``busy`` falls, so the command fields read as written in
@@ -578,8 +596,9 @@ transfer, so a second update cannot reach the core during an apply. The ring sta
 transfer after an accepted update, after its own reset ends (with the
 defaults), and when the core asks for a reload after a core reset or BIST.
 
-The core then applies the transfer as follows, with ``dmp_ready`` and
-``meas_ready`` low throughout:
+``dmp_ready`` and ``meas_ready`` are low from at most six core cycles after
+the ``clk_ring`` edge that starts a transfer, or after the end of an apply
+then under way, until step 6. The core applies the transfer as follows:
 
 1. Every dump and measurement accepted before is completed, and its records
    are queued, with the old configuration.
@@ -637,10 +656,11 @@ Outside those two states ``test_tdo`` is 0. Shift registers shift towards bit
    * - ``[14]``
      - ``run``
 
-Setting ``run`` starts a BIST run in the core. The ports close within two
-``clk_ring`` cycles of the Update-DR edge that sets ``run``, and after the
-Update-DR edge that clears it they reopen within 40 ``clk_ring`` cycles, as
-after a core reset. While ``run`` stays set, a
+Setting ``run`` starts a BIST run in the core. Writing 1 while ``run`` is 1
+changes nothing. The ports close within two ``clk_ring`` cycles of the
+Update-DR that sets ``run``, and reopen within 40 ``clk_ring`` cycles of the
+Update-DR that clears it, as after a core reset. Both times are counted from
+the rising edge of ``clk_ring`` that enters Update-DR. While ``run`` stays set, a
 core reset ends the run, and a new run starts when the reset ends. While ``run`` is set, the core's
 functional logic is held in reset, as under `Core reset alone`_. The sequencer
 runs a March C- at core speed on all 13 macros in parallel through their BIST
@@ -654,7 +674,8 @@ Addresses run over 0 to 255; the 64-word macros take part for addresses 0 to
 63 only. A macro's fail bit is set by any read that differs from the
 expected word, and stays set. ``done`` is set when the last element ends. The
 run takes less than 3,000 core cycles. ``done`` holds until the next run starts
-or a core reset, and the fail bits until the next run starts. The fail bits cross to the ring clock
+or a core reset, and the fail bits until the next run starts. A ring reset
+and clearing ``run`` leave ``done`` and the fail bits as they are. The fail bits cross to the ring clock
 as held data, so ``BIST_STATUS`` reads them as 0 while ``done`` reads 0, and
 for about three ring cycles after ``run`` is set the register can still show
 the previous run. Test-Logic-Reset does not change ``run``: only an

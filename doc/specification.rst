@@ -199,8 +199,7 @@ is not built for it: the RTL supports 4 and 6 only.
 
 The measurement port takes one measurement a cycle while consecutive
 measurements go to different history macros, and one every two cycles
-otherwise. Two measurements of one channel are therefore never closer than
-two cycles.
+otherwise.
 
 Memories
 --------
