@@ -1182,3 +1182,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 23-clock-routing-layers-and-eco-antenna-congestion.rst
+   * - bench (issue 26)
+     - 9c24f7e and 826c198
+     - sign-off bench with test=bist_reset: fails at 8 of 8 offsets on 9c24f7e's RTL, passes on 826c198; check-function passes on 826c198
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24-bist-fail-bits-and-rebuild-f16.rst
+   * - F16
+     - 826c198 (BIST fail bits without reset), main's flow, clone, ``make signoff FLOW_CORES=12 JOBS=8``
+     - in progress when recorded (global-route stage); first global route overflow 2 (Metal5), -1.869 ns before repair
+     - -1.869 (global route, before repair)
+     - -176.3
+     - -0.076
+     - 2
+     - 
+     - 
+     - 24-bist-fail-bits-and-rebuild-f16.rst

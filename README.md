@@ -29,6 +29,18 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
+The RTL changed after release 1.0: 826c198 takes the core reset off the
+BIST collars' fail bits ("MPE design review", row C1). In 31ed2fc's RTL a
+core reset up to two ring cycles before the Capture-DR edge of a
+`BIST_STATUS` read made a failing run read as passing (the new bench run
+`test=bist_reset` fails there at all eight offsets and passes on
+826c198). Every layout and sign-off figure below is of the RTL before that
+fix, and no layout with it is finished. F16, a fresh clone of 826c198
+running `make signoff FLOW_CORES=12 JOBS=8`, is the rebuild with it
+(`runs/24-bist-fail-bits-and-rebuild-f16.rst`). The machine was replaced
+before F16 began, and the builds of F14, F15 and the r1nobuf trial were
+lost with it.
+
 Release 1.0 is commit 31ed2fc, and the block is **not signed off**. A fresh
 clone of 31ed2fc built everything from an empty build folder with one
 `make signoff FLOW_CORES=12 JOBS=8` (run F11; stopped once by the end of a
@@ -81,19 +93,22 @@ branch `ct-t6-b2`, resumed the same way) ended its route ECO with 0
 markers and was in its first timing ECO round. F15, the first full rebuild
 of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of
 3a9fd3b), equals F14 through the global-route stage (overflow 0, -0.504 ns,
-TNS -8.135 ns) and was in detailed routing when this README was written.
-No sign-off figure comes from any of them. After 3a9fd3b the commits change
-documents and run records, and ee6c156 reads the database unit once in
-flow/timing_eco.tcl and corrects a comment there; round 1 gives the same
-cells and places with it, and rounds 3 to 5 were not rerun.
+TNS -8.135 ns) and was in detailed routing when the machine was replaced.
+No sign-off figure comes from any of them. After 3a9fd3b the flow changed
+only in ee6c156, which reads the database unit once in flow/timing_eco.tcl
+and corrects a comment there; round 1 gives the same cells and places with
+it, and rounds 3 to 5 were not rerun. F16 runs main's flow on the fixed
+RTL.
 
 Closed:
 
 - Full RTL of every unit of the plan at `LANES` = 4 (four lanes, 13
   macros), and a self-checking testbench written from "MPE interface",
-  which checks every record against a reference model over ten runs. Its
-  BIST run also plants a stuck read bit in each of the 13 macros in turn
-  and expects exactly that macro's fail bit. Sign-off's lock, design,
+  which checks every record against a reference model over eleven runs
+  (ten in S13). Its BIST run also plants a stuck read bit in each of the
+  13 macros in turn and expects exactly that macro's fail bit, and
+  `test=bist_reset` (from 826c198) asserts a core reset just before a
+  `BIST_STATUS` capture after a failing run. Sign-off's lock, design,
   bench, coverage, mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop
   record leaves 8 cycles after its dump, both at the specification's bound.
@@ -170,7 +185,7 @@ and `signoff/pending`):
   path has not run. F14, t6 on the channel-strap flow (branch `ct-t6-b2`),
   ended its global-route stage at -0.504 ns with no overflow, routed clean,
   ended its route ECO with 0 markers and was in its first timing ECO round
-  when this README was written; F15 rebuilds it with main's flow.
+  when its build was lost; F16 rebuilds it with main's flow.
 - Global routing leaves overflow: 4 after the first route of F10 and F11
   (Metal3 3, Metal5 1), which detailed routing cleared. Every overflowing
   gcell lies in a full macro channel under a TopMetal1 strap, where the
@@ -184,7 +199,7 @@ and `signoff/pending`):
   first timing ECO round stopped on DRT-0352 after the antenna reroute,
   ran to the end with 7ac573e's fix (0 markers) and read -8.092 ns after
   it, as F11's first round read -3.307 ns before its second round removed
-  the resizer's buffer chains; F13 was then stopped, and F15 rebuilds
+  the resizer's buffer chains; F13 was then stopped, and F16 rebuilds
   the layout with main's flow
   (`runs/22-channel-straps-and-metal5-over-macros.rst`,
   `runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
@@ -229,14 +244,25 @@ and `signoff/pending`):
   only; no routed round has used it. The stacks are the buffer chains
   that round 2 removes. Round 1 without its buffered setup step (a trial,
   not in the flow) changes 201 cells instead of 735 and legalizes them
-  with 1,644 um in all; its routed slack was not yet read
+  with 1,644 um in all; its routed slack was never read, since its build
+  was lost with the machine
   (`runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
+- "MPE interface", section "CMC records", says that a CMC record is formed
+  at least once every 16 core cycles while records are pending and no loop
+  record is waiting, but not that `res_ready` must be high. With two formed
+  records waiting on a stalled port, `u_cmc` forms no more, so the rule
+  does not hold then. Found by reading the RTL; the sentence is unchanged.
+- `test=bist_reset` shows the functional outcome of a core reset at a
+  `BIST_STATUS` capture. The setup-window hazard of the old RTL is gone by
+  construction, since the fail bits no longer move when the reset asserts;
+  no simulation here can show metastability.
 
 ## Targets and measured results
 
 The sign-off figures come from S13 and the own checks' from F11, both made
 by `make signoff` in a fresh clone of 31ed2fc; the RTL is that of 2579e45
-in every run. Earlier stages name their run.
+in every run but the row that names 826c198, whose BIST fix no layout has
+yet. Earlier stages name their run.
 
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
@@ -246,12 +272,13 @@ in every run. Earlier stages name their run.
 | mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S13, 2579e45 | met, 1 survivor listed |
 | coverage | 90% of lines and branches | 3 of 3 items | S13, 2579e45 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
+| BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it | `make check-function`, 826c198 | met in RTL; gatesim on F16's synthesized netlist passes, no layout yet |
 | utilization at the floorplan | 53% | 52.48% in the fixed core | F9 own check, 2579e45 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan | F9, 2579e45 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45 | **missed** (F11); F15 open |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45 | **missed** (F11); F16 open |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
 | detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
@@ -289,7 +316,7 @@ repository.
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, coverage, mutants and faults checks, and beside them synthesis and the flow through placement, sign-off's early check of the placed database, and the floorplan and scan check of the placed design |
-| `make bench` | sign-off's lock, design and bench checks (the ten testbench runs) |
+| `make bench` | sign-off's lock, design and bench checks (the eleven testbench runs) |
 | `make mutants`, `make coverage` | sign-off's mutant and coverage checks |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each restarting from the database the stage before saved |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing with the route ECO and timing ECO stages, and the filled GDS with its extraction per corner, each from the stage before |
