@@ -87,3 +87,118 @@ stop) and the r1nobuf trial. F16 is a fresh clone of 826c198, the first
 commit with the fix, running ``make signoff FLOW_CORES=12 JOBS=8`` from
 14:38 with nothing else on the machine beyond short checks. Its flow is
 main's (channel straps, t6 tree, ECO antenna and room fixes), as F15's was.
+
+The fixed RTL moved the placement. The collar compare gates of
+``u_loop.u_state_hi`` ended in both bands (x 476 um in the west, 1,575 um in
+the east) with its fail flop in the channel (x 1,004 um), so one BIST path
+crosses the macro column three times. It was the worst path after placement
+repair (-0.680 ns), after the tree (-0.358 ns in the stage report) and at
+the end of the global-route stage::
+
+   -0.867  9  3.107  6.781  0.152  u_loop.u_state_hi.u_collar.expect_q[2]$_DFF_PN0_/Q
+           -> u_loop.u_state_hi.u_collar.bist_fail$_SDFFE_PP0P_/D
+
+Its weak gates drive the long wires (``sg13g2_nand4_1`` into 0.117 pF with
+a 2.1 ns slew), and the stage's repairs left it. The global route left
+overflow 2 on Metal5 (F14 and F15: none), which detailed routing cleared.
+
+.. list-table:: F16 by stage (slow corner; hold is the worse corner)
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Routing
+   * - global-route stage, after its repairs
+     - -0.867
+     - -7.071
+     - -0.115
+     - overflow 2 (Metal5)
+   * - detailed routing
+     - 
+     - 
+     - 
+     - 33,659 to 0 violations in 5 iterations
+   * - route ECO, extracted
+     - -0.551
+     - -3.013
+     - -0.059
+     - 0 markers
+   * - timing ECO round 1, extracted
+     - -0.339
+     - -2.052
+     - +0.031
+     - 0 markers
+   * - round 2, extracted
+     - -0.395
+     - -1.015
+     - +0.054
+     - 0 markers
+   * - round 3, extracted
+     - +0.039
+     - 0
+     - +0.022
+     - 0 markers
+   * - round 4, extracted
+     - +0.045
+     - 0
+     - +0.053
+     - 0 markers
+   * - round 5, flow's extraction of the final database
+     - -0.015
+     - -0.015
+     - +0.031
+     - 0 markers
+
+The rounds' room step and legalization: round 1 changed 271 cells (69
+moved), took out 1,516 decap cells and legalized with 1,940.5 um in all
+(largest 64.6 um); rounds 2 and 3 changed 76 and 86 cells, largest moves
+37.4 and 38.7 um; round 4 changed 77 cells, largest move 133.3 um, and
+round 5 changed 16, largest move 104.0 um. The
+first round of F13 (before the room step) had changed 735 cells with
+17,718 um in all.
+
+Trial: the collar compare gates in their channel
+------------------------------------------------
+
+Flat synthesis names the compare gates of a collar without its path, so
+the channel regions, which take a wrapper's cells by their path, leave
+them to the bands. The trial (``runs/24-collar-compare-cones.diff``, not in
+the flow) adds each fail flop's fan-in cone, up to registers and macros,
+to its wrapper's region, unless two cones share the gate: 1,021 gates in
+all. From F16's synthesized netlist, three threads, judged at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After placement repair (ideal clocks)
+     - F16
+     - trial
+   * - worst setup (ns)
+     - -0.743
+     - -0.027
+   * - TNS (ns)
+     - -10.915
+     - -0.078
+   * - worst into ``u_loop``
+     - -0.680 (the collar path)
+     - +0.142
+   * - before placement repair
+     - -1.671
+     - -3.204
+   * - first global route overflow
+     - 2 (Metal5)
+     - 22 (Metal3 5, Metal5 17)
+   * - end of the global-route stage, setup (ns)
+     - -0.867
+     - -1.097
+   * - end of the global-route stage, TNS (ns)
+     - -7.071
+     - -11.770
+
+The CI floorplan check passes on the trial's placement (channels at 7.5
+to 17.6% cells, at most 50%). The gain at placement is lost at global
+route: the gates fill the channels' tracks, the overflow rises from 2 to
+22 and the stage ends 0.230 ns worse, so the trial is not in the flow.
+F16 itself met setup from round 3 on without it.
