@@ -151,6 +151,30 @@ overflow 2 on Metal5 (F14 and F15: none), which detailed routing cleared.
      - +0.031
      - 0 markers
 
+The flow ran from 14:38 to 18:26 (12 threads), and sign-off (S14) and the
+own checks ran beside each other from 18:26 to 19:42. S14 ends::
+
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst place13436/A 2.514 ns (at most 2.507)
+   FAIL  slack        58 of 60 items passed
+         fail setup/func/slow_1p08V_125C: -0.015434 ns (at least 0),
+         u_loop.u_state_hi.rdata[43]$_DFF_P_/Q to u_loop.u_state_hi.u_collar.bist_fail$_SDFFE_PP0P_/D;
+         1 of 20074 endpoints miss
+   OPEN  drc          3 of 4 items passed (NW.b1 518, the 'tool:' row)
+   SIGNOFF FAIL mpe (not signed off): 27 passed; failed: slack, electrical; open: drc
+
+Every other check passes: bench (11 runs), gatesim (22 of 22, the new run
+on the synthesized and the final netlist), equiv, rtl, crossings (with the
+new reason), lvs (11 of 11), routing, antenna, grid, ir (0.81% on VDD),
+power (105.09 mW), clocks (port skew 0.302 ns, clock-pin slew 100.6 ps),
+hold (+0.050 ns at fast), recovery (+0.229 ns in shift), coverage, mutants
+(survivor 13 as before), faults (2 of 2) and goals. The setup miss is the
+collar path above, and both misses are in signoff/pending until a scripted
+ECO on F16's routed database mends them; none was run in this session.
+NW.b1 was tried again on this new layout and reads 518 markers, as on F11.
+The own checks pass but for the clock tree: slow 3.005 ns, skew 1.033 ns,
+spread 0.395 ns (met); fast 1.429, 0.533, 0.258 ns.
+
 The rounds' room step and legalization: round 1 changed 271 cells (69
 moved), took out 1,516 decap cells and legalized with 1,940.5 um in all
 (largest 64.6 um); rounds 2 and 3 changed 76 and 86 cells, largest moves

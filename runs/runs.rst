@@ -1194,11 +1194,31 @@ antenna cells. A dash is a figure that the run did not produce.
      - 24-bist-fail-bits-and-rebuild-f16.rst
    * - F16
      - 826c198 (BIST fail bits without reset), main's flow, clone, ``make signoff FLOW_CORES=12 JOBS=8``
-     - in progress when recorded (global-route stage); first global route overflow 2 (Metal5), -1.869 ns before repair
-     - -1.869 (global route, before repair)
-     - -176.3
-     - -0.076
+     - final GDS and hand-off views; first global route overflow 2 (Metal5), cleared by detailed routing; own checks pass but the clock tree
+     - -0.015 (flow's extraction of the final database)
+     - -0.015
+     - +0.031
      - 2
+     - 0 router markers
+     - 
+     - 24-bist-fail-bits-and-rebuild-f16.rst
+   * - S14
+     - 826c198, sign-off of F16
+     - SIGNOFF FAIL: 27 passed; failed slack (one endpoint), electrical (2 slew pins); open drc (NW.b1 518)
+     - -0.0154
+     - -0.0154
+     - +0.050
+     - 
+     - NW.b1 518
+     - 1,286,511 (sign-off's placed cell area)
+     - 24-bist-fail-bits-and-rebuild-f16.rst
+   * - CONE
+     - 826c198, trial on F16's synthesized netlist (collar compare gates in their channel), three threads
+     - global-route stage; not in the flow
+     - -1.097 (global route)
+     - -11.77
+     - 
+     - 22
      - 
      - 
      - 24-bist-fail-bits-and-rebuild-f16.rst

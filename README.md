@@ -13,8 +13,8 @@ macros.
 
 ![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Routed layout of F11, the release rebuild of 31ed2fc (RTL 2579e45): the
-routing image of the flow's final report, scaled by `make picture-routed`.
+*Routed layout of F16, the rebuild of 826c198: the routing image of the
+flow's final report, scaled as `make picture-routed` does.
 The west band holds intake, lanes, loop and envelope logic, the macro
 column of seven facing pairs holds in its channels only the macros' capture
 registers and BIST collars, and the east band holds the CMC statistics and
@@ -29,17 +29,32 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The RTL changed after release 1.0: 826c198 takes the core reset off the
-BIST collars' fail bits ("MPE design review", row C1). In 31ed2fc's RTL a
-core reset up to two ring cycles before the Capture-DR edge of a
-`BIST_STATUS` read made a failing run read as passing (the new bench run
-`test=bist_reset` fails there at all eight offsets and passes on
-826c198). Every layout and sign-off figure below is of the RTL before that
-fix, and no layout with it is finished. F16, a fresh clone of 826c198
-running `make signoff FLOW_CORES=12 JOBS=8`, is the rebuild with it
-(`runs/24-bist-fail-bits-and-rebuild-f16.rst`). The machine was replaced
-before F16 began, and the builds of F14, F15 and the r1nobuf trial were
-lost with it.
+The block is **not signed off**. The newest layout is F16, a fresh clone
+of 826c198 built with `make signoff FLOW_CORES=12 JOBS=8`: the first
+finished layout of main's present flow, and the first with the BIST fix of
+826c198, which takes the core reset off the collars' fail bits ("MPE
+design review", row C1; in the RTL before it a core reset up to two ring
+cycles before the Capture-DR edge of a `BIST_STATUS` read made a failing
+run read as passing, and the bench run `test=bist_reset` fails there at
+all eight offsets). Its sign-off run S14 ends
+`SIGNOFF FAIL mpe (not signed off): 27 passed; failed: slack, electrical; open: drc`:
+
+- setup misses by 0.0154 ns on one endpoint of 20,074 at slow, in modes
+  func and bist, on the BIST compare path of `u_loop.u_state_hi`'s collar,
+  whose gates lie in both bands and cross the macro column three times;
+- two pins exceed the 2.507 ns slew limit at slow by 6.5 and 4.2 ps;
+- NW.b1 reads 518 markers at the SRAMs again (the 'tool:' row);
+- all else passes, bench, gatesim (22 of 22), equiv, rtl, crossings, lvs,
+  routing, antenna, hold (+0.050 ns at fast), recovery, clocks, ir (0.81%)
+  and power (105.09 mW) among them. The own checks pass but for the clock
+  tree (slow 3.005 ns, skew 1.033 ns; fast 1.429, 0.533 ns).
+
+The two misses stand in `signoff/pending` until a scripted ECO on F16's
+routed database mends them; none was run yet. F16's build lives outside
+the repository and may not survive the machine; its figures are in
+`runs/24-bist-fail-bits-and-rebuild-f16.rst`. The figures below this
+paragraph and in the targets table come from release 1.0 (S13, F11, RTL
+2579e45, before the BIST fix) unless a row names F16 or S14.
 
 Release 1.0 is commit 31ed2fc, and the block is **not signed off**. A fresh
 clone of 31ed2fc built everything from an empty build folder with one
@@ -278,10 +293,12 @@ yet. Earlier stages name their run.
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45 | **missed** (F11); F16 open |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45; F16 (overflow 2 on Metal5, cleared by detailed routing), 826c198 | **missed** |
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
 | detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
+| sign-off setup on the fixed RTL | 0 | -0.0154 ns on 1 of 20,074 endpoints (BIST compare path of u_state_hi's collar), modes func and bist | S14, 826c198 | **missed**, pending |
+| slew on the fixed RTL | Liberty's and the SDC's limits | 2 pins over 2.507 ns at slow, by 6.5 and 4.2 ps | S14, 826c198 | **missed**, pending |
 | sign-off hold | 0 at every corner | +0.053 ns, met in every mode and corner (S6: -0.0085 ns) | S13, 2579e45 | met |
 | sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
 | port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
