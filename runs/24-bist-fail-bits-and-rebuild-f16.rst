@@ -88,12 +88,13 @@ commit with the fix, running ``make signoff FLOW_CORES=12 JOBS=8`` from
 14:38 with nothing else on the machine beyond short checks. Its flow is
 main's (channel straps, t6 tree, ECO antenna and room fixes), as F15's was.
 
-The fixed RTL moved the placement. The collar compare gates of
-``u_loop.u_state_hi`` ended in both bands (x 476 um in the west, 1,575 um in
-the east) with its fail flop in the channel (x 1,004 um), so one BIST path
-crosses the macro column three times. It was the worst path after placement
-repair (-0.680 ns), after the tree (-0.358 ns in the stage report) and at
-the end of the global-route stage::
+In F16's placement the collar compare gates of ``u_loop.u_state_hi`` lie
+in both bands (x 476 um in the west, 1,575 um in the east) with its fail
+flop in the channel (x 1,004 um), so one BIST path crosses the macro column
+three times. Whether F15's placement had the same spread was not checked
+(its build was lost). The path was the worst into ``u_loop`` after
+placement repair (-0.680 ns; the worst overall was ``u_cmc``'s -0.743 ns)
+and the worst overall at the end of the global-route stage::
 
    -0.867  9  3.107  6.781  0.152  u_loop.u_state_hi.u_collar.expect_q[2]$_DFF_PN0_/Q
            -> u_loop.u_state_hi.u_collar.bist_fail$_SDFFE_PP0P_/D
@@ -223,6 +224,6 @@ all. From F16's synthesized netlist, three threads, judged at placement:
 
 The CI floorplan check passes on the trial's placement (channels at 7.5
 to 17.6% cells, at most 50%). The gain at placement is lost at global
-route: the gates fill the channels' tracks, the overflow rises from 2 to
-22 and the stage ends 0.230 ns worse, so the trial is not in the flow.
+route: the overflow rises from 2 to 22 and the stage ends 0.230 ns worse,
+so the trial is not in the flow. Where the new overflow lies was not read.
 F16 itself met setup from round 3 on without it.

@@ -43,7 +43,8 @@ all eight offsets). Its sign-off run S14 ends
   func and bist, on the BIST compare path of `u_loop.u_state_hi`'s collar,
   whose gates lie in both bands and cross the macro column three times;
 - two pins exceed the 2.507 ns slew limit at slow by 6.5 and 4.2 ps;
-- NW.b1 reads 518 markers at the SRAMs again (the 'tool:' row);
+- NW.b1 reads 518 markers again (the 'tool:' row), the first three at the
+  same places as in S13; the rest were not compared one by one;
 - all else passes, bench, gatesim (22 of 22), equiv, rtl, crossings, lvs,
   routing, antenna, hold (+0.050 ns at fast), recovery, clocks, ir (0.81%)
   and power (105.09 mW) among them. The own checks pass but for the clock
