@@ -460,11 +460,11 @@ channel's bit is cleared, and the record carries its current flags, ``M``,
 ``V`` and last epoch. Its flags become the channel's last reported flags.
 Changes of one channel merge until its record is formed, and none is lost.
 If the flags return to the last reported value before the record is formed,
-the record is still sent and repeats those flags. While records are pending
-and no loop record is waiting, a CMC record is formed at least once every 16
-core cycles. None is formed from the core's capture of a configuration
-transfer until the end of its step 4. Once the flags stop changing, the last
-record of every channel carries its final flags.
+the record is still sent and repeats those flags. While records are pending,
+no loop record is waiting and ``res_ready`` is high, a CMC record is formed at
+least once every 16 core cycles. None is formed from the core's capture of a
+configuration transfer until the end of its step 4. Once the flags stop
+changing, the last record of every channel carries its final flags.
 
 Priority
 ~~~~~~~~

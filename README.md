@@ -263,11 +263,6 @@ and `signoff/pending`):
   with 1,644 um in all; its routed slack was never read, since its build
   was lost with the machine
   (`runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
-- "MPE interface", section "CMC records", says that a CMC record is formed
-  at least once every 16 core cycles while records are pending and no loop
-  record is waiting, but not that `res_ready` must be high. With two formed
-  records waiting on a stalled port, `u_cmc` forms no more, so the rule
-  does not hold then. Found by reading the RTL; the sentence is unchanged.
 - `test=bist_reset` shows the functional outcome of a core reset at a
   `BIST_STATUS` capture. The setup-window hazard of the old RTL is gone by
   construction, since the fail bits no longer move when the reset asserts;
