@@ -80,20 +80,23 @@ $(GRT_ODB):
 
 # The route stage is a chain of saved databases, so that a run that stops
 # resumes from the last one saved: detailed routing (5_2_route_drt), the
-# route ECO of leftover markers and antennas (5_2_route_eco), then five rounds
+# route ECO of leftover markers and antennas (5_2_route_eco), then six rounds
 # of timing ECO on the parasitics that sign-off extracts (flow/extract.tcl),
-# each keeping its result under its own name (5_2_route_eco1 to 4; round 5
+# each keeping its result under its own name (5_2_route_eco1 to 5; round 6
 # writes 5_2_route). The rounds: repair with sizing and buffers; removal of
 # the resizer's buffer chains and repair by sizing; buffers at clock and
 # macro pins whose routed slew is high, and a delayed clock at each register
 # that still misses setup while its own paths have time to spare; buffers
 # after drivers over their capacitance limit, then round 3's steps again;
 # round 5 reads the port references on the extracted parasitics, as
-# sign-off does, and buffers drivers within 5% of their capacitance limit.
+# sign-off does, and buffers drivers within 5% of their capacitance limit;
+# round 6 steps up the drivers of pins within 5% of their slew limit and
+# moves each BIST collar's compare gates next to its capture registers and
+# fail flip-flop (flow/collar_cones.tcl).
 ROUTE_RESULTS := $(call stage_results,route)
 ROUTE_DRT_ODB := $(ROUTE_RESULTS)/5_2_route_drt.odb
 ROUTE_ECO_ODB := $(ROUTE_RESULTS)/5_2_route_eco.odb
-ROUTE_ROUND5_ODB := $(ROUTE_RESULTS)/5_2_route.odb
+ROUTE_ROUND6_ODB := $(ROUTE_RESULTS)/5_2_route.odb
 eco_round_odb = $(ROUTE_RESULTS)/5_2_route_eco$(1).odb
 ROUTE_RUN = $(ORFS) WORK_HOME=$(call stage_work,route) run
 
@@ -136,10 +139,14 @@ $(call eco_round_odb,4): $(call eco_round_odb,3)
 	$(call timing_eco_round,3,4)
 	mv $(ROUTE_RESULTS)/5_2_route.odb $@
 
-$(ROUTE_ROUND5_ODB): $(call eco_round_odb,4)
+$(call eco_round_odb,5): $(call eco_round_odb,4)
 	$(call timing_eco_round,4,5)
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
 
-$(ROUTE_ODB): $(ROUTE_ROUND5_ODB)
+$(ROUTE_ROUND6_ODB): $(call eco_round_odb,5)
+	$(call timing_eco_round,5,6)
+
+$(ROUTE_ODB): $(ROUTE_ROUND6_ODB)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The database gets the TopMetal1 fill and its supply pins on the 5 nm grid.

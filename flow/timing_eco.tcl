@@ -1,8 +1,8 @@
 # Round 1 reads the route ECO's database (5_2_route_eco), each later round the
 # result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4 6 5_2_route_eco5} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5 6 timing_eco6} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
 # PORT REFERENCES (round 5)
 # The port budgets count from the register whose clock arrival is nearest
@@ -294,7 +294,7 @@ proc pin_buffer {pin cell} {
         error "no buffer inserted at [get_full_name $pin]"
     }
 }
-if {$eco_round >= 3} {
+if {$eco_round in {3 4 5}} {
     set clock_pins {}
     set macro_pins {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "direction==input"] {
@@ -344,7 +344,7 @@ proc skew_slacks {pin inst} {
     return [list [path_slack -path_delay max -to $pin] [path_slack -path_delay min -to $inst] \
         [path_slack -path_delay max -from $inst]]
 }
-if {$eco_round >= 3} {
+if {$eco_round in {3 4 5}} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -401,33 +401,46 @@ if {$eco_round >= 3} {
     print_slack "Slack after useful skew"
 }
 
-# REPAIR
+# REPAIR (rounds 1 to 5)
 set setup_margin 0.05
 set hold_margin 0.05
 if {$eco_round < 3} {
     repair_design -slew_margin 10 -cap_margin 10
     print_slack "Slack after slew and capacitance repair"
 }
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-    -max_iterations 300 -skip_last_gasp
-print_slack "Slack after sizing for setup"
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-print_slack "Slack after hold repair"
-if {$eco_round == 1} {
-    repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp
-    print_slack "Slack after setup repair"
-} else {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_iterations 300 -skip_last_gasp
-    print_slack "Slack after sizing and cloning for setup"
+if {$eco_round <= 5} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+        -max_iterations 300 -skip_last_gasp
+    print_slack "Slack after sizing for setup"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    print_slack "Slack after hold repair"
+    if {$eco_round == 1} {
+        repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -skip_last_gasp
+        print_slack "Slack after setup repair"
+    } else {
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_iterations 300 -skip_last_gasp
+        print_slack "Slack after sizing and cloning for setup"
+    }
+    puts "Buffer chains of three or more after the repair: [llength [buffer_chains $block]]"
 }
-puts "Buffer chains of three or more after the repair: [llength [buffer_chains $block]]"
+
+# COLLAR CONES AND SLEW DRIVERS (round 6)
+# Round 6 makes no timing repair: the moved gates' nets keep their extracted
+# parasitics until they are routed again, so the timing that a repair would
+# read is not the layout's. The flow's extraction after the round reads it.
+set cone_cells {}
+if {$eco_round == 6} {
+    source [file join [file dirname [info script]] collar_cones.tcl]
+    repair_slew_drivers $block 0.05
+    set cone_cells [move_collar_cones $block]
+}
 
 # LEGALIZATION OF THE CHANGED CELLS
 set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_insts $name]} {
+    if {![dict exists $before_insts $name] || [dict exists $cone_cells $name]} {
         dict set changed_insts $name 1
         continue
     }
@@ -521,6 +534,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$eco_round == 6} {
+    report_cone_legalization $block $cone_cells
+}
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
