@@ -935,9 +935,9 @@ against the same parasitics that sign-off reads.
 Timing ECO after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The route stage ends with five rounds of repair on the routed database,
+The route stage ends with six rounds of repair on the routed database,
 each on a fresh extraction of the round before (flow/timing_eco.tcl). Every
-round legalizes only the cells that it added or resized, with every other
+round legalizes only the cells that it added, resized or moved, with every other
 cell locked, into room made by taking out decap cells around them (in 10 um
 bins, up to 30 um away, twice the changed cells' area; decap stays far above
 its 4% of the row area), takes the wires off the nets that changed, routes
@@ -969,6 +969,22 @@ antenna rounds.
   constraints keep the register picked on that stage's estimates, which for
   ``rst_core_n`` arrived 0.12 ns earlier. It buffers every driver within
   5% of its capacitance limit, then repeats round 4's steps.
+- Round 6 (flow/collar_cones.tcl) gives every driver of a pin within 5% of
+  its slew limit the next drive strength of its function, or a
+  ``sg13g2_buf_4`` beside it where the library has none. It then moves each
+  BIST collar's compare gates into its channel. Flat synthesis leaves them
+  unnamed, so the channel regions, which keep the wrapper cells by path,
+  leave them to the bands, while the capture registers and the fail
+  flip-flop stand in the channel. The round takes the fail flip-flop's D
+  fan-in up to registers and macros, keeps the gates that load nothing but
+  the cone, and puts each at the mean of its nets' other pins in the fail
+  flip-flop's channel, repeated 60 times with every other cell fixed. Pins
+  in the bands and other channels do not pull (the clear signal's and the
+  functional loads' pins drew a first form's last gates up to 500 um away).
+  A place inside a macro goes 6 um out over the nearest edge where no macro
+  lies within 5 um, since abutting macros leave gaps under a row high. It
+  makes no timing repair, since the moved gates' nets keep their old
+  parasitics until they are routed again.
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~

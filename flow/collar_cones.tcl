@@ -96,8 +96,12 @@ proc collar_cone {flop} {
 # Where the cone's gates go: each gate at the mean, over its nets, of the
 # centre of the net's other pins, repeated until the places settle
 # (star-model wire length; the pins of cells outside the cone stay fixed).
-# A place inside a macro is pushed out over the nearest edge.
-proc cone_places {cone macro_boxes iterations} {
+# Only pins in the fail flip-flop's channel pull: the first form let every
+# pin pull, and the clear signal's and the functional loads' pins in the
+# bands and other channels drew the last gates before the flip-flop up to
+# 500 um away (-4.795 ns at u_hist3's collar on the routed trial).
+proc cone_places {cone macro_boxes area iterations} {
+    lassign $area area_x0 area_y0 area_x1 area_y1
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set gate_nets {}
     set net_fixed {}
@@ -126,6 +130,9 @@ proc cone_places {cone macro_boxes iterations} {
                     continue
                 }
                 lassign [pin_location $other] x y
+                if {$x < $area_x0 || $x > $area_x1 || $y < $area_y0 || $y > $area_y1} {
+                    continue
+                }
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
                 incr count
@@ -137,7 +144,7 @@ proc cone_places {cone macro_boxes iterations} {
         }
     }
     if {$fixed_count == 0} {
-        error "collar cone without a pin outside it"
+        error "collar cone without a pin in its channel"
     }
     set places {}
     foreach name [dict keys $cone] {
@@ -169,24 +176,69 @@ proc cone_places {cone macro_boxes iterations} {
         }
         set places $next
     }
-    set margin [expr {2 * $dbu}]
     dict for {name place} $places {
         lassign $place x y
-        foreach box $macro_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
-                switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-                    0 {set x [expr {$x0 - $margin}]}
-                    1 {set x [expr {$x1 + $margin}]}
-                    2 {set y [expr {$y0 - $margin}]}
-                    3 {set y [expr {$y1 + $margin}]}
-                }
-            }
-        }
-        dict set places $name [list [expr {round($x)}] [expr {round($y)}]]
+        dict set places $name [outside_macros [expr {round($x)}] [expr {round($y)}] $macro_boxes]
     }
     return $places
+}
+
+# A place inside a macro goes 6 um out over the nearest of its edges where
+# no macro lies within 5 um: abutting macros of the column leave gaps under
+# one row high (on F16 a gate placed in one legalized 159.5 um away).
+proc in_macro {x y macro_boxes margin} {
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+            return $box
+        }
+    }
+    return ""
+}
+proc outside_macros {x y macro_boxes} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [in_macro $x $y $macro_boxes 0]
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set margin [expr {6 * $dbu}]
+    set free [expr {5 * $dbu}]
+    set candidates [list \
+        [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance new_x new_y
+        if {[in_macro $new_x $new_y $macro_boxes $free] eq ""} {
+            return [list $new_x $new_y]
+        }
+    }
+    error "no place outside the macros near ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+}
+
+# The channel that holds the flip-flop: the column's width, between the
+# macros below and above it.
+proc channel_area {flop macro_boxes} {
+    lassign [$flop getLocation] x y
+    set x0 ""
+    set x1 ""
+    set y0 ""
+    set y1 ""
+    foreach box $macro_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        set x0 [expr {$x0 eq "" ? $box_x0 : min($x0, $box_x0)}]
+        set x1 [expr {$x1 eq "" ? $box_x1 : max($x1, $box_x1)}]
+        if {$box_y1 <= $y && ($y0 eq "" || $box_y1 > $y0)} {
+            set y0 $box_y1
+        }
+        if {$box_y0 >= $y && ($y1 eq "" || $box_y0 < $y1)} {
+            set y1 $box_y0
+        }
+    }
+    if {$y0 eq "" || $y1 eq "" || $x < $x0 || $x > $x1} {
+        error "[$flop getName] is not in a channel of the macro column"
+    }
+    return [list $x0 $y0 $x1 $y1]
 }
 
 # Moves every collar's cone and returns a dictionary of the moved cells'
@@ -219,7 +271,7 @@ proc move_collar_cones {block} {
         if {[dict size $cone] == 0} {
             error "no compare gates found before [$flop getName]"
         }
-        set places [cone_places $cone $macro_boxes 60]
+        set places [cone_places $cone $macro_boxes [channel_area $flop $macro_boxes] 60]
         set sides {W 0 C 0 E 0}
         set total 0.0
         set longest 0.0
