@@ -406,7 +406,9 @@ proc repair_slew_drivers {block margin} {
         }
         set stronger [stronger_master $master]
         if {$stronger ne ""} {
-            $inst swapMaster $stronger
+            # Through the resizer, so that its parasitics stay consistent:
+            # an odb swapMaster made the next insert_buffer stop with EST-0104.
+            replace_cell [get_cells [$inst getName]] [$stronger getName]
             puts "Slew driver: [$inst getName] [$master getName] -> [$stronger getName]"
             incr resized
         } else {
