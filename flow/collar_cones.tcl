@@ -395,8 +395,13 @@ proc repair_slew_drivers {block margin} {
         puts [format "Slew pin: %s %.4f ns against %.4f" $name $slew $limit]
         dict set drivers [$net getName] $driver
     }
+    # Buffers first, then the resizes: an insert_buffer after a resize in
+    # the same session stopped with EST-0104 (inconsistent parasitics state;
+    # a round-7 trial on F17, with odb swapMaster and with replace_cell
+    # alike).
     set resized 0
     set buffered 0
+    set stronger_cells {}
     dict for {net_name driver} $drivers {
         set inst [$driver getInst]
         set master [$inst getMaster]
@@ -406,21 +411,23 @@ proc repair_slew_drivers {block margin} {
         }
         set stronger [stronger_master $master]
         if {$stronger ne ""} {
-            # Through the resizer, so that its parasitics stay consistent:
-            # an odb swapMaster made the next insert_buffer stop with EST-0104.
-            replace_cell [get_cells [$inst getName]] [$stronger getName]
-            puts "Slew driver: [$inst getName] [$master getName] -> [$stronger getName]"
-            incr resized
-        } else {
-            lassign [pin_location $driver] x y
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer]
-            if {$buffer eq ""} {
-                error "no buffer inserted after [$inst getName]"
-            }
-            puts "Slew driver: [$inst getName] ([$master getName]) gets sg13g2_buf_4 beside it"
-            incr buffered
+            lappend stronger_cells [list $inst $master $stronger]
+            continue
         }
+        lassign [pin_location $driver] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer]
+        if {$buffer eq ""} {
+            error "no buffer inserted after [$inst getName]"
+        }
+        puts "Slew driver: [$inst getName] ([$master getName]) gets sg13g2_buf_4 beside it"
+        incr buffered
+    }
+    foreach entry $stronger_cells {
+        lassign $entry inst master stronger
+        replace_cell [get_cells [$inst getName]] [$stronger getName]
+        puts "Slew driver: [$inst getName] [$master getName] -> [$stronger getName]"
+        incr resized
     }
     puts "Slew drivers: $resized resized, $buffered buffered"
 }
