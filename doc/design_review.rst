@@ -720,8 +720,9 @@ Findings in the RTL after the layout
        ``done`` falls.
      - ``test=bist_reset`` (core reset 3 to 97 ns before the capture, after
        a run with one faulty macro), fault ``collar_fail_reset``
-     - Bench pass. Before the fix the test failed at all eight offsets. No
-       layout with the fix has been finished.
+     - Bench pass. Before the fix the test failed at all eight offsets.
+       Layouts F16 and F17 carry the fix; gatesim passes on their final
+       netlists (S14, S15). Neither signs off (README, "Status").
 
 Findings without a covering test
 --------------------------------

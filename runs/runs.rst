@@ -1222,3 +1222,33 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 24-bist-fail-bits-and-rebuild-f16.rst
+   * - R6A
+     - 826c198, round 6 of 534b554 (every pin of a cone's nets pulls) on F16's round-5 database, 12 threads, then the final stage
+     - final GDS; stopped before hand-off and sign-off
+     - -4.795 (flow's extraction of the final database)
+     - -17.376
+     - +0.037
+     - 0
+     - 0 router markers
+     - 
+     - 25-collar-cones-round-6.rst
+   * - F17
+     - 826c198, F16's build through round 5, then round 6 and the final stage of 48c4870, 12 threads
+     - final GDS and hand-off views; round 6 left one antenna net
+     - -0.098 (flow's extraction of the final database)
+     - -0.098
+     - +0.034
+     - 0 (round 6's global route)
+     - 0 router markers
+     - 
+     - 25-collar-cones-round-6.rst
+   * - S15
+     - 826c198, sign-off of F17
+     - SIGNOFF FAIL: 26 passed; failed antenna (1 net), electrical (12 capacitance and 11 slew pins at slow); open slack (one endpoint), drc (NW.b1 518)
+     - -0.0979
+     - -0.0979
+     - +0.047
+     - 
+     - NW.b1 518
+     - 1,287,085 (sign-off's placed cell area)
+     - 25-collar-cones-round-6.rst

@@ -13,8 +13,9 @@ macros.
 
 ![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Routed layout of F16, the rebuild of 826c198: the routing image of the
-flow's final report, scaled as `make picture-routed` does.
+*Routed layout of F17 (F16's build with timing ECO round 6 of 48c4870):
+the routing image of the flow's final report, scaled as
+`make picture-routed` does.
 The west band holds intake, lanes, loop and envelope logic, the macro
 column of seven facing pairs holds in its channels only the macros' capture
 registers and BIST collars, and the east band holds the CMC statistics and
@@ -29,33 +30,54 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The newest layout is F16, a fresh clone
-of 826c198 built with `make signoff FLOW_CORES=12 JOBS=8`: the first
-finished layout of main's present flow, and the first with the BIST fix of
-826c198, which takes the core reset off the collars' fail bits ("MPE
-design review", row C1; in the RTL before it a core reset up to two ring
-cycles before the Capture-DR edge of a `BIST_STATUS` read made a failing
-run read as passing, and the bench run `test=bist_reset` fails there at
-all eight offsets). Its sign-off run S14 ends
-`SIGNOFF FAIL mpe (not signed off): 27 passed; failed: slack, electrical; open: drc`:
+The block is **not signed off**. The newest layout is F17, the layout of
+the BIST fix of 826c198 (each collar's fail bits keep their value through a
+core reset; "MPE design review", row C1) with main's flow at 48c4870. F17
+is F16's build (a fresh clone of 826c198, `make signoff FLOW_CORES=12
+JOBS=8`) through timing ECO round 5, since main's flow is unchanged up to
+there, followed by round 6 and the final stage of 48c4870 at the same
+thread count. Round 6 mends the cause of F16's setup miss at every collar:
+flat synthesis left each collar's compare gates in the bands while its
+capture registers and fail flip-flop stand in the macro's channel, and the
+round moves the 907 gates of the 13 cones into their channels. It also
+buffers the two drivers whose pins were within 5% of the slew limit
+(`runs/25-collar-cones-round-6.rst`).
 
-- setup misses by 0.0154 ns on one endpoint of 20,074 at slow, in modes
-  func and bist, on the BIST compare path of `u_loop.u_state_hi`'s collar,
-  whose gates lie in both bands and cross the macro column three times;
-- two pins exceed the 2.507 ns slew limit at slow by 6.5 and 4.2 ps;
-- NW.b1 reads 518 markers again (the 'tool:' row), the first three at the
-  same places as in S13; the rest were not compared one by one;
-- all else passes, bench, gatesim (22 of 22), equiv, rtl, crossings, lvs,
-  routing, antenna, hold (+0.050 ns at fast), recovery, clocks, ir (0.81%)
-  and power (105.09 mW) among them. The own checks pass but for the clock
-  tree (slow 3.005 ns, skew 1.033 ns; fast 1.429, 0.533 ns).
+Its sign-off run S15 ends
+`SIGNOFF FAIL mpe (not signed off): 26 passed; failed: antenna, electrical; open: drc, slack`:
 
-The two misses stand in `signoff/pending` until a scripted ECO on F16's
-routed database mends them; none was run yet. F16's build lives outside
-the repository and may not survive the machine; its figures are in
-`runs/24-bist-fail-bits-and-rebuild-f16.rst`. The figures below this
-paragraph and in the targets table come from release 1.0 (S13, F11, RTL
-2579e45, before the BIST fix) unless a row names F16 or S14.
+- setup misses by 0.0979 ns on one endpoint of 20,074 at slow, modes func
+  and bist (S14: 0.0154 ns). The miss is no longer a compare path: it
+  starts at `u_bist.bist_clear` and runs through the clear signal's shared
+  buffers (0.427 and 0.676 pF), whose loads round 6 moved into the
+  channels; round 6 makes no timing repair after the move. Pending rows.
+- electrical fails: 11 pins over the 2.507 ns slew limit at slow (worst
+  2.773 ns; pending rows, S14 had 2) and 12 pins over the 300 fF
+  capacitance limit at slow (worst `fanout20715/X` 427.2 fF; no row), on
+  the nets whose loads round 6 moved. S14's two slew pins no longer miss.
+- antenna fails on one net, `_017582_` at `_199933_/A1` (ratio 324.56
+  against 200 on Metal3), which round 6's three antenna rounds left.
+- NW.b1 reads 518 markers again (the 'tool:' row), the first three at
+  S13's coordinates; the rest were not compared one by one;
+- all else passes: bench (15 of 15 items), gatesim (22 of 22), equiv,
+  rtl, crossings, lvs (11 of 11), routing, clocks, corners, parasitics,
+  constrained, sdc, exceptions, placement, grid, macros, structure, size,
+  coverage, mutants (survivor 13 as before), hold (+0.047 ns at fast), ir (0.81%) and power (105.28 mW). The own
+  checks on F17 pass but for the clock tree (slow 3.020 ns, skew 1.036 ns;
+  fast 1.419 ns, skew 0.518 ns, group spread 0.262 ns).
+
+So F17 mends S14's two misses at their cause but leaves a worse layout
+than F16: the next step is a repair round after round 6 on a fresh
+extraction (round 5's steps and the slew drivers; trial patch
+`runs/25-round-7-trial.diff`, not in the flow, whose repair read +0.054 ns before routing and whose routing reached 0
+markers; its extracted slack was not read by landing). F16 (S14)
+stays the layout nearest to sign-off of the fixed RTL. A fresh
+`make signoff` of main rebuilds F17 only if it repeats F16 exactly at 12
+threads; that was not run.
+
+The figures below this paragraph and in the targets table come from
+release 1.0 (S13, F11, RTL 2579e45, before the BIST fix) unless a row
+names F16, F17, S14 or S15.
 
 Release 1.0 is commit 31ed2fc, and the block is **not signed off**. A fresh
 clone of 31ed2fc built everything from an empty build folder with one
@@ -88,33 +110,10 @@ To repeat the release: in a clean checkout of 31ed2fc run
 `signoff run signoff/mpe.toml --release --out build/signoff-release`. The
 figures in this README come from S13, R1 and F11's own checks, all on the
 layout that this command built from 31ed2fc, unless a row names another
-run. The flow has changed since, and no layout built by main's present
-flow has been finished:
-
-- fd0375a takes the core mesh's Metal5 straps out of the macro channels,
-  as the specification's grid plan says;
-- 63239b1 makes an ECO stage fail without saving its database when its
-  last detailed route leaves markers (F12's route ECO had gone on with
-  5,203);
-- 7ac573e lets the ECO stages' antenna reroute allow congestion, as their
-  global route does (F13's first timing ECO round had stopped on DRT-0352);
-- 5cb7a66 makes room for each timing ECO round's new cells by taking out
-  decap cells around them before legalizing;
-- 392d177 builds the core clock's top levels as a trunk in the bands
-  (trial t6), and 3a9fd3b shares two procedures without changing a cell.
-
-F13 (fd0375a, resumed with 7ac573e's file) finished its first timing ECO
-round and was stopped in its second to free threads. F14 (t6 on fd0375a,
-branch `ct-t6-b2`, resumed the same way) ended its route ECO with 0
-markers and was in its first timing ECO round. F15, the first full rebuild
-of main's flow (`make signoff FLOW_CORES=8 JOBS=8` in a fresh clone of
-3a9fd3b), equals F14 through the global-route stage (overflow 0, -0.504 ns,
-TNS -8.135 ns) and was in detailed routing when the machine was replaced.
-No sign-off figure comes from any of them. After 3a9fd3b the flow changed
-only in ee6c156, which reads the database unit once in flow/timing_eco.tcl
-and corrects a comment there; round 1 gives the same cells and places with
-it, and rounds 3 to 5 were not rerun. F16 runs main's flow on the fixed
-RTL.
+run. The flow has changed since (channel straps out of the macro
+channels, a clock trunk in the bands, decap taken out for ECO room, round
+6); F16 and F17 are its layouts (`runs/24-bist-fail-bits-and-rebuild-f16.rst`,
+`runs/25-collar-cones-round-6.rst`).
 
 Closed:
 
@@ -271,9 +270,10 @@ and `signoff/pending`):
 ## Targets and measured results
 
 The sign-off figures come from S13 and the own checks' from F11, both made
-by `make signoff` in a fresh clone of 31ed2fc; the RTL is that of 2579e45
-in every run but the row that names 826c198, whose BIST fix no layout has
-yet. Earlier stages name their run.
+by `make signoff` in a fresh clone of 31ed2fc, on the RTL of 2579e45,
+unless a row names 826c198, the RTL of the BIST fix, whose layouts F16 and
+F17 were signed off as S14 and S15 (both FAIL; see "Status"). Earlier
+stages name their run.
 
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
@@ -283,7 +283,7 @@ yet. Earlier stages name their run.
 | mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S13, 2579e45 | met, 1 survivor listed |
 | coverage | 90% of lines and branches | 3 of 3 items | S13, 2579e45 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
-| BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it | `make check-function`, 826c198 | met in RTL; gatesim on F16's synthesized netlist passes, no layout yet |
+| BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it | `make check-function`, 826c198; S14 and S15 gatesim | met in RTL and on the final netlists of F16 and F17 |
 | utilization at the floorplan | 53% | 52.48% in the fixed core | F9 own check, 2579e45 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan | F9, 2579e45 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
@@ -293,8 +293,10 @@ yet. Earlier stages name their run.
 | setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
 | detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
-| sign-off setup on the fixed RTL | 0 | -0.0154 ns on 1 of 20,074 endpoints (BIST compare path of u_state_hi's collar), modes func and bist | S14, 826c198 | **missed**, pending |
-| slew on the fixed RTL | Liberty's and the SDC's limits | 2 pins over 2.507 ns at slow, by 6.5 and 4.2 ps | S14, 826c198 | **missed**, pending |
+| sign-off setup on the fixed RTL | 0 | -0.0979 ns on 1 of 20,074 endpoints (BIST clear signal into u_hist1's fail flip-flop), modes func and bist; S14: -0.0154 ns (compare path of u_state_hi's collar) | S15, S14, 826c198 | **missed**, pending |
+| slew on the fixed RTL | Liberty's and the SDC's limits | 11 pins over 2.507 ns at slow, worst 2.773 ns; S14: 2 pins, by 6.5 and 4.2 ps | S15, S14, 826c198 | **missed**, pending |
+| capacitance on the fixed RTL | Liberty's and the SDC's limits | 12 pins over 300 fF at slow, worst 427.2 fF; S14: none | S15, S14, 826c198 | **missed** |
+| antenna on the fixed RTL | no violation | 1 net (ratio 324.56 against 200); S14: none | S15, S14, 826c198 | **missed** |
 | sign-off hold | 0 at every corner | +0.053 ns, met in every mode and corner (S6: -0.0085 ns) | S13, 2579e45 | met |
 | sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
 | port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
