@@ -53,10 +53,12 @@ Its sign-off run S15 ends
   channels; round 6 makes no timing repair after the move. Pending rows.
 - electrical fails: 11 pins over the 2.507 ns slew limit at slow (worst
   2.773 ns; pending rows, S14 had 2) and 12 pins over the 300 fF
-  capacitance limit at slow (worst `fanout20715/X` 427.2 fF; no row), on
+  capacitance limit at slow (worst `fanout20715/X` 427.2 fF; pending rows
+  added in this landing), on
   the nets whose loads round 6 moved. S14's two slew pins no longer miss.
 - antenna fails on one net, `_017582_` at `_199933_/A1` (ratio 324.56
-  against 200 on Metal3), which round 6's three antenna rounds left.
+  against 200 on Metal3), which round 6's three antenna rounds left
+  (pending row added in this landing).
 - NW.b1 reads 518 markers again (the 'tool:' row), the first three at
   S13's coordinates; the rest were not compared one by one;
 - all else passes: bench (15 of 15 items), gatesim (22 of 22), equiv,
@@ -295,8 +297,8 @@ stages name their run.
 | sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
 | sign-off setup on the fixed RTL | 0 | -0.0979 ns on 1 of 20,074 endpoints (BIST clear signal into u_hist1's fail flip-flop), modes func and bist; S14: -0.0154 ns (compare path of u_state_hi's collar) | S15, S14, 826c198 | **missed**, pending |
 | slew on the fixed RTL | Liberty's and the SDC's limits | 11 pins over 2.507 ns at slow, worst 2.773 ns; S14: 2 pins, by 6.5 and 4.2 ps | S15, S14, 826c198 | **missed**, pending |
-| capacitance on the fixed RTL | Liberty's and the SDC's limits | 12 pins over 300 fF at slow, worst 427.2 fF; S14: none | S15, S14, 826c198 | **missed** |
-| antenna on the fixed RTL | no violation | 1 net (ratio 324.56 against 200); S14: none | S15, S14, 826c198 | **missed** |
+| capacitance on the fixed RTL | Liberty's and the SDC's limits | 12 pins over 300 fF at slow, worst 427.2 fF; S14: none | S15, S14, 826c198 | **missed**, pending (row added after S15) |
+| antenna on the fixed RTL | no violation | 1 net (ratio 324.56 against 200); S14: none | S15, S14, 826c198 | **missed**, pending (row added after S15) |
 | sign-off hold | 0 at every corner | +0.053 ns, met in every mode and corner (S6: -0.0085 ns) | S13, 2579e45 | met |
 | sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
 | port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
