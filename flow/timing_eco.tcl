@@ -1,8 +1,8 @@
 # Round 1 reads the route ECO's database (5_2_route_eco), each later round the
 # result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4 6 5_2_route_eco5} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5 6 timing_eco6} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4 6 5_2_route_eco5 7 5_2_route_eco6} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5 6 timing_eco6 7 timing_eco7} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
 # PORT REFERENCES (round 5)
 # The port budgets count from the register whose clock arrival is nearest
@@ -160,7 +160,7 @@ if {$eco_round == 2} {
     }
 }
 
-# DRIVER BUFFERS (rounds 4 and 5)
+# DRIVER BUFFERS (rounds 4, 5 and 7)
 # Capacitance over the limit on the routed wire stays for the same reason
 # (F10E3: up to 324 fF against 300 at slow, and SRAM outputs up to 77 fF
 # against 64). A macro output gets a buffer beside its pin, and a cell's
@@ -209,7 +209,7 @@ proc capacitance_drivers {round margin} {
     }
     return $pins
 }
-if {$eco_round in {4 5}} {
+if {$eco_round in {4 5 7}} {
     set driver_pins [capacitance_drivers $eco_round $capacitance_margin]
     puts "Capacitance drivers to buffer: [llength [lsort -unique $driver_pins]]"
     set buffered 0
@@ -262,7 +262,7 @@ if {$eco_round in {4 5}} {
     print_slack "Slack after the driver buffers"
 }
 
-# PIN BUFFERS (round 3)
+# PIN BUFFERS (rounds 3, 4, 5 and 7)
 # Two slews that the repairs above leave, since repair_design estimates a net
 # again from placement once it looks at it. A register clock pin at the end
 # of a long tree wire (u_tap.dr_shift[10] read 458 ps at slow on F10, for a
@@ -294,7 +294,7 @@ proc pin_buffer {pin cell} {
         error "no buffer inserted at [get_full_name $pin]"
     }
 }
-if {$eco_round in {3 4 5}} {
+if {$eco_round in {3 4 5 7}} {
     set clock_pins {}
     set macro_pins {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "direction==input"] {
@@ -321,7 +321,7 @@ if {$eco_round in {3 4 5}} {
     print_slack "Slack after the pin buffers"
 }
 
-# USEFUL SKEW (round 3)
+# USEFUL SKEW (rounds 3, 4, 5 and 7)
 # After round 2 on F10 every setup miss ended at a register whose own paths
 # had 2.6 ns or more to spare and whose hold had 0.27 ns. Such a register's
 # clock is delayed by a cell at its clock pin: the first of the list below
@@ -344,7 +344,7 @@ proc skew_slacks {pin inst} {
     return [list [path_slack -path_delay max -to $pin] [path_slack -path_delay min -to $inst] \
         [path_slack -path_delay max -from $inst]]
 }
-if {$eco_round in {3 4 5}} {
+if {$eco_round in {3 4 5 7}} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -401,14 +401,24 @@ if {$eco_round in {3 4 5}} {
     print_slack "Slack after useful skew"
 }
 
-# REPAIR (rounds 1 to 5)
+# SLEW DRIVERS (rounds 6 and 7)
+# Round 6 steps up the drivers of pins within 5% of their slew limit before
+# it moves the collar gates (below); round 7 does so again on the wires that
+# the move lengthened, before its repair.
+if {$eco_round == 7} {
+    source [file join [file dirname [info script]] collar_cones.tcl]
+    repair_slew_drivers $block 0.05
+    print_slack "Slack after the slew drivers"
+}
+
+# REPAIR (rounds 1 to 5 and 7)
 set setup_margin 0.05
 set hold_margin 0.05
 if {$eco_round < 3} {
     repair_design -slew_margin 10 -cap_margin 10
     print_slack "Slack after slew and capacitance repair"
 }
-if {$eco_round <= 5} {
+if {$eco_round != 6} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -max_iterations 300 -skip_last_gasp
     print_slack "Slack after sizing for setup"
@@ -427,7 +437,10 @@ if {$eco_round <= 5} {
 # COLLAR CONES AND SLEW DRIVERS (round 6)
 # Round 6 makes no timing repair: the moved gates' nets keep their extracted
 # parasitics until they are routed again, so the timing that a repair would
-# read is not the layout's. The flow's extraction after the round reads it.
+# read is not the layout's. Round 7 repairs on the extraction of round 6's
+# routes: the move lengthens the nets that the cone gates share with logic
+# left in place (F17: setup -0.098 ns, 12 capacitance and 11 slew misses
+# at slow in sign-off S15), and round 7 takes round 5's steps on them.
 set cone_cells {}
 if {$eco_round == 6} {
     source [file join [file dirname [info script]] collar_cones.tcl]
