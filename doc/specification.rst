@@ -935,7 +935,7 @@ against the same parasitics that sign-off reads.
 Timing ECO after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The route stage ends with six rounds of repair on the routed database,
+The route stage ends with eight rounds of repair on the routed database,
 each on a fresh extraction of the round before (flow/timing_eco.tcl). Every
 round legalizes only the cells that it added, resized or moved, with every other
 cell locked, into room made by taking out decap cells around them (in 10 um
@@ -985,6 +985,18 @@ antenna rounds.
   lies within 5 um, since abutting macros leave gaps under a row high. It
   makes no timing repair, since the moved gates' nets keep their old
   parasitics until they are routed again.
+- Round 7 repairs on the extraction of round 6's routes. The move
+  lengthens the nets that the cone gates share with logic left in place
+  (the BIST clear signal's buffers, capture register outputs that also
+  feed the bands), so round 7 takes round 5's steps again and, before its
+  sizing, gives the drivers of pins within 5% of their slew limit the same
+  treatment as round 6.
+- Round 8 mends what round 7's own wires leave: a net that round 7 routes
+  again beside a driver near its limit adds coupling to it. On the
+  extraction of round 7's routes it buffers every driver within 5% of its
+  capacitance limit and steps up the drivers of pins within 5% of their
+  slew limit, as round 7 does, and repairs timing only if that made a setup
+  or hold miss.
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-# COLLAR COMPARE CONES AND SLEW DRIVERS (timing ECO rounds 6 and 7)
+# COLLAR COMPARE CONES AND SLEW DRIVERS (timing ECO rounds 6 to 8)
 #
 # Each BIST collar compares its macro's captured read word with the expected
 # value and sets its fail flip-flop. Its capture registers and fail
@@ -10,8 +10,8 @@
 # back, and u_loop.u_state_hi's crossed the macro column three times (setup
 # -0.015 ns at sign-off). Round 6 moves every collar's compare gates to the
 # place that minimises their wire to the cells that stay, which lies in the
-# channel, and the legalization below puts them on free sites there. Round 7
-# steps up the slew drivers again on the wires that the move lengthened.
+# channel, and the legalization below puts them on free sites there. Rounds 7
+# and 8 step up the slew drivers again on the wires of the round before.
 #
 # These procedures use timing_eco.tcl's pin_location.
 

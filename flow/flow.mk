@@ -80,10 +80,10 @@ $(GRT_ODB):
 
 # The route stage is a chain of saved databases, so that a run that stops
 # resumes from the last one saved: detailed routing (5_2_route_drt), the
-# route ECO of leftover markers and antennas (5_2_route_eco), then seven
+# route ECO of leftover markers and antennas (5_2_route_eco), then eight
 # rounds of timing ECO on the parasitics that sign-off extracts
 # (flow/extract.tcl), each keeping its result under its own name
-# (5_2_route_eco1 to 6; round 7 writes 5_2_route). The rounds: repair with sizing and buffers; removal of
+# (5_2_route_eco1 to 7; round 8 writes 5_2_route). The rounds: repair with sizing and buffers; removal of
 # the resizer's buffer chains and repair by sizing; buffers at clock and
 # macro pins whose routed slew is high, and a delayed clock at each register
 # that still misses setup while its own paths have time to spare; buffers
@@ -93,11 +93,13 @@ $(GRT_ODB):
 # round 6 steps up the drivers of pins within 5% of their slew limit and
 # moves each BIST collar's compare gates next to its capture registers and
 # fail flip-flop (flow/collar_cones.tcl); round 7 takes round 5's steps and
-# the slew drivers again on the wires that round 6 lengthened.
+# the slew drivers again on the wires that round 6 lengthened; round 8
+# buffers the drivers still within 5% of their capacitance or slew limit on
+# round 7's wires and repairs timing only if that made a miss.
 ROUTE_RESULTS := $(call stage_results,route)
 ROUTE_DRT_ODB := $(ROUTE_RESULTS)/5_2_route_drt.odb
 ROUTE_ECO_ODB := $(ROUTE_RESULTS)/5_2_route_eco.odb
-ROUTE_ROUND7_ODB := $(ROUTE_RESULTS)/5_2_route.odb
+ROUTE_ROUND8_ODB := $(ROUTE_RESULTS)/5_2_route.odb
 eco_round_odb = $(ROUTE_RESULTS)/5_2_route_eco$(1).odb
 ROUTE_RUN = $(ORFS) WORK_HOME=$(call stage_work,route) run
 
@@ -148,10 +150,14 @@ $(call eco_round_odb,6): $(call eco_round_odb,5)
 	$(call timing_eco_round,5,6)
 	mv $(ROUTE_RESULTS)/5_2_route.odb $@
 
-$(ROUTE_ROUND7_ODB): $(call eco_round_odb,6)
+$(call eco_round_odb,7): $(call eco_round_odb,6)
 	$(call timing_eco_round,6,7)
+	mv $(ROUTE_RESULTS)/5_2_route.odb $@
 
-$(ROUTE_ODB): $(ROUTE_ROUND7_ODB)
+$(ROUTE_ROUND8_ODB): $(call eco_round_odb,7)
+	$(call timing_eco_round,7,8)
+
+$(ROUTE_ODB): $(ROUTE_ROUND8_ODB)
 	$(ORFS) WORK_HOME=$(call stage_work,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The database gets the TopMetal1 fill and its supply pins on the 5 nm grid.

@@ -1,8 +1,8 @@
 # Round 1 reads the route ECO's database (5_2_route_eco), each later round the
 # result of the round before. Every round writes 5_2_route.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4 6 5_2_route_eco5 7 5_2_route_eco6} $eco_round]
-set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5 6 timing_eco6 7 timing_eco7} $eco_round]
+set eco_in [dict get {1 5_2_route_eco 2 5_2_route_eco1 3 5_2_route_eco2 4 5_2_route_eco3 5 5_2_route_eco4 6 5_2_route_eco5 7 5_2_route_eco6 8 5_2_route_eco7} $eco_round]
+set eco_tag [dict get {1 timing_eco 2 timing_eco2 3 timing_eco3 4 timing_eco4 5 timing_eco5 6 timing_eco6 7 timing_eco7 8 timing_eco8} $eco_round]
 source $::env(SCRIPTS_DIR)/load.tcl
 # PORT REFERENCES (round 5)
 # The port budgets count from the register whose clock arrival is nearest
@@ -160,7 +160,7 @@ if {$eco_round == 2} {
     }
 }
 
-# DRIVER BUFFERS (rounds 4, 5 and 7)
+# DRIVER BUFFERS (rounds 4, 5, 7 and 8)
 # Capacitance over the limit on the routed wire stays for the same reason
 # (F10E3: up to 324 fF against 300 at slow, and SRAM outputs up to 77 fF
 # against 64). A macro output gets a buffer beside its pin, and a cell's
@@ -209,7 +209,7 @@ proc capacitance_drivers {round margin} {
     }
     return $pins
 }
-if {$eco_round in {4 5 7}} {
+if {$eco_round in {4 5 7 8}} {
     set driver_pins [capacitance_drivers $eco_round $capacitance_margin]
     puts "Capacitance drivers to buffer: [llength [lsort -unique $driver_pins]]"
     set buffered 0
@@ -401,24 +401,35 @@ if {$eco_round in {3 4 5 7}} {
     print_slack "Slack after useful skew"
 }
 
-# SLEW DRIVERS (rounds 6 and 7)
+# SLEW DRIVERS (rounds 6 to 8)
 # Round 6 steps up the drivers of pins within 5% of their slew limit before
 # it moves the collar gates (below); round 7 does so again on the wires that
-# the move lengthened, before its repair.
-if {$eco_round == 7} {
+# the move lengthened, before its repair, and round 8 on round 7's wires.
+if {$eco_round in {7 8}} {
     source [file join [file dirname [info script]] collar_cones.tcl]
     repair_slew_drivers $block 0.05
     print_slack "Slack after the slew drivers"
 }
 
-# REPAIR (rounds 1 to 5 and 7)
+# REPAIR (rounds 1 to 5 and 7, round 8 only on a miss)
+# Round 8 mends what round 7's own wires leave: a rerouted net that runs
+# beside a driver near its limit adds coupling (F18: 5.3 fF from
+# u_loop.gen_sum_after_select.u_state_sum.b[55] onto u_cmc.u_hist2's
+# sram_dout[1], 64.69 fF against 64 in sign-off S16). It buffers the
+# drivers and slew drivers above and repairs timing only if that made a
+# setup or hold miss, so that it changes no more wires than it must.
+set eco_repair [expr {$eco_round <= 5 || $eco_round == 7}]
+if {$eco_round == 8 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
+    puts "Round 8: the buffers above made a timing miss; repairing"
+    set eco_repair 1
+}
 set setup_margin 0.05
 set hold_margin 0.05
 if {$eco_round < 3} {
     repair_design -slew_margin 10 -cap_margin 10
     print_slack "Slack after slew and capacitance repair"
 }
-if {$eco_round != 6} {
+if {$eco_repair} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -max_iterations 300 -skip_last_gasp
     print_slack "Slack after sizing for setup"
