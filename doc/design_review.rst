@@ -13,7 +13,14 @@ table. Each row gives the failing case, its severity, the fix now
 in "MPE interface", "MPE specification" or the flow, the test or run that
 covers it, and its result on the latest design.
 
-The latest design is layout F11 (RTL 2579e45), which one ``make signoff``
+The newest layout is F19, of the RTL with row C1's fix (826c198), built by
+the flow of commit e47a251 with its eight timing ECO rounds. Its whole
+sign-off run S17 ended SIGNOFF OPEN with 29 checks passing and only drc
+open, on the same NW.b1 markers as S13, and its own checks are named "F19
+own check". The results below come from the release layout F11 unless a
+row names F19 or S17.
+
+The release layout is F11 (RTL 2579e45), which one ``make signoff``
 built from a clean checkout of commit 31ed2fc. It repeats F10 up to the
 timing ECO and then runs the five rounds of timing ECO on its routed
 database. Its whole sign-off run is S13, which ended SIGNOFF OPEN with 28
@@ -27,7 +34,9 @@ the RTL, and gatesim passed each of them on the synthesized and on the
 final netlist from three random starts and from all ones. A row whose test
 is a bench run (``test=NAME``) therefore reads "pass (S13)". The project's
 own checks on F11's final layout (``make own-checks``) are named "F11 own
-check". Timing figures are at the slow corner unless a corner is named. A
+check". In S17 all eleven bench runs, ``test=bist_reset`` among them,
+passed on the RTL and in gatesim on F19's synthesized and final netlists.
+Timing figures are at the slow corner unless a corner is named. A
 few results still come from an earlier layout or run, which the row names.
 Where no test covers a finding, the row says so.
 
@@ -531,8 +540,10 @@ of F1 has not had an independent review.
        sized for its leaf's old place (traced on F10E5, whose tree F11
        repeats). With the trunk, routed before any ECO (F12): 2.742 and
        1.364 ns, skew 0.703 and 0.424 ns, still open; the east band's full
-       vertical Metal4 makes the trunk detour. No layout built by main with
-       the trunk has been finished.
+       vertical Metal4 makes the trunk detour. Layout F19, finished by
+       main's flow with the trunk: 3.020 and 1.419 ns, skew 1.039 and
+       0.520 ns, gated groups' spread 0.400 (met) and 0.263 ns (F19 own
+       check, open).
    * - F18
      - The ``clk_core`` pin drives 242 fF of wire from the south edge to the
        tree's root, so the clock reaches the first tree buffer 0.99 ns after
@@ -721,8 +732,9 @@ Findings in the RTL after the layout
      - ``test=bist_reset`` (core reset 3 to 97 ns before the capture, after
        a run with one faulty macro), fault ``collar_fail_reset``
      - Bench pass. Before the fix the test failed at all eight offsets.
-       Layouts F16 and F17 carry the fix; gatesim passes on their final
-       netlists (S14, S15). Neither signs off (README, "Status").
+       Layout F19 carries the fix; gatesim passes on its final netlist
+       (S17), and S17 leaves only the NW.b1 'tool:' row open (README,
+       "Status").
 
 Findings without a covering test
 --------------------------------

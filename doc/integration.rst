@@ -29,6 +29,14 @@ check misses its targets (see `Insertion delay and skew`_). These are the
 figures of release 1.0 (commit 31ed2fc). A later closing run will change
 some of them (see `What a closing run can change`_).
 
+A newer layout exists: F19, of the RTL with the BIST fail-bit fix
+(826c198), built by the flow of commit e47a251, whose sign-off run S17
+ended SIGNOFF OPEN with 29 checks passing and only the same NW.b1 markers
+open. Its die is the same 1,757.28 x 2,283.12 um (S17); its pins and taps
+were not compared here with F11's one by one, and the figures below were
+not read again on F19; the README's
+targets table gives S17's and the F19 own checks' figures.
+
 Outline
 -------
 

@@ -11,10 +11,12 @@ describes how the block is built to meet it.
 The sizes and budgets below were first derived from the kit's LEF and
 Liberty files and from our first size estimate. Where a run has since
 measured a figure, the text gives the measured one and names the run. The
-built layout is F11 (RTL 2579e45), its whole sign-off run is S13, and the
-project's own checks on it are named "F11 own check". F11 meets setup and
-hold in every mode and corner at sign-off, but the block is not signed off
-(see `Open points`_). The outline was fixed at RTL freeze from the
+release's layout is F11 (RTL 2579e45), its whole sign-off run is S13, and
+the project's own checks on it are named "F11 own check". The newest
+layout is F19, of the RTL with the BIST fail-bit fix (826c198), built by
+the flow of e47a251; its sign-off run is S17 and its own checks are named
+"F19 own check". Both meet setup and hold in every mode and corner at
+sign-off, but the block is not signed off (see `Open points`_). The outline was fixed at RTL freeze from the
 synthesized netlist, and the runs are recorded under runs/.
 
 Design overview
@@ -445,6 +447,8 @@ any ECO (F12), 2.742 ns largest insertion and 0.703 ns skew at slow, against
 insertion and skew targets, because the east band's vertical Metal4 is full
 and the trunk detours (with TopMetal1 open to clock nets, which this
 specification does not allow, one global route read 2.604 and 0.510 ns).
+On F19, the finished layout of this tree, it reads 3.020 ns and 1.039 ns
+at slow with the final stage's extraction (F19 own check).
 
 Scan order. Inside each chain the flops of one clock gate follow each other,
 so that only the few steps between groups see the skew between two gated
@@ -1147,9 +1151,12 @@ Open points
   route's last overflow comes from"). The flow cuts them out of the
   channels from commit fd0375a on; from F11's prepared database the first
   route then has no overflow and the stage ends at -0.816 ns (F11:
-  -0.753 ns) with a smaller TNS (trial GR-B2). No layout built with the
-  cut has been routed or signed off yet (run record "Channel straps in the
-  flow, and Metal5 over the macros"). The flow's ``Metal3`` adjustment of
+  -0.753 ns) with a smaller TNS (trial GR-B2; run record "Channel straps
+  in the flow, and Metal5 over the macros"). F16, the first finished
+  layout with the cut, still left overflow 2 on Metal5 after its first
+  route, which detailed routing cleared; F19, built on F16's route, signs
+  off as S17 with only the NW.b1 'tool:' row open (run record "Timing ECO
+  rounds 7 and 8: repair after the collar move"). The flow's ``Metal3`` adjustment of
   0.5 counts half the layer as this document does.
 - The global router, with Metal5 as its top layer, gives no Metal5 track
   over any macro, so records cannot cross the column over the macros as
@@ -1163,8 +1170,12 @@ Open points
   wires cross the die to the east pins, though the floorplan puts the
   results unit in the east band. The record thus crosses the column after
   the output register, not before it. Output timing meets (S13).
-- The clock tree misses its targets on F11's final layout with the final
-  stage's extraction (F11 own check). Insertion reaches 3.106 ns at slow
+- The clock tree misses its targets on F19's final layout with the final
+  stage's extraction (F19 own check): insertion 3.020 ns at slow and
+  1.419 ns at fast, skew 1.039 and 0.520 ns, gated groups' spread 0.400
+  ns (met) and 0.263 ns. F19's tree has the own trunk in the bands (see
+  `Clock plan`_ for its cause). Before the trunk, on F11 (F11 own
+  check), insertion reached 3.106 ns at slow
   against 2.50 ns and 1.525 ns at fast against 1.30 ns, and the skew is
   1.209 ns against 0.60 ns and 0.694 ns against 0.35 ns. The latest sink
   is the clock pin of ``u_cmc.u_hist6.u_sram`` (read on F11's final
@@ -1173,13 +1184,14 @@ Open points
   clocks the timing ECO delays on purpose do not set either figure.
   The gated groups' mean arrivals spread over 0.575 ns against 0.40 ns at
   slow and 0.296 ns against 0.25 ns at fast.
-- The reset bypass of the shift mode is timed by the flow from F10 on. On
-  F11 recovery from ``rst_core_n`` meets there at sign-off with only
-  +0.053 ns (S13).
-- The timing ECO after routing runs five rounds, and F11 meets setup
-  (+0.029 ns) and hold (+0.053 ns) at sign-off (S13). F11 was built from a
-  clean checkout after the fix to the fast-corner extraction (cf8364d), so
-  its timing ECO read the corrected fast parasitics.
-- Sign-off's drc check keeps 518 NW.b1 markers at the SRAMs (S13), because
-  it checks the macros as black boxes. The kit's NWell rules on the whole
-  stream with the macro layouts find no marker (F11 own check).
+- The reset bypass of the shift mode is timed by the flow from F10 on.
+  Recovery from ``rst_core_n`` meets there at sign-off with +0.197 ns on
+  F19 (S17) and +0.053 ns on F11 (S13).
+- The timing ECO after routing runs eight rounds (`Timing ECO after
+  routing`_), and F19 meets setup (+0.0381 ns) and hold (+0.0533 ns) at
+  sign-off (S17); F11, built by the five rounds of its day, met them with
+  +0.029 and +0.053 ns (S13).
+- Sign-off's drc check keeps 518 NW.b1 markers at the SRAMs (S17, as in
+  S13), because it checks the macros as black boxes. The kit's NWell rules
+  on the whole stream with the macro layouts find no marker (F19 and F11
+  own checks).

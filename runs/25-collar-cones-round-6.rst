@@ -205,7 +205,7 @@ fast 1.419 ns (1.30), skew 0.518 ns (0.35), spread 0.262 ns (0.25).
 Trial R7: a repair round after round 6
 --------------------------------------
 
-``runs/25-round-7-trial.diff`` (not in the flow) adds a round 7 to
+``runs/25-round-7-trial.diff`` (in the flow from 3356ee8) adds a round 7 to
 flow/timing_eco.tcl: round 5's steps (port references read after the
 parasitics, drivers within 5% of their capacitance limit buffered, pin
 buffers, useful skew, sizing for setup, hold repair) with the slew drivers

@@ -1252,3 +1252,53 @@ antenna cells. A dash is a figure that the run did not produce.
      - NW.b1 518
      - 1,287,085 (sign-off's placed cell area)
      - 25-collar-cones-round-6.rst
+   * - F18
+     - 826c198, F17's build with F17's round-6 database, then round 7 of 3356ee8 and the final stage, 12 threads (its round-7 database is byte-identical to the six-thread trial R7 of runs/25)
+     - final GDS and hand-off views; round 7: 16 capacitance drivers and 20 macro pins buffered, antenna rounds 4, 1, 0 nets
+     - +0.038 (flow's extraction of the final database)
+     - 0
+     - +0.034
+     - 0 (round 7's global route)
+     - 0 router markers
+     - 
+     - 26-repair-rounds-7-and-8.rst
+   * - S16
+     - 826c198, sign-off of F18, pending list of 3356ee8
+     - SIGNOFF FAIL: 26 passed; failed electrical (one SRAM output at 64.69 fF against 64 at slow) and the pending rows of S15's setup, slew, capacitance and antenna misses, which no longer fail; open drc (NW.b1 518)
+     - +0.0381
+     - 0
+     - +0.0533
+     - 
+     - NW.b1 518
+     - 1,287,789 (sign-off's placed cell area)
+     - 26-repair-rounds-7-and-8.rst
+   * - R8
+     - 826c198, round 8 of e47a251 on F18's round-7 database in a scratch folder, 6 threads
+     - route stage: 1 driver buffered, 2 nets routed again, 0 markers, antenna round 1: 0 nets
+     - +0.038 (flow's extraction of the round's database)
+     - 0
+     - +0.034
+     - 0 (round 8's global route)
+     - 0 router markers
+     - 
+     - 26-repair-rounds-7-and-8.rst
+   * - F19
+     - 826c198, F18's build through round 7, then round 8 of e47a251 and the final stage, 12 threads (its round-8 database is byte-identical to R8's)
+     - final GDS, hand-off views and own checks (all pass but the clock tree: 3.020 ns, skew 1.039 ns at slow)
+     - +0.038 (flow's extraction of the final database)
+     - 0
+     - +0.034
+     - 0 (round 8's global route)
+     - 0 router markers
+     - 
+     - 26-repair-rounds-7-and-8.rst
+   * - S17
+     - 826c198, sign-off of F19, pending list of e47a251
+     - SIGNOFF OPEN: 29 passed; open drc (NW.b1 518, the 'tool:' row)
+     - +0.0381
+     - 0
+     - +0.0533
+     - 
+     - NW.b1 518
+     - 1,287,803 (sign-off's placed cell area)
+     - 26-repair-rounds-7-and-8.rst

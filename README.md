@@ -13,7 +13,7 @@ macros.
 
 ![Routed layout of mpe](doc/images/mpe_routed.png)
 
-*Routed layout of F17 (F16's build with timing ECO round 6 of 48c4870):
+*Routed layout of F19 (F16's build with timing ECO rounds 6 to 8):
 the routing image of the flow's final report, scaled as
 `make picture-routed` does.
 The west band holds intake, lanes, loop and envelope logic, the macro
@@ -30,56 +30,66 @@ register, fully enough to verify from), "MPE integration notes"
 
 ## Status
 
-The block is **not signed off**. The newest layout is F17, the layout of
+The block is **not signed off**. The newest layout is F19, the layout of
 the BIST fix of 826c198 (each collar's fail bits keep their value through a
-core reset; "MPE design review", row C1) with main's flow at 48c4870. F17
-is F16's build (a fresh clone of 826c198, `make signoff FLOW_CORES=12
+core reset; "MPE design review", row C1), and its sign-off run S17 ends
+`SIGNOFF OPEN mpe (not signed off): 29 passed; open: drc`, as the
+release's S13 did. The only miss is NW.b1 (518 markers at the SRAMs, the
+first three at S13's coordinates), under the 'tool:' row of
+`signoff/pending`. In S17:
+
+- setup meets in every mode and corner: +0.0381 ns at slow in func and
+  bist (`u_cmc.stage4_select[1]` to `u_cmc.stage5_step[7]`), +0.197 ns
+  recovery in shift; hold +0.0533 ns at fast. S14 (F16) missed setup by
+  0.0154 ns and S15 (F17) by 0.0979 ns;
+- slew, capacitance and fanout meet in every mode and corner (largest
+  slew 0.546 ns of the pin's 0.595 at an SRAM data input, largest
+  capacitance 59.88 fF of 64 at an SRAM output); antenna: no net. S14's
+  two slew pins, S15's slew, capacitance and antenna misses and S16's one
+  SRAM output at 64.69 fF are gone;
+- every other check passes: bench (15 of 15 items, eleven runs), gatesim
+  (22 of 22), equiv, rtl (7 of 7), crossings, lvs (11 of 11), routing,
+  clocks, corners, parasitics, constrained, sdc, exceptions, placement,
+  grid, macros, structure, size, coverage, mutants (survivor 13 as
+  before), faults, goals, ir (0.81% on VDD) and power (105.28 mW).
+
+The project's own checks on F19 (`make own-checks`) pass but for the clock
+tree, as on F11 and F16: insertion 3.020 ns at slow and 1.419 ns at fast,
+skew 1.039 and 0.520 ns, gated groups' means spread by 0.400 ns (met) and
+0.263 ns.
+
+F19 is F16's build (a fresh clone of 826c198, `make signoff FLOW_CORES=12
 JOBS=8`) through timing ECO round 5, since main's flow is unchanged up to
-there, followed by round 6 and the final stage of 48c4870 at the same
-thread count. Round 6 mends the cause of F16's setup miss at every collar:
-flat synthesis left each collar's compare gates in the bands while its
-capture registers and fail flip-flop stand in the macro's channel, and the
-round moves the 907 gates of the 13 cones into their channels. It also
-buffers the two drivers whose pins were within 5% of the slew limit
-(`runs/25-collar-cones-round-6.rst`).
+there, followed in the same clone by rounds 6 to 8 and the final stage, run
+by the flow's make targets at the same thread count: round 6 of 48c4870,
+round 7 of 3356ee8 and round 8 of e47a251. Round 6 moves each BIST collar's
+compare gates into its channel, where its capture registers and fail
+flip-flop stand (the cause of F16's setup miss, at every collar), and
+buffers the drivers of pins within 5% of the slew limit (S14's two slew
+pins). Round 7 repeats round 5's repair on the extraction of round 6's
+routes, since the move lengthened nets that the gates share with logic
+left in place; round 8 buffers the one SRAM output that round 7's own
+reroutes pushed over its capacitance limit. Main's round 6 orders its slew
+buffers before its resizes (6c5d645); on F16's database it resized none,
+so its steps are those of 48c4870 (read from the code and the round's
+log, not rerun). A fresh `make signoff` of main rebuilds F19 only if it
+repeats F16 exactly at 12 threads; that was not run. The runs are in
+`runs/24-bist-fail-bits-and-rebuild-f16.rst`,
+`runs/25-collar-cones-round-6.rst` and
+`runs/26-repair-rounds-7-and-8.rst`.
 
-Its sign-off run S15 ends
-`SIGNOFF FAIL mpe (not signed off): 26 passed; failed: antenna, electrical; open: drc, slack`:
+Trial patches are kept under `runs/` as records; neither CI nor the flow
+applies them. `runs/25-round-7-trial.diff` is round 7 as tried on F17's
+database, and its content runs in the flow from 3356ee8.
+`runs/24-collar-compare-cones.diff` (the collar gates put in their
+channel regions at placement) is not in the flow: round 6 moves the gates
+after routing instead. `runs/18-channel-trunk-t6.diff` is in the flow from
+392d177, and `runs/20-eco-retry-fresh-session.diff` is not in the flow (see
+"Open").
 
-- setup misses by 0.0979 ns on one endpoint of 20,074 at slow, modes func
-  and bist (S14: 0.0154 ns). The miss is no longer a compare path: it
-  starts at `u_bist.bist_clear` and runs through the clear signal's shared
-  buffers (0.427 and 0.676 pF), whose loads round 6 moved into the
-  channels; round 6 makes no timing repair after the move. Pending rows.
-- electrical fails: 11 pins over the 2.507 ns slew limit at slow (worst
-  2.773 ns; pending rows, S14 had 2) and 12 pins over the 300 fF
-  capacitance limit at slow (worst `fanout20715/X` 427.2 fF; pending rows
-  added in this landing), on
-  the nets whose loads round 6 moved. S14's two slew pins no longer miss.
-- antenna fails on one net, `_017582_` at `_199933_/A1` (ratio 324.56
-  against 200 on Metal3), which round 6's three antenna rounds left
-  (pending row added in this landing).
-- NW.b1 reads 518 markers again (the 'tool:' row), the first three at
-  S13's coordinates; the rest were not compared one by one;
-- all else passes: bench (15 of 15 items), gatesim (22 of 22), equiv,
-  rtl, crossings, lvs (11 of 11), routing, clocks, corners, parasitics,
-  constrained, sdc, exceptions, placement, grid, macros, structure, size,
-  coverage, mutants (survivor 13 as before), hold (+0.047 ns at fast), ir (0.81%) and power (105.28 mW). The own
-  checks on F17 pass but for the clock tree (slow 3.020 ns, skew 1.036 ns;
-  fast 1.419 ns, skew 0.518 ns, group spread 0.262 ns).
-
-So F17 mends S14's two misses at their cause but leaves a worse layout
-than F16: the next step is a repair round after round 6 on a fresh
-extraction (round 5's steps and the slew drivers; trial patch
-`runs/25-round-7-trial.diff`, not in the flow, whose repair read +0.054 ns before routing and whose routing reached 0
-markers; its extracted slack was not read by landing). F16 (S14)
-stays the layout nearest to sign-off of the fixed RTL. A fresh
-`make signoff` of main rebuilds F17 only if it repeats F16 exactly at 12
-threads; that was not run.
-
-The figures below this paragraph and in the targets table come from
-release 1.0 (S13, F11, RTL 2579e45, before the BIST fix) unless a row
-names F16, F17, S14 or S15.
+The sign-off figures in this README and in the targets table come from
+S17 and the own checks' from F19, unless a row names another run; the
+release 1.0 paragraph below gives the release's own figures.
 
 Release 1.0 is commit 31ed2fc, and the block is **not signed off**. A fresh
 clone of 31ed2fc built everything from an empty build folder with one
@@ -110,12 +120,12 @@ Both record what follows (`runs/19-release-1.0.rst`):
 To repeat the release: in a clean checkout of 31ed2fc run
 `make signoff FLOW_CORES=12 JOBS=8` (about eight hours here), then
 `signoff run signoff/mpe.toml --release --out build/signoff-release`. The
-figures in this README come from S13, R1 and F11's own checks, all on the
-layout that this command built from 31ed2fc, unless a row names another
-run. The flow has changed since (channel straps out of the macro
-channels, a clock trunk in the bands, decap taken out for ECO room, round
-6); F16 and F17 are its layouts (`runs/24-bist-fail-bits-and-rebuild-f16.rst`,
-`runs/25-collar-cones-round-6.rst`).
+figures of this paragraph and of the items below that name S13, R1 or F11
+come from the layout that this command built from 31ed2fc. The flow has
+changed since (channel straps out of the macro channels, a clock trunk in
+the bands, decap taken out for ECO room, timing ECO rounds 6 to 8); F16 to
+F19 are its layouts (`runs/24-bist-fail-bits-and-rebuild-f16.rst`,
+`runs/25-collar-cones-round-6.rst`, `runs/26-repair-rounds-7-and-8.rst`).
 
 Closed:
 
@@ -129,23 +139,28 @@ Closed:
   bench, coverage, mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop
   record leaves 8 cycles after its dump, both at the specification's bound.
-- Timing at sign-off (S13): setup +0.029 ns at slow, hold +0.053 ns at
-  fast, recovery in shift +0.053 ns, no slew, capacitance or fanout miss
-  (the largest capacitance is 59.79 fF of 64 on an SRAM output),
-  clock-pin slew at most 114.7 ps at typ and port-register skew at most
-  0.344 ns, within their bounds in every mode and corner.
-- S13 passes design, size, structure, bench, placement, antenna, coverage,
-  crossings, grid, equiv, parasitics, electrical, slack, corners, macros,
-  clocks, power (106.98 mW on the burst workload), lvs (11 of 11), routing,
-  gatesim (20 of 20), ir (0.70% on VDD), mutants, rtl, constrained,
-  exceptions, sdc, faults and goals.
+- Timing at sign-off of the fixed RTL (S17 on F19): setup +0.0381 ns at
+  slow, hold +0.0533 ns at fast, recovery in shift +0.197 ns, no slew,
+  capacitance or fanout miss (the largest capacitance is 59.88 fF of 64 on
+  an SRAM output), clock-pin slew at most 100.4 ps at typ and
+  port-register skew at most 0.343 ns, within their bounds in every mode
+  and corner. The release's S13 (F11, RTL before the fix) read +0.029,
+  +0.053 and +0.053 ns, 59.79 fF, 114.7 ps and 0.344 ns.
+- S17 passes lock, design, size, structure, bench, placement, antenna,
+  coverage, crossings, grid, equiv, parasitics, electrical, slack,
+  corners, macros, clocks, power (105.28 mW on the burst workload), lvs
+  (11 of 11), routing, gatesim (22 of 22), ir (0.81% on VDD), mutants,
+  rtl, constrained, exceptions, sdc, faults and goals; S13 passed the same
+  but lock, which it did not compare (106.98 mW, gatesim 20 of 20, ir
+  0.70%).
 - The flow is one make command from a clean checkout to the filled GDS,
   the hand-off views, sign-off and the own checks, and F11 repeated the
   stage-by-stage build F10 exactly up to the route ECO.
 - Scan: 20 chains stitched by location after global placement, chains 0 to
   18 at 446 to 447 core flops and chain 19 at 305 ring flops; the scan
-  shift simulation of F11's final netlist passes on every chain.
-- The project's own checks on F11 pass but for the clock tree:
+  shift simulation of F19's final netlist passes on every chain (1,014
+  shifts), as F11's did.
+- The project's own checks on F19 pass but for the clock tree, as on F11:
   utilization, decap, spares, TopMetal2 spacing and lanes, the kit's NWell
   rules on the whole stream (standing in for sign-off's NW.b1 at the
   SRAMs), four-state and scan shift simulations, and the hand-off views
@@ -161,16 +176,21 @@ Open (details in `runs/19-release-1.0.rst`,
 `runs/18-resumable-signoff-and-clock-tree-cause.rst`
 and `signoff/pending`):
 
-- NW.b1 (S13, 518 markers, a 'tool:' row): every NW.b1 polygon of S13's
+- NW.b1 (S17 and S13, 518 markers each, a 'tool:' row, tried again in
+  S17 with the same sign-off version 1.6d): every NW.b1 polygon of S13's
   marker database lies inside or on the outline of an SRAM (S4 to S6's lay
   inside or within 1 um), and sign-off reads the macros as black boxes
-  whose wells lose their contacts. `make check-nwell`,
+  whose wells lose their contacts; S17's first three markers lie at S13's
+  coordinates, the rest were not compared one by one. `make check-nwell`,
   the kit's NWell rules on the whole stream with the SRAMs' layout, stands
-  in and finds no marker on F11.
-- Clock tree (own check on F11): the core clock reaches its registers at
-  2.263 ns on average at slow and 3.106 ns at most (target 2.50 ns), skew
-  1.209 ns (0.60), gated groups' means spread by 0.575 ns (0.40); at fast
-  1.525 ns at most (1.30), skew 0.694 ns (0.35), spread 0.296 ns (0.25).
+  in and finds no marker on F19 and F11.
+- Clock tree (own check on F19): the core clock reaches its registers at
+  2.448 ns on average at slow and 3.020 ns at most (target 2.50 ns), skew
+  1.039 ns (0.60), gated groups' means spread by 0.400 ns (0.40, met); at
+  fast 1.419 ns at most (1.30), skew 0.520 ns (0.35), spread 0.263 ns
+  (0.25). F19's tree is t6 (below). On F11, before t6: 2.263 ns on
+  average and 3.106 ns at most at slow, skew 1.209 ns, spread 0.575 ns;
+  at fast 1.525 ns, skew 0.694 ns, spread 0.296 ns.
   On F11, as on F10E5, the latest sink is the clock pin of the SRAM
   `u_cmc.u_hist6.u_sram`. The global-route stage's channel
   exits move tree buffers after the tree has been balanced, and the tree
@@ -216,10 +236,12 @@ and `signoff/pending`):
   first timing ECO round stopped on DRT-0352 after the antenna reroute,
   ran to the end with 7ac573e's fix (0 markers) and read -8.092 ns after
   it, as F11's first round read -3.307 ns before its second round removed
-  the resizer's buffer chains; F13 was then stopped, and F16 rebuilds
-  the layout with main's flow
+  the resizer's buffer chains; F13 was then stopped. F16, main's flow
+  with the cut, left overflow 2 on Metal5 after its first route, which
+  detailed routing cleared; F19 is built on F16's route
   (`runs/22-channel-straps-and-metal5-over-macros.rst`,
-  `runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`).
+  `runs/23-clock-routing-layers-and-eco-antenna-congestion.rst`,
+  `runs/24-bist-fail-bits-and-rebuild-f16.rst`).
 - The global router gives no Metal5 track over the macros while Metal5 is
   its top layer, so the records that the plan sends over the macros leave
   through the channels' mouths. With TopMetal1 as the router's top layer
@@ -271,55 +293,52 @@ and `signoff/pending`):
 
 ## Targets and measured results
 
-The sign-off figures come from S13 and the own checks' from F11, both made
-by `make signoff` in a fresh clone of 31ed2fc, on the RTL of 2579e45,
-unless a row names 826c198, the RTL of the BIST fix, whose layouts F16 and
-F17 were signed off as S14 and S15 (both FAIL; see "Status"). Earlier
-stages name their run.
+The sign-off figures come from S17 and the own checks' from F19, the
+layout of the fixed RTL (826c198) built by the flow of e47a251 (see
+"Status"), unless a row names another run; the figures in parentheses are
+earlier runs, for comparison. Earlier stages name their run; their rows
+come from the release's RTL (2579e45) unless they name F16, which F19 is
+built on.
 
 | target | specification | measured | run, RTL commit | state |
 |---|---|---|---|---|
-| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S13, 2579e45 | met |
-| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S13, 2579e45 | met |
-| testbench | every run passes | 10 of 10 runs (14 of 14 items), the BIST run with a fault planted in each macro | S13, 2579e45 | met |
-| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items; one survivor (BIST enable, listed) | S13, 2579e45 | met, 1 survivor listed |
-| coverage | 90% of lines and branches | 3 of 3 items | S13, 2579e45 | met |
+| burst of 32 dumps | at most 96 cycles | 96 (`bench_burst_cycles`) | S17, 826c198 | met |
+| discriminator result after acceptance | at most 8 cycles | 8 (`bench_disc_latency`) | S17, 826c198 | met |
+| testbench | every run passes | 11 of 11 runs (15 of 15 items), the BIST run with a fault planted in each macro and `test=bist_reset` among them | S17, 826c198 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 20 of 20; one survivor (BIST enable, listed) | S17, 826c198 | met, 1 survivor listed |
+| coverage | 90% of lines and branches | 100% of 1,069 lines and of 435 branches | S17, 826c198 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
-| BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it | `make check-function`, 826c198; S14 and S15 gatesim | met in RTL and on the final netlists of F16 and F17 |
-| utilization at the floorplan | 53% | 52.48% in the fixed core | F9 own check, 2579e45 | met |
-| outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan | F9, 2579e45 | met, frozen |
+| BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it; it passes on F19's synthesized and final netlists | `make check-function`, 826c198; S17 gatesim | met |
+| utilization at the floorplan | 53% | 52.56% in the fixed core | F19 own check, 826c198 | met |
+| outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan since F9 | S17, 826c198 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
 | setup after the clock tree | 0 | -0.440 ns, TNS -2.12 ns with the fitted wire RC (C9 with the platform's RC: -0.233 ns) | C10, 2579e45 | **missed** |
 | hold after the clock tree | 0 at slow and fast | +0.049 ns | C10, 2579e45 | met |
-| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a), whose layouts are not finished | F11, F13, F14, 2579e45; F16 (overflow 2 on Metal5, cleared by detailed routing), 826c198 | **missed** |
-| setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC) | G12, 2579e45 | **missed** |
-| detailed routing | no marker | 0 after the route ECO and every timing ECO round of F11 | S13 routing, 2579e45 | met |
-| sign-off setup, slow corner | 0 | +0.029 ns at worst, met in every mode (S12 on F10E5: +0.018 ns; S9 on F10E3: -0.129 ns on 7 endpoints) | S13, 2579e45 | met |
-| sign-off setup on the fixed RTL | 0 | -0.0979 ns on 1 of 20,074 endpoints (BIST clear signal into u_hist1's fail flip-flop), modes func and bist; S14: -0.0154 ns (compare path of u_state_hi's collar) | S15, S14, 826c198 | **missed**, pending |
-| slew on the fixed RTL | Liberty's and the SDC's limits | 11 pins over 2.507 ns at slow, worst 2.773 ns; S14: 2 pins, by 6.5 and 4.2 ps | S15, S14, 826c198 | **missed**, pending |
-| capacitance on the fixed RTL | Liberty's and the SDC's limits | 12 pins over 300 fF at slow, worst 427.2 fF; S14: none | S15, S14, 826c198 | **missed**, pending (row added after S15) |
-| antenna on the fixed RTL | no violation | 1 net (ratio 324.56 against 200); S14: none | S15, S14, 826c198 | **missed**, pending (row added after S15) |
-| sign-off hold | 0 at every corner | +0.053 ns, met in every mode and corner (S6: -0.0085 ns) | S13, 2579e45 | met |
-| sign-off recovery in shift | 0 | +0.053 ns, `rst_core_n` through the reset bypass (S9 to S11: -0.072 ns; S6: -2.485 ns) | S13, 2579e45 | met |
-| port-register skew | within 500 ps of the mean | 0.344 ns at most (slow), none of 827 core port registers over | S13, 2579e45 | met |
-| clock-pin slew | at most 150 ps at typ | 114.7 ps at most, none of 9,004 pins over (S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S13, 2579e45 | met |
-| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns, gated groups' means within 0.40 and 0.25 ns | 3.106 ns and 1.525 ns, skew 1.209 and 0.694 ns, spread 0.575 and 0.296 ns (mean 2.263 ns at slow), with the final stage's extraction; the t6 trial tree routed in F12, before any ECO: 2.742 and 1.364 ns, skew 0.703 and 0.424 ns, spread 0.265 and 0.233 ns | F11 own check, F12 routed, 2579e45 | **missed** |
-| slew, capacitance | Liberty's and the SDC's limits | no miss; the largest capacitance 59.79 fF of 64 on an SRAM output (S9: 12 misses) | S13, 2579e45 | met |
-| IR drop | at most 1.6% | 0.70% (8.46 mV) on VDD, 0.67% on VSS | S13, 2579e45 | met |
-| gate-level simulation | every bench run on the final netlist | 20 of 20 items (synthesized and final, BIST faults included) | S13, 2579e45 | met |
-| RTL against the final netlist | every register, output and macro input | 7 of 7 items | S13, 2579e45 | met |
+| global-route overflow | none | 4 after the first route (Metal3 3, Metal5 1), in G12 and again in F11; 0 after the first route of F13 and F14 with the channel-strap cut (fd0375a); 2 on Metal5 after the first route of F16, on which F19 is built, cleared by detailed routing | F11, F13, F14, 2579e45; F16, 826c198 | **missed** |
+| setup with global-route parasitics | 0 | -0.753 ns, TNS -31.24 ns with the fitted wire RC (-4.649 ns before repair; G11 read -0.647 ns with the platform's RC); F16: -0.867 ns, TNS -7.071 ns | G12, 2579e45; F16, 826c198 | **missed** |
+| detailed routing | no marker | 0 after the route ECO and after every timing ECO round (1 to 8) of F19; sign-off finds no violation, short or open | S17, 826c198 | met |
+| sign-off setup, slow corner | 0 | +0.0381 ns at worst, met in every mode and corner (S13 on F11, before the fix: +0.029 ns; S15 on F17: -0.0979 ns; S14 on F16: -0.0154 ns) | S17, 826c198 | met |
+| sign-off hold | 0 at every corner | +0.0533 ns at fast, met in every mode and corner (S13: +0.053 ns; S6: -0.0085 ns) | S17, 826c198 | met |
+| sign-off recovery in shift | 0 | +0.197 ns, `rst_core_n` through the reset bypass (S13: +0.053 ns; S9 to S11: -0.072 ns; S6: -2.485 ns) | S17, 826c198 | met |
+| port-register skew | within 500 ps of the mean | 0.310 ns at most (slow), none of 828 core port registers over; ring 0.343 ns (S13: 0.344 ns) | S17, 826c198 | met |
+| clock-pin slew | at most 150 ps at typ | 100.4 ps at most, none of 9,004 pins over (S13: 114.7 ps; S9: 162.7 ps on `u_tap.dr_shift[9]`; S6: 312.2 ps on 7) | S17, 826c198 | met |
+| clock tree (own check) | insertion at most 2.50 ns (slow) and 1.30 ns (fast), skew 0.60 and 0.35 ns, gated groups' means within 0.40 and 0.25 ns | 3.020 ns and 1.419 ns, skew 1.039 and 0.520 ns, spread 0.400 and 0.263 ns (mean 2.448 ns at slow), with the final stage's extraction (F11, before the channel trunk t6: 3.106 and 1.525 ns, skew 1.209 and 0.694 ns, spread 0.575 and 0.296 ns; the t6 tree routed in F12, before any ECO: 2.742 and 1.364 ns, skew 0.703 and 0.424 ns, spread 0.265 and 0.233 ns) | F19 own check, 826c198; F11 and F12, 2579e45 | **missed** (spread at slow met) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss in any mode or corner; the largest slew 0.546 ns of the pin's 0.595 ns and the largest capacitance 59.88 fF of 64 fF, both at SRAM pins (S13: 59.79 fF; S14 on F16: 2 slew pins over; S15 on F17: 11 slew and 12 capacitance pins over; S16 on F18: 1 SRAM output at 64.69 fF) | S17, 826c198 | met |
+| IR drop | at most 1.6% | 0.81% (9.75 mV) on VDD, 0.72% on VSS (S13: 0.70%) | S17, 826c198 | met |
+| gate-level simulation | every bench run on the final netlist | 22 of 22 items (the eleven runs on the synthesized and on the final netlist, BIST faults and `test=bist_reset` included) | S17, 826c198 | met |
+| RTL against the final netlist | every register, output and macro input | 7 of 7 items; 1 of 30,533 compare points rests on 20,000 random cycles (sign-off's note) | S17, 826c198 | met |
 | scan chains | 20 chains of at most 450 flops | 447 at most, chain 19 at 305 ring flops | F9, 2579e45 | met |
-| scan shift simulation | every chain | 20 of 20 chains, final netlist | F11 own check, 2579e45 | met |
-| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F11 own check, 2579e45 | met |
-| spares | at least 1% of instances, every flop within 150 um | 1,672 cells in 209 groups, 2.15% of 77,806 instances, every flop within 96.1 um | F11 own check, 2579e45 | met |
-| decap | at least 4% of the row area | 31.49% | F11 own check, 2579e45 | met |
-| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F11 own check, 2579e45 | met |
-| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | pass at both corners, 3,112 arcs each, clock-to-output within 0.1 ps (F9E's views read up to 97.5 ps high before the load fix) | F11 own check, 2579e45 | met |
-| NWell on the whole stream | the kit's NWell rules, no marker | none | F11 own check, 2579e45 | met (stands in for NW.b1) |
-| size | about 29,000 instances as placed (estimate) | 76,715 before routing | G11, 2579e45 | over the estimate |
-| antenna | none | 0 nets | S13, 2579e45 | met |
-| LVS | clean | 11 of 11 items | S13, 2579e45 | met |
-| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S13, 2579e45 | open, tool: row |
+| scan shift simulation | every chain | 20 of 20 chains, 1,014 shifts, final netlist | F19 own check, 826c198 | met |
+| four-state simulation | no control output unknown after reset | none unknown in 5,087 samples on the RTL, the synthesized and the final netlist | F19 own check, 826c198 | met |
+| spares | at least 1% of instances, every flop within 150 um | 1,672 cells in 209 groups, 2.18% of 76,800 placed instances, every flop within 80.3 um | F19 own check, 826c198 | met |
+| decap | at least 4% of the row area | 29.04% | F19 own check, 826c198 | met |
+| TopMetal2 fill | TM2.bR, lanes clear | no TM2.bR gap, lanes clear, 35.7% | F19 own check, 826c198 | met |
+| hand-off views (own check) | LEF and stream agree, Liberty arcs within 2 ps of the block's timing | pass at both corners, 3,112 arcs each, clock-to-output within 0.1 ps (F9E's views read up to 97.5 ps high before the load fix) | F19 own check, 826c198 | met |
+| NWell on the whole stream | the kit's NWell rules, no marker | none | F19 own check, 826c198 | met (stands in for NW.b1) |
+| size | about 29,000 instances as placed (estimate) | 76,715 before routing (G11); sign-off counts 80,819 placed cells in F19 | G11, 2579e45; S17, 826c198 | over the estimate |
+| antenna | none | 0 nets (S15 on F17: 1 net) | S17, 826c198 | met |
+| LVS | clean | 11 of 11 items | S17, 826c198 | met |
+| DRC | none | NW.b1 518, all at the SRAMs (black boxes in sign-off); every other rule passes, fill width and space included | S17, 826c198 | open, tool: row |
 
 ## Building and checking
 
