@@ -46,6 +46,12 @@ fails = "bench:run/test=bist"
 patch = "tests/faults/collar_fail_reset.patch"
 fails = "bench:run/test=bist_reset"
 
+# A core reset that keeps the envelope request pulse of the configuration
+# handshake must fail the core reset test.
+[[fault]]
+patch = "tests/faults/cfg_sync_env_request_reset.patch"
+fails = "bench:run/test=core_reset"
+
 [[inserted]]
 ports = ["test_si*", "test_so*"]
 hold = { test_se = 0, test_mode = 0 }

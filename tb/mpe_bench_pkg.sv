@@ -1163,6 +1163,11 @@ package mpe_bench_pkg;
 
     task core_reset_pulse(int ring_cycles);
       random_phase_delay(core_period);
+      core_reset_pulse_now(ring_cycles);
+    endtask
+
+    // The same pulse, asserted at once: the caller keeps it clear of the edges.
+    task core_reset_pulse_now(int ring_cycles);
       bus.rst_core_n = 1'b0;
       core_reset_begin();
       #(ring_cycles * RING_PERIOD);
@@ -2114,10 +2119,57 @@ package mpe_bench_pkg;
       check_readback(status, without_commands(ring_update_register), "final");
     endtask
 
+    // Writes an envelope request with the configuration unchanged. With
+    // reset_offset below 0, returns the core edges from the first that
+    // samples meas_ready low to the first that samples an envelope record on
+    // res_data with res_valid high (-1 if none comes within 200). Otherwise
+    // asserts the core reset inside the cycle that follows the edge
+    // reset_offset edges after the first low meas_ready, and returns -1.
+    task automatic envelope_apply_cycles(int reset_offset, output int span);
+      ring_word_t word;
+      int edges;
+      word = without_commands(ring_update_register);
+      word.env_request = 1'b1;
+      word.env_channel = 5'($urandom_range(0, 31));
+      wait_cmc_quiet();
+      core_sync();
+      if (!bus.meas_ready)
+        fail("core reset in an envelope request: meas_ready low before the update");
+      ring_write_start(word);
+      edges = 0;
+      forever begin
+        @(posedge bus.clk_core);
+        if (!bus.meas_ready)
+          break;
+        edges++;
+        if (edges > 2000) begin
+          fail("core reset in an envelope request: meas_ready never fell");
+          break;
+        end
+      end
+      span = -1;
+      for (int k = 0; k <= 200; k++) begin
+        if (reset_offset < 0 && bus.res_valid && bus.res_data[63:62] == RECORD_ENVELOPE) begin
+          span = k;
+          break;
+        end
+        if (k == reset_offset) begin
+          #(1.0 + $urandom_range(0, int'((core_period - 2.5) * 1000.0)) / 1000.0);
+          while (near_edge(core_start, core_period, $realtime) || near_edge(ring_start, RING_PERIOD, $realtime))
+            #0.37;
+          core_reset_pulse_now(RESET_RING_CYCLES);
+          break;
+        end
+        @(posedge bus.clk_core);
+      end
+    endtask
+
     // TEST: CORE RESET
     task test_core_reset();
       logic [125:0] status;
       ring_word_t word;
+      int span;
+      int unused;
       bring_up();
       for (int c = 0; c < CHANNELS; c++)
         set_samples(c, 0, 500);
@@ -2172,6 +2224,29 @@ package mpe_bench_pkg;
         for (int k = 0; k < 8; k++)
           queue_dump($urandom_range(0, 31), 3'd0, 0, 0);
         drain("core reset in a transfer");
+      end
+
+      // in each core cycle of an envelope request's apply
+      // With no traffic and the configuration unchanged, an apply takes the
+      // same number of core cycles each time, counted from the first edge
+      // that samples meas_ready low. A request without a reset gives the
+      // count up to the first envelope record offered; the reset then falls
+      // inside each of those cycles in turn. The records that it cuts are
+      // discarded and the command is lost, so none may be offered before the
+      // ports reopen, nor after.
+      envelope_apply_cycles(-1, span);
+      if (span < 0) begin
+        fail("core reset in an envelope request: no envelope record after the request");
+        span = 0;
+      end
+      $display("core reset in an envelope request: first record %0d edges after meas_ready low, reset cut into cycles 0 to %0d", span, span);
+      ring_wait_idle("envelope request before the resets");
+      drain("envelope request before the resets");
+      for (int offset = 0; offset <= span; offset++) begin
+        envelope_apply_cycles(offset, unused);
+        wait_running("core reset in an envelope request");
+        ring_wait_idle("core reset in an envelope request");
+        drain("core reset in an envelope request");
       end
 
       // scan mode passes the reset pin straight through the synchronizer
