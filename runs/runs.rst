@@ -1302,3 +1302,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - NW.b1 518
      - 1,287,803 (sign-off's placed cell area)
      - 26-repair-rounds-7-and-8.rst
+   * - bench (issue 37)
+     - 826c198, bench and faults of d0240b0
+     - check-function: lock, design, bench (15 of 15), coverage (100%), mutants (29 of 30), faults (3 of 3; cfg_sync_env_request_reset caught by test=core_reset) pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst

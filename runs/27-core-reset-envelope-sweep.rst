@@ -1,0 +1,112 @@
+Core reset in each cycle of an envelope request's apply
+=======================================================
+
+The fault
+---------
+
+The configuration handshake raises ``env_request`` for one core cycle,
+when the apply leaves the sweep state for the envelope state, and the
+envelope unit starts its eight reads when it samples the pulse at the next
+edge. The fault ``cfg_sync_env_request_reset``
+(``tests/faults/cfg_sync_env_request_reset.patch``) removes the core
+reset's clear of that pulse. A core reset asserted inside the pulse's cycle
+then keeps it at 1 through the reset, and at the edge that ends the reset
+the envelope unit, now out of reset, takes it and sends the eight envelope
+records of a command that the reset cut. "MPE interface" (Core reset alone)
+says that the reset discards queued records and that such a command is
+lost, and no record may be offered before the ports reopen.
+
+Before commit d0240b0 every CI test passed with the fault in place.
+``test=core_reset`` cut its resets into a transfer at 12 offsets 25 ns
+apart, with a random extra of up to 7 ns, counted from the ring edge of
+the update; the pulse is one core cycle (7.272 ns) long, and none of the
+four offsets with an envelope request landed in it.
+
+The test
+--------
+
+``test=core_reset`` now ends its transfer part with an envelope request
+and no reset, with no traffic and the configuration unchanged, and counts
+the core edges from the first that samples ``meas_ready`` low to the first
+that samples an envelope record on ``res_data`` with ``res_valid`` high.
+It then repeats the request once for each of those cycles, 0 to the count,
+and asserts the core reset at a random point inside that cycle (at least
+1 ns clear of each core edge and 0.3 ns of each ring edge). With no
+traffic and no threshold change, every apply takes the same number of
+cycles from the capture on, so the pulse's cycle is among them. The
+bench's standing checks judge the outcome: a record offered before the
+ports reopen after a reset, an envelope record with no request, or
+envelope records of an applied request that never arrive.
+
+Runs
+----
+
+``make check-function`` on the working tree of d0240b0 (Verilator 5.046,
+signoff 1.6d, 8 jobs), excerpt::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 45 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 226 s
+            note: survivor 13 (all): rtl/mpe_bist.sv:156: 'wait_count == FINISH_WAIT - 6'd1' stuck at 0 as the condition of 'bist_en <= 1'b0;', in the logic of u_bist.bist_en
+    PASS  faults       3 of 3 items passed, 63 s
+    SIGNOFF PARTIAL mpe (not signed off): 6 passed; not run: gatesim, ...
+
+The faults check's item for the new fault::
+
+    caught by bench:run/test=core_reset: BENCH FAIL (16 errors), after:
+    ERROR at 349541.385 ns, core cycle 48067: record offered before the
+    ports opened after a reset
+
+The 16 errors are the eight envelope records, each offered before the
+ports reopened and each with no request. The bench prints::
+
+    core reset in an envelope request: first record 10 edges after meas_ready low, reset cut into cycles 0 to 10
+
+Coverage stays at 100% of 1,069 lines and 435 branches. Sign-off's figure
+``rtl_simulation_s`` reads 14.7 s; the eleven runs' logs sum to 14.9 s of
+wall time, ``test=core_reset`` 2.1 s of it. A bench run of c73321a on this
+machine earlier in the session summed to 12.5 s, ``test=core_reset``
+0.8 s.
+
+The ``test=core_reset`` run was also repeated by hand from the bench
+binaries that sign-off built, with other seeds (``+verilator+seed+N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds
+     - Result
+   * - with the fault
+     - 1 (sign-off's run) and 2 to 9
+     - BENCH FAIL at every seed, 16 errors, all from one reset offset
+   * - 826c198 (unchanged)
+     - 1 (sign-off's run) and 2 to 6
+     - BENCH PASS, count 10 at every seed
+   * - 826c198, variables from random values (``+verilator+rand+reset+2``)
+     - 2 and 3
+     - BENCH PASS
+
+Limits of the test
+------------------
+
+- The per-cycle sweep runs with no traffic and an unchanged configuration,
+  where the apply's length is fixed. With traffic or a threshold change the
+  apply waits for the pipelines or the flag sweep, and those cases keep
+  only the 12 offsets of the transfer part.
+- The sweep requests an envelope only. The other one-cycle commands of the
+  apply, ``restart_valid`` and ``thr_sweep``, are not cut cycle by cycle;
+  whether a reset that kept either of them could show at a port was not
+  worked out.
+
+Not run
+-------
+
+- Gate-level simulation of the new part on a netlist: sign-off's gatesim
+  runs every bench run on the synthesized and final netlists, but no
+  netlist of 826c198 is on this machine, and no layout was built or signed
+  off for this change. S17 ran the bench of c73321a.
+- The CI script (``.ci/run``) on d0240b0 and the documentation commit that
+  follows it: see the run table.
