@@ -305,8 +305,8 @@ below was fixed in the specification before the testbench was written.
        envelope request pulse kept through the reset). A BIST start during a
        transfer has no test.
      - Pass for a core reset (S13 at 12 offsets; the per-cycle sweep in
-       ``make check-function``, d0240b0, where the fault fails it).
-       Not run for a BIST start.
+       ``make check-function``, d0240b0, where the fault fails it, and on
+       the synthesized netlist). Not run for a BIST start.
    * - V6
      - A ring reset during a capture: the outcome of the cut transfer was not
        given.

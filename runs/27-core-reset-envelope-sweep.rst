@@ -16,7 +16,8 @@ records of a command that the reset cut. "MPE interface" (Core reset alone)
 says that the reset discards queued records and that such a command is
 lost, and no record may be offered before the ports reopen.
 
-Before commit d0240b0 every CI test passed with the fault in place.
+With the fault in place, sign-off's bench check of c73321a's bench passed
+15 of 15 items on this machine (the test before d0240b0).
 ``test=core_reset`` cut its resets into a transfer at 12 offsets 25 ns
 apart, with a random extra of up to 7 ns, counted from the ring edge of
 the update; the pulse is one core cycle (7.272 ns) long, and none of the
@@ -101,12 +102,32 @@ Limits of the test
   whether a reset that kept either of them could show at a port was not
   worked out.
 
+Gate level
+----------
+
+Sign-off's gatesim check ran on the synthesized netlist that the CI run
+below made from 826c198's RTL (``signoff run signoff/mpe.toml --only
+gatesim -D flow=<the CI clone's build/flow>``). It ends
+``ERROR gatesim 11 of 12 items passed``: every bench run, ``test=core_reset``
+with the new part among them, passes on the synthesized netlist from
+seeds 1 to 3 and from all ones, and each ``test=core_reset`` start prints
+the count 10, as the RTL does. The twelfth item, the final netlist, is an
+error, since that build has no routed layout (``there is no file
+.../6_final.odb``).
+
 Not run
 -------
 
-- Gate-level simulation of the new part on a netlist: sign-off's gatesim
-  runs every bench run on the synthesized and final netlists, but no
-  netlist of 826c198 is on this machine, and no layout was built or signed
-  off for this change. S17 ran the bench of c73321a.
-- The CI script (``.ci/run``) on d0240b0 and the documentation commit that
-  follows it: see the run table.
+- The new part on a final netlist: no routed layout of 826c198 is on this
+  machine, and no layout was built or signed off for this change. S17 ran
+  the bench of c73321a on F19's netlists.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 4e743db (the documentation commit after
+d0240b0), with an empty home folder, ended with exit status 0 after 22
+minutes 19 seconds: lock, design, bench (15 of 15), coverage, mutants and
+faults (3 of 3) pass, and beside them the flow through placement, the
+early check (lock, constrained, exceptions, sdc pass; placement not
+applicable) and the floorplan check of the placed design pass.

@@ -1312,3 +1312,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 27-core-reset-envelope-sweep.rst
+   * - CI (issue 37)
+     - 826c198, fresh clone of 4e743db, empty home folder
+     - .ci/run (make check): exit 0 in 22 min 19 s; function checks with faults 3 of 3, placement, early and floorplan checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst
+   * - gatesim (issue 37)
+     - 826c198, synthesized netlist of the CI run of 4e743db
+     - sign-off gatesim: 11 of 11 runs pass on the synthesized netlist from seeds 1 to 3 and all ones (test=core_reset's new part among them); final netlist: error, no routed layout in that build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst

@@ -58,8 +58,10 @@ S17 ran the bench of c73321a. The bench has since gained a part of
 envelope request's apply, and the fault `cfg_sync_env_request_reset`, which
 keeps the envelope request pulse through the reset, must fail it; the RTL
 is unchanged. `make check-function` ran both on d0240b0 (see the
-targets table). No sign-off run of a layout and no gate-level simulation
-has run the new part (`runs/27-core-reset-envelope-sweep.rst`).
+targets table), and sign-off's gatesim passed every bench run, the new
+part among them, on the synthesized netlist of CI's run of 4e743db; no
+final netlist and no sign-off run of a layout has run it
+(`runs/27-core-reset-envelope-sweep.rst`).
 
 The project's own checks on F19 (`make own-checks`) pass but for the clock
 tree, as on F11 and F16: insertion 3.020 ns at slow and 1.419 ns at fast,
@@ -324,7 +326,7 @@ built on.
 | coverage | 90% of lines and branches | 100% of 1,069 lines and of 435 branches | S17, 826c198 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it; it passes on F19's synthesized and final netlists | `make check-function`, 826c198; S17 gatesim | met |
-| core reset in an envelope request's apply | the reset discards queued records and a command whose transfer it cut is lost, and no record is offered before the ports reopen | test=core_reset passes with the reset in each of the 11 cycles from the first edge that samples meas_ready low to the first envelope record (10 edges); the fault `cfg_sync_env_request_reset` fails it with 8 envelope records offered before the ports reopened; not run at gate level | `make check-function`, d0240b0 (RTL 826c198) | met |
+| core reset in an envelope request's apply | the reset discards queued records and a command whose transfer it cut is lost, and no record is offered before the ports reopen | test=core_reset passes with the reset in each of the 11 cycles from the first edge that samples meas_ready low to the first envelope record (10 edges); the fault `cfg_sync_env_request_reset` fails it with 8 envelope records offered before the ports reopened; it passes on the synthesized netlist from four starts, and was not run on a final netlist | `make check-function`, d0240b0 (RTL 826c198); gatesim on CI's synthesized netlist of 4e743db | met |
 | utilization at the floorplan | 53% | 52.56% in the fixed core | F19 own check, 826c198 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan since F9 | S17, 826c198 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
