@@ -2119,18 +2119,25 @@ package mpe_bench_pkg;
       check_readback(status, without_commands(ring_update_register), "final");
     endtask
 
-    // Writes an envelope request with the configuration unchanged. With
-    // reset_offset below 0, returns the core edges from the first that
-    // samples meas_ready low to the first that samples an envelope record on
-    // res_data with res_valid high (-1 if none comes within 200). Otherwise
-    // asserts the core reset inside the cycle that follows the edge
-    // reset_offset edges after the first low meas_ready, and returns -1.
-    task automatic envelope_apply_cycles(int reset_offset, output int span);
+    // Writes an envelope request, with the configuration unchanged, or with
+    // full set also a restart of every channel and both thresholds one
+    // higher. With reset_offset below 0, returns the core edges from the
+    // first that samples meas_ready low to the first that samples an
+    // envelope record on res_data with res_valid high (-1 if none comes
+    // within 200). Otherwise asserts the core reset inside the cycle that
+    // follows the edge reset_offset edges after the first low meas_ready,
+    // and returns -1.
+    task automatic envelope_apply_cycles(bit full, int reset_offset, output int span);
       ring_word_t word;
       int edges;
       word = without_commands(ring_update_register);
       word.env_request = 1'b1;
       word.env_channel = 5'($urandom_range(0, 31));
+      if (full) begin
+        word.restart = '1;
+        word.thr_mean = word.thr_mean + 16'd1;
+        word.thr_var = word.thr_var + 24'd1;
+      end
       wait_cmc_quiet();
       core_sync();
       if (!bus.meas_ready)
@@ -2170,6 +2177,7 @@ package mpe_bench_pkg;
       ring_word_t word;
       int span;
       int unused;
+      string what;
       bring_up();
       for (int c = 0; c < CHANNELS; c++)
         set_samples(c, 0, 500);
@@ -2227,26 +2235,30 @@ package mpe_bench_pkg;
       end
 
       // in each core cycle of an envelope request's apply
-      // With no traffic and the configuration unchanged, an apply takes the
-      // same number of core cycles each time, counted from the first edge
-      // that samples meas_ready low. A request without a reset gives the
-      // count up to the first envelope record offered; the reset then falls
-      // inside each of those cycles in turn. The records that it cuts are
-      // discarded and the command is lost, so none may be offered before the
-      // ports reopen, nor after.
-      envelope_apply_cycles(-1, span);
-      if (span < 0) begin
-        fail("core reset in an envelope request: no envelope record after the request");
-        span = 0;
-      end
-      $display("core reset in an envelope request: first record %0d edges after meas_ready low, reset cut into cycles 0 to %0d", span, span);
-      ring_wait_idle("envelope request before the resets");
-      drain("envelope request before the resets");
-      for (int offset = 0; offset <= span; offset++) begin
-        envelope_apply_cycles(offset, unused);
-        wait_running("core reset in an envelope request");
-        ring_wait_idle("core reset in an envelope request");
-        drain("core reset in an envelope request");
+      // With no traffic and the same kind of word, an apply takes the same
+      // number of core cycles each time, counted from the first edge that
+      // samples meas_ready low. A request without a reset gives the count up
+      // to the first envelope record offered; the reset then falls inside
+      // each of those cycles in turn. The records that it cuts are discarded
+      // and the command is lost, so none may be offered before the ports
+      // reopen, nor after. The second sweep adds a restart of every channel
+      // and a threshold change, so that the reset also falls in their cycles.
+      for (int full = 0; full < 2; full++) begin
+        envelope_apply_cycles(full[0], -1, span);
+        if (span < 0) begin
+          fail("core reset in an envelope request: no envelope record after the request");
+          span = 0;
+        end
+        what = full ? "core reset in an envelope request with a restart and a threshold change" : "core reset in an envelope request";
+        $display("%s: first record %0d edges after meas_ready low, reset cut into cycles 0 to %0d", what, span, span);
+        ring_wait_idle("envelope request before the resets");
+        drain("envelope request before the resets");
+        for (int offset = 0; offset <= span; offset++) begin
+          envelope_apply_cycles(full[0], offset, unused);
+          wait_running("core reset in an envelope request");
+          ring_wait_idle("core reset in an envelope request");
+          drain("core reset in an envelope request");
+        end
       end
 
       // scan mode passes the reset pin straight through the synchronizer
