@@ -299,14 +299,15 @@ below was fixed in the specification before the testbench was written.
      - medium
      - A reload after a core reset or BIST applies configuration fields only.
      - ``test=core_reset`` (core reset at 12 offsets of a transfer, some with
-       an envelope request, and in each core cycle of an envelope request's
-       apply, from the first edge that samples ``meas_ready`` low to the
-       first envelope record), fault ``cfg_sync_env_request_reset`` (the
-       envelope request pulse kept through the reset). A BIST start during a
-       transfer has no test.
-     - Pass for a core reset (S13 at 12 offsets; the per-cycle sweep in
-       ``make check-function``, d0240b0, where the fault fails it, and on
-       the synthesized netlist). Not run for a BIST start.
+       an envelope request, and in each core cycle of an apply, from the
+       first edge that samples ``meas_ready`` low to the first envelope
+       record, for an envelope request alone and with a restart of every
+       channel and a threshold change), fault ``cfg_sync_env_request_reset``
+       (the envelope request pulse kept through the reset). A BIST start
+       during a transfer has no test.
+     - Pass for a core reset (S13 at 12 offsets; the per-cycle sweeps in
+       ``make check-function``, be18572, where the fault fails them, and
+       on the synthesized netlist). Not run for a BIST start.
    * - V6
      - A ring reset during a capture: the outcome of the cut transfer was not
        given.

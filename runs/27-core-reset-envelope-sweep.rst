@@ -26,18 +26,28 @@ four offsets with an envelope request landed in it.
 The test
 --------
 
-``test=core_reset`` now ends its transfer part with an envelope request
-and no reset, with no traffic and the configuration unchanged, and counts
-the core edges from the first that samples ``meas_ready`` low to the first
-that samples an envelope record on ``res_data`` with ``res_valid`` high.
-It then repeats the request once for each of those cycles, 0 to the count,
-and asserts the core reset at a random point inside that cycle (at least
-1 ns clear of each core edge and 0.3 ns of each ring edge). With no
-traffic and no threshold change, every apply takes the same number of
-cycles from the capture on, so the pulse's cycle is among them. The
-bench's standing checks judge the outcome: a record offered before the
-ports reopen after a reset, an envelope record with no request, or
-envelope records of an applied request that never arrive.
+``test=core_reset`` now ends its transfer part with two sweeps, each with
+no traffic. A sweep first sends an envelope request with no reset and
+counts the core edges from the first that samples ``meas_ready`` low to
+the first that samples an envelope record on ``res_data`` with
+``res_valid`` high. It then repeats the request once for each of those
+cycles, 0 to the count, and asserts the core reset at a random point
+inside that cycle (at least 1 ns clear of each core edge and 0.3 ns of
+each ring edge). With no traffic and the same kind of word, every apply
+takes the same number of cycles from the capture on, so the cycles of the
+apply's one-cycle commands are among them. The bench's standing checks
+judge the outcome: a record offered before the ports reopen after a reset,
+an envelope record with no request, envelope records of an applied
+request that never arrive, or a CMC record that the model does not
+expect.
+
+- The first sweep (from d0240b0) sends the envelope request alone, with
+  the configuration unchanged: the first record comes 10 edges after
+  ``meas_ready`` is first sampled low, so the reset falls in cycles 0 to
+  10.
+- The second sweep (from be18572) also restarts every channel and raises
+  both thresholds by one, so that the reset falls in the cycle of the
+  restart and threshold-sweep pulses too: 52 edges, cycles 0 to 52.
 
 Runs
 ----
@@ -90,17 +100,84 @@ binaries that sign-off built, with other seeds (``+verilator+seed+N``):
      - 2 and 3
      - BENCH PASS
 
+``make check-function`` on the working tree of be18572 (both sweeps),
+excerpt::
+
+    PASS  bench        15 of 15 items passed, 45 s
+    PASS  coverage     3 of 3 items passed, 55 s
+    PASS  mutants      2 of 2 items passed, 221 s
+            note: survivor 13 (all): rtl/mpe_bist.sv:156: ...
+    PASS  faults       3 of 3 items passed, 64 s
+
+    caught by bench:run/test=core_reset: BENCH FAIL (25 errors), after:
+    ERROR at 349541.385 ns, core cycle 48067: record offered before the
+    ports opened after a reset
+
+and the bench prints::
+
+    core reset in an envelope request: first record 10 edges after meas_ready low, reset cut into cycles 0 to 10
+    core reset in an envelope request with a restart and a threshold change: first record 52 edges after meas_ready low, reset cut into cycles 0 to 52
+
+Coverage stays at 100% of 1,069 lines and 435 branches.
+``rtl_simulation_s`` reads 19.2 s; the eleven runs' logs sum to 19.4 s of
+wall time, ``test=core_reset`` 6.3 s of it.
+
+Three lost resets that no port shows
+------------------------------------
+
+Besides ``env_request``, the handshake's reset branch clears the other
+one-cycle commands of the apply, ``thr_sweep`` and ``restart_valid``, and
+``record_hold``, which holds CMC records back from the capture to the
+sweep state. The same one-line fault was planted in copies of the project
+for each of the three, with a display of the output's value at the
+reset's end added to the copy's RTL (probe copies, not committed). With
+the bench of be18572, each copy passes sign-off's bench check (15 of 15).
+The same fault on ``core_open``, tried with d0240b0's bench, fails
+``test=core_reset``, ``test=ring_reset`` and ``test=bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset removed from
+     - Kept through a reset (seen by the display)
+     - Bench
+   * - ``thr_sweep``
+     - once in the second sweep, at seeds 1 to 4
+     - pass at each seed
+   * - ``restart_valid``
+     - once in the second sweep, at seeds 1 to 4
+     - pass at each seed
+   * - ``record_hold``
+     - 7 times at seed 1 (three resets of the transfer part, both sweeps)
+     - pass
+
+Why no port can show them (read from the RTL, not proved):
+
+- ``restart_valid``: at the first edge after the reset, the restart
+  clears the restarted channels' valid bits in the loop and the envelope
+  unit, and their CMC counts and flags, all of which the reset has just
+  cleared. It sets a CMC pending bit only where the last reported flags
+  are not zero, and the reset zeroes them. It writes no macro word. The
+  state after that edge is the reset state.
+- ``thr_sweep``: the flag sweep forms the flags of all 32 channels again.
+  Each flag is gated by the window's ready bit, which is low with a CMC
+  count of zero, so the flags come out zero, equal to the last reported
+  flags that the reset leaves, and no change becomes pending. The sweep
+  keeps ``cmc_busy`` high while it passes through the CMC pipeline, which
+  could only delay the reload's apply; the reload's request comes later
+  than that in the runs here, and the time to open ports has a bound (40
+  ring cycles), not a fixed value.
+- ``record_hold``: it only holds back CMC records. After the reset no
+  change is pending until the reload forms flags, and the reload's own
+  capture sets ``record_hold`` and its sweep state clears it before any
+  flag is formed, as in the design without the fault.
+
 Limits of the test
 ------------------
 
-- The per-cycle sweep runs with no traffic and an unchanged configuration,
-  where the apply's length is fixed. With traffic or a threshold change the
-  apply waits for the pipelines or the flag sweep, and those cases keep
-  only the 12 offsets of the transfer part.
-- The sweep requests an envelope only. The other one-cycle commands of the
-  apply, ``restart_valid`` and ``thr_sweep``, are not cut cycle by cycle;
-  whether a reset that kept either of them could show at a port was not
-  worked out.
+- The per-cycle sweeps run with no traffic, where the apply's length is
+  fixed. With traffic the apply waits for the pipelines, and a reset in
+  such an apply keeps only the 12 offsets of the transfer part.
 
 Gate level
 ----------
@@ -113,7 +190,9 @@ with the new part among them, passes on the synthesized netlist from
 seeds 1 to 3 and from all ones, and each ``test=core_reset`` start prints
 the count 10, as the RTL does. The twelfth item, the final netlist, is an
 error, since that build has no routed layout (``there is no file
-.../6_final.odb``).
+.../6_final.odb``). That run used d0240b0's bench; the same command with
+be18572's bench ends the same way (11 of 12), and each ``test=core_reset``
+start prints the counts 10 and 52 and passes.
 
 Not run
 -------

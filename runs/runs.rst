@@ -1332,3 +1332,23 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 27-core-reset-envelope-sweep.rst
+   * - bench (issue 37, second sweep)
+     - 826c198, bench of be18572
+     - check-function: lock, design, bench (15 of 15), coverage (100%), mutants (29 of 30), faults (3 of 3; cfg_sync_env_request_reset caught by test=core_reset, 25 errors) pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst
+   * - gatesim (issue 37, second sweep)
+     - 826c198, synthesized netlist of the CI run of 4e743db, bench of be18572
+     - sign-off gatesim: 11 of 11 runs pass on the synthesized netlist from seeds 1 to 3 and all ones; final netlist: error, no routed layout in that build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst

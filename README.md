@@ -53,15 +53,17 @@ first three at S13's coordinates), under the 'tool:' row of
   grid, macros, structure, size, coverage, mutants (survivor 13 as
   before), faults, goals, ir (0.81% on VDD) and power (105.28 mW).
 
-S17 ran the bench of c73321a. The bench has since gained a part of
-`test=core_reset` that cuts a core reset into each core cycle of an
-envelope request's apply, and the fault `cfg_sync_env_request_reset`, which
-keeps the envelope request pulse through the reset, must fail it; the RTL
-is unchanged. `make check-function` ran both on d0240b0 (see the
-targets table), and sign-off's gatesim passed every bench run, the new
-part among them, on the synthesized netlist of CI's run of 4e743db; no
-final netlist and no sign-off run of a layout has run it
-(`runs/27-core-reset-envelope-sweep.rst`).
+S17 ran the bench of c73321a. The bench has since gained two sweeps in
+`test=core_reset` that cut a core reset into each core cycle of a
+configuration apply (an envelope request alone, then with a restart of
+every channel and a threshold change), and the fault
+`cfg_sync_env_request_reset`, which keeps the envelope request pulse
+through the reset, must fail it; the RTL is unchanged. `make
+check-function` ran them on be18572 (see the targets table), and
+sign-off's gatesim passed every bench run, both sweeps among them, on
+the synthesized netlist that CI's run of 4e743db made (seeds 1 to 3 and
+all ones); no final netlist and no sign-off run of a
+layout has run them (`runs/27-core-reset-envelope-sweep.rst`).
 
 The project's own checks on F19 (`make own-checks`) pass but for the clock
 tree, as on F11 and F16: insertion 3.020 ns at slow and 1.419 ns at fast,
@@ -146,8 +148,8 @@ Closed:
   13 macros in turn and expects exactly that macro's fail bit, and
   `test=bist_reset` (from 826c198) asserts a core reset just before a
   `BIST_STATUS` capture after a failing run; `test=core_reset` also cuts
-  a core reset into each core cycle of an envelope request's apply (from
-  d0240b0). Sign-off's lock, design,
+  a core reset into each core cycle of a configuration apply (from
+  d0240b0 and be18572). Sign-off's lock, design,
   bench, coverage, mutants and faults checks pass and run in CI.
 - Throughput and latency: a 32-dump burst takes 96 cycles and a loop
   record leaves 8 cycles after its dump, both at the specification's bound.
@@ -266,11 +268,14 @@ and `signoff/pending`):
 - The design is about 2.6 times the requirements' size estimate: 76,715
   instances before routing (G11) against about 29,000. `LANES` = 6
   synthesizes larger, so 4 stays. The locked size bound holds.
-- The core reset is cut into each cycle of an apply only for an envelope
-  request with no traffic and an unchanged configuration; a restart or a
-  threshold change keeps the transfer part's 12 offsets, and whether a
-  reset kept in their one-cycle commands could show at a port was not
-  worked out (`runs/27-core-reset-envelope-sweep.rst`).
+- The core reset is cut into each cycle of an apply only with no traffic;
+  an apply under traffic keeps the transfer part's 12 offsets. Three
+  one-line faults of the same kind as `cfg_sync_env_request_reset` (the
+  reset's clear of `thr_sweep`, `restart_valid` or `record_hold` removed)
+  pass the bench although the sweeps keep the value through a reset: what
+  they act on after the reset is already in its reset state, so no port
+  shows them (read from the RTL, not proved;
+  `runs/27-core-reset-envelope-sweep.rst`).
 - One mutant survives in the BIST logic: the BIST enable left high after a
   finished run until `run` is cleared. It keeps `A_BIST_EN` high while the
   core is held in reset and the memory enables are low, and the same events
@@ -326,7 +331,7 @@ built on.
 | coverage | 90% of lines and branches | 100% of 1,069 lines and of 435 branches | S17, 826c198 | met |
 | BIST fault | a broken macro data path fails the BIST run | bench run test=bist fails with bit 37 of u_env1 stuck | sign-off faults, f18bcda | met |
 | BIST status through a core reset | a capture never shows done with fail bits other than the finished run's | test=bist_reset passes at eight offsets (3.1 to 97.3 ns before Capture-DR) and fails at all eight on the RTL before; the fault that restores the reset fails it; it passes on F19's synthesized and final netlists | `make check-function`, 826c198; S17 gatesim | met |
-| core reset in an envelope request's apply | the reset discards queued records and a command whose transfer it cut is lost, and no record is offered before the ports reopen | test=core_reset passes with the reset in each of the 11 cycles from the first edge that samples meas_ready low to the first envelope record (10 edges); the fault `cfg_sync_env_request_reset` fails it with 8 envelope records offered before the ports reopened; it passes on the synthesized netlist from four starts, and was not run on a final netlist | `make check-function`, d0240b0 (RTL 826c198); gatesim on CI's synthesized netlist of 4e743db | met |
+| core reset in a configuration apply | the reset discards queued records and a command whose transfer it cut is lost, and no record is offered before the ports reopen | test=core_reset passes with the reset in each cycle from the first edge that samples meas_ready low to the first envelope record: 11 cycles for an envelope request alone, 53 with a restart of every channel and a threshold change; the fault `cfg_sync_env_request_reset` fails it (25 errors, envelope records offered before the ports reopened); it passes on the synthesized netlist from four starts, and was not run on a final netlist | `make check-function`, be18572 (RTL 826c198); gatesim on CI's synthesized netlist of 4e743db, bench of be18572 | met |
 | utilization at the floorplan | 53% | 52.56% in the fixed core | F19 own check, 826c198 | met |
 | outline | west edge 1.3 times the north edge, die = core + 30 um, `die_area_um2` at most 4,012,082 | die 1,757.28 x 2,283.12 um (4,012,081 um2), core 1,696.80 x 2,222.64 um, fixed in the floorplan since F9 | S17, 826c198 | met, frozen |
 | placed setup slack, slow corner | at least -0.36 ns (5% of 7.272 ns) | -0.257 ns, TNS -0.509 ns, after sizing at placement | P19, 2579e45 | met |
