@@ -210,3 +210,7 @@ minutes 19 seconds: lock, design, bench (15 of 15), coverage, mutants and
 faults (3 of 3) pass, and beside them the flow through placement, the
 early check (lock, constrained, exceptions, sdc pass; placement not
 applicable) and the floorplan check of the placed design pass.
+
+``.ci/run`` on a fresh clone of 0923a0b (both sweeps), in the same way:
+exit status 0 after 24 minutes 28 seconds, with the same checks passing
+(bench 15 of 15, faults 3 of 3).

@@ -1352,3 +1352,13 @@ antenna cells. A dash is a figure that the run did not produce.
      - 
      - 
      - 27-core-reset-envelope-sweep.rst
+   * - CI (issue 37, second sweep)
+     - 826c198, fresh clone of 0923a0b, empty home folder
+     - .ci/run (make check): exit 0 in 24 min 28 s; function checks with faults 3 of 3, placement, early and floorplan checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-core-reset-envelope-sweep.rst
