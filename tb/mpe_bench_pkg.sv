@@ -2161,9 +2161,8 @@ package mpe_bench_pkg;
           break;
         end
         if (k == reset_offset) begin
-          #(1.0 + $urandom_range(0, int'((core_period - 2.5) * 1000.0)) / 1000.0);
-          while (near_edge(core_start, core_period, $realtime) || near_edge(ring_start, RING_PERIOD, $realtime))
-            #0.37;
+          #1.0;
+          random_phase_delay(core_period - 2.5);
           core_reset_pulse_now(RESET_RING_CYCLES);
           break;
         end
